@@ -1,0 +1,47 @@
+{
+  "top": "rqb_bank",
+  "files": [
+    "rtl/rqb_clock_gate.sv",
+    "rtl/rqb_sync.sv",
+    "rtl/rqb_reset_sync.sv",
+    "rtl/rqb_sram_64x256.sv",
+    "rtl/rqb_csr_node.sv",
+    "rtl/rqb_bank_write.sv",
+    "rtl/rqb_ring.sv",
+    "rtl/rqb_bank_read.sv",
+    "rtl/rqb_bank_regs.sv",
+    "rtl/rqb_bank.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "rqb_tb",
+    "files": [
+      "rtl/rqb_regfile_128x64.sv",
+      "rtl/rqb_quadrant_port.sv",
+      "rtl/rqb_crossbar.sv",
+      "rtl/rqb_batch_former.sv",
+      "rtl/rqb_reorder.sv",
+      "rtl/rqb_top_regs.sv",
+      "rtl/rqb_top.sv",
+      "tb/rqb_ref_pkg.sv",
+      "tb/rqb_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "instance": "dut.u_bank0",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/rqb_ref_pkg.sv",
+  "macros": ["fakeram7_64x256"],
+  "platform": "asap7",
+  "flow": {"config": "flow/rqb_bank/config.mk", "sdc": ["constraints/rqb_bank.sdc"]},
+  "goal": {"figure": "bench_rays_per_kcycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
