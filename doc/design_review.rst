@@ -1,0 +1,179 @@
+Design review
+=============
+
+The plan was reviewed before design work, against the requirements alone, by
+working concrete cases through it. A second review of the plan added the
+cases S1 to S6. Each finding below has its failing case, its severity, the
+fix or the reason for none, and the test or run that covers it. Bench runs
+are named by their ``+test`` argument. The status column says what the last
+run of that test showed, and where nothing has run yet it says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 15 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - R1
+     - A closest-hit batch holds 20 rays and no more are readable. It
+       cannot close, no shadow batch starts, the shadow rings wrap and the
+       quadrant queues block. A 33rd ray at the end of traffic leaves a
+       batch open for good.
+     - serious
+     - The last ray is named at the request. The final readable ray is held
+       back until the 32nd ray is known or ``BATCH_IDLE`` cycles pass.
+     - bench ``tail``; protocol model
+     - see below
+   * - R2
+     - Both result lanes return to quadrant 0. Ready decided from a queue
+       one cycle old, plus the table read, lets three cycles of results
+       arrive together, and one is lost.
+     - serious
+     - ``trv<l>_result_ready`` is low unless every result queue has room
+       for all results taken and not queued, plus two.
+     - bench ``one_quadrant``, with an overflow assertion
+     - see below
+   * - R3
+     - ``core_rst_n`` alone in mid-traffic. The quadrant keeps unused
+       credits and gets 8 more, and a late result for a reassigned slot
+       delivers a wrong hit and frees the slot twice.
+     - serious
+     - The partners are reset with the core. Initial credits follow the
+       reset. An outstanding bit per slot drops and counts a stray result.
+     - bench ``core_reset``
+     - see below
+   * - R4
+     - Four quadrants start closest-hit warps in one cycle and all pick
+       ``u_bank0``, so input falls to one ray a cycle.
+     - serious
+     - Steering subtracts reservations of open warps, takes the smaller
+       kind figure, keeps both pairs supplied, and decides same-cycle warps
+       in rotating order.
+     - bench ``sync_warps``; the throughput figure of ``workload``
+     - see below
+   * - R5
+     - No ASAP7 scan flop has a reset pin, so flops with an asynchronous
+       reset would stay off the chains.
+     - serious
+     - Functional flops take a synchronous reset. Only the reset
+       synchronisers assert asynchronously, and they stay off the chains.
+     - scan insertion report of the flow; scan shift simulation
+     - scan insertion runs in the placement flow; the shift simulation is
+       not written yet
+   * - R6
+     - Unpaced read requests reach one bank on consecutive edges, and one is
+       lost. A request queue instead makes the third request late.
+     - serious
+     - One request to a bank pair every two cycles, timed to the read
+       phase. Lane buffers of 8 rays.
+     - bench ``one_bank``; latency registers; pipeline model
+     - see below
+   * - R7
+     - A padded pair gives one ray while reads take pairs, so a batch holds
+       31 or 33 rays.
+     - serious
+     - A read names one or two rays and the read pointer moves by slot. The
+       batch former keeps pair sizes.
+     - bench ``odd_warps``
+     - see below
+   * - R8
+     - The top's registers alone exceed the area first budgeted for all of
+       the top's cells.
+     - serious
+     - The first synthesis sets the top's planned size and outline.
+     - first synthesis of each level, in the run table
+     - see the run table
+   * - R9
+     - With the banks around an east-west strip, about 2,000 bits cross the
+       middle of the outline against about 1,230 tracks.
+     - serious
+     - Crossbar, quadrant ports and table in a central column. Banks of a
+       pair share one return bus. A table of cuts under 70%.
+     - global route of the top, congestion per cut
+     - not run yet
+   * - R10
+     - A 150 x 83 um bank leaves 51% utilisation, not 54%.
+     - minor
+     - The bank outline is derived from the first synthesis.
+     - floorplan check in CI
+     - see the run table
+   * - R11
+     - About 5,000 hold buffers a bank at the macro inputs, with no room in
+       the pin channels.
+     - minor
+     - Pin channels beside each macro pair and table stack are sized for
+       them.
+     - hold repair count after the clock tree
+     - not run yet
+   * - R12
+     - ``ring_rst_n`` clears the node while a write handshake is raised, so
+       a torn value is written.
+     - minor
+     - A raised handshake completes with its data held.
+     - bench ``ring_reset``
+     - see below
+   * - R13
+     - At 256 slots the tag grows and 64 macros do not fit. A one-kind
+       workload covers only about 150 cycles of traversal latency.
+     - minor
+     - Both are stated. The block is built at 128 slots.
+     - the plan; bench ``wrap``
+     - see below
+   * - S1
+     - The top and each bank synchronise ``core_rst_n`` on their own. A
+       release near a clock edge lets one bank leave reset a cycle later,
+       so its read phase is opposite to the top's and its reads are lost or
+       collide. Simulation releases all synchronisers together.
+     - serious
+     - One synchroniser in the top. The banks take a synchronous reset
+       through equal register stages.
+     - bench ``core_reset`` (release at a random offset); the structure
+       check of the crossings
+     - see below
+   * - S2
+     - One lane stalls while the other sends the last ray of a batch and
+       the first of the next. The stalled lane's rays arrive after the next
+       batch began, and nothing marks their batch.
+     - serious
+     - Lane ordering rules: first no later, last no earlier, the next batch
+       only from the cycle of the last ray.
+     - bench ``lane_stall``
+     - see below
+   * - S3
+     - Kind 0 rings read on odd cycles and kind 1 on even ones, so each
+       change of kind costs a bus cycle: 1,882 rays per 1,000 cycles with
+       alternating batches.
+     - serious
+     - Both rings of a bank share one read phase and one write phase.
+     - bench ``alternating``
+     - see below
+   * - S4
+     - A 4-cycle pad timeout pads a third of the pairs at full load with
+       mixed kinds, and each padded pair takes a full read slot.
+     - serious
+     - Pads only after ``PAD_TIMEOUT`` (default 32), or at once when the
+       batch former is starved of that kind and a lane would idle.
+     - bench ``workload`` (mixed kinds at random)
+     - see below
+   * - S5
+     - A core reset during a register access leaves the request up, so the
+       old value is written again after reset. The port could not refuse
+       accesses during a core reset.
+     - serious
+     - Ready on every register ring link, low while either domain behind
+       it is in reset. A core reset cancels the access, with done and error
+       set.
+     - bench ``core_reset``
+     - see below
+   * - S6
+     - Credits carried ring slot tags, and the initial credits had no slot
+       to name.
+     - minor
+     - A credit names the ingress queue entry that it grants. Initial
+       credits carry 0 to 7.
+     - every bench run (the credit checks of the reference model)
+     - see below

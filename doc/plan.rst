@@ -1,0 +1,227 @@
+Ray-query batcher design plan
+=============================
+
+The ray-query batcher sits between the four shader quadrants of one streaming
+multiprocessor and its traversal unit. Quadrants send ray queries on credit
+links. Each warp's rays are staged in one of four banked rings, gathered into
+batches of 32 rays of one kind, and streamed to traversal on two lanes.
+Results return by slot, find their return address in a reorder table and
+leave on the quadrants' result links. The block is built in ASAP7 at
+1.0 GHz. Its two levels are the bank partition ``rqb_bank``, hardened once
+and placed four times, and the top ``rqb_top``. What is seen at the ports and
+registers is specified in the interface document (Ray-query batcher
+interface).
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+   * - levels
+     - ``rqb_top``, ``rqb_bank``
+   * - bank instances
+     - ``u_bank0`` (north-west), ``u_bank1`` (north-east), ``u_bank2``
+       (south-west), ``u_bank3`` (south-east)
+   * - bank pairs
+     - pair 0 is ``u_bank0`` and ``u_bank1``, pair 1 is ``u_bank2`` and
+       ``u_bank3``
+   * - clocks
+     - ``core_clk`` 1.0 GHz, ``ring_clk`` 200 MHz, asynchronous
+   * - resets
+     - ``core_rst_n``, ``ring_rst_n``
+   * - modes
+     - ``func``, and ``shift`` with both clocks at 100 MHz and ``scan_en``
+       high
+   * - kinds
+     - kind 0 closest-hit, kind 1 shadow
+   * - sizing parameter
+     - ``SLOTS``, slots per ring, 128
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - unit
+     - function
+   * - top
+     - ``rqb_quadrant_port`` (4)
+     - query input register, 8-entry ingress queue, credit register
+   * - top
+     - ``rqb_crossbar``
+     - warp steering, per-bank arbitration, slot assignment, pads, table
+       writes
+   * - top
+     - ``rqb_batch_former``
+     - pair sizes per ring, batch kind and size, paced read requests, pair
+       return buses, lane buffers and ordering, latency monitor
+   * - top
+     - ``rqb_reorder``
+     - result inputs, outstanding bits, table reads, result queues, frees
+   * - top
+     - ``rqb_top_regs``
+     - top registers
+   * - top
+     - ``rqb_regfile_128x64`` (16)
+     - reorder table, one per bank, kind and result lane
+   * - bank
+     - ``rqb_bank_write``
+     - write port register, pair assembly and write staging per kind
+   * - bank
+     - ``rqb_ring`` (2)
+     - slot status, write address, head and credits, read pointer
+   * - bank
+     - ``rqb_bank_read``
+     - read request register, pair read, serialisation onto the read port
+   * - bank
+     - ``rqb_bank_regs``
+     - bank registers
+   * - bank
+     - ``rqb_sram_64x256`` (4)
+     - ring storage
+   * - both
+     - ``rqb_csr_node``
+     - register ring node and its handshake into ``core_clk``
+   * - both
+     - ``rqb_clock_gate``, ``rqb_sync``, ``rqb_reset_sync``
+     - clock gate, two-flop synchroniser, reset synchroniser
+
+Memories
+--------
+
+Each bank holds two rings, one per kind. A ring is two ``fakeram7_64x256``
+wide, half 0 for even slots and half 1 for odd slots, so one address holds a
+ray pair and 128 slots use all 64 addresses. The macro has a single port and
+no write mask, so an address is written once, when its odd slot has arrived.
+Both rings of a bank write at the edges that end odd cycles and read at the
+edges that end even cycles. Kind changes therefore cost no read slot, and
+each ring still completes a pair every two cycles, which is all that one ray
+a cycle into the bank needs.
+
+The reorder table is sixteen ``fakeregfile_128x64``, one per bank, kind and
+result lane. Entry ``s`` holds the 24-bit return address of slot ``s``. Both
+lane copies of a table are written when the slot is assigned, and lane ``l``
+reads only its own copy, so each macro has one reader and one writer.
+
+Neither macro ships a usable simulation model, so the project keeps its own
+in ``tb/models``. The fakeram and fakeregfile Liberty views are typical only,
+so timing derates them by 10%.
+
+Slot protocol
+-------------
+
+1. Per bank and kind, the crossbar keeps the ring's tail and a count of free
+   slots. The count starts at zero after reset and grows by two with each
+   ``credit_valid`` pulse. A bank in reset sends no credit, so nothing is
+   sent to it.
+2. At a warp's first ray the crossbar gives the warp a bank, which it keeps
+   to the warp's last ray. The choice uses each bank's free slots less 32 for
+   every warp still open on it, takes the smaller of the two kinds' figures,
+   and keeps both bank pairs supplied with each kind. Warps that start in one
+   cycle are given banks one after another in a rotating quadrant order.
+3. Each bank takes at most one ray a cycle. The crossbar assigns slot
+   ``tail``, sets the slot's outstanding bit, writes the return address into
+   both lane copies of the table, and sends the ray to the bank. The credit
+   to the quadrant names the ingress queue entry that the ray left.
+4. Slots of a ring are assigned in pairs. An open pair whose second half has
+   not come within ``PAD_TIMEOUT`` cycles is completed by a pad. The pad is
+   sent at once when the batch former reports that the open batch of that
+   kind can take no other ray and a lane would idle. A pad is never read and
+   counts as freed.
+5. The batch former keeps each ring's pair sizes in write order, from the
+   ready counts. A read request names one or two rays. A two-ray request is
+   sent only at the even slot of a full pair, and the bank's read pointer
+   moves by slot and steps over pads.
+6. A batch holds 32 rays of one kind. Its last ray is named at the request,
+   and the final readable ray is held back until the 32nd ray is known, or
+   until ``BATCH_IDLE`` cycles pass without another readable ray of that
+   kind. Full batches are split 16 and 16 between the lanes.
+7. Read requests go out in odd cycles only, at most one to each bank pair
+   every two cycles, and only while the lane buffer has room for every ray
+   already requested.
+8. A result whose slot is outstanding is delivered, its outstanding bit is
+   cleared, and a free goes to the bank after the table read. Any other
+   result is dropped and counted.
+9. The head of a ring is its oldest written address that holds a slot that
+   is not free. It moves at most one address a cycle, and each move returns
+   one credit. A ring whose tail reaches its head takes no more rays.
+
+Read latency
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - step
+   * - 0
+     - request register in the batch former, in an odd cycle
+   * - 1
+     - bank input register
+   * - 2
+     - macro read edge
+   * - 3
+     - bank read register, first ray on the bank's read port
+   * - 4
+     - top input register of the pair's return bus
+   * - 5
+     - lane output register, first ray offered
+   * - 6
+     - second ray of a pair offered
+
+Every hop between the top and a bank is one cycle, so no stage can be added
+for the far bank. The worst ray is offered at edge 6, two cycles inside the
+bound of 8.
+
+Throughput
+----------
+
+Each bank takes one ray a cycle, so the four banks can take four. Each pair's
+return bus carries one ray a cycle when the batch former sends it a two-ray
+request every two cycles, so the two pairs together fill both lanes. The
+lane ordering rules cost no cycle at a batch boundary, since the first ray of
+the next batch may transfer in the cycle of the last ray of the current one.
+Results return two a cycle and each quadrant's link carries one.
+
+Resets
+------
+
+``core_rst_n`` is synchronised once, in the top. Two register stages per bank
+carry the synchronised reset to each bank's ``core_rst_n`` port, and the bank
+registers it once more. The top's own logic takes its reset from a chain of
+three stages. Top and banks therefore leave reset in the same cycle, and
+agree on the read and write phase whatever the release's timing against the
+clock. ``ring_rst_n`` is synchronised at each level, since nothing on the
+register ring depends on the phase.
+
+Every functional flop has a synchronous reset, because no ASAP7 scan flop has
+an asynchronous one. Asynchronous assertion exists only inside
+``rqb_reset_sync``, whose flops are kept off the scan chains.
+
+Clocking
+--------
+
+``core_clk`` enters on the north edge, at the head of the central column, and
+runs down the column to a root near its centre, close to all four bank clock
+pins. The top's tree is balanced to each bank's insertion delay from the
+bank's timing model. The macros' clock pins hang on the register tree. The
+east column is reached through the row channel. ``ring_clk`` has its own
+small tree at each level.
+
+Clock gates carry the wide data registers: ingress queues, pair and read
+registers, lane buffers and result queues. A register that takes a reset has
+its gate opened during reset. ``scan_mode`` opens every gate.
+
+Test
+----
+
+Full scan. Each bank has five chains, four on ``core_clk`` and one on
+``ring_clk``. Each of the top's five chains runs through the top's own
+segment and the matching chain of every bank. No chain crosses a clock domain
+or ends on a synchroniser's first stage. Scan flops are swapped in and
+stitched by location after global placement, by the project's own script.
