@@ -1,0 +1,852 @@
+module rqb_batch_former #(
+  parameter  int SLOTS = 128,
+  localparam int IDX   = $clog2(SLOTS),
+  localparam int TAG   = IDX + 3,
+  localparam int RAY_WIDTH = 256 + TAG + 2
+) (
+  input  logic                   core_clk,
+  input  logic                   rst_n,
+  input  logic [4*2-1:0]         bank_ready_count0,
+  input  logic [4*2-1:0]         bank_ready_count1,
+  output logic [3:0]             bank_rd_req_valid,
+  output logic [3:0]             bank_rd_req_kind,
+  output logic [3:0]             bank_rd_req_count,
+  input  logic [3:0]             bank_rd_valid,
+  input  logic [3:0]             bank_rd_kind,
+  input  logic [4*IDX-1:0]       bank_rd_slot,
+  input  logic [4*256-1:0]       bank_rd_ray,
+  output logic [1:0]             trv_ray_valid,
+  input  logic [1:0]             trv_ray_ready,
+  output logic [2*RAY_WIDTH-1:0] trv_ray_data,
+  output logic [1:0]             pad_request,
+  input  logic [15:0]            batch_idle,
+  output logic [1:0]             latency_valid,
+  output logic [2*2-1:0]         latency_bank,
+  output logic [2*8-1:0]         latency_cycles,
+  output logic                   batch_done,
+  input  logic                   scan_mode
+);
+
+  localparam int PAIRS        = SLOTS / 2;
+  localparam int PAIR_BITS    = $clog2(PAIRS);
+  localparam int TOTAL_BITS   = $clog2(4 * SLOTS + 1);
+  localparam int BUFFER       = 8;
+  localparam int BATCH_BITS   = 5;
+  localparam int ENTRY_WIDTH  = 1 + 1 + IDX + 256;
+
+  // request phase, decisions in even cycles reach the banks in odd cycles
+  logic odd_q;
+  logic decide;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      odd_q <= 1'b0;
+    end else begin
+      odd_q <= !odd_q;
+    end
+  end
+
+  assign decide = !odd_q;
+
+  // ready count input registers, with the sum per kind formed at the port
+  logic [1:0] ready_q [4][2];
+  logic [3:0] arriving_q [2];
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      for (int b = 0; b < 4; b++) begin
+        ready_q[b][0] <= '0;
+        ready_q[b][1] <= '0;
+      end
+      arriving_q[0] <= '0;
+      arriving_q[1] <= '0;
+    end else begin
+      arriving_q[0] <= 4'(bank_ready_count0[1:0]) + 4'(bank_ready_count0[3:2]) + 4'(bank_ready_count0[5:4]) + 4'(bank_ready_count0[7:6]);
+      arriving_q[1] <= 4'(bank_ready_count1[1:0]) + 4'(bank_ready_count1[3:2]) + 4'(bank_ready_count1[5:4]) + 4'(bank_ready_count1[7:6]);
+      for (int b = 0; b < 4; b++) begin
+        ready_q[b][0] <= bank_ready_count0[b*2 +: 2];
+        ready_q[b][1] <= bank_ready_count1[b*2 +: 2];
+      end
+    end
+  end
+
+  // decision outputs used by the ring state
+  logic [1:0] take_one [4];
+  logic [1:0] take_two [4];
+  logic [2:0] taken_rays [2];
+
+  // pair sizes per ring in write order
+  logic [1:0] ring_any [4];
+  logic [1:0] ring_two [4];
+
+  for (genvar b = 0; b < 4; b++) begin : g_ring_bank
+    for (genvar k = 0; k < 2; k++) begin : g_ring
+      logic [PAIRS-1:0]   full_pair;
+      logic [PAIR_BITS-1:0] write_pointer;
+      logic [PAIR_BITS-1:0] read_pointer;
+      logic [PAIR_BITS:0]   pairs;
+      logic                 odd_slot;
+      logic                 head_full;
+      logic                 push;
+      logic                 pop;
+      logic [PAIR_BITS-1:0] read_pointer_next;
+      logic [PAIR_BITS:0]   pairs_pushed;
+      logic [PAIR_BITS:0]   pairs_popped;
+
+      assign head_full = full_pair[read_pointer];
+      assign push = ready_q[b][k] != 2'd0;
+      assign pop = take_two[b][k] || (take_one[b][k] && (odd_slot || !head_full));
+
+      // both outcomes ahead of the late pop
+      assign read_pointer_next = (read_pointer == PAIR_BITS'(PAIRS - 1)) ? '0 : read_pointer + 1'b1;
+      assign pairs_pushed = pairs + (PAIR_BITS+1)'(push);
+      assign pairs_popped = pairs_pushed - 1'b1;
+
+      always_ff @(posedge core_clk) begin
+        if (push) begin
+          full_pair[write_pointer] <= ready_q[b][k] == 2'd2;
+        end
+      end
+
+      always_ff @(posedge core_clk) begin
+        if (!rst_n) begin
+          write_pointer <= '0;
+          read_pointer <= '0;
+          pairs <= '0;
+          odd_slot <= 1'b0;
+        end else begin
+          if (push) begin
+            write_pointer <= (write_pointer == PAIR_BITS'(PAIRS - 1)) ? '0 : write_pointer + 1'b1;
+          end
+          if (pop) begin
+            read_pointer <= read_pointer_next;
+          end
+          pairs <= pop ? pairs_popped : pairs_pushed;
+          if (pop) begin
+            odd_slot <= 1'b0;
+          end else if (take_one[b][k]) begin
+            odd_slot <= 1'b1;
+          end
+        end
+      end
+
+      // a two-ray read needs the pointer on the even slot of a full pair
+      assign ring_any[b][k] = pairs != '0;
+      assign ring_two[b][k] = pairs != '0 && head_full && !odd_slot;
+    end
+  end
+
+  // readable rays and idle time per kind
+  logic [TOTAL_BITS-1:0] total [2];
+  logic [15:0]           idle [2];
+  logic [1:0]            expired_q;
+  logic [1:0]            arrived;
+  logic [1:0]            arrived_q [2];
+
+  for (genvar k = 0; k < 2; k++) begin : g_kind
+    logic [TOTAL_BITS-1:0] total_arrived;
+    logic [TOTAL_BITS-1:0] total_less [5];
+
+    assign arrived[k] = arriving_q[k] != 4'd0;
+    assign total_arrived = total[k] + TOTAL_BITS'(arriving_q[k]);
+
+    for (genvar n = 0; n < 5; n++) begin : g_less
+      assign total_less[n] = total_arrived - TOTAL_BITS'(n);
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        total[k] <= '0;
+        idle[k] <= '0;
+        expired_q[k] <= 1'b0;
+        arrived_q[0][k] <= 1'b0;
+        arrived_q[1][k] <= 1'b0;
+      end else begin
+        arrived_q[0][k] <= arrived[k];
+        arrived_q[1][k] <= arrived_q[0][k];
+        total[k] <= total_less[taken_rays[k]];
+        if (arrived[k]) begin
+          idle[k] <= '0;
+        end else if (idle[k] != 16'hffff) begin
+          idle[k] <= idle[k] + 16'd1;
+        end
+        expired_q[k] <= idle[k] >= batch_idle;
+      end
+    end
+  end
+
+  // batch state at the request side
+  logic                  batch_open_q;
+  logic                  batch_kind_q;
+  logic                  last_kind_q;
+  logic [5:0]            batch_rays_q;
+  logic [4:0]            pair_rays_q [2];
+  logic [BATCH_BITS-1:0] request_batch_q;
+  logic [1:0]            bank_turn_q;
+  logic [2:0]            skipped_q [2];
+  logic [3:0]            tickets [2];
+  logic [1:0]            room_two;
+  logic [1:0]            room_one;
+
+  // kind of the next decision
+  logic kind_next;
+  logic start0;
+  logic start1;
+
+  assign start0 = total[0] >= TOTAL_BITS'(2) || (total[0] != '0 && expired_q[0]);
+  assign start1 = total[1] >= TOTAL_BITS'(2) || (total[1] != '0 && expired_q[1]);
+
+  always_comb begin
+    if (batch_open_q) begin
+      kind_next = batch_kind_q;
+    end else if (start0 && start1) begin
+      if (total[0] > total[1]) begin
+        kind_next = 1'b0;
+      end else if (total[1] > total[0]) begin
+        kind_next = 1'b1;
+      end else begin
+        kind_next = !last_kind_q;
+      end
+    end else begin
+      kind_next = start1;
+    end
+  end
+
+  // Summary registers. They load every cycle, and the copy taken at the end
+  // of an odd cycle feeds the decision of the even cycle that follows. Ring
+  // state changes only by arrivals in between, so the summary is at worst
+  // short of rays.
+  logic       kind_q;
+  logic [1:0] bank_q;
+  logic [1:0] two_q;
+  logic [1:0] one_q;
+  logic [1:0] share_two_q;
+  logic [1:0] share_one_q;
+  logic [4:1] total_is_q;
+  logic       expired_kind_q;
+  logic [3:0] remaining_q;
+  logic       first_q;
+
+  for (genvar p = 0; p < 2; p++) begin : g_summary
+    logic [1:0] any;
+    logic [1:0] two;
+    logic       bank;
+    logic       other_none;
+
+    assign any = {ring_any[2*p+1][kind_next], ring_any[2*p][kind_next]};
+    assign two = {ring_two[2*p+1][kind_next], ring_two[2*p][kind_next]};
+
+    // A pair takes its half of a batch unless the other pair has nothing of
+    // the kind.
+    assign other_none = !ring_any[2*(1-p)][kind_next] && !ring_any[2*(1-p)+1][kind_next];
+
+    // The banks of a pair take turns when both can give two rays, and a
+    // bank that can give only one is passed over at most seven times in a
+    // row, so that a padded pair is read late but never starved.
+    always_comb begin
+      if (any != 2'b11) begin
+        bank = any[1];
+      end else if (two[bank_turn_q[p]] || !two[!bank_turn_q[p]] || skipped_q[p] == 3'd7) begin
+        bank = bank_turn_q[p];
+      end else begin
+        bank = !bank_turn_q[p];
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        bank_q[p] <= 1'b0;
+        two_q[p] <= 1'b0;
+        one_q[p] <= 1'b0;
+        share_two_q[p] <= 1'b0;
+        share_one_q[p] <= 1'b0;
+      end else begin
+        bank_q[p] <= bank;
+        two_q[p] <= two[bank];
+        one_q[p] <= any[bank];
+        share_two_q[p] <= pair_rays_q[p] <= 5'd14 || other_none;
+        share_one_q[p] <= pair_rays_q[p] <= 5'd15 || other_none;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      kind_q <= 1'b0;
+      total_is_q <= '0;
+      expired_kind_q <= 1'b0;
+      remaining_q <= '0;
+      first_q <= 1'b0;
+    end else begin
+      kind_q <= kind_next;
+      for (int n = 1; n <= 4; n++) begin
+        total_is_q[n] <= total[kind_next] == TOTAL_BITS'(n);
+      end
+      expired_kind_q <= expired_q[kind_next];
+      remaining_q[0] <= batch_rays_q == 6'd31;
+      remaining_q[1] <= batch_rays_q == 6'd30;
+      remaining_q[2] <= batch_rays_q == 6'd29;
+      remaining_q[3] <= batch_rays_q == 6'd28;
+      first_q <= !batch_open_q;
+    end
+  end
+
+  // decision
+  logic [1:0] want_two;
+  logic [1:0] want_one;
+  logic [1:0] count0;
+  logic [1:0] count1;
+  logic [1:0] clamp0;
+  logic [1:0] clamp1;
+  logic [2:0] clamp_sum;
+  logic       fills;
+  logic       drains;
+  logic       closes;
+  logic [1:0] final0;
+  logic [1:0] final1;
+  logic [1:0] request_count [2];
+  logic [5:0] batch_rays_plus [5];
+  logic [4:0] pair_rays_plus [2][3];
+
+  // A full pair is split only where the pair's share or the batch ends
+  // inside it, or to hold back the final readable ray.
+  for (genvar p = 0; p < 2; p++) begin : g_want
+    assign want_two[p] = two_q[p] && room_two[p] && share_two_q[p];
+    assign want_one[p] = !want_two[p] && room_one[p] && share_one_q[p] && (two_q[p] ? !share_two_q[p] : one_q[p]);
+  end
+
+  assign count0 = want_two[0] ? 2'd2 : {1'b0, want_one[0]};
+  assign count1 = want_two[1] ? 2'd2 : {1'b0, want_one[1]};
+
+  // at most the rays left in the batch
+  always_comb begin
+    clamp0 = count0;
+    clamp1 = count1;
+    if (remaining_q[0]) begin
+      clamp0 = (count0 != 2'd0) ? 2'd1 : 2'd0;
+      clamp1 = (count0 == 2'd0 && count1 != 2'd0) ? 2'd1 : 2'd0;
+    end else if (remaining_q[1]) begin
+      if (count0 == 2'd2) begin
+        clamp1 = 2'd0;
+      end else if (count0 == 2'd1 && count1 != 2'd0) begin
+        clamp1 = 2'd1;
+      end
+    end else if (remaining_q[2]) begin
+      if (count0 == 2'd2 && count1 != 2'd0) begin
+        clamp1 = 2'd1;
+      end
+    end
+  end
+
+  assign clamp_sum = 3'(clamp0) + 3'(clamp1);
+
+  always_comb begin
+    if (remaining_q[0]) begin
+      fills = clamp_sum == 3'd1;
+    end else if (remaining_q[1]) begin
+      fills = clamp_sum == 3'd2;
+    end else if (remaining_q[2]) begin
+      fills = clamp_sum == 3'd3;
+    end else begin
+      fills = clamp_sum == 3'd4 && remaining_q[3];
+    end
+  end
+
+  // the final readable ray is held back until the batch is full or idle
+  always_comb begin
+    drains = 1'b0;
+    for (int n = 1; n <= 4; n++) begin
+      if (clamp_sum == 3'(n) && total_is_q[n]) begin
+        drains = 1'b1;
+      end
+    end
+  end
+
+  // The idle flag in the summary is three cycles old, so arrivals since then
+  // also keep the batch open.
+  logic idle_enough;
+
+  assign idle_enough = expired_kind_q && !arrived[kind_q] && !arrived_q[0][kind_q] && !arrived_q[1][kind_q];
+  assign closes = decide && (fills || (drains && idle_enough));
+
+  always_comb begin
+    final0 = clamp0;
+    final1 = clamp1;
+    if (drains && !fills && !idle_enough) begin
+      if (clamp1 != 2'd0) begin
+        final1 = clamp1 - 2'd1;
+      end else begin
+        final0 = clamp0 - 2'd1;
+      end
+    end
+    if (!decide) begin
+      final0 = 2'd0;
+      final1 = 2'd0;
+    end
+  end
+
+  assign request_count[0] = final0;
+  assign request_count[1] = final1;
+
+  for (genvar n = 0; n < 5; n++) begin : g_batch_plus
+    assign batch_rays_plus[n] = batch_rays_q + 6'(n);
+  end
+
+  for (genvar n = 0; n < 3; n++) begin : g_pair_plus
+    assign pair_rays_plus[0][n] = pair_rays_q[0] + 5'(n);
+    assign pair_rays_plus[1][n] = pair_rays_q[1] + 5'(n);
+  end
+
+  // ring updates
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      for (int k = 0; k < 2; k++) begin
+        take_one[b][k] = request_count[b/2] == 2'd1 && bank_q[b/2] == 1'(b % 2) && kind_q == 1'(k);
+        take_two[b][k] = request_count[b/2] == 2'd2 && bank_q[b/2] == 1'(b % 2) && kind_q == 1'(k);
+      end
+    end
+    taken_rays[0] = kind_q ? 3'd0 : 3'(final0) + 3'(final1);
+    taken_rays[1] = kind_q ? 3'(final0) + 3'(final1) : 3'd0;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      batch_open_q <= 1'b0;
+      batch_kind_q <= 1'b0;
+      last_kind_q <= 1'b1;
+      batch_rays_q <= '0;
+      pair_rays_q[0] <= '0;
+      pair_rays_q[1] <= '0;
+      request_batch_q <= '0;
+      bank_turn_q <= '0;
+      skipped_q[0] <= '0;
+      skipped_q[1] <= '0;
+    end else if (decide) begin
+      if (closes) begin
+        batch_open_q <= 1'b0;
+        last_kind_q <= kind_q;
+        batch_rays_q <= '0;
+        pair_rays_q[0] <= '0;
+        pair_rays_q[1] <= '0;
+        request_batch_q <= request_batch_q + 1'b1;
+      end else if (final0 != 2'd0 || final1 != 2'd0) begin
+        batch_open_q <= 1'b1;
+        batch_kind_q <= kind_q;
+        batch_rays_q <= batch_rays_plus[3'(final0) + 3'(final1)];
+        pair_rays_q[0] <= pair_rays_plus[0][final0];
+        pair_rays_q[1] <= pair_rays_plus[1][final1];
+      end
+      for (int p = 0; p < 2; p++) begin
+        if (request_count[p] != 2'd0 && bank_q[p] == bank_turn_q[p]) begin
+          bank_turn_q[p] <= !bank_q[p];
+          skipped_q[p] <= '0;
+        end else if (request_count[p] != 2'd0) begin
+          skipped_q[p] <= skipped_q[p] + 3'd1;
+        end
+      end
+    end
+  end
+
+  // read request registers
+  logic [3:0] request_valid_q;
+  logic [3:0] request_kind_q;
+  logic [3:0] request_two_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      request_valid_q <= '0;
+      request_kind_q <= '0;
+      request_two_q <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        request_valid_q[b] <= request_count[b/2] != 2'd0 && bank_q[b/2] == 1'(b % 2);
+        request_kind_q[b] <= request_count[b/2] != 2'd0 && bank_q[b/2] == 1'(b % 2) && kind_q;
+        request_two_q[b] <= request_count[b/2] == 2'd2 && bank_q[b/2] == 1'(b % 2);
+      end
+    end
+  end
+
+  assign bank_rd_req_valid = request_valid_q;
+  assign bank_rd_req_kind = request_kind_q;
+  assign bank_rd_req_count = request_two_q;
+
+  // first and last flags of the requested rays
+  logic [1:0] ticket_first [2];
+  logic [1:0] ticket_last [2];
+
+  assign ticket_first[0][0] = first_q && final0 != 2'd0;
+  assign ticket_first[0][1] = 1'b0;
+  assign ticket_first[1][0] = first_q && final0 == 2'd0;
+  assign ticket_first[1][1] = 1'b0;
+  assign ticket_last[0][0] = closes && final1 == 2'd0 && final0 == 2'd1;
+  assign ticket_last[0][1] = closes && final1 == 2'd0;
+  assign ticket_last[1][0] = closes && final1 == 2'd1;
+  assign ticket_last[1][1] = closes;
+
+  // Tickets are taken one cycle after the decision, off its registered copy,
+  // to keep the late counts of the decision away from the ticket array.
+  logic [1:0]            grant_count_q [2];
+  logic [1:0]            grant_first_q [2];
+  logic [1:0]            grant_last_q [2];
+  logic [BATCH_BITS-1:0] grant_batch_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      grant_count_q[0] <= '0;
+      grant_count_q[1] <= '0;
+    end else begin
+      grant_count_q[0] <= request_count[0];
+      grant_count_q[1] <= request_count[1];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    grant_first_q[0] <= ticket_first[0];
+    grant_first_q[1] <= ticket_first[1];
+    grant_last_q[0] <= ticket_last[0];
+    grant_last_q[1] <= ticket_last[1];
+    grant_batch_q <= request_batch_q;
+  end
+
+  // lanes
+  logic [1:0]            out_valid;
+  logic [1:0]            out_first;
+  logic [1:0]            out_last;
+  logic [1:0]            out_current;
+  logic [1:0]            out_next;
+  logic [1:0]            holds_current;
+  logic [1:0]            transfer;
+  logic [BATCH_BITS-1:0] current_q;
+  logic                  first_done_q;
+
+  for (genvar p = 0; p < 2; p++) begin : g_lane
+    // return bus register
+    logic                   bus_valid;
+    logic                   bus_gated_clk;
+    logic                   bus_valid_q;
+    logic [ENTRY_WIDTH-1:0] bus_q;
+
+    assign bus_valid = bank_rd_valid[2*p] || bank_rd_valid[2*p+1];
+
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        bus_valid_q <= 1'b0;
+      end else begin
+        bus_valid_q <= bus_valid;
+      end
+    end
+
+    rqb_clock_gate u_bus_gate (
+      .clk         (core_clk),
+      .enable      (bus_valid),
+      .test_enable (scan_mode),
+      .gated_clk   (bus_gated_clk)
+    );
+
+    // Idle read ports drive zeros, so the two banks of a pair share the bus by OR.
+    always_ff @(posedge bus_gated_clk) begin
+      bus_q <= {bank_rd_valid[2*p+1],
+                bank_rd_kind[2*p] | bank_rd_kind[2*p+1],
+                bank_rd_slot[2*p*IDX +: IDX] | bank_rd_slot[(2*p+1)*IDX +: IDX],
+                bank_rd_ray[2*p*256 +: 256] | bank_rd_ray[(2*p+1)*256 +: 256]};
+    end
+
+    // tickets in request order, data in the same order
+    logic [BATCH_BITS-1:0]  ticket_batch [BUFFER];
+    logic [BUFFER-1:0]      ticket_is_first;
+    logic [BUFFER-1:0]      ticket_is_last;
+    logic [7:0]             ticket_age [BUFFER];
+    logic [BUFFER-1:0]      landed;
+    logic [ENTRY_WIDTH-1:0] entry [BUFFER];
+    logic [2:0]             allocate_pointer;
+    logic [2:0]             arrive_pointer;
+    logic [2:0]             head_pointer;
+    logic [3:0]             count;
+    logic                   room_two_q;
+    logic                   room_one_q;
+    logic [3:0]             count_kept [3];
+    logic [3:0]             count_moved [3];
+    logic                   load;
+    logic                   bypass;
+    logic [ENTRY_WIDTH-1:0] head_entry;
+    logic                   out_valid_q;
+    logic [RAY_WIDTH-1:0]   out_data_q;
+    logic [BATCH_BITS-1:0]  out_batch_q;
+    logic                   out_gated_clk;
+    logic                   latency_valid_q;
+    logic [1:0]             latency_bank_q;
+    logic [7:0]             latency_cycles_q;
+
+    // the late load picks between counts formed ahead
+    for (genvar n = 0; n < 3; n++) begin : g_count
+      assign count_kept[n] = count + 4'(n);
+      assign count_moved[n] = count + 4'(n) - 4'd1;
+    end
+
+    assign bypass = !landed[head_pointer];
+    assign load = (!out_valid_q || transfer[p]) && count != 4'd0 &&
+                  (landed[head_pointer] || (bus_valid_q && arrive_pointer == head_pointer));
+    assign head_entry = bypass ? bus_q : entry[head_pointer];
+
+    always_ff @(posedge core_clk) begin
+      for (int e = 0; e < BUFFER; e++) begin
+        if (grant_count_q[p] != 2'd0 && allocate_pointer == 3'(e)) begin
+          ticket_batch[e] <= grant_batch_q;
+          ticket_is_first[e] <= grant_first_q[p][0];
+          ticket_is_last[e] <= grant_last_q[p][0];
+        end else if (grant_count_q[p] == 2'd2 && 3'(allocate_pointer + 3'd1) == 3'(e)) begin
+          ticket_batch[e] <= grant_batch_q;
+          ticket_is_first[e] <= grant_first_q[p][1];
+          ticket_is_last[e] <= grant_last_q[p][1];
+        end
+      end
+    end
+
+    // ages count edges since the request register was loaded
+    always_ff @(posedge core_clk) begin
+      for (int e = 0; e < BUFFER; e++) begin
+        if ((grant_count_q[p] != 2'd0 && allocate_pointer == 3'(e)) ||
+            (grant_count_q[p] == 2'd2 && 3'(allocate_pointer + 3'd1) == 3'(e))) begin
+          ticket_age[e] <= 8'd1;
+        end else if (ticket_age[e] != 8'hff) begin
+          ticket_age[e] <= ticket_age[e] + 8'd1;
+        end
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        allocate_pointer <= '0;
+        arrive_pointer <= '0;
+        head_pointer <= '0;
+        count <= '0;
+        room_two_q <= 1'b1;
+        room_one_q <= 1'b1;
+        landed <= '0;
+        out_valid_q <= 1'b0;
+      end else begin
+        allocate_pointer <= allocate_pointer + 3'(grant_count_q[p]);
+        arrive_pointer <= arrive_pointer + 3'(bus_valid_q);
+        head_pointer <= head_pointer + 3'(load);
+        count <= load ? count_moved[grant_count_q[p]] : count_kept[grant_count_q[p]];
+        room_two_q <= load ? count_moved[grant_count_q[p]] <= 4'(BUFFER - 2) : count_kept[grant_count_q[p]] <= 4'(BUFFER - 2);
+        room_one_q <= load ? count_moved[grant_count_q[p]] <= 4'(BUFFER - 1) : count_kept[grant_count_q[p]] <= 4'(BUFFER - 1);
+        for (int e = 0; e < BUFFER; e++) begin
+          if (bus_valid_q && arrive_pointer == 3'(e) && !(load && bypass)) begin
+            landed[e] <= 1'b1;
+          end else if (load && head_pointer == 3'(e)) begin
+            landed[e] <= 1'b0;
+          end
+        end
+        if (load) begin
+          out_valid_q <= 1'b1;
+        end else if (transfer[p]) begin
+          out_valid_q <= 1'b0;
+        end
+      end
+    end
+
+    for (genvar e = 0; e < BUFFER; e++) begin : g_entry
+      logic                   gated_clk;
+      logic [ENTRY_WIDTH-1:0] entry_q;
+
+      rqb_clock_gate u_gate (
+        .clk         (core_clk),
+        .enable      (bus_valid_q && arrive_pointer == 3'(e)),
+        .test_enable (scan_mode),
+        .gated_clk   (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        entry_q <= bus_q;
+      end
+
+      assign entry[e] = entry_q;
+    end
+
+    // lane output register
+    rqb_clock_gate u_out_gate (
+      .clk         (core_clk),
+      .enable      (load),
+      .test_enable (scan_mode),
+      .gated_clk   (out_gated_clk)
+    );
+
+    always_ff @(posedge out_gated_clk) begin
+      out_data_q <= {ticket_is_last[head_pointer],
+                     ticket_is_first[head_pointer],
+                     1'(p),
+                     head_entry};
+      out_batch_q <= ticket_batch[head_pointer];
+    end
+
+    // latency monitor
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        latency_valid_q <= 1'b0;
+      end else begin
+        latency_valid_q <= load;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      latency_bank_q <= {1'(p), head_entry[ENTRY_WIDTH-1]};
+      latency_cycles_q <= (ticket_age[head_pointer] == 8'hff) ? 8'hff : ticket_age[head_pointer] + 8'd1;
+    end
+
+    assign latency_valid[p] = latency_valid_q;
+    assign latency_bank[p*2 +: 2] = latency_bank_q;
+    assign latency_cycles[p*8 +: 8] = latency_cycles_q;
+
+    assign out_valid[p] = out_valid_q;
+    assign out_first[p] = out_data_q[RAY_WIDTH-2];
+    assign out_last[p] = out_data_q[RAY_WIDTH-1];
+    // Position of the lane's rays against the batch now leaving, kept in
+    // registers so that the valid logic starts from flops. Each flag is formed
+    // for every outcome of this cycle and the late transfers pick one.
+    logic                  out_current_q;
+    logic                  out_next_q;
+    logic                  oldest_valid_q;
+    logic [BATCH_BITS-1:0] oldest_batch_q;
+    logic [BATCH_BITS-1:0] head_batch;
+    logic [2:0]            head_is;
+    logic [2:0]            out_is;
+    logic                  keep;
+    logic                  remain;
+
+    assign head_batch = ticket_batch[head_pointer];
+
+    for (genvar n = 0; n < 3; n++) begin : g_is
+      assign head_is[n] = head_batch == BATCH_BITS'(current_q + n);
+      assign out_is[n] = out_batch_q == BATCH_BITS'(current_q + n);
+    end
+
+    assign keep = out_valid_q && !transfer[p];
+    assign remain = load ? count > 4'd1 : count != 4'd0;
+
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        out_current_q <= 1'b0;
+        out_next_q <= 1'b0;
+        oldest_valid_q <= 1'b0;
+      end else begin
+        if (load) begin
+          out_current_q <= batch_done ? head_is[1] : head_is[0];
+          out_next_q <= batch_done ? head_is[2] : head_is[1];
+        end else begin
+          out_current_q <= keep && (batch_done ? out_is[1] : out_is[0]);
+          out_next_q <= keep && (batch_done ? out_is[2] : out_is[1]);
+        end
+        oldest_valid_q <= load || keep || remain || grant_count_q[p] != 2'd0;
+      end
+    end
+
+    // batch of the oldest ray of the lane that has not transferred
+    always_ff @(posedge core_clk) begin
+      if (load) begin
+        oldest_batch_q <= head_batch;
+      end else if (keep) begin
+        oldest_batch_q <= out_batch_q;
+      end else if (remain) begin
+        oldest_batch_q <= head_batch;
+      end else begin
+        oldest_batch_q <= grant_batch_q;
+      end
+    end
+
+    assign out_current[p] = out_current_q;
+    assign out_next[p] = out_next_q;
+    assign holds_current[p] = oldest_valid_q && oldest_batch_q == current_q;
+    assign trv_ray_data[p*RAY_WIDTH +: RAY_WIDTH] = out_data_q;
+    assign tickets[p] = count;
+
+    // Room for the next decision, from the ticket count that it will see.
+    // The lane that trails by a cycle at full load holds one ray more than
+    // the other, so a count from an earlier cycle would skip its requests.
+    assign room_two[p] = room_two_q;
+    assign room_one[p] = room_one_q;
+  end
+
+  // Lane ordering. Each term of a lane's valid depends on registers and at
+  // most the other lane's ready, sorted by the class of the ray at its head,
+  // so the valid-ready logic has no loop even in structure.
+  logic [1:0] current;
+  logic [1:0] next;
+  logic [1:0] opens;
+  logic [1:0] middle;
+  logic [1:0] closes_batch;
+  logic [1:0] opens_next;
+  logic [1:0] ends_current;
+
+  for (genvar p = 0; p < 2; p++) begin : g_class
+    assign current[p] = out_current[p];
+    assign next[p] = out_next[p];
+    assign opens[p] = current[p] && out_first[p];
+    assign middle[p] = current[p] && !out_first[p] && !out_last[p];
+    assign closes_batch[p] = current[p] && !out_first[p] && out_last[p];
+    assign opens_next[p] = next[p] && out_first[p];
+    assign ends_current[p] = current[p] && out_last[p];
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : g_valid
+    localparam int O = 1 - p;
+    logic middle_valid;
+    logic last_valid;
+    logic next_valid;
+
+    // a middle ray may join the first ray of its batch in one cycle
+    assign middle_valid = middle[p] && (first_done_q || (opens[O] && trv_ray_ready[O]));
+
+    // The last ray waits until the other lane holds nothing else of its
+    // batch. It never shares a cycle with another ray of the batch, so at
+    // full load the lanes settle one cycle apart and the last ray of lane 1
+    // meets the first ray of the next batch on lane 0.
+    assign last_valid = closes_batch[p] && !holds_current[O];
+
+    // the first ray of the next batch may join the last ray of this one
+    assign next_valid = opens_next[p] && trv_ray_ready[O] &&
+                        ((closes_batch[O] && !holds_current[p]) || (opens[O] && out_last[O]));
+
+    assign trv_ray_valid[p] = opens[p] || middle_valid || last_valid || next_valid;
+  end
+
+  assign transfer = trv_ray_valid & trv_ray_ready;
+  assign batch_done = (transfer[0] && ends_current[0]) || (transfer[1] && ends_current[1]);
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      current_q <= '0;
+      first_done_q <= 1'b0;
+    end else if (batch_done) begin
+      current_q <= current_q + 1'b1;
+      first_done_q <= (transfer[0] && opens_next[0]) || (transfer[1] && opens_next[1]);
+    end else if ((transfer[0] && opens[0]) || (transfer[1] && opens[1])) begin
+      first_done_q <= 1'b1;
+    end
+  end
+
+  // Pads are asked for when a lane is about to run dry and the open batch
+  // has nothing left to request, or, with no batch open, nothing of either
+  // kind is readable.
+  logic [1:0] pad_request_q;
+  logic [1:0] lane_low;
+  logic       nothing_readable;
+
+  assign nothing_readable = total[0] == '0 && total[1] == '0;
+
+  assign lane_low[0] = 4'(tickets[0]) + 4'(out_valid[0]) < 4'd4;
+  assign lane_low[1] = 4'(tickets[1]) + 4'(out_valid[1]) < 4'd4;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      pad_request_q <= '0;
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        pad_request_q[k] <= |lane_low && (batch_open_q ? batch_kind_q == 1'(k) && total[k] <= TOTAL_BITS'(1) : nothing_readable);
+      end
+    end
+  end
+
+  assign pad_request = pad_request_q;
+
+endmodule
