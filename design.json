@@ -32,7 +32,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=tail", "+test=one_quadrant", "+test=core_reset", "+test=sync_warps", "+test=one_bank", "+test=odd_warps", "+test=ring_reset", "+test=lane_stall", "+test=wrap", "+test=alternating"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/rqb_ref_pkg.sv",

@@ -1,0 +1,1756 @@
+`timescale 1ns/1ps
+
+module rqb_tb;
+
+  import rqb_ref_pkg::*;
+
+  localparam int KIND_RANDOM = 0;
+  localparam int KIND_ALTERNATE = 1;
+  localparam int KIND_ZERO = 2;
+  localparam int KIND_ONE = 3;
+  localparam int KIND_WARP = 4;
+
+  localparam int DEST_RANDOM = 0;
+  localparam int DEST_SELF = 1;
+  localparam int DEST_FIXED = 2;
+
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_LOW = 2;
+
+  localparam int RESET = 0;
+  localparam int WAKING = 1;
+  localparam int RUNNING = 2;
+
+  localparam int HOST_IDLE = 0;
+  localparam int HOST_HEADER = 1;
+  localparam int HOST_DATA = 2;
+  localparam int HOST_REPLY = 3;
+
+  // register addresses
+  localparam logic [7:0] ID = 8'h00;
+  localparam logic [7:0] CONTROL = 8'h01;
+  localparam logic [7:0] PAD_TIMEOUT = 8'h02;
+  localparam logic [7:0] BATCH_IDLE = 8'h03;
+  localparam logic [7:0] STRAY_COUNT = 8'h04;
+  localparam logic [7:0] LATENCY_BANK0 = 8'h05;
+  localparam logic [7:0] RAYS_IN = 8'h09;
+  localparam logic [7:0] RAYS_OUT = 8'h0a;
+  localparam logic [7:0] RESULTS_OUT = 8'h0b;
+  localparam logic [7:0] BATCHES_OUT = 8'h0c;
+  localparam logic [7:0] OVERRUN_COUNT = 8'h0d;
+  localparam logic [7:0] SCRATCH = 8'h0e;
+  localparam logic [7:0] RAYS_WRITTEN = 8'h01;
+  localparam logic [7:0] RAYS_READ = 8'h02;
+  localparam logic [7:0] SLOTS_FREED = 8'h03;
+  localparam logic [7:0] RING0_STATUS = 8'h04;
+  localparam logic [7:0] BANK_SCRATCH = 8'h06;
+
+  // clocks, resets and ports
+  real period_ns = 1.0;
+  real ring_period_ns = 5.0;
+  real ring_phase_ns = 2.75;
+  string test = "workload";
+  longint limit_cycles = 200000;
+
+  logic core_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic core_rst_at_edge = 1'b0;
+  logic ring_rst_at_edge = 1'b0;
+
+  logic [3:0] query_valid = '0;
+  logic [289:0] query_data [4];
+  logic [3:0] credit_valid;
+  logic [2:0] credit_slot [4];
+  logic [3:0] result_valid;
+  logic [151:0] result_data [4];
+
+  logic [1:0] ray_valid;
+  logic [1:0] ray_ready = '0;
+  logic [267:0] ray_data [2];
+  logic [1:0] trv_result_valid = '0;
+  logic [1:0] trv_result_ready;
+  logic [139:0] trv_result_data [2];
+
+  logic csr_in_valid = 1'b0;
+  logic [15:0] csr_in_data = '0;
+  logic csr_in_ready;
+  logic csr_out_valid;
+  logic [15:0] csr_out_data;
+  logic csr_out_ready = 1'b0;
+  logic [4:0] scan_out;
+
+  rqb_top dut (
+    .core_clk(core_clk),
+    .ring_clk(ring_clk),
+    .core_rst_n(core_rst_n),
+    .ring_rst_n(ring_rst_n),
+    .q0_query_valid(query_valid[0]),
+    .q0_query_data(query_data[0]),
+    .q0_credit_valid(credit_valid[0]),
+    .q0_credit_slot(credit_slot[0]),
+    .q0_result_valid(result_valid[0]),
+    .q0_result_data(result_data[0]),
+    .q1_query_valid(query_valid[1]),
+    .q1_query_data(query_data[1]),
+    .q1_credit_valid(credit_valid[1]),
+    .q1_credit_slot(credit_slot[1]),
+    .q1_result_valid(result_valid[1]),
+    .q1_result_data(result_data[1]),
+    .q2_query_valid(query_valid[2]),
+    .q2_query_data(query_data[2]),
+    .q2_credit_valid(credit_valid[2]),
+    .q2_credit_slot(credit_slot[2]),
+    .q2_result_valid(result_valid[2]),
+    .q2_result_data(result_data[2]),
+    .q3_query_valid(query_valid[3]),
+    .q3_query_data(query_data[3]),
+    .q3_credit_valid(credit_valid[3]),
+    .q3_credit_slot(credit_slot[3]),
+    .q3_result_valid(result_valid[3]),
+    .q3_result_data(result_data[3]),
+    .trv0_ray_valid(ray_valid[0]),
+    .trv0_ray_ready(ray_ready[0]),
+    .trv0_ray_data(ray_data[0]),
+    .trv0_result_valid(trv_result_valid[0]),
+    .trv0_result_ready(trv_result_ready[0]),
+    .trv0_result_data(trv_result_data[0]),
+    .trv1_ray_valid(ray_valid[1]),
+    .trv1_ray_ready(ray_ready[1]),
+    .trv1_ray_data(ray_data[1]),
+    .trv1_result_valid(trv_result_valid[1]),
+    .trv1_result_ready(trv_result_ready[1]),
+    .trv1_result_data(trv_result_data[1]),
+    .csr_in_valid(csr_in_valid),
+    .csr_in_data(csr_in_data),
+    .csr_in_ready(csr_in_ready),
+    .csr_out_valid(csr_out_valid),
+    .csr_out_data(csr_out_data),
+    .csr_out_ready(csr_out_ready),
+    .scan_en(1'b0),
+    .scan_mode(1'b0),
+    .scan_in(5'b0),
+    .scan_out(scan_out)
+  );
+
+  always @(posedge core_clk)
+    core_rst_at_edge = core_rst_n;
+
+  // core domain state
+  event cycle_done;
+  longint cycle_count;
+  int phase = -1;
+  longint release_cycle;
+  longint ready_early = -1;
+  bit wake_reported;
+  bit initial_checked;
+
+  // quadrant partners
+  int gen_rate [4];
+  int gen_warp_min [4];
+  int gen_warp_max [4];
+  int gen_lone_pct [4];
+  int gen_kind [4];
+  int gen_dest [4];
+  int gen_dest_value [4];
+  int gen_gap_min [4];
+  int gen_gap_max [4];
+  int gen_open_pct [4];
+  bit gen_sync;
+  bit traffic_on;
+
+  typedef struct {
+    int size;
+    int kind;
+    int dest;
+  } warp_plan_t;
+  warp_plan_t plan [4][$];
+
+  int seq [4];
+  int warp_left [4];
+  int warp_kind_now [4];
+  int gen_kind_now [4];
+  int warp_dest_now [4];
+  int warp_id_now [4];
+  int warp_instance_now [4];
+  bit warp_open_now [4];
+  bit warp_random_now [4];
+  int gap_left [4];
+  int alternate [4];
+  int warp_count;
+  bit overrun_request [4];
+  int overruns_sent;
+  longint first_send [4];
+  int sync_groups [$];
+
+  // traversal partner
+  int ready_mode [2];
+  int ready_pct [2];
+  int lat_min = 100;
+  int lat_max = 200;
+  int result_lane_mode;
+  int dup_same_pct;
+  int dup_next_pct;
+  longint burst_until = -1;
+  int hold_mask;
+  longint hold_from;
+  int hold_cycles;
+  logic [139:0] due [longint][$];
+  logic [139:0] lane_queue [2][$];
+  bit offer_valid [2];
+  logic [139:0] offer_data [2];
+  bit dup_pending [2];
+  logic [139:0] dup_data [2];
+  int stray_tags [$];
+
+  // register ring host
+  typedef struct {
+    bit write;
+    int hop;
+    logic [1:0] reserved;
+    logic [7:0] address;
+    logic [15:0] data;
+  } csr_request_t;
+
+  typedef struct {
+    logic [15:0] header;
+    logic [15:0] data;
+    bit lost;
+  } csr_reply_t;
+
+  csr_request_t csr_requests [$];
+  csr_reply_t csr_replies [int];
+  int csr_tickets;
+  int csr_served;
+  int csr_done;
+  int host_state = HOST_IDLE;
+  csr_request_t host_request;
+  int host_ticket;
+  int host_wait;
+  bit out_second;
+  logic [15:0] out_header;
+  int out_ready_pct = 100;
+  int cancel_ticket = -1;
+  event csr_data_taken;
+  int core_reset_ring_edges;
+  int ring_release_edges = -1;
+  bit ring_waiting_since_release;
+
+  bit cancel_done;
+  bit first_done;
+  logic [15:0] first_value;
+  int cancel_hop;
+  logic [7:0] cancel_address;
+  logic [15:0] cancel_data;
+  bit cancel_write;
+  csr_reply_t cancel_reply;
+
+  // figures
+  longint snap_cycle;
+  longint snap_taken;
+  longint snap_rays;
+  longint snap_results;
+  longint snap_starved [2][2];
+  int dup_same_sent;
+  int dup_next_sent;
+  int strays_sent;
+  longint credit_starved [4];
+  longint shadow_wait;
+  int shadow_starved;
+  longint snap_credit_starved [4];
+
+  // top-level flow
+  initial begin : main
+    int seed_value;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test));
+    seed_value = 1;
+    for (int i = 0; i < test.len(); i++)
+      seed_value = seed_value * 31 + int'(test[i]);
+    void'($value$plusargs("seed=%d", seed_value));
+    rqb_ref_pkg::seed = 32'h9e37_79b9 ^ seed_value;
+    if (rqb_ref_pkg::seed == 0)
+      rqb_ref_pkg::seed = 1;
+    ring_phase_ns = 2.0 * period_ns + period_ns * (0.62 + 0.26 * real'(range(0, 100)) / 100.0);
+    init_bench();
+    $display("rqb_tb: test %s, seed %0d, core period %0.3f ns, ring period %0.3f ns", test, seed_value, period_ns, ring_period_ns);
+
+    fork
+      forever #(period_ns / 2.0) core_clk = ~core_clk;
+      begin
+        #(ring_phase_ns);
+        forever begin
+          ring_clk = 1'b1;
+          #(ring_period_ns / 2.0);
+          ring_clk = 1'b0;
+          #(ring_period_ns / 2.0);
+        end
+      end
+      core_domain();
+      ring_domain();
+      watchdog();
+    join_none
+
+    case (test)
+      "workload": test_workload();
+      "tail": test_tail();
+      "one_quadrant": test_one_quadrant();
+      "core_reset": test_core_reset();
+      "sync_warps": test_sync_warps();
+      "one_bank": test_one_bank();
+      "odd_warps": test_odd_warps();
+      "ring_reset": test_ring_reset();
+      "lane_stall": test_lane_stall();
+      "wrap": test_wrap();
+      "alternating": test_alternating();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+  // every variable set here, since gate-level runs start the bench's variables at random
+  task automatic init_bench();
+    rqb_ref_pkg::init();
+    core_clk = 1'b0;
+    ring_clk = 1'b0;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    core_rst_at_edge = 1'b0;
+    ring_rst_at_edge = 1'b0;
+    query_valid = '0;
+    ray_ready = '0;
+    trv_result_valid = '0;
+    csr_in_valid = 1'b0;
+    csr_in_data = '0;
+    csr_out_ready = 1'b0;
+    limit_cycles = 200000;
+    cycle_count = 0;
+    phase = -1;
+    release_cycle = 0;
+    ready_early = -1;
+    wake_reported = 0;
+    initial_checked = 0;
+    gen_sync = 0;
+    traffic_on = 0;
+    warp_count = 0;
+    overruns_sent = 0;
+    sync_groups.delete();
+    for (int n = 0; n < 4; n++) begin
+      query_data[n] = '0;
+      gen_rate[n] = 0;
+      gen_warp_min[n] = 32;
+      gen_warp_max[n] = 32;
+      gen_lone_pct[n] = 0;
+      gen_kind[n] = KIND_RANDOM;
+      gen_dest[n] = DEST_RANDOM;
+      gen_dest_value[n] = 0;
+      gen_gap_min[n] = 0;
+      gen_gap_max[n] = 0;
+      gen_open_pct[n] = 0;
+      plan[n].delete();
+      seq[n] = 0;
+      warp_left[n] = 0;
+      warp_kind_now[n] = 0;
+      gen_kind_now[n] = KIND_RANDOM;
+      warp_dest_now[n] = 0;
+      warp_id_now[n] = 0;
+      warp_instance_now[n] = 0;
+      warp_open_now[n] = 0;
+      warp_random_now[n] = 0;
+      gap_left[n] = 0;
+      alternate[n] = 0;
+      overrun_request[n] = 0;
+      first_send[n] = -1;
+      credit_starved[n] = 0;
+      snap_credit_starved[n] = 0;
+    end
+    for (int l = 0; l < 2; l++) begin
+      ready_mode[l] = READY_ALWAYS;
+      ready_pct[l] = 100;
+      trv_result_data[l] = '0;
+      lane_queue[l].delete();
+      offer_valid[l] = 0;
+      offer_data[l] = '0;
+      dup_pending[l] = 0;
+      dup_data[l] = '0;
+      snap_starved[l][0] = 0;
+      snap_starved[l][1] = 0;
+    end
+    lat_min = 100;
+    lat_max = 200;
+    result_lane_mode = 0;
+    dup_same_pct = 0;
+    dup_next_pct = 0;
+    burst_until = -1;
+    hold_mask = 0;
+    hold_from = 0;
+    hold_cycles = 0;
+    due.delete();
+    stray_tags.delete();
+    csr_requests.delete();
+    csr_replies.delete();
+    csr_tickets = 0;
+    csr_served = 0;
+    csr_done = 0;
+    host_state = HOST_IDLE;
+    host_request = '{default: 0};
+    host_ticket = 0;
+    host_wait = 0;
+    out_second = 0;
+    out_header = '0;
+    out_ready_pct = 100;
+    cancel_ticket = -1;
+    core_reset_ring_edges = 0;
+    ring_release_edges = -1;
+    ring_waiting_since_release = 0;
+    cancel_done = 0;
+    first_done = 0;
+    first_value = '0;
+    cancel_write = 0;
+    cancel_reply = '{default: 0};
+    cancel_hop = 0;
+    cancel_address = '0;
+    cancel_data = '0;
+    snap_cycle = 0;
+    snap_taken = 0;
+    snap_rays = 0;
+    snap_results = 0;
+    dup_same_sent = 0;
+    dup_next_sent = 0;
+    strays_sent = 0;
+    shadow_wait = 0;
+    shadow_starved = 0;
+  endtask
+
+  task automatic watchdog();
+    forever begin
+      @(cycle_done);
+      if (cycle_count > limit_cycles) begin
+        fail($sformatf("watchdog: the run passed %0d cycles", limit_cycles));
+        finish_run();
+      end
+      if (errors > 200)
+        finish_run();
+    end
+  endtask
+
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", cycle_count);
+    $display("rqb_tb: %0d queries taken, %0d rays, %0d results, %0d batches (%0d short), %0d core resets",
+             total_taken, total_rays, total_results, batches.size(), short_batches, resets);
+    if (strays_sent + dup_same_sent + dup_next_sent > 0)
+      $display("rqb_tb: %0d strays injected, %0d duplicates on the other lane in the same cycle, %0d in the next cycle",
+               strays_sent, dup_same_sent, dup_next_sent);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in test %s", errors, test);
+    $finish;
+  endtask
+
+  // core domain: inputs change after the falling edge, outputs are read once they settle
+  task automatic core_domain();
+    forever begin
+      @(negedge core_clk);
+      cycle_count++;
+      rqb_ref_pkg::cycle = cycle_count;
+      drive_ready();
+      #(period_ns * 0.05);
+      core_cycle();
+      -> cycle_done;
+    end
+  endtask
+
+  task automatic drive_ready();
+    for (int l = 0; l < 2; l++) begin
+      case (ready_mode[l])
+        READY_ALWAYS: ray_ready[l] = 1'b1;
+        READY_RANDOM: ray_ready[l] = chance(ready_pct[l]);
+        default: ray_ready[l] = 1'b0;
+      endcase
+      if (!core_rst_n)
+        ray_ready[l] = chance(50);
+    end
+  endtask
+
+  task automatic core_cycle();
+    if (!core_rst_n) begin
+      if (phase != RESET) begin
+        phase = RESET;
+        if (host_state != HOST_IDLE)
+          cancel_ticket = host_ticket;
+        rqb_ref_pkg::core_reset();
+        partners_reset();
+      end
+      if (!core_rst_at_edge && (resets > 1 || cycle_count > 8))
+        check_quiet("while core_rst_n is asserted");
+      drive_junk();
+      return;
+    end
+
+    if (phase == RESET) begin
+      phase = WAKING;
+      release_cycle = cycle_count;
+      ready_early = -1;
+      wake_reported = 0;
+      initial_checked = 0;
+      rqb_ref_pkg::core_release();
+      query_valid = '0;
+      trv_result_valid = '0;
+    end
+
+    if (phase == WAKING) begin
+      check_quiet_outputs("between the release of core_rst_n and cycle 1");
+      if (trv_result_ready != 2'b00 && ready_early < 0)
+        ready_early = cycle_count;
+      for (int n = 0; n < 4; n++)
+        if (credit_valid[n])
+          credit(n, int'(credit_slot[n]));
+      if (first_credit >= 0) begin
+        phase = RUNNING;
+        if (ready_early >= 0 && ready_early < cycle0)
+          fail($sformatf("trv_result_ready high %0d cycles before cycle 0", cycle0 - ready_early));
+        $display("rqb_tb: cycle 0 is %0d cycles after the release of core_rst_n", cycle0 - release_cycle);
+      end else if (cycle_count - release_cycle > 64 && !wake_reported) begin
+        fail("no initial credit within 64 cycles of the release of core_rst_n");
+        wake_reported = 1;
+      end
+      return;
+    end
+
+    for (int n = 0; n < 4; n++)
+      if (result_valid[n])
+        delivered(n, result_data[n]);
+
+    lanes(ray_valid, ray_ready, ray_data[0], ray_data[1]);
+    while (moved_ids.size() > 0)
+      schedule_result(moved_ids.pop_front());
+
+    drive_results();
+    drive_queries();
+
+    for (int n = 0; n < 4; n++)
+      if (credit_valid[n])
+        credit(n, int'(credit_slot[n]));
+
+    if (!initial_checked && cycle_count >= first_credit + QUEUE_ENTRIES) begin
+      initial_checked = 1;
+      for (int n = 0; n < 4; n++)
+        if (initial_credits[n] != QUEUE_ENTRIES)
+          fail($sformatf("quadrant %0d got %0d initial credits, expected %0d", n, initial_credits[n], QUEUE_ENTRIES));
+    end
+
+    for (int n = 0; n < 4; n++) begin
+      result_queue_bound : assert (pending(n) <= RESULT_PENDING_LIMIT)
+        else fail($sformatf("quadrant %0d: %0d results taken and not delivered, over the result queue's %0d plus two in flight",
+                            n, pending(n), RESULT_ENTRIES));
+    end
+  endtask
+
+  task automatic check_quiet_outputs(string when);
+    for (int n = 0; n < 4; n++) begin
+      if (credit_valid[n] && phase == RESET)
+        fail($sformatf("quadrant %0d: credit %s", n, when));
+      if (result_valid[n])
+        fail($sformatf("quadrant %0d: result %s", n, when));
+    end
+    for (int l = 0; l < 2; l++)
+      if (ray_valid[l])
+        fail($sformatf("lane %0d: ray offered %s", l, when));
+  endtask
+
+  task automatic check_quiet(string when);
+    check_quiet_outputs(when);
+    if (trv_result_ready != 2'b00)
+      fail($sformatf("trv_result_ready %b %s", trv_result_ready, when));
+  endtask
+
+  // partners in reset keep driving, and the batcher must ignore them
+  task automatic drive_junk();
+    for (int n = 0; n < 4; n++) begin
+      query_valid[n] = chance(50);
+      if (query_valid[n]) begin
+        query_data[n] = make_query(n, int'(random32() & 1), n, 255, 1'b1);
+        query_sent(n, query_data[n], 1'b0, -1);
+      end
+    end
+    for (int l = 0; l < 2; l++) begin
+      trv_result_valid[l] = chance(50);
+      trv_result_data[l] = {random32(), random32(), random32(), random32(), random32()};
+    end
+  endtask
+
+  task automatic partners_reset();
+    for (int n = 0; n < 4; n++) begin
+      warp_left[n] = 0;
+      gap_left[n] = 0;
+      plan[n].delete();
+      overrun_request[n] = 0;
+      first_send[n] = -1;
+    end
+    due.delete();
+    for (int l = 0; l < 2; l++) begin
+      lane_queue[l].delete();
+      offer_valid[l] = 0;
+      dup_pending[l] = 0;
+    end
+    burst_until = -1;
+    hold_mask = 0;
+    lanes_idle();
+  endtask
+
+  // quadrants
+  function automatic logic [289:0] make_query(int n, int kind, int dest, int warp_id, bit last);
+    logic [289:0] q;
+    logic [31:0] address = random32();
+    for (int w = 0; w < 8; w++)
+      q[w*32 +: 32] = random32();
+    q[31:0] = {n[1:0], seq[n][29:0]};
+    seq[n]++;
+    q[256] = kind[0];
+    q[280:257] = {dest[1:0], address[21:0]};
+    q[288:281] = warp_id[7:0];
+    q[289] = last;
+    return q;
+  endfunction
+
+  function automatic int pick_kind(int n, int mode);
+    case (mode)
+      KIND_ALTERNATE: begin
+        alternate[n] ^= 1;
+        return alternate[n];
+      end
+      KIND_ZERO: return 0;
+      KIND_ONE: return 1;
+      KIND_WARP: return warp_kind_now[n];
+      default: return int'(random32() & 1);
+    endcase
+  endfunction
+
+  task automatic start_warp(int n, int size, int kind_mode, int dest_mode, int dest_value, bit open_end);
+    warp_left[n] = size;
+    warp_id_now[n] = (warp_id_now[n] + 1) % 256;
+    warp_count++;
+    warp_instance_now[n] = warp_count;
+    warp_open_now[n] = open_end;
+    warp_kind_now[n] = int'(random32() & 1);
+    gen_kind_now[n] = kind_mode;
+    warp_dest_now[n] = dest_mode == DEST_FIXED ? dest_value : -1;
+    warp_random_now[n] = dest_mode == DEST_RANDOM;
+    if (dest_mode == DEST_SELF)
+      warp_dest_now[n] = n;
+  endtask
+
+  task automatic send_ray(int n);
+    int kind = pick_kind(n, gen_kind_now[n]);
+    int dest = warp_random_now[n] ? range(0, 3) : warp_dest_now[n];
+    bit last = warp_left[n] == 1 && !warp_open_now[n];
+    query_valid[n] = 1'b1;
+    query_data[n] = make_query(n, kind, dest, warp_id_now[n], last);
+    query_sent(n, query_data[n], 1'b1, warp_instance_now[n]);
+    if (first_send[n] < 0)
+      first_send[n] = cycle_count;
+    warp_left[n]--;
+    if (warp_left[n] == 0)
+      gap_left[n] = range(gen_gap_min[n], gen_gap_max[n]);
+  endtask
+
+  task automatic drive_queries();
+    bit sync_go = gen_sync && traffic_on;
+    for (int n = 0; n < 4; n++)
+      if (warp_left[n] != 0 || gap_left[n] != 0 || credits_held[n] == 0 || plan[n].size() != 0 || gen_rate[n] == 0)
+        sync_go = 0;
+
+    for (int n = 0; n < 4; n++) begin
+      query_valid[n] = 1'b0;
+      if (credits_held[n] == 0 && traffic_on && gen_rate[n] == 100 && gap_left[n] == 0)
+        credit_starved[n]++;
+      if (overrun_request[n] && credits_held[n] == 0) begin
+        // a lone warp of its own, so that the dropped query cannot join a warp
+        overrun_request[n] = 0;
+        overruns_sent++;
+        warp_count++;
+        query_valid[n] = 1'b1;
+        query_data[n] = make_query(n, int'(random32() & 1), n, (warp_id_now[n] + 128) % 256, 1'b1);
+        query_sent(n, query_data[n], 1'b0, warp_count);
+      end else if (warp_left[n] > 0) begin
+        if (credits_held[n] > 0 && chance(gen_rate[n] == 0 ? 100 : gen_rate[n]))
+          send_ray(n);
+      end else if (gap_left[n] > 0) begin
+        gap_left[n]--;
+      end else if (plan[n].size() > 0) begin
+        if (credits_held[n] > 0) begin
+          warp_plan_t p = plan[n].pop_front();
+          start_warp(n, p.size, p.kind < 0 ? KIND_RANDOM : (p.kind == 0 ? KIND_ZERO : KIND_ONE),
+                     p.dest < 0 ? DEST_RANDOM : DEST_FIXED, p.dest, 1'b0);
+          send_ray(n);
+        end
+      end else if (traffic_on && gen_rate[n] > 0 && credits_held[n] > 0) begin
+        if (gen_sync ? sync_go : chance(gen_rate[n])) begin
+          int size = chance(gen_lone_pct[n]) ? 1 : range(gen_warp_min[n], gen_warp_max[n]);
+          start_warp(n, size, gen_kind[n], gen_dest[n], gen_dest_value[n], chance(gen_open_pct[n]));
+          send_ray(n);
+        end
+      end
+    end
+    if (sync_go)
+      for (int n = 0; n < 4; n++)
+        sync_groups.push_back(warp_instance_now[n]);
+  endtask
+
+  // traversal
+  task automatic schedule_result(int id);
+    logic [139:0] result;
+    longint when = cycle_count + range(lat_min, lat_max);
+    int tag = queries[id].tag;
+    int ring = ring_of(tag);
+    result = {hit_of(queries[id].data[255:0]), tag[9:0]};
+    if (burst_until > cycle_count && when < burst_until)
+      when = burst_until;
+    if (hold_mask[ring] && cycle_count >= hold_from) begin
+      hold_mask[ring] = 1'b0;
+      when = cycle_count + hold_cycles;
+      $display("rqb_tb: holding the result of %s for %0d cycles", tag_text(tag), hold_cycles);
+    end
+    due[when].push_back(result);
+  endtask
+
+  function automatic int result_lane();
+    case (result_lane_mode)
+      1: return 0;
+      2: return 1;
+      default: return int'(random32() & 1);
+    endcase
+  endfunction
+
+  function automatic bit traversal_empty();
+    return due.size() == 0 && lane_queue[0].size() == 0 && lane_queue[1].size() == 0 && !offer_valid[0] && !offer_valid[1]
+           && stray_tags.size() == 0;
+  endfunction
+
+  task automatic drive_results();
+    if (due.exists(cycle_count)) begin
+      foreach (due[cycle_count][k]) begin
+        int lane = result_lane();
+        lane_queue[lane].push_back(due[cycle_count][k]);
+      end
+      due.delete(cycle_count);
+    end
+
+    for (int l = 0; l < 2; l++) begin
+      if (!offer_valid[l]) begin
+        if (dup_pending[l] && trv_result_ready[l]) begin
+          offer_valid[l] = 1;
+          offer_data[l] = dup_data[l];
+        end else if (stray_tags.size() > 0 && trv_result_ready[l]) begin
+          int tag = stray_tags.pop_front();
+          offer_valid[l] = 1;
+          offer_data[l] = {random32(), random32(), random32(), random32(), random32()};
+          offer_data[l][9:0] = tag[9:0];
+          strays_sent++;
+        end else if (lane_queue[l].size() > 0) begin
+          offer_valid[l] = 1;
+          offer_data[l] = lane_queue[l].pop_front();
+        end
+      end
+      dup_pending[l] = 0;
+    end
+
+    // the same slot on both lanes in one cycle: lane 1's copy is stray
+    if (dup_same_pct > 0 && offer_valid[0] && !offer_valid[1] && trv_result_ready == 2'b11 && tag_owner.exists(int'(offer_data[0][9:0]))
+        && chance(dup_same_pct)) begin
+      offer_valid[1] = 1;
+      offer_data[1] = {~offer_data[0][139:10], offer_data[0][9:0]};
+      dup_same_sent++;
+    end
+
+    for (int l = 0; l < 2; l++) begin
+      trv_result_valid[l] = offer_valid[l];
+      trv_result_data[l] = offer_valid[l] ? offer_data[l] : '0;
+    end
+
+    for (int l = 0; l < 2; l++) begin
+      if (offer_valid[l] && trv_result_ready[l]) begin
+        bit genuine = result_taken(l, offer_data[l]);
+        offer_valid[l] = 0;
+        if (genuine && dup_next_pct > 0 && chance(dup_next_pct)) begin
+          dup_pending[l] = 1;
+          dup_next_sent++;
+          dup_data[l] = {offer_data[l][139:10] ^ 130'h1, offer_data[l][9:0]};
+        end
+      end
+    end
+  endtask
+
+  // register ring host
+  task automatic ring_domain();
+    forever begin
+      @(negedge ring_clk);
+      ring_drive();
+      #(ring_period_ns / 2.0 - 0.02);
+      ring_sample();
+    end
+  endtask
+
+  always @(posedge ring_clk) begin
+    ring_rst_at_edge = ring_rst_n;
+    if (!core_rst_n)
+      core_reset_ring_edges++;
+    else
+      core_reset_ring_edges = 0;
+  end
+
+  task automatic host_abort();
+    if (host_state != HOST_IDLE) begin
+      csr_reply_t r;
+      r.header = '0;
+      r.data = '0;
+      r.lost = 1;
+      csr_replies[host_ticket] = r;
+      csr_done++;
+      host_state = HOST_IDLE;
+    end
+    out_second = 0;
+  endtask
+
+  task automatic ring_drive();
+    if (!ring_rst_n) begin
+      host_abort();
+      csr_in_valid = 1'b0;
+      csr_out_ready = chance(50);
+      return;
+    end
+    if (host_state == HOST_IDLE && csr_requests.size() > 0) begin
+      host_request = csr_requests.pop_front();
+      csr_served++;
+      host_ticket = csr_served;
+      host_state = HOST_HEADER;
+      host_wait = 0;
+    end
+    csr_in_valid = host_state == HOST_HEADER || host_state == HOST_DATA;
+    if (host_state == HOST_HEADER)
+      csr_in_data = {host_request.write, 2'b00, host_request.hop[2:0], host_request.reserved, host_request.address};
+    else if (host_state == HOST_DATA)
+      csr_in_data = host_request.data;
+    csr_out_ready = chance(out_ready_pct);
+  endtask
+
+  task automatic ring_sample();
+    if (!ring_rst_n) begin
+      if (!ring_rst_at_edge) begin
+        if (csr_in_ready)
+          fail("csr_in_ready high while ring_rst_n is asserted");
+        if (csr_out_valid)
+          fail("csr_out_valid high while ring_rst_n is asserted");
+      end
+      host_abort();
+      ring_release_edges = 0;
+      ring_waiting_since_release = 0;
+      return;
+    end
+
+    if (core_reset_ring_edges >= 3 && csr_in_ready)
+      fail($sformatf("csr_in_ready high %0d ring cycles into the core reset", core_reset_ring_edges));
+
+    if (ring_release_edges >= 0) begin
+      ring_release_edges++;
+      if (ring_release_edges == 1)
+        ring_waiting_since_release = host_state == HOST_HEADER;
+    end
+
+    if (csr_in_valid && csr_in_ready) begin
+      if (host_state == HOST_HEADER) begin
+        if (ring_release_edges >= 0) begin
+          if (ring_waiting_since_release && core_rst_n && ring_release_edges > 5)
+            fail($sformatf("first packet after the ring reset taken only %0d ring cycles after the release", ring_release_edges));
+          ring_release_edges = -1;
+        end
+        host_state = HOST_DATA;
+      end else begin
+        host_state = HOST_REPLY;
+        host_wait = 0;
+        -> csr_data_taken;
+      end
+    end
+
+    if (csr_out_valid && csr_out_ready) begin
+      if (!out_second) begin
+        out_header = csr_out_data;
+        out_second = 1;
+      end else begin
+        out_second = 0;
+        if (host_state != HOST_REPLY) begin
+          fail($sformatf("register ring: packet %04x %04x left the ring with no request in flight", out_header, csr_out_data));
+        end else begin
+          csr_reply_t r;
+          check_reply(out_header, csr_out_data);
+          r.header = out_header;
+          r.data = csr_out_data;
+          r.lost = 0;
+          csr_replies[host_ticket] = r;
+          csr_done++;
+          host_state = HOST_IDLE;
+        end
+      end
+    end
+
+    if (host_state == HOST_REPLY && core_rst_n) begin
+      host_wait++;
+      if (host_wait > 400) begin
+        fail($sformatf("register ring: no reply to %s of hop %0d address %02x within 400 ring cycles",
+                       host_request.write ? "write" : "read", host_request.hop, host_request.address));
+        host_abort();
+      end
+    end
+  endtask
+
+  task automatic check_reply(logic [15:0] header, logic [15:0] data);
+    string what = $sformatf("register ring: %s of hop %0d address %02x", host_request.write ? "write" : "read",
+                            host_request.hop, host_request.address);
+    if (header[15] != host_request.write || header[7:0] != host_request.address || header[9:8] != host_request.reserved)
+      fail($sformatf("%s came back with header %04x", what, header));
+    if (header[13]) begin
+      if (cancel_ticket != host_ticket)
+        fail($sformatf("%s came back with error set, and no core reset met it", what));
+      if (!header[14])
+        fail($sformatf("%s came back with error set and done clear", what));
+      if (!host_request.write && data != 16'h0000)
+        fail($sformatf("%s was cancelled and carries data %04x", what, data));
+    end else if (host_request.hop <= 4) begin
+      if (!header[14] || header[12:10] != 3'd0)
+        fail($sformatf("%s came back with header %04x, expected done set and hop count 0", what, header));
+      if (host_request.write && data != host_request.data)
+        fail($sformatf("%s came back with data %04x, sent %04x", what, data, host_request.data));
+    end else begin
+      if (header[14] || header[12:10] != 3'(host_request.hop - 5))
+        fail($sformatf("%s came back with header %04x, expected done clear and hop count %0d", what, header, host_request.hop - 5));
+      if (data != host_request.data)
+        fail($sformatf("%s came back with data %04x, sent %04x", what, data, host_request.data));
+    end
+  endtask
+
+  task automatic csr_access(bit write, int hop, logic [7:0] address, logic [15:0] data, logic [1:0] reserved,
+                            output csr_reply_t reply);
+    csr_request_t r;
+    int ticket;
+    r.write = write;
+    r.hop = hop;
+    r.reserved = reserved;
+    r.address = address;
+    r.data = data;
+    csr_tickets++;
+    ticket = csr_tickets;
+    csr_requests.push_back(r);
+    while (csr_done < ticket || !csr_replies.exists(ticket))
+      @(posedge ring_clk);
+    reply = csr_replies[ticket];
+  endtask
+
+  task automatic csr_read(int hop, logic [7:0] address, output logic [15:0] value);
+    csr_reply_t r;
+    csr_access(1'b0, hop, address, 16'h0000, 2'b00, r);
+    if (r.lost)
+      fail($sformatf("register ring: read of hop %0d address %02x lost", hop, address));
+    value = r.data;
+  endtask
+
+  task automatic csr_write(int hop, logic [7:0] address, logic [15:0] value);
+    csr_reply_t r;
+    csr_access(1'b1, hop, address, value, 2'b00, r);
+    if (r.lost)
+      fail($sformatf("register ring: write of hop %0d address %02x lost", hop, address));
+  endtask
+
+  task automatic csr_expect(int hop, logic [7:0] address, logic [15:0] value, string name);
+    logic [15:0] got;
+    csr_read(hop, address, got);
+    if (got !== value)
+      fail($sformatf("register %s (hop %0d address %02x) reads %04x, expected %04x", name, hop, address, got, value));
+  endtask
+
+  // test steps
+  task automatic wait_cycles(int count);
+    repeat (count) @(cycle_done);
+  endtask
+
+  task automatic release_core();
+    @(cycle_done);
+    #(real'(range(1, 949)) / 1000.0 * period_ns);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic assert_core();
+    @(cycle_done);
+    #(period_ns * (0.1 + 0.3 * real'(range(0, 100)) / 100.0));
+    core_rst_n = 1'b0;
+  endtask
+
+  task automatic wait_running();
+    while (phase != RUNNING || cycle_count < first_credit + QUEUE_ENTRIES + 2)
+      @(cycle_done);
+  endtask
+
+  task automatic start();
+    void'($value$plusargs("lat_min=%d", lat_min));
+    void'($value$plusargs("lat_max=%d", lat_max));
+    wait_cycles(12);
+    @(negedge ring_clk);
+    #(ring_period_ns * 0.1 + ring_period_ns * 0.3 * real'(range(0, 100)) / 100.0);
+    ring_rst_n = 1'b1;
+    wait_cycles(8);
+    release_core();
+    wait_running();
+  endtask
+
+  task automatic traffic(int rate, int warp_min, int warp_max, int kind, int dest);
+    for (int n = 0; n < 4; n++) begin
+      gen_rate[n] = rate;
+      gen_warp_min[n] = warp_min;
+      gen_warp_max[n] = warp_max;
+      gen_kind[n] = kind;
+      gen_dest[n] = dest;
+      gen_dest_value[n] = 0;
+      gen_lone_pct[n] = 0;
+      gen_gap_min[n] = 0;
+      gen_gap_max[n] = 0;
+      gen_open_pct[n] = 0;
+    end
+    traffic_on = 1;
+  endtask
+
+  task automatic lanes_ready(int mode0, int mode1);
+    ready_mode[0] = mode0;
+    ready_mode[1] = mode1;
+  endtask
+
+  task automatic drain(int limit);
+    longint start_cycle = cycle_count;
+    traffic_on = 0;
+    while (1) begin
+      bit idle = 1;
+      for (int n = 0; n < 4; n++)
+        if (warp_left[n] != 0 || plan[n].size() != 0)
+          idle = 0;
+      if (idle && quiet() && traversal_empty())
+        break;
+      if (cycle_count - start_cycle > limit) begin
+        fail($sformatf("drain: not empty after %0d cycles", limit));
+        break;
+      end
+      @(cycle_done);
+    end
+    wait_cycles(64);
+    check_drained();
+    $display("rqb_tb: drained in %0d cycles", cycle_count - start_cycle);
+  endtask
+
+  task automatic snapshot();
+    snap_cycle = cycle_count;
+    snap_taken = total_taken;
+    snap_rays = total_rays;
+    snap_results = total_results;
+    for (int n = 0; n < 4; n++)
+      snap_credit_starved[n] = credit_starved[n];
+    for (int l = 0; l < 2; l++) begin
+      snap_starved[l][0] = starved_in_batch[l];
+      snap_starved[l][1] = starved_between[l];
+    end
+  endtask
+
+  // the lowest of the three rates over the window, in rays per 1,000 cycles
+  task automatic rates(string figure);
+    longint span = cycle_count - snap_cycle;
+    longint taken = (total_taken - snap_taken) * 1000 / span;
+    longint rays = (total_rays - snap_rays) * 1000 / span;
+    longint results = (total_results - snap_results) * 1000 / span;
+    longint lowest = taken;
+    if (rays < lowest)
+      lowest = rays;
+    if (results < lowest)
+      lowest = results;
+    $display("rqb_tb: over %0d cycles, queries taken %0d, rays to traversal %0d, results delivered %0d per 1000 cycles",
+             span, taken, rays, results);
+    $display("rqb_tb: quadrants waiting for a credit in %0d, %0d, %0d and %0d cycles",
+             credit_starved[0] - snap_credit_starved[0], credit_starved[1] - snap_credit_starved[1],
+             credit_starved[2] - snap_credit_starved[2], credit_starved[3] - snap_credit_starved[3]);
+    for (int l = 0; l < 2; l++)
+      $display("rqb_tb: lane %0d ready without a ray in %0d cycles inside batches and %0d between batches",
+               l, starved_in_batch[l] - snap_starved[l][0], starved_between[l] - snap_starved[l][1]);
+    $display("FIGURE %s %0d", figure, lowest);
+  endtask
+
+  task automatic ring_occupancy();
+    logic [15:0] value;
+    string text = "";
+    for (int b = 0; b < 4; b++)
+      for (int k = 0; k < 2; k++) begin
+        csr_read(b + 1, RING0_STATUS + 8'(k), value);
+        text = {text, $sformatf(" %0d", (int'(value[15:8]) - int'(value[7:0]) + SLOTS / 2) % (SLOTS / 2))};
+      end
+    $display("rqb_tb: ring addresses in use, bank 0 kind 0 to bank 3 kind 1:%s", text);
+  endtask
+
+  task automatic read_latencies(string prefix, bit check, output int worst);
+    logic [15:0] value;
+    worst = 0;
+    for (int b = 0; b < 4; b++) begin
+      csr_read(0, LATENCY_BANK0 + 8'(b), value);
+      $display("FIGURE %s_bank%0d %0d", prefix, b, value);
+      if (int'(value) > worst)
+        worst = int'(value);
+      if (check) begin
+        if (value > LATENCY_LIMIT)
+          fail($sformatf("LATENCY_BANK%0d reads %0d with the lanes always ready, over %0d cycles", b, value, LATENCY_LIMIT));
+        if (bank_read[b] > 0 && value == 0)
+          fail($sformatf("LATENCY_BANK%0d reads 0 after %0d rays were read from the bank", b, bank_read[b]));
+      end
+    end
+    $display("FIGURE %s_max %0d", prefix, worst);
+  endtask
+
+  // registers that the model counts, read once the batcher is empty
+  task automatic check_counters();
+    logic [15:0] value;
+    csr_expect(0, STRAY_COUNT, 16'(strays), "STRAY_COUNT");
+    csr_expect(0, RAYS_IN, 16'(rays_in), "RAYS_IN");
+    csr_expect(0, RAYS_OUT, 16'(rays_out), "RAYS_OUT");
+    csr_expect(0, RESULTS_OUT, 16'(results_out), "RESULTS_OUT");
+    csr_expect(0, BATCHES_OUT, 16'(batches_out), "BATCHES_OUT");
+    for (int b = 0; b < 4; b++) begin
+      csr_expect(b + 1, RAYS_WRITTEN, 16'(bank_read[b]), $sformatf("RAYS_WRITTEN of u_bank%0d", b));
+      csr_expect(b + 1, RAYS_READ, 16'(bank_read[b]), $sformatf("RAYS_READ of u_bank%0d", b));
+      csr_expect(b + 1, SLOTS_FREED, 16'(bank_freed[b]), $sformatf("SLOTS_FREED of u_bank%0d", b));
+      for (int k = 0; k < 2; k++) begin
+        int next = next_address(b * 2 + k);
+        csr_read(b + 1, RING0_STATUS + 8'(k), value);
+        if (int'(value[7:0]) != next)
+          fail($sformatf("RING%0d_STATUS of u_bank%0d reads %04x, head address expected %0d after the drain", k, b, value, next));
+        if (int'(value[15:8]) != next && int'(value[15:8]) != (next + SLOTS / 2 - 1) % (SLOTS / 2))
+          fail($sformatf("RING%0d_STATUS of u_bank%0d reads %04x, write address expected at %0d", k, b, value, next));
+      end
+    end
+  endtask
+
+  // counts hold their reset values only until traffic starts
+  task automatic check_reset_values(bit with_counts);
+    logic [31:0] table_row [64];
+    int rows = 0;
+    for (int k = 0; k < 64; k++)
+      table_row[k] = '1;
+    $readmemh("tests/cases/register_reset.hex", table_row);
+    for (int k = 0; k < 64; k++) begin
+      if (table_row[k] == '1)
+        break;
+      rows++;
+      if (table_row[k][28] && !with_counts)
+        continue;
+      csr_expect(int'(table_row[k][27:24]), table_row[k][23:16], table_row[k][15:0],
+                 $sformatf("reset value of hop %0d address %02x", table_row[k][27:24], table_row[k][23:16]));
+    end
+    if (rows < 40)
+      fail($sformatf("bench: register reset table has %0d rows", rows));
+  endtask
+
+  task automatic set_batch_idle(int value);
+    int effective = value == 0 ? 1 : value;
+    if (effective < rqb_ref_pkg::batch_idle)
+      rqb_ref_pkg::batch_idle = effective;
+    csr_write(0, BATCH_IDLE, 16'(value));
+    rqb_ref_pkg::batch_idle = effective;
+  endtask
+
+  task automatic inject_strays(int count);
+    for (int k = 0; k < count; k++)
+      stray_tags.push_back(int'(random32() & 10'h3ff));
+    while (stray_tags.size() > 0)
+      @(cycle_done);
+  endtask
+
+  // whole register map, with the batcher empty
+  task automatic register_sweep();
+    csr_reply_t r;
+    logic [15:0] value;
+
+    csr_write(0, ID, 16'h1234);
+    csr_expect(0, ID, TOP_ID, "ID after a write");
+    csr_write(0, CONTROL, 16'hfffe);
+    csr_expect(0, CONTROL, 16'h0000, "CONTROL");
+    csr_write(0, CONTROL, 16'hffff);
+    csr_expect(0, CONTROL, 16'h0001, "CONTROL");
+    csr_write(0, PAD_TIMEOUT, 16'h0000);
+    csr_expect(0, PAD_TIMEOUT, 16'h0001, "PAD_TIMEOUT after a write of 0");
+    csr_write(0, PAD_TIMEOUT, 16'hffff);
+    csr_expect(0, PAD_TIMEOUT, 16'hffff, "PAD_TIMEOUT");
+    csr_write(0, PAD_TIMEOUT, 16'd32);
+    set_batch_idle(0);
+    csr_expect(0, BATCH_IDLE, 16'h0001, "BATCH_IDLE after a write of 0");
+    set_batch_idle(16'h1234);
+    csr_expect(0, BATCH_IDLE, 16'h1234, "BATCH_IDLE");
+    set_batch_idle(16);
+    csr_write(0, SCRATCH, 16'ha5c3);
+    csr_expect(0, SCRATCH, 16'ha5c3, "SCRATCH");
+    csr_write(0, SCRATCH, 16'h5a3c);
+    csr_expect(0, SCRATCH, 16'h5a3c, "SCRATCH");
+
+    // read-only counters ignore writes, clear-on-write counters clear
+    csr_write(0, RAYS_IN, 16'h0000);
+    csr_expect(0, RAYS_IN, 16'(rays_in), "RAYS_IN after a write");
+    csr_write(0, RESULTS_OUT, 16'h0000);
+    csr_expect(0, RESULTS_OUT, 16'(results_out), "RESULTS_OUT after a write");
+    csr_write(0, STRAY_COUNT, 16'h1234);
+    strays = 0;
+    csr_expect(0, STRAY_COUNT, 16'h0000, "STRAY_COUNT after a write");
+    for (int b = 0; b < 4; b++) begin
+      csr_write(0, LATENCY_BANK0 + 8'(b), 16'hffff);
+      csr_expect(0, LATENCY_BANK0 + 8'(b), 16'h0000, $sformatf("LATENCY_BANK%0d after a write", b));
+    end
+    csr_write(0, OVERRUN_COUNT, 16'h0000);
+    csr_expect(0, OVERRUN_COUNT, 16'h0000, "OVERRUN_COUNT after a write");
+
+    // addresses that no node defines
+    csr_write(0, 8'h0f, 16'hffff);
+    csr_expect(0, 8'h0f, 16'h0000, "undefined top address 0f");
+    csr_expect(0, 8'h80, 16'h0000, "undefined top address 80");
+    csr_expect(0, 8'hff, 16'h0000, "undefined top address ff");
+    csr_expect(0, SCRATCH, 16'h5a3c, "SCRATCH after a write to an undefined address");
+
+    for (int b = 1; b <= 4; b++) begin
+      csr_write(b, BANK_SCRATCH, 16'(16'h1111 * b));
+      csr_write(b, ID, 16'h0000);
+      csr_write(b, 8'h07, 16'hffff);
+    end
+    for (int b = 1; b <= 4; b++) begin
+      csr_expect(b, BANK_SCRATCH, 16'(16'h1111 * b), $sformatf("SCRATCH of hop %0d", b));
+      csr_expect(b, ID, BANK_ID, $sformatf("ID of hop %0d after a write", b));
+      csr_expect(b, 8'h07, 16'h0000, $sformatf("undefined address 07 of hop %0d", b));
+      csr_expect(b, 8'hc3, 16'h0000, $sformatf("undefined address c3 of hop %0d", b));
+    end
+
+    // reserved bits pass unchanged, and a count past the last bank leaves undone
+    csr_access(1'b0, 2, ID, 16'h0000, 2'b11, r);
+    if (r.data != BANK_ID)
+      fail($sformatf("read of hop 2 ID with reserved bits set returns %04x", r.data));
+    for (int hop = 5; hop <= 7; hop++) begin
+      csr_access(1'b0, hop, SCRATCH, 16'h9000 + 16'(hop), 2'b10, r);
+      csr_access(1'b1, hop, SCRATCH, 16'h7000 + 16'(hop), 2'b01, r);
+    end
+    csr_expect(0, SCRATCH, 16'h5a3c, "SCRATCH after packets past the last bank");
+  endtask
+
+  // runs
+  task automatic test_workload();
+    int worst;
+    limit_cycles = 40000;
+    lat_min = 100;
+    lat_max = 200;
+    lanes_ready(READY_ALWAYS, READY_ALWAYS);
+    start();
+    traffic(100, 24, 32, KIND_RANDOM, DEST_RANDOM);
+    wait_cycles(2000);
+    snapshot();
+    wait_cycles(8000);
+    rates("rays_per_kcycle");
+    ring_occupancy();
+    read_latencies("read_latency", 1'b0, worst);
+    $display("rqb_tb: %0d of %0d batches split 16 and 16 between the lanes", even_split_batches, batches.size());
+    drain(3000);
+    check_counters();
+  endtask
+
+  task automatic check_tail(int mark, int kind);
+    if (batches.size() - mark != 2)
+      fail($sformatf("tail of 33 kind %0d rays left %0d batches, expected a batch of 32 and a batch of 1", kind, batches.size() - mark));
+    else if (batches[mark].size != BATCH_RAYS || batches[mark + 1].size != 1
+             || batches[mark].kind != kind || batches[mark + 1].kind != kind)
+      fail($sformatf("tail of 33 kind %0d rays left batches of %0d (kind %0d) and %0d (kind %0d), expected 32 and 1",
+                     kind, batches[mark].size, batches[mark].kind, batches[mark + 1].size, batches[mark + 1].kind));
+  endtask
+
+  task automatic test_tail();
+    int mark;
+    warp_plan_t p;
+    limit_cycles = 40000;
+    lat_min = 20;
+    lat_max = 80;
+    lanes_ready(READY_ALWAYS, READY_ALWAYS);
+    start();
+    check_reset_values(1'b1);
+
+    // both kinds, then a one-kind tail straight after
+    traffic(100, 1, 32, KIND_RANDOM, DEST_RANDOM);
+    wait_cycles(1500);
+    traffic_on = 0;
+    p.size = 32;
+    p.kind = 1;
+    p.dest = 3;
+    plan[0].push_back(p);
+    p.size = 1;
+    plan[0].push_back(p);
+    drain(3000);
+
+    // the same tail from an empty batcher
+    mark = batches.size();
+    p.size = 32;
+    p.kind = 0;
+    p.dest = 1;
+    plan[2].push_back(p);
+    p.size = 1;
+    plan[2].push_back(p);
+    drain(2000);
+    check_tail(mark, 0);
+
+    // the batcher is empty, so every tag is free
+    inject_strays(8);
+    wait_cycles(40);
+    check_counters();
+    register_sweep();
+  endtask
+
+  task automatic test_one_quadrant();
+    limit_cycles = 30000;
+    lat_min = 20;
+    lat_max = 40;
+    dup_same_pct = 4;
+    dup_next_pct = 4;
+    lanes_ready(READY_ALWAYS, READY_ALWAYS);
+    start();
+    traffic(100, 32, 32, KIND_RANDOM, DEST_FIXED);
+    wait_cycles(1500);
+
+    // results held back, then returned on both lanes back to back
+    burst_until = cycle_count + 400;
+    wait_cycles(1200);
+    lat_min = 1;
+    lat_max = 6;
+    for (int n = 0; n < 4; n++)
+      gen_dest_value[n] = 2;
+    wait_cycles(1000);
+
+    // lane 1 kept free for copies of lane 0's results
+    result_lane_mode = 1;
+    dup_same_pct = 30;
+    wait_cycles(800);
+    result_lane_mode = 0;
+    drain(3000);
+    dup_same_pct = 0;
+    dup_next_pct = 0;
+    $display("FIGURE result_pending_peak %0d", pending_peak);
+    check_counters();
+  endtask
+
+  // a register read issued while the core is in reset waits for the reset to end
+  task automatic read_during_reset();
+    logic [15:0] value;
+    csr_read(3, BANK_SCRATCH, value);
+    if (value != 16'h0000)
+      fail($sformatf("SCRATCH of hop 3 read across a core reset returns %04x", value));
+  endtask
+
+  task automatic core_reset_midtraffic(int hold);
+    assert_core();
+    wait_cycles(20);
+    fork
+      read_during_reset();
+    join_none
+    for (int n = 0; n < 4; n++)
+      gen_kind[n] = KIND_ZERO;
+    stray_tags.push_back(10'h300 | 10'h080 | range(0, 127));
+    wait_cycles(hold);
+    release_core();
+    wait_running();
+    for (int n = 0; n < 4; n++)
+      if (first_send[n] != first_credit + 1)
+        fail($sformatf("bench: quadrant %0d sent its first query in cycle %0d, not in the cycle after the first credit",
+                       n, first_send[n] - cycle0));
+    wait_cycles(30);
+    for (int n = 0; n < 4; n++)
+      gen_kind[n] = KIND_RANDOM;
+  endtask
+
+  task automatic test_core_reset();
+    csr_reply_t r;
+    logic [15:0] value;
+    limit_cycles = 40000;
+    lat_min = 50;
+    lat_max = 150;
+    lanes_ready(READY_ALWAYS, READY_ALWAYS);
+    start();
+    csr_write(0, SCRATCH, 16'h1357);
+    csr_write(0, CONTROL, 16'h0000);
+    csr_write(0, PAD_TIMEOUT, 16'd5);
+    set_batch_idle(9);
+    csr_write(2, BANK_SCRATCH, 16'h2468);
+    traffic(100, 1, 32, KIND_RANDOM, DEST_RANDOM);
+
+    for (int i = 0; i < 6; i++) begin
+      wait_cycles(range(300, 700));
+      core_reset_midtraffic(range(10, 40));
+      wait_cycles(20);
+    end
+    check_reset_values(1'b0);
+    wait_cycles(300);
+    drain(3000);
+    check_counters();
+
+    // a core reset while the top node holds a read or a write, from at once to several ring cycles later
+    for (int i = 0; i < 24; i++) begin
+      real delay = i < 2 ? period_ns * 0.3 : period_ns * (real'(i - 2) + real'(range(0, 99)) / 100.0);
+      cancel_done = 0;
+      cancel_write = i % 4 == 1;
+      fork
+        begin
+          csr_access(cancel_write, 0, cancel_write ? SCRATCH : ID, 16'hbeef, 2'b00, cancel_reply);
+          cancel_done = 1;
+        end
+      join_none
+      @(csr_data_taken);
+      #(delay);
+      core_rst_n = 1'b0;
+      wait_cycles(range(12, 30));
+      release_core();
+      while (!cancel_done)
+        @(posedge ring_clk);
+      r = cancel_reply;
+      if (r.lost || !r.header[14])
+        fail($sformatf("%s during a core reset came back with header %04x, expected done set", cancel_write ? "write" : "read", r.header));
+      if (i < 2 && !r.header[13])
+        fail($sformatf("%s cut by a core reset at once came back with header %04x, expected error set",
+                       cancel_write ? "write" : "read", r.header));
+      if (!cancel_write && r.data != (r.header[13] ? 16'h0000 : TOP_ID))
+        fail($sformatf("read of ID across a core reset came back with header %04x and data %04x", r.header, r.data));
+      wait_running();
+    end
+    check_reset_values(1'b0);
+    traffic(100, 8, 32, KIND_RANDOM, DEST_SELF);
+    wait_cycles(800);
+    drain(3000);
+    check_counters();
+  endtask
+
+  task automatic test_sync_warps();
+    int worst;
+    int distinct = 0;
+    limit_cycles = 40000;
+    lat_min = 100;
+    lat_max = 200;
+    lanes_ready(READY_ALWAYS, READY_ALWAYS);
+    start();
+    traffic(100, 32, 32, KIND_ZERO, DEST_SELF);
+    gen_sync = 1;
+    wait_cycles(1000);
+    snapshot();
+    wait_cycles(4000);
+    rates("sync_warps_rays_per_kcycle");
+    for (int n = 0; n < 4; n++)
+      gen_kind[n] = KIND_WARP;
+    wait_cycles(2000);
+    drain(3000);
+    for (int g = 0; g + 3 < sync_groups.size(); g += 4) begin
+      int used = 0;
+      for (int k = 0; k < 4; k++)
+        if (warp_bank.exists(sync_groups[g + k]))
+          used |= 1 << warp_bank[sync_groups[g + k]];
+      if (used == 4'hf)
+        distinct++;
+    end
+    $display("rqb_tb: %0d of %0d sets of four simultaneous warps took four different banks", distinct, sync_groups.size() / 4);
+    read_latencies("sync_warps_latency", 1'b1, worst);
+    check_counters();
+  endtask
+
+  task automatic test_one_bank();
+    int worst;
+    warp_plan_t p;
+    limit_cycles = 40000;
+    lat_min = 40;
+    lat_max = 100;
+    lanes_ready(READY_ALWAYS, READY_ALWAYS);
+    start();
+    traffic(100, 32, 32, KIND_ZERO, DEST_RANDOM);
+    gen_rate[0] = 0;
+
+    // every shadow ray in the batcher sits in one bank
+    p.size = 32;
+    p.kind = 1;
+    p.dest = -1;
+    for (int round = 0; round < 24; round++) begin
+      longint started;
+      int warp;
+      bit paused = 0;
+      if (round == 12)
+        drain(2000);
+      plan[0].push_back(p);
+      while (plan[0].size() != 0)
+        @(cycle_done);
+      started = cycle_count;
+      warp = warp_instance_now[0];
+      while (!warp_moved.exists(warp) || warp_moved[warp] < 32) begin
+        // the kind choice has no stated bound, so the other quadrants pause rather than fail the run
+        if (cycle_count - started > 1500 && traffic_on) begin
+          traffic_on = 0;
+          paused = 1;
+          shadow_starved++;
+        end
+        if (cycle_count - started > 6000) begin
+          fail($sformatf("shadow warp of round %0d not on the lanes after 6000 cycles: %0d of its rays sent, %0d on the lanes",
+                         round, 32 - warp_left[0], warp_moved.exists(warp) ? warp_moved[warp] : 0));
+          break;
+        end
+        @(cycle_done);
+      end
+      if (cycle_count - started > shadow_wait)
+        shadow_wait = cycle_count - started;
+      if (paused)
+        traffic_on = 1;
+    end
+    $display("rqb_tb: %0d of 24 shadow warps waited over 1500 cycles behind closest-hit traffic", shadow_starved);
+    $display("FIGURE one_bank_shadow_wait_max %0d", shadow_wait);
+    drain(2000);
+    read_latencies("one_bank_latency", 1'b1, worst);
+    check_counters();
+  endtask
+
+  task automatic odd_traffic();
+    traffic(100, 1, 32, KIND_RANDOM, DEST_RANDOM);
+    for (int n = 0; n < 4; n++) begin
+      gen_rate[n] = range(30, 100);
+      gen_lone_pct[n] = 30;
+      gen_gap_min[n] = 0;
+      gen_gap_max[n] = 40;
+      gen_open_pct[n] = 20;
+    end
+  endtask
+
+  task automatic test_odd_warps();
+    limit_cycles = 40000;
+    lat_min = 20;
+    lat_max = 120;
+    lanes_ready(READY_ALWAYS, READY_ALWAYS);
+    start();
+    odd_traffic();
+    wait_cycles(2500);
+    drain(3000);
+
+    csr_write(0, CONTROL, 16'h0000);
+    csr_write(0, PAD_TIMEOUT, 16'd3);
+    set_batch_idle(4);
+    odd_traffic();
+    wait_cycles(2000);
+    drain(3000);
+
+    csr_write(0, CONTROL, 16'h0001);
+    csr_write(0, PAD_TIMEOUT, 16'd60);
+    set_batch_idle(40);
+    odd_traffic();
+    wait_cycles(2000);
+    drain(3000);
+
+    csr_write(0, PAD_TIMEOUT, 16'd32);
+    set_batch_idle(16);
+    check_counters();
+  endtask
+
+  task automatic test_ring_reset();
+    csr_reply_t r;
+    logic [15:0] old_value;
+    logic [15:0] new_value;
+    logic [15:0] repeat_value;
+    logic [15:0] written;
+    int hop;
+    logic [7:0] address;
+    int landed = 0;
+    limit_cycles = 40000;
+    lat_min = 30;
+    lat_max = 100;
+    out_ready_pct = 70;
+    lanes_ready(READY_ALWAYS, READY_ALWAYS);
+    start();
+    traffic(60, 8, 32, KIND_RANDOM, DEST_RANDOM);
+    csr_write(4, BANK_SCRATCH, 16'h3c3c);
+    csr_write(0, PAD_TIMEOUT, 16'd40);
+
+    for (int i = 0; i < 10; i++) begin
+      hop = i % 2 == 0 ? 0 : 2;
+      address = hop == 0 ? SCRATCH : BANK_SCRATCH;
+      csr_read(hop, address, old_value);
+      written = ~old_value ^ 16'(16'h0f0f * i);
+      cancel_done = 0;
+      cancel_hop = hop;
+      cancel_address = address;
+      cancel_data = written;
+      fork
+        begin
+          csr_access(1'b1, cancel_hop, cancel_address, cancel_data, 2'b00, cancel_reply);
+          cancel_done = 1;
+        end
+      join_none
+      @(csr_data_taken);
+      #(ring_period_ns * real'(range(0, 6)) + 0.1);
+      @(negedge ring_clk);
+      #(ring_period_ns * (0.05 + 0.4 * real'(range(0, 100)) / 100.0));
+      ring_rst_n = 1'b0;
+      repeat (range(1, 4)) @(negedge ring_clk);
+      #(ring_period_ns * (0.05 + 0.4 * real'(range(0, 100)) / 100.0));
+      ring_rst_n = 1'b1;
+
+      // an access in the first cycle after the reset
+      first_done = 0;
+      fork
+        begin
+          csr_read(cancel_hop, cancel_address, first_value);
+          first_done = 1;
+        end
+      join_none
+      while (!cancel_done || !first_done)
+        @(posedge ring_clk);
+      new_value = first_value;
+      csr_read(hop, address, repeat_value);
+      if (new_value != old_value && new_value != written)
+        fail($sformatf("hop %0d SCRATCH reads %04x after a ring reset during its write, expected %04x or %04x",
+                       hop, new_value, old_value, written));
+      if (repeat_value != new_value)
+        fail($sformatf("hop %0d SCRATCH reads %04x and then %04x", hop, new_value, repeat_value));
+      if (new_value == written)
+        landed++;
+    end
+    $display("rqb_tb: %0d of 10 writes cut by a ring reset had been handed to core_clk and completed", landed);
+
+    // a ring reset while a reply passes the banks, and one while idle
+    cancel_done = 0;
+    fork
+      begin
+        csr_access(1'b0, 4, ID, 16'h0000, 2'b00, cancel_reply);
+        cancel_done = 1;
+      end
+    join_none
+    @(csr_data_taken);
+    #(ring_period_ns * 3.0);
+    @(negedge ring_clk);
+    #(ring_period_ns * 0.2);
+    ring_rst_n = 1'b0;
+    @(negedge ring_clk);
+    #(ring_period_ns * 0.3);
+    ring_rst_n = 1'b1;
+    while (!cancel_done)
+      @(posedge ring_clk);
+    csr_expect(4, ID, BANK_ID, "ID of hop 4 after a ring reset");
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (3) @(negedge ring_clk);
+    #(ring_period_ns * 0.25);
+    ring_rst_n = 1'b1;
+    csr_expect(0, ID, TOP_ID, "ID in the first cycle after a ring reset");
+    csr_expect(4, BANK_SCRATCH, 16'h3c3c, "SCRATCH of hop 4 across ring resets");
+    csr_expect(0, PAD_TIMEOUT, 16'd40, "PAD_TIMEOUT across ring resets");
+    csr_write(0, PAD_TIMEOUT, 16'd32);
+    out_ready_pct = 100;
+    drain(3000);
+    check_counters();
+  endtask
+
+  task automatic test_lane_stall();
+    longint quiet_since;
+    logic [15:0] value;
+    limit_cycles = 40000;
+    lat_min = 50;
+    lat_max = 150;
+    start();
+    traffic(100, 16, 32, KIND_RANDOM, DEST_RANDOM);
+
+    // both lanes at random
+    lanes_ready(READY_RANDOM, READY_RANDOM);
+    for (int i = 0; i < 4; i++) begin
+      ready_pct[0] = range(30, 90);
+      ready_pct[1] = range(30, 90);
+      wait_cycles(500);
+    end
+
+    // one lane stalled while the other runs
+    lanes_ready(READY_ALWAYS, READY_LOW);
+    wait_cycles(1200);
+    begin
+      logic [15:0] bank2;
+      logic [15:0] bank3;
+      csr_read(0, LATENCY_BANK0 + 8'd2, bank2);
+      csr_read(0, LATENCY_BANK0 + 8'd3, bank3);
+      $display("rqb_tb: LATENCY_BANK2 %0d and LATENCY_BANK3 %0d with lane 1 stalled for 1200 cycles", bank2, bank3);
+    end
+    lanes_ready(READY_LOW, READY_ALWAYS);
+    wait_cycles(1200);
+    lanes_ready(READY_RANDOM, READY_LOW);
+    ready_pct[0] = 50;
+    wait_cycles(600);
+
+    // both stalled until every queue is full, then queries without a credit
+    lanes_ready(READY_LOW, READY_LOW);
+    quiet_since = cycle_count;
+    while (cycle_count - quiet_since < 100) begin
+      @(cycle_done);
+      for (int n = 0; n < 4; n++)
+        if (credit_valid[n] || credits_held[n] != 0)
+          quiet_since = cycle_count;
+      if (cycle_count > limit_cycles - 10000) begin
+        fail("the batcher kept taking queries with both lanes stalled");
+        break;
+      end
+    end
+    traffic_on = 0;
+    for (int n = 0; n < 4; n++)
+      overrun_request[n] = 1;
+    wait_cycles(20);
+    csr_expect(0, OVERRUN_COUNT, 16'(overruns_sent), "OVERRUN_COUNT after queries without a credit into full queues");
+    if (overruns_sent != 4)
+      fail($sformatf("bench: %0d queries sent without a credit, expected 4", overruns_sent));
+    lanes_ready(READY_ALWAYS, READY_ALWAYS);
+    drain(4000);
+    csr_write(0, OVERRUN_COUNT, 16'h0000);
+    csr_expect(0, OVERRUN_COUNT, 16'h0000, "OVERRUN_COUNT after a write");
+    check_counters();
+  endtask
+
+  task automatic test_wrap();
+    int wrapped = 0;
+    limit_cycles = 40000;
+    lat_min = 100;
+    lat_max = 200;
+    lanes_ready(READY_ALWAYS, READY_ALWAYS);
+    start();
+    traffic(100, 24, 32, KIND_RANDOM, DEST_RANDOM);
+    hold_from = cycle_count + 300;
+    hold_cycles = 3500;
+    hold_mask = 8'hff;
+    wait_cycles(4500);
+    drain(4000);
+    for (int r = 0; r < RINGS; r++)
+      wrapped += ring_wraps[r];
+    $display("rqb_tb: rings wrapped %0d times in all", wrapped);
+    if (wrapped == 0)
+      fail("bench: no ring wrapped while results were held");
+    check_counters();
+  endtask
+
+  task automatic test_alternating();
+    int worst;
+    int changes = 0;
+    limit_cycles = 40000;
+    lat_min = 100;
+    lat_max = 200;
+    lanes_ready(READY_ALWAYS, READY_ALWAYS);
+    start();
+    traffic(100, 32, 32, KIND_ALTERNATE, DEST_RANDOM);
+    wait_cycles(1500);
+    snapshot();
+    wait_cycles(5000);
+    rates("alternating_rays_per_kcycle");
+    for (int b = 1; b < batches.size(); b++)
+      if (batches[b].kind != batches[b - 1].kind)
+        changes++;
+    $display("rqb_tb: %0d kind changes between %0d batches", changes, batches.size());
+    read_latencies("alternating_latency", 1'b1, worst);
+    drain(3000);
+    check_counters();
+  endtask
+
+endmodule
