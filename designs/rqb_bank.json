@@ -14,11 +14,29 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "rqb_tb",
     "files": [
@@ -33,15 +51,42 @@
       "tb/rqb_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "instance": "dut.u_bank0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=tail",
+      "+test=one_quadrant",
+      "+test=core_reset",
+      "+test=sync_warps",
+      "+test=one_bank",
+      "+test=odd_warps",
+      "+test=ring_reset",
+      "+test=lane_stall",
+      "+test=wrap",
+      "+test=alternating"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/rqb_ref_pkg.sv",
-  "macros": ["fakeram7_64x256"],
+  "macros": [
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/rqb_bank/config.mk", "sdc": ["constraints/rqb_bank.sdc"]},
-  "goal": {"figure": "bench_rays_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/rqb_bank/config.mk",
+    "sdc": [
+      "constraints/rqb_bank.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_rays_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

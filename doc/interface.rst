@@ -30,9 +30,10 @@ Clocks and resets
        release synchronised to ``ring_clk`` at each level.
 
 Cycle 0 is the first ``core_clk`` cycle in which the core logic is out of
-reset. The top and all four banks agree on it, because the bank's
-``core_rst_n`` is a synchronous reset driven by the top through the same
-number of register stages for every bank.
+reset. It begins at most 6 cycles after ``core_rst_n`` rises. The top and all
+four banks agree on it, because the bank's ``core_rst_n`` is a synchronous
+reset driven by the top through the same number of register stages for every
+bank.
 
 Top ports
 ---------
@@ -201,15 +202,17 @@ The queue fills and drains in entry order, so the quadrant can ignore the
 number or use it to check its count.
 
 After the core reset ends, each quadrant receives exactly 8 credits, one a
-cycle from cycle 1, carrying entries 0 to 7 in order. After that, a credit is
-sent in the cycle after a query leaves its entry for a bank, carrying that
-entry. The batcher takes a query at full rate when the quadrant sends it
+cycle from cycle 1, carrying entries 0 to 7 in order. After that, each query
+that leaves its entry for a bank returns a credit carrying that entry.
+Credits leave in entry order, at most one a cycle, no earlier than the cycle
+after their query left. Only while the initial credits are still being sent
+can a credit wait longer. The batcher takes a query at full rate when the quadrant sends it
 within 6 cycles of the credit, which covers the round trip of the link
 (credit register, 500 ps of wire each way, the quadrant's own register and
 the input register).
 
-A query sent without a credit finds its queue full. It is dropped and counted
-in ``OVERRUN_COUNT``. Queries are never reordered within a quadrant.
+A query sent without a credit, from cycle 0 on, finds its queue full. It is
+dropped and counted in ``OVERRUN_COUNT``. Queries are never reordered within a quadrant.
 
 Steering. The rays of one warp are staged in one bank. A warp starts with the
 first query after a query with the last bit set, or with a query whose warp
@@ -240,7 +243,8 @@ Rays transfer in an order that traversal can rebuild from the flags alone:
 
 So within one cycle, a ray with the first bit that meets a ray with the last
 bit on the other lane belongs to the next batch, and in every other case both
-rays of the cycle belong to the same batch. At full load a batch is split 16
+rays of the cycle belong to the same batch. The last ray of a batch never
+shares its cycle with another ray of its own batch. At full load a batch is split 16
 and 16 between the lanes.
 
 To keep these rules while one lane stalls, ``trv<l>_ray_valid`` of a ray with
@@ -255,7 +259,9 @@ request that named it, measured from the edge that loads the request
 register in the batch former to the edge that loads the lane output
 register, while the lane is ready. The batch former records the largest
 figure for each bank in ``LATENCY_BANK0`` to ``LATENCY_BANK3``. A ray that
-waits for its lane counts its wait too.
+waits for its lane counts its wait too. A lane whose buffer is full receives
+no further read request, so rays of a stalled lane wait in the rings, where
+the monitor does not count them.
 
 Results
 -------
@@ -313,7 +319,8 @@ holds the packet until the access is complete, then sends it on with done
 set and, for a read, the register value in the data flit. A node forwards a
 packet with done clear and a nonzero hop count with the count less one. A
 packet with done set passes unchanged. A packet whose count runs past the
-last bank leaves with done clear. A read of an address that a node does not
+last bank leaves with done clear. The data flit of a write, and of any packet
+that a node only forwards, is carried unchanged. A read of an address that a node does not
 define returns 0, and a write to it is ignored. Both are done without error.
 
 Each node is in the ``ring_clk`` domain and performs the access through a
@@ -363,7 +370,8 @@ Top registers (hop 0)
      - ``LATENCY_BANK0`` to ``LATENCY_BANK3``
      - RC
      - 0
-     - largest read latency seen for each bank, in cycles, saturating
+     - largest read latency seen for each bank, in cycles, saturating at
+       255
    * - 0x09
      - ``RAYS_IN``
      - RO
@@ -433,7 +441,8 @@ Bank registers (hop 1 to 4)
      - ``RING0_STATUS``
      - RO
      - 0
-     - kind 0 ring: head address (7:0), write address (15:8)
+     - kind 0 ring: head address (7:0), next address to be written
+       (15:8)
    * - 0x05
      - ``RING1_STATUS``
      - RO
@@ -472,12 +481,18 @@ counter and loses the packets in flight. A handshake that a node had already
 raised toward ``core_clk`` completes. The register is written exactly once
 with the data held, or read and the value discarded, and no packet carries
 the outcome. While the reset is asserted, ``csr_in_ready`` and
-``csr_out_valid`` are low. After it, a node accepts a new packet at once, and
+``csr_out_valid`` are low. After it, a node accepts a new packet within 4
+``ring_clk`` cycles, and
 performs it once the earlier handshake has completed. The core logic and all
 traffic are not affected.
 
 Ports whose logic is in reset take no transfer. ``csr_in_ready`` is low while
-either domain behind the top's node is in reset.
+either domain behind the top's node is in reset. It falls within 3
+``ring_clk`` cycles of the assertion of either reset, and rises again within
+4 ``ring_clk`` cycles of the release of ``ring_rst_n``, or of cycle 0 after a
+core reset. Only a packet that a node performs is cancelled by a core reset.
+It leaves with hop count 0, and packets that the node only forwards pass
+unchanged.
 
 Where requests meet
 -------------------
@@ -590,8 +605,9 @@ on the edge that faces the crossbar.
 Bank protocol
 ~~~~~~~~~~~~~
 
-The top assigns slots of each ring in order, even slot then odd slot, so the
-two slots of one address are written by consecutive writes to that ring. An
+The top assigns slots of each ring in order from index 0 after reset, even
+slot then odd slot, so the two slots of one address are written by
+consecutive writes to that ring. An
 odd slot may hold a pad, an even slot never does. The bank writes both halves
 of an address in one macro write once its odd slot has arrived.
 
@@ -605,14 +621,16 @@ two banks of a pair are at least two cycles apart, so their read ports can
 be ORed onto one bus.
 
 Ready counts. ``ready_count<k>`` is 2 for a full pair and 1 for a pair whose
-odd slot is a pad, in the cycle after its macro write. The batch former keeps
+odd slot is a pad, in the cycle after its macro write. That is 2 or 3 cycles
+after the cycle in which ``wr_valid`` brought the odd slot, depending on the
+phase. A read request in an even cycle is ignored. The batch former keeps
 each ring's pair sizes in that order. A request for two rays is sent only
 when the ring's read pointer stands on an even slot of a full pair. A request
 for one ray reads the slot at the read pointer. The read pointer moves by
 slot and steps over pads.
 
-Credits. After cycle 0 each ring sends ``SLOTS/2`` credits, one a cycle, for
-its empty ring. After that, the head of a ring is the oldest written address
+Credits. After cycle 0 each ring sends ``SLOTS/2`` credits, one a cycle
+from cycle 1, for its empty ring. Head credits start after them. After that, the head of a ring is the oldest written address
 with a slot that is not free. When both slots of the head address are free,
 the head moves on by one address and one credit is sent, at most one a cycle.
 Pads count as free from their write. The top counts two free slots per
