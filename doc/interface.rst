@@ -209,7 +209,7 @@ after their query left. Only while the initial credits are still being sent
 can a credit wait longer. The batcher takes a query at full rate when the quadrant sends it
 within 6 cycles of the credit, which covers the round trip of the link
 (credit register, 500 ps of wire each way, the quadrant's own register and
-the input register).
+the queue entry, which takes the query straight from the link).
 
 A query sent without a credit, from cycle 0 on, finds its queue full. It is
 dropped and counted in ``OVERRUN_COUNT``. Queries are never reordered within a quadrant.
@@ -523,8 +523,10 @@ Where requests meet
    * - one quadrant's result queue: both lanes in one cycle
      - lane 0's result is queued first
    * - a table read and write on one entry
-     - cannot happen: the entry is written when its slot is assigned, and
-       the slot is assigned only after the previous result was read
+     - cannot happen: the entry is written when its slot is assigned, the
+       slot is assigned only after the previous result was read, and a stray
+       result that names the entry written in the same cycle does not read
+       it
    * - one bank port: two read requests to the banks of one pair
      - the batch former sends at most one request to a pair every two cycles
    * - a register access during traffic

@@ -51,7 +51,8 @@ Units
      - function
    * - top
      - ``rqb_quadrant_port`` (4)
-     - query input register, 8-entry ingress queue, credit register
+     - 8-entry ingress queue written straight from the link, head register,
+       credit register
    * - top
      - ``rqb_crossbar``
      - warp steering, per-bank arbitration, slot assignment, pads, table
@@ -146,7 +147,8 @@ Slot protocol
    already requested.
 8. A result whose slot is outstanding is delivered, its outstanding bit is
    cleared, and a free goes to the bank after the table read. Any other
-   result is dropped and counted.
+   result is dropped and counted. The table is read for every result ahead
+   of the outstanding check, and only an outstanding result uses the data.
 9. The head of a ring is its oldest written address that holds a slot that
    is not free. It moves at most one address a cycle, and each move returns
    one credit. A ring whose tail reaches its head takes no more rays.

@@ -17,71 +17,48 @@ module rqb_quadrant_port #(
   localparam int PTR   = $clog2(DEPTH);
   localparam int COUNT = $clog2(DEPTH + 1);
 
-  logic               input_valid;
-  logic [289:0]       input_data;
-  logic               input_clk;
-
   logic [COUNT-1:0]   held_credits;
   logic               accept;
+  logic               overrun_q;
 
   logic [DEPTH-1:0]   write_select;
   logic [DEPTH-1:0]   read_select;
-  logic [DEPTH-1:0]   entry_valid;
+  logic [DEPTH-1:0]   read_next;
   logic [289:0]       entry_head [DEPTH];
   logic [9:0]         entry_fields [DEPTH];
 
-  logic [DEPTH-1:0]   read_next;
   logic [289:0]       head_entry;
   logic               queue_valid;
   logic [9:0]         queue_fields;
-  logic [289:0]       queue_data;
   logic [9:0]         next_fields;
-  logic [9:0]         input_fields;
-  logic               next_valid;
-  logic               stay_write;
-  logic               move_write;
+  logic [9:0]         query_fields;
+  logic               write_at_head;
+  logic               write_after_head;
+  logic               query_head;
 
   logic [COUNT-1:0]   pending_credits;
   logic [PTR-1:0]     next_credit_slot;
   logic               send_credit;
 
-  // input register
-  rqb_clock_gate u_input_gate (
-    .clk         (core_clk),
-    .enable      (query_valid),
-    .test_enable (scan_mode),
-    .gated_clk   (input_clk)
-  );
-
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      input_valid <= 1'b0;
-    end else begin
-      input_valid <= query_valid;
-    end
-  end
-
-  always_ff @(posedge input_clk) begin
-    input_data <= query_data;
-  end
-
   // credits held by the quadrant
-  // A query is taken only against a credit already shown on the link, so a query sent without one is
-  // dropped even while its entry happens to be empty.
-  assign accept  = input_valid && (held_credits != '0);
-  assign overrun = input_valid && (held_credits == '0);
+  // A credit counts from the cycle in which it is shown on the link, so a query sent in that cycle is
+  // taken. A query sent without a credit is dropped even while its entry happens to be empty.
+  assign accept = query_valid && (credit_valid || (held_credits != '0));
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       held_credits <= '0;
-    end else if (credit_valid && !accept) begin
-      held_credits <= held_credits + 1'b1;
-    end else if (!credit_valid && accept) begin
-      held_credits <= held_credits - 1'b1;
+      overrun_q    <= 1'b0;
+    end else begin
+      held_credits <= held_credits + COUNT'(credit_valid) - COUNT'(accept);
+      overrun_q    <= query_valid && !accept;
     end
   end
 
+  assign overrun = overrun_q;
+
   // queue entries
+  // A query is written straight from the link into the entry that its credit named.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       write_select <= DEPTH'(1);
@@ -91,36 +68,24 @@ module rqb_quadrant_port #(
         write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
       end
       if (head_pop) begin
-        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+        read_select <= read_next;
       end
     end
   end
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-    logic         entry_write;
     logic         entry_clk;
     logic [289:0] entry_data;
 
-    assign entry_write = accept && write_select[e];
-
-    // A query taken straight from the input register passes through its entry in the same cycle.
-    always_ff @(posedge core_clk) begin
-      if (!rst_n) begin
-        entry_valid[e] <= 1'b0;
-      end else begin
-        entry_valid[e] <= (entry_valid[e] || entry_write) && !(head_pop && read_select[e]);
-      end
-    end
-
     rqb_clock_gate u_entry_gate (
       .clk         (core_clk),
-      .enable      (entry_write),
+      .enable      (accept && write_select[e]),
       .test_enable (scan_mode),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_data <= input_data;
+      entry_data <= query_data;
     end
 
     assign entry_head[e]   = {290{read_select[e]}} & entry_data;
@@ -129,42 +94,41 @@ module rqb_quadrant_port #(
 
   // head
   // The crossbar decides on the head's valid, kind, warp and last bits, so they are kept in a register of
-  // their own and reach it without the wide read multiplexer. An empty queue shows the input register, so
-  // a query can leave in the cycle after it arrives.
+  // their own and reach it without the wide read multiplexer.
   assign read_next = {read_select[DEPTH-2:0], read_select[DEPTH-1]};
 
   always_comb begin
     head_entry  = '0;
     next_fields = '0;
-    next_valid  = 1'b0;
     for (int e = 0; e < DEPTH; e++) begin
       head_entry  = head_entry | entry_head[e];
       next_fields = next_fields | ({10{read_next[e]}} & entry_fields[e]);
-      next_valid  = next_valid | (read_next[e] & entry_valid[e]);
     end
   end
 
-  assign stay_write = accept && ((write_select & read_select) != '0);
-  assign move_write = accept && ((write_select & read_next) != '0);
+  // A query becomes the head at once when it is written where the head will be: the head's own entry in
+  // an empty queue, or the entry after it when the only queued query leaves. The rest is decided from
+  // registers, so that the link's input path stays short.
+  assign write_at_head    = (write_select & read_select) != '0;
+  assign write_after_head = (write_select & read_next) != '0;
+  assign query_head       = accept && (head_pop ? write_after_head : write_at_head);
+  assign query_fields     = {query_data[289:281], query_data[256]};
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       queue_valid  <= 1'b0;
       queue_fields <= '0;
-    end else if (head_pop) begin
-      queue_valid  <= next_valid || move_write;
-      queue_fields <= move_write ? input_fields : next_fields;
-    end else if (stay_write) begin
+    end else if (query_head) begin
       queue_valid  <= 1'b1;
-      queue_fields <= input_fields;
+      queue_fields <= query_fields;
+    end else if (head_pop) begin
+      queue_valid  <= !write_after_head;
+      queue_fields <= next_fields;
     end
   end
 
-  assign input_fields = {input_data[289:281], input_data[256]};
-  assign queue_data   = {queue_fields[9:1], head_entry[280:257], queue_fields[0], head_entry[255:0]};
-
-  assign head_valid = queue_valid || accept;
-  assign head_data  = queue_valid ? queue_data : input_data;
+  assign head_valid = queue_valid;
+  assign head_data  = {queue_fields[9:1], head_entry[280:257], queue_fields[0], head_entry[255:0]};
 
   // credit output
   // Credits leave in entry order, one a cycle. The initial ones and those freed by pops share one count,

@@ -23,28 +23,30 @@ module rqb_reorder #(
 );
 
   localparam int MACROS      = (SLOTS + 127) / 128;
-  localparam int HIGH_BITS   = IDX - 4;
+  localparam int ROW_BITS    = IDX - 4;
+  localparam int ROWS        = (SLOTS + 15) / 16;
   localparam int QUEUE_DEPTH = 8;
 
-  // assignment register
-  logic [3:0]     assign_valid_q;
-  logic [3:0]     assign_kind_q;
-  logic [IDX-1:0] assign_index_q [4];
-  logic [23:0]    assign_raddr_q [4];
+  // slot assignments
+  // The crossbar drives these from its bank write registers, so they are used here without a register of
+  // their own. The table write and the outstanding bit take them at the same edge.
+  logic [IDX-1:0]  assign_slot [4];
+  logic [23:0]     assign_address [4];
+  logic [ROWS-1:0] set_row [8];
+  logic [15:0]     set_column [4];
 
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      assign_valid_q <= '0;
-    end else begin
-      assign_valid_q <= assign_valid;
+  for (genvar b = 0; b < 4; b++) begin : g_assign
+    assign assign_slot[b]    = assign_index[b*IDX +: IDX];
+    assign assign_address[b] = assign_raddr[b*24 +: 24];
+
+    for (genvar c = 0; c < 16; c++) begin : g_column
+      assign set_column[b][c] = assign_slot[b][3:0] == 4'(c);
     end
-  end
 
-  always_ff @(posedge core_clk) begin
-    assign_kind_q <= assign_kind;
-    for (int b = 0; b < 4; b++) begin
-      assign_index_q[b] <= assign_index[b*IDX +: IDX];
-      assign_raddr_q[b] <= assign_raddr[b*24 +: 24];
+    for (genvar k = 0; k < 2; k++) begin : g_kind
+      for (genvar h = 0; h < ROWS; h++) begin : g_row
+        assign set_row[b*2+k][h] = assign_valid[b] && assign_kind[b] == 1'(k) && assign_slot[b][IDX-1:4] == ROW_BITS'(h);
+      end
     end
   end
 
@@ -54,7 +56,8 @@ module rqb_reorder #(
   logic [1:0]              input_valid;
   logic [RESULT_WIDTH-1:0] input_data [2];
   logic [7:0]              input_ring [2];
-  logic [SLOTS-1:0]        input_slot [2];
+  logic [ROWS-1:0]         input_row [2];
+  logic [15:0]             input_column [2];
 
   assign trv_result_ready = {2{ready_q}};
   assign input_load = trv_result_valid & trv_result_ready;
@@ -67,15 +70,15 @@ module rqb_reorder #(
     end
   end
 
-  // The ring and slot of each result are also stored one-hot, so that the
-  // outstanding lookup ahead of the table read enable stays short.
+  // The ring, row and column of each result are also stored one-hot, so that the outstanding lookup
+  // stays short.
   for (genvar l = 0; l < 2; l++) begin : g_input
-    logic                        gated_clk;
-    logic [RESULT_WIDTH-1:0]     data_in;
-    logic [RESULT_WIDTH-1:0]     data_q;
-    logic [7:0]                  ring_q;
-    logic [(1 << HIGH_BITS)-1:0] slot_high_q;
-    logic [15:0]                 slot_low_q;
+    logic                    gated_clk;
+    logic [RESULT_WIDTH-1:0] data_in;
+    logic [RESULT_WIDTH-1:0] data_q;
+    logic [7:0]              ring_q;
+    logic [ROWS-1:0]         row_q;
+    logic [15:0]             column_q;
 
     assign data_in = trv_result_data[l*RESULT_WIDTH +: RESULT_WIDTH];
 
@@ -91,73 +94,182 @@ module rqb_reorder #(
       for (int r = 0; r < 8; r++) begin
         ring_q[r] <= data_in[TAG-1:IDX] == 3'(r);
       end
-      for (int h = 0; h < (1 << HIGH_BITS); h++) begin
-        slot_high_q[h] <= data_in[IDX-1:4] == HIGH_BITS'(h);
+      for (int h = 0; h < ROWS; h++) begin
+        row_q[h] <= data_in[IDX-1:4] == ROW_BITS'(h);
       end
-      for (int s = 0; s < 16; s++) begin
-        slot_low_q[s] <= data_in[3:0] == 4'(s);
+      for (int c = 0; c < 16; c++) begin
+        column_q[c] <= data_in[3:0] == 4'(c);
       end
     end
 
-    assign input_data[l] = data_q;
-    assign input_ring[l] = ring_q;
-
-    for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-      assign input_slot[l][s] = slot_high_q[s / 16] && slot_low_q[s % 16];
-    end
+    assign input_data[l]   = data_q;
+    assign input_ring[l]   = ring_q;
+    assign input_row[l]    = row_q;
+    assign input_column[l] = column_q;
   end
 
   // tag fields
   logic [1:0]     input_kind;
   logic [IDX-1:0] input_index [2];
   logic           same_tag;
+  logic [1:0]     input_live;
 
-  for (genvar l = 0; l < 2; l++) begin : g_tag
-    assign input_kind[l]  = input_data[l][IDX];
-    assign input_index[l] = input_data[l][IDX-1:0];
-  end
-
-  assign same_tag = input_data[0][TAG-1:0] == input_data[1][TAG-1:0];
-
-  // outstanding bits and table read enables
-  logic [1:0]  input_live;
-  logic [7:0]  table_read [2];
-  logic [1:0]  taken;
+  assign input_kind[0]  = input_data[0][IDX];
+  assign input_kind[1]  = input_data[1][IDX];
+  assign input_index[0] = input_data[0][IDX-1:0];
+  assign input_index[1] = input_data[1][IDX-1:0];
+  assign same_tag       = input_data[0][TAG-1:0] == input_data[1][TAG-1:0];
 
   // lane 0 wins a slot named on both lanes
   assign input_live[0] = input_valid[0];
   assign input_live[1] = input_valid[1] && !(input_valid[0] && same_tag);
 
-  for (genvar b = 0; b < 4; b++) begin : g_bank
-    for (genvar k = 0; k < 2; k++) begin : g_kind
-      logic [SLOTS-1:0] outstanding;
-      logic [SLOTS-1:0] set;
-      logic [SLOTS-1:0] clear;
+  // delivery stage registers
+  // A result is taken in the cycle after its lookup. In this cycle it frees its slot, clears its
+  // outstanding bit and meets its table data. The lookup ends in the free registers, one per bank and lane.
+  logic [1:0]     deliver_input;
+  logic [1:0]     free_valid_q [4];
+  logic [1:0]     deliver_valid;
+  logic [7:0]     deliver_ring [2];
+  logic [1:0]     deliver_kind;
+  logic [IDX-1:0] deliver_slot [2];
+  logic [7:0]     ring_hit [2];
+  logic [1:0]     pending_match;
+  logic [1:0]     lookup_live;
 
-      for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-        assign set[s] = assign_valid_q[b] && assign_kind_q[b] == k && assign_index_q[b] == s;
-        assign clear[s] = (input_valid[0] && input_ring[0][b*2+k] && input_slot[0][s]) ||
-                          (input_valid[1] && input_ring[1][b*2+k] && input_slot[1][s]);
+  assign lookup_live = input_live & ~pending_match;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      deliver_input <= '0;
+      for (int b = 0; b < 4; b++) begin
+        free_valid_q[b] <= '0;
       end
-
-      // A result for a slot that is not outstanding clears nothing, so the
-      // clear needs no lookup. A slot is never assigned while outstanding.
-      always_ff @(posedge core_clk) begin
-        if (!rst_n) begin
-          outstanding <= '0;
-        end else begin
-          outstanding <= set | (outstanding & ~clear);
+    end else begin
+      deliver_input <= input_valid;
+      for (int b = 0; b < 4; b++) begin
+        for (int l = 0; l < 2; l++) begin
+          free_valid_q[b][l] <= lookup_live[l] && |(ring_hit[l][b*2 +: 2] & input_ring[l][b*2 +: 2]);
         end
-      end
-
-      for (genvar l = 0; l < 2; l++) begin : g_lane
-        assign table_read[l][b*2+k] = input_live[l] && input_ring[l][b*2+k] && |(outstanding & input_slot[l]);
       end
     end
   end
 
-  assign taken[0] = |table_read[0];
-  assign taken[1] = |table_read[1];
+  always_ff @(posedge core_clk) begin
+    deliver_ring[0] <= input_ring[0];
+    deliver_ring[1] <= input_ring[1];
+    deliver_kind    <= input_kind;
+    deliver_slot[0] <= input_index[0];
+    deliver_slot[1] <= input_index[1];
+  end
+
+  for (genvar l = 0; l < 2; l++) begin : g_taken
+    assign deliver_valid[l] = free_valid_q[0][l] || free_valid_q[1][l] || free_valid_q[2][l] || free_valid_q[3][l];
+  end
+
+  // frees and stray results
+  for (genvar b = 0; b < 4; b++) begin : g_free
+    for (genvar l = 0; l < 2; l++) begin : g_free_lane
+      assign bank_free_valid[b*2+l] = free_valid_q[b][l];
+      assign bank_free_kind[b*2+l] = deliver_kind[l];
+      assign bank_free_slot[(b*2+l)*IDX +: IDX] = deliver_slot[l];
+    end
+  end
+
+  assign stray = deliver_input & ~deliver_valid;
+
+  // outstanding lookup
+  logic [15:0]     outstanding [8][ROWS];
+  logic [7:0]      pending_ring [2];
+
+  for (genvar m = 0; m < 2; m++) begin : g_pending
+    assign pending_ring[m] = deliver_ring[m] & {8{deliver_valid[m]}};
+  end
+
+  for (genvar l = 0; l < 2; l++) begin : g_lookup
+    logic [1:0] same_slot;
+
+    for (genvar r = 0; r < 8; r++) begin : g_ring
+      logic [15:0] row_bits;
+
+      always_comb begin
+        row_bits = '0;
+        for (int h = 0; h < ROWS; h++) begin
+          row_bits = row_bits | (outstanding[r][h] & {16{input_row[l][h]}});
+        end
+      end
+
+      assign ring_hit[l][r] = |(row_bits & input_column[l]);
+    end
+
+    // A slot taken in the cycle before still shows as outstanding, because its bit clears at this edge.
+    for (genvar m = 0; m < 2; m++) begin : g_same
+      assign same_slot[m] = |(input_ring[l] & pending_ring[m]) && input_index[l] == deliver_slot[m];
+    end
+
+    assign pending_match[l] = |same_slot;
+  end
+
+  // outstanding bits
+  // A slot is cleared by the delivery stage, and it is never assigned again that soon, so a set and a
+  // clear never meet on one bit. A reset clears every bit through lane 0's terms.
+  logic [ROWS-1:0] clear_row [2][8];
+  logic [15:0]     clear_column [2];
+
+  for (genvar m = 0; m < 2; m++) begin : g_clear
+    for (genvar r = 0; r < 8; r++) begin : g_ring
+      for (genvar h = 0; h < ROWS; h++) begin : g_row
+        if (m == 0) begin : g_reset
+          assign clear_row[m][r][h] = (pending_ring[m][r] && deliver_slot[m][IDX-1:4] == ROW_BITS'(h)) || !rst_n;
+        end else begin : g_plain
+          assign clear_row[m][r][h] = pending_ring[m][r] && deliver_slot[m][IDX-1:4] == ROW_BITS'(h);
+        end
+      end
+    end
+
+    for (genvar c = 0; c < 16; c++) begin : g_column
+      if (m == 0) begin : g_reset
+        assign clear_column[m][c] = deliver_slot[m][3:0] == 4'(c) || !rst_n;
+      end else begin : g_plain
+        assign clear_column[m][c] = deliver_slot[m][3:0] == 4'(c);
+      end
+    end
+  end
+
+  for (genvar r = 0; r < 8; r++) begin : g_ring
+    for (genvar h = 0; h < ROWS; h++) begin : g_row
+      for (genvar c = 0; c < 16; c++) begin : g_bit
+        if (h * 16 + c < SLOTS) begin : g_slot
+          logic set;
+          logic clear;
+
+          assign set   = set_row[r][h] && set_column[r/2][c];
+          assign clear = (clear_row[0][r][h] && clear_column[0][c]) || (clear_row[1][r][h] && clear_column[1][c]);
+
+          always_ff @(posedge core_clk) begin
+            outstanding[r][h][c] <= (outstanding[r][h][c] || set) && !clear;
+          end
+        end else begin : g_none
+          assign outstanding[r][h][c] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // table read enables
+  // The table is read for every live result, ahead of the outstanding lookup. A read is dropped where a
+  // stray result names the entry that is written at the same edge.
+  logic [7:0] table_enable [2];
+
+  for (genvar l = 0; l < 2; l++) begin : g_enable
+    logic [3:0] collision;
+
+    for (genvar b = 0; b < 4; b++) begin : g_bank
+      assign collision[b] = assign_valid[b] && input_ring[l][b*2 + assign_kind[b]] && input_index[l] == assign_slot[b];
+    end
+
+    assign table_enable[l] = input_ring[l] & {8{input_live[l] && collision == '0}};
+  end
 
   // return address table
   logic [63:0] table_rdata [8][2][MACROS];
@@ -167,25 +279,25 @@ module rqb_reorder #(
       logic wen;
 
       if (MACROS > 1) begin : g_deep
-        assign wen = assign_valid_q[r/2] && assign_kind_q[r/2] == 1'(r % 2) && assign_index_q[r/2][IDX-1:7] == (IDX-7)'(m);
+        assign wen = assign_valid[r/2] && assign_kind[r/2] == 1'(r % 2) && assign_slot[r/2][IDX-1:7] == (IDX-7)'(m);
       end else begin : g_single
-        assign wen = assign_valid_q[r/2] && assign_kind_q[r/2] == 1'(r % 2);
+        assign wen = assign_valid[r/2] && assign_kind[r/2] == 1'(r % 2);
       end
 
       for (genvar l = 0; l < 2; l++) begin : g_table_lane
         logic ren;
 
         if (MACROS > 1) begin : g_deep
-          assign ren = table_read[l][r] && input_index[l][IDX-1:7] == (IDX-7)'(m);
+          assign ren = table_enable[l][r] && input_index[l][IDX-1:7] == (IDX-7)'(m);
         end else begin : g_single
-          assign ren = table_read[l][r];
+          assign ren = table_enable[l][r];
         end
 
         rqb_regfile_128x64 u_table (
           .clk   (core_clk),
           .wen   (wen),
-          .waddr (assign_index_q[r/2][6:0]),
-          .wdata ({40'd0, assign_raddr_q[r/2]}),
+          .waddr (assign_slot[r/2][6:0]),
+          .wdata ({40'd0, assign_address[r/2]}),
           .ren   (ren),
           .raddr (input_index[l][6:0]),
           .rdata (table_rdata[r][l][m])
@@ -194,64 +306,14 @@ module rqb_reorder #(
     end
   end
 
-  // frees and stray results
-  logic [1:0]     free_valid_q [4];
-  logic [1:0]     free_kind_q;
-  logic [IDX-1:0] free_slot_q [2];
-  logic [1:0]     stray_q;
-
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      for (int b = 0; b < 4; b++) begin
-        free_valid_q[b] <= '0;
-      end
-      stray_q <= '0;
-    end else begin
-      for (int b = 0; b < 4; b++) begin
-        for (int l = 0; l < 2; l++) begin
-          free_valid_q[b][l] <= table_read[l][b*2] || table_read[l][b*2+1];
-        end
-      end
-      stray_q <= input_valid & ~taken;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    free_kind_q <= input_kind;
-    free_slot_q[0] <= input_index[0];
-    free_slot_q[1] <= input_index[1];
-  end
-
-  for (genvar b = 0; b < 4; b++) begin : g_free
-    for (genvar l = 0; l < 2; l++) begin : g_free_lane
-      assign bank_free_valid[b*2+l] = free_valid_q[b][l];
-      assign bank_free_kind[b*2+l] = free_kind_q[l];
-      assign bank_free_slot[(b*2+l)*IDX +: IDX] = free_slot_q[l];
-    end
-  end
-
-  assign stray = stray_q;
-
-  // delivery stage, table data arrives here
-  logic [1:0]   deliver_valid;
-  logic [129:0] deliver_hit [2];
-  logic [23:0]  deliver_raddr [2];
+  // delivered results, table data arrives here
   logic [151:0] deliver_result [2];
   logic [1:0]   deliver_quadrant [2];
 
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      deliver_valid <= '0;
-    end else begin
-      deliver_valid <= taken;
-    end
-  end
-
   for (genvar l = 0; l < 2; l++) begin : g_deliver
-    logic                gated_clk;
-    logic [129:0]        hit_q;
-    logic [8*MACROS-1:0] select_q;
-    logic [23:0]         raddr_term [8*MACROS];
+    logic         gated_clk;
+    logic [129:0] record_q;
+    logic [23:0]  raddr;
 
     rqb_clock_gate u_gate (
       .clk         (core_clk),
@@ -261,65 +323,47 @@ module rqb_reorder #(
     );
 
     always_ff @(posedge gated_clk) begin
-      hit_q <= input_data[l][RESULT_WIDTH-1:TAG];
-    end
-
-    // one-hot select of the macro that was read
-    if (MACROS > 1) begin : g_deep
-      always_ff @(posedge core_clk) begin
-        for (int r = 0; r < 8; r++) begin
-          for (int m = 0; m < MACROS; m++) begin
-            select_q[r*MACROS+m] <= input_ring[l][r] && input_index[l][IDX-1:7] == (IDX-7)'(m);
-          end
-        end
-      end
-    end else begin : g_single
-      always_ff @(posedge core_clk) begin
-        select_q <= input_ring[l];
-      end
-    end
-
-    for (genvar r = 0; r < 8; r++) begin : g_term
-      for (genvar m = 0; m < MACROS; m++) begin : g_term_depth
-        assign raddr_term[r*MACROS+m] = select_q[r*MACROS+m] ? table_rdata[r][l][m][23:0] : 24'd0;
-      end
+      record_q <= input_data[l][RESULT_WIDTH-1:TAG];
     end
 
     always_comb begin
-      deliver_raddr[l] = '0;
-      for (int t = 0; t < 8 * MACROS; t++) begin
-        deliver_raddr[l] = deliver_raddr[l] | raddr_term[t];
+      raddr = '0;
+      for (int r = 0; r < 8; r++) begin
+        for (int m = 0; m < MACROS; m++) begin
+          if (int'(deliver_slot[l] >> 7) == m) begin
+            raddr = raddr | ({24{deliver_ring[l][r]}} & table_rdata[r][l][m][23:0]);
+          end
+        end
       end
     end
 
-    assign deliver_hit[l] = hit_q;
-    assign deliver_quadrant[l] = deliver_raddr[l][23:22];
-    assign deliver_result[l] = {deliver_hit[l], deliver_raddr[l][21:0]};
+    assign deliver_quadrant[l] = raddr[23:22];
+    assign deliver_result[l]   = {record_q, raddr[21:0]};
   end
 
   // result queues
   logic [3:0] room_needed;
   logic [3:0] room_ok;
 
-  // Results in the input register may still prove stray, and the two lanes
-  // that may transfer next are counted from ready alone to keep the ports
-  // out of this path, so ready is conservative.
+  // Results in the input register may still prove stray, and the two lanes that may transfer next are
+  // counted from ready alone to keep the ports out of this path, so ready is conservative.
   assign room_needed = 4'd2 + (ready_q ? 4'd2 : 4'd0) + 4'(input_valid[0]) + 4'(input_valid[1]);
 
   for (genvar q = 0; q < 4; q++) begin : g_queue
     logic [3:0]             count;
     logic [2:0]             write_pointer;
-    logic [2:0]             write_pointer_next;
-    logic [2:0]             read_pointer;
-    logic [QUEUE_DEPTH-1:0] first_entry;
-    logic [QUEUE_DEPTH-1:0] second_entry;
+    logic [QUEUE_DEPTH-1:0] read_select;
     logic                   write0;
     logic                   write1;
     logic                   send;
     logic [3:0]             count_after_send;
     logic [2:0]             fits;
-    logic [151:0]           first_result;
+    logic [1:0]             even_from;
+    logic [1:0]             odd_from;
+    logic [151:0]           even_data;
+    logic [151:0]           odd_data;
     logic [151:0]           entry [QUEUE_DEPTH];
+    logic [151:0]           head;
     logic                   result_valid_q;
     logic [151:0]           result_data_q;
     logic                   output_clk;
@@ -329,25 +373,18 @@ module rqb_reorder #(
     assign send = count != 4'd0;
     assign count_after_send = count - 4'(send);
 
-    always_comb begin
-      write_pointer_next = write_pointer;
-      if (write0 && write1) begin
-        write_pointer_next = write_pointer + 3'd2;
-      end else if (write0 || write1) begin
-        write_pointer_next = write_pointer + 3'd1;
-      end
-    end
-
     always_ff @(posedge core_clk) begin
       if (!rst_n) begin
         count <= '0;
         write_pointer <= '0;
-        read_pointer <= '0;
+        read_select <= QUEUE_DEPTH'(1);
         result_valid_q <= 1'b0;
       end else begin
         count <= count_after_send + 4'(write0) + 4'(write1);
-        write_pointer <= write_pointer_next;
-        read_pointer <= read_pointer + 3'(send);
+        write_pointer <= write_pointer + 3'(write0) + 3'(write1);
+        if (send) begin
+          read_select <= {read_select[QUEUE_DEPTH-2:0], read_select[QUEUE_DEPTH-1]};
+        end
         result_valid_q <= send;
       end
     end
@@ -367,21 +404,23 @@ module rqb_reorder #(
       end
     end
 
-    // The first free entry takes lane 0 if it is for this queue, else lane 1.
-    // The entry after it can only take lane 1.
-    for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_pointer
-      assign first_entry[e] = write_pointer == 3'(e);
-      assign second_entry[e] = 3'(write_pointer + 3'd1) == 3'(e);
-    end
-
-    assign first_result = write0 ? deliver_result[0] : deliver_result[1];
+    // Even and odd entries each take one shared input, so an entry needs no data multiplexer. The first
+    // result of a cycle goes to the entry at the write pointer and a second one, always lane 1's, to the
+    // entry after it. An input that no entry takes may carry either lane.
+    assign even_from[0] = write0 && !write_pointer[0];
+    assign even_from[1] = write1 && !even_from[0];
+    assign odd_from[0]  = write0 && write_pointer[0];
+    assign odd_from[1]  = write1 && !odd_from[0];
+    assign even_data    = ({152{even_from[0]}} & deliver_result[0]) | ({152{even_from[1]}} & deliver_result[1]);
+    assign odd_data     = ({152{odd_from[0]}} & deliver_result[0]) | ({152{odd_from[1]}} & deliver_result[1]);
 
     for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry
       logic         gated_clk;
       logic         write;
       logic [151:0] entry_q;
 
-      assign write = (first_entry[e] && (write0 || write1)) || (second_entry[e] && write0 && write1);
+      assign write = (write_pointer == 3'(e) && (write0 || write1)) ||
+                     (3'(write_pointer + 3'd1) == 3'(e) && write0 && write1);
 
       rqb_clock_gate u_gate (
         .clk         (core_clk),
@@ -390,11 +429,24 @@ module rqb_reorder #(
         .gated_clk   (gated_clk)
       );
 
-      always_ff @(posedge gated_clk) begin
-        entry_q <= first_entry[e] ? first_result : deliver_result[1];
+      if (e % 2 == 0) begin : g_even
+        always_ff @(posedge gated_clk) begin
+          entry_q <= even_data;
+        end
+      end else begin : g_odd
+        always_ff @(posedge gated_clk) begin
+          entry_q <= odd_data;
+        end
       end
 
       assign entry[e] = entry_q;
+    end
+
+    always_comb begin
+      head = '0;
+      for (int e = 0; e < QUEUE_DEPTH; e++) begin
+        head = head | ({152{read_select[e]}} & entry[e]);
+      end
     end
 
     // result link register
@@ -406,7 +458,7 @@ module rqb_reorder #(
     );
 
     always_ff @(posedge output_clk) begin
-      result_data_q <= entry[read_pointer];
+      result_data_q <= head;
     end
 
     assign q_result_valid[q] = result_valid_q;
