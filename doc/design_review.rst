@@ -155,7 +155,7 @@ run of that test showed, and where nothing has run yet it says so.
      - A 4-cycle pad timeout pads a third of the pairs at full load with
        mixed kinds, and each padded pair takes a full read slot.
      - serious
-     - Pads only after ``PAD_TIMEOUT`` (default 32), or at once when the
+     - Pads only after ``PAD_TIMEOUT`` (default 512), or at once when the
        batch former is starved of that kind and a lane would idle.
      - bench ``workload`` (mixed kinds at random)
      - see below

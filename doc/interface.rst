@@ -244,8 +244,9 @@ Rays transfer in an order that traversal can rebuild from the flags alone:
 So within one cycle, a ray with the first bit that meets a ray with the last
 bit on the other lane belongs to the next batch, and in every other case both
 rays of the cycle belong to the same batch. The last ray of a batch never
-shares its cycle with another ray of its own batch. At full load a batch is split 16
-and 16 between the lanes.
+shares its cycle with another ray of its own batch. At full load a batch is normally
+split 16 and 16 between the lanes, and 17 and 15 where it holds a pair that
+was read as one ray.
 
 To keep these rules while one lane stalls, ``trv<l>_ray_valid`` of a ray with
 the last bit, and of the first ray of the next batch, depends on the other
@@ -253,6 +254,14 @@ lane's ``trv<l>_ray_ready`` in the same cycle. It can then fall without a
 transfer. Traversal must not make ``trv<l>_ray_ready`` depend on either
 lane's ``trv<l>_ray_valid``. Every other ray, once offered, stays offered
 with unchanged data until it transfers.
+
+Pads. A ray waits in its ring until the other slot of its address is
+filled. If no ray of its kind comes for that address, a pad fills it after
+``PAD_TIMEOUT`` cycles. With ``CONTROL`` bit 0 set, the pad comes at once
+while a lane holds fewer than 4 rays and either the open batch of that kind
+has at most one readable ray, or no batch is open and no ray of either kind
+is readable. At full load one pad of a kind is also sent when its rings hold
+an odd number of one-ray pairs.
 
 Read latency. Every ray is offered on its lane within 8 cycles of the read
 request that named it, measured from the edge that loads the request
@@ -352,7 +361,7 @@ Top registers (hop 0)
    * - 0x02
      - ``PAD_TIMEOUT``
      - RW
-     - 32
+     - 512
      - cycles that an open pair waits before a pad is sent into it, 1 to
        65535. A write of 0 is taken as 1
    * - 0x03

@@ -132,8 +132,14 @@ Slot protocol
 4. Slots of a ring are assigned in pairs. An open pair whose second half has
    not come within ``PAD_TIMEOUT`` cycles is completed by a pad. The pad is
    sent at once when the batch former reports that the open batch of that
-   kind can take no other ray and a lane would idle. A pad is never read and
-   counts as freed.
+   kind can take no other ray and a lane would idle. The batch former also
+   asks for one pad of a kind whose rings hold an odd number of one-ray pairs
+   at full load, since a full batch reads an even number of them. Each cycle
+   of a request pads one open pair, in the lowest bank that has one. A pad is
+   never read and counts as freed. ``PAD_TIMEOUT`` defaults to 512 cycles:
+   at full load every pad costs a lane cycle, the longest wait for a partner
+   seen in the workload was 369 cycles, and the early pad frees a lone ray at
+   once whenever a lane would idle, so the timeout is only a backstop.
 5. The batch former keeps each ring's pair sizes in write order, from the
    ready counts. A read request names one or two rays. A two-ray request is
    sent only at the even slot of a full pair, and the bank's read pointer
@@ -141,7 +147,10 @@ Slot protocol
 6. A batch holds 32 rays of one kind. Its last ray is named at the request,
    and the final readable ray is held back until the 32nd ray is known, or
    until ``BATCH_IDLE`` cycles pass without another readable ray of that
-   kind. Full batches are split 16 and 16 between the lanes.
+   kind. Each decision reads pair 0 before pair 1, and a batch may end after
+   either, in which case pair 1 opens the next batch in the same decision.
+   The kind with more readable rays opens the next batch, and a kind passed
+   over for three batches opens it instead.
 7. Read requests go out in odd cycles only, at most one to each bank pair
    every two cycles, and only while the lane buffer has room for every ray
    already requested.

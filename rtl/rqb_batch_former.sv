@@ -180,7 +180,6 @@ module rqb_batch_former #(
   logic                  batch_kind_q;
   logic                  last_kind_q;
   logic [5:0]            batch_rays_q;
-  logic [4:0]            pair_rays_q [2];
   logic [BATCH_BITS-1:0] request_batch_q;
   logic [1:0]            bank_turn_q;
   logic [2:0]            skipped_q [2];
@@ -188,196 +187,265 @@ module rqb_batch_former #(
   logic [1:0]            room_two;
   logic [1:0]            room_one;
 
-  // kind of the next decision
-  logic kind_next;
-  logic start0;
-  logic start1;
+  // kind of the next batch to open
+  logic [1:0] start;
+  logic       previous_kind;
+  logic       kind_new;
+  logic       kind_now;
 
-  assign start0 = total[0] >= TOTAL_BITS'(2) || (total[0] != '0 && expired_q[0]);
-  assign start1 = total[1] >= TOTAL_BITS'(2) || (total[1] != '0 && expired_q[1]);
+  assign start[0] = total[0] >= TOTAL_BITS'(2) || (total[0] != '0 && expired_q[0]);
+  assign start[1] = total[1] >= TOTAL_BITS'(2) || (total[1] != '0 && expired_q[1]);
+  assign previous_kind = batch_open_q ? batch_kind_q : last_kind_q;
+
+  // The kind with more readable rays goes first, which keeps both kinds'
+  // rings from filling. A kind passed over for three batches goes next, so
+  // that a small number of rays of one kind does not wait for good.
+  logic [1:0] overdue;
+  logic [1:0] passed_q [2];
+
+  assign overdue[0] = passed_q[0] == 2'd3;
+  assign overdue[1] = passed_q[1] == 2'd3;
 
   always_comb begin
-    if (batch_open_q) begin
-      kind_next = batch_kind_q;
-    end else if (start0 && start1) begin
-      if (total[0] > total[1]) begin
-        kind_next = 1'b0;
-      end else if (total[1] > total[0]) begin
-        kind_next = 1'b1;
+    if (start[0] && start[1]) begin
+      if (overdue[0] != overdue[1]) begin
+        kind_new = overdue[1];
+      end else if (total[0] == total[1]) begin
+        kind_new = !previous_kind;
       end else begin
-        kind_next = !last_kind_q;
+        kind_new = total[1] > total[0];
       end
     end else begin
-      kind_next = start1;
+      kind_new = start[1];
     end
   end
+
+  assign kind_now = batch_open_q ? batch_kind_q : kind_new;
 
   // Summary registers. They load every cycle, and the copy taken at the end
   // of an odd cycle feeds the decision of the even cycle that follows. Ring
   // state changes only by arrivals in between, so the summary is at worst
-  // short of rays.
-  logic       kind_q;
-  logic [1:0] bank_q;
-  logic [1:0] two_q;
-  logic [1:0] one_q;
-  logic [1:0] share_two_q;
-  logic [1:0] share_one_q;
-  logic [4:1] total_is_q;
-  logic       expired_kind_q;
-  logic [3:0] remaining_q;
-  logic       first_q;
+  // short of rays. Pair 1 gets a copy for the open batch and one for the
+  // next batch, which it opens when pair 0 fills the open one.
+  logic [1:0] pair_two [2];
+  logic [1:0] pair_single [2];
+  logic [1:0] pair_two_bank [2];
+  logic [1:0] pair_single_bank [2];
 
-  for (genvar p = 0; p < 2; p++) begin : g_summary
-    logic [1:0] any;
-    logic [1:0] two;
-    logic       bank;
-    logic       other_none;
+  for (genvar p = 0; p < 2; p++) begin : g_pair
+    for (genvar k = 0; k < 2; k++) begin : g_kind
+      logic [1:0] two;
+      logic [1:0] single;
 
-    assign any = {ring_any[2*p+1][kind_next], ring_any[2*p][kind_next]};
-    assign two = {ring_two[2*p+1][kind_next], ring_two[2*p][kind_next]};
+      assign two = {ring_two[2*p+1][k], ring_two[2*p][k]};
+      assign single[0] = ring_any[2*p][k] && !ring_two[2*p][k];
+      assign single[1] = ring_any[2*p+1][k] && !ring_two[2*p+1][k];
 
-    // A pair takes its half of a batch unless the other pair has nothing of
-    // the kind.
-    assign other_none = !ring_any[2*(1-p)][kind_next] && !ring_any[2*(1-p)+1][kind_next];
-
-    // The banks of a pair take turns when both can give two rays, and a
-    // bank that can give only one is passed over at most seven times in a
-    // row, so that a padded pair is read late but never starved.
-    always_comb begin
-      if (any != 2'b11) begin
-        bank = any[1];
-      end else if (two[bank_turn_q[p]] || !two[!bank_turn_q[p]] || skipped_q[p] == 3'd7) begin
-        bank = bank_turn_q[p];
-      end else begin
-        bank = !bank_turn_q[p];
-      end
-    end
-
-    always_ff @(posedge core_clk) begin
-      if (!rst_n) begin
-        bank_q[p] <= 1'b0;
-        two_q[p] <= 1'b0;
-        one_q[p] <= 1'b0;
-        share_two_q[p] <= 1'b0;
-        share_one_q[p] <= 1'b0;
-      end else begin
-        bank_q[p] <= bank;
-        two_q[p] <= two[bank];
-        one_q[p] <= any[bank];
-        share_two_q[p] <= pair_rays_q[p] <= 5'd14 || other_none;
-        share_one_q[p] <= pair_rays_q[p] <= 5'd15 || other_none;
-      end
+      // the banks of a pair take turns when both can give two rays
+      assign pair_two[p][k] = |two;
+      assign pair_single[p][k] = |single;
+      assign pair_two_bank[p][k] = (two == 2'b11) ? bank_turn_q[p] : two[1];
+      assign pair_single_bank[p][k] = single[1] && !single[0];
     end
   end
+
+  // summary for pair 0, pair 1 in the open batch, and pair 1 in the next
+  logic [2:0] two_q;
+  logic [2:0] single_q;
+  logic [2:0] two_bank_q;
+  logic [2:0] single_bank_q;
+  logic [1:0] force_q;
+  logic       kind_now_q;
+  logic       kind_new_q;
+  logic       opens_q;
+  logic       new_ok_q;
+  logic [4:1] remaining_q;
+  logic       remaining_odd_q;
+  logic       low_q;
+  logic [4:1] total_is_q;
+  logic       expired_kind_q;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      kind_q <= 1'b0;
+      two_q <= '0;
+      single_q <= '0;
+      two_bank_q <= '0;
+      single_bank_q <= '0;
+      force_q <= '0;
+      kind_now_q <= 1'b0;
+      kind_new_q <= 1'b0;
+      opens_q <= 1'b0;
+      new_ok_q <= 1'b0;
+      remaining_q <= '0;
+      remaining_odd_q <= 1'b0;
+      low_q <= 1'b0;
       total_is_q <= '0;
       expired_kind_q <= 1'b0;
-      remaining_q <= '0;
-      first_q <= 1'b0;
     end else begin
-      kind_q <= kind_next;
+      two_q <= {pair_two[1][kind_new], pair_two[1][kind_now], pair_two[0][kind_now]};
+      single_q <= {pair_single[1][kind_new], pair_single[1][kind_now], pair_single[0][kind_now]};
+      two_bank_q <= {pair_two_bank[1][kind_new], pair_two_bank[1][kind_now], pair_two_bank[0][kind_now]};
+      single_bank_q <= {pair_single_bank[1][kind_new], pair_single_bank[1][kind_now], pair_single_bank[0][kind_now]};
+      force_q[0] <= skipped_q[0] == 3'd7;
+      force_q[1] <= skipped_q[1] == 3'd7;
+      kind_now_q <= kind_now;
+      kind_new_q <= kind_new;
+      opens_q <= !batch_open_q && (start[0] || start[1]);
+      new_ok_q <= total[kind_new] >= TOTAL_BITS'(5);
       for (int n = 1; n <= 4; n++) begin
-        total_is_q[n] <= total[kind_next] == TOTAL_BITS'(n);
+        remaining_q[n] <= batch_rays_q == 6'(32 - n);
       end
-      expired_kind_q <= expired_q[kind_next];
-      remaining_q[0] <= batch_rays_q == 6'd31;
-      remaining_q[1] <= batch_rays_q == 6'd30;
-      remaining_q[2] <= batch_rays_q == 6'd29;
-      remaining_q[3] <= batch_rays_q == 6'd28;
-      first_q <= !batch_open_q;
+      remaining_odd_q <= batch_rays_q[0];
+      low_q <= total[kind_now] <= TOTAL_BITS'(4);
+      for (int n = 1; n <= 4; n++) begin
+        total_is_q[n] <= total[kind_now] == TOTAL_BITS'(n);
+      end
+      expired_kind_q <= expired_q[kind_now];
     end
   end
 
-  // decision
-  logic [1:0] want_two;
-  logic [1:0] want_one;
-  logic [1:0] count0;
-  logic [1:0] count1;
-  logic [1:0] clamp0;
-  logic [1:0] clamp1;
-  logic [2:0] clamp_sum;
-  logic       fills;
-  logic       drains;
-  logic       closes;
-  logic [1:0] final0;
-  logic [1:0] final1;
-  logic [1:0] request_count [2];
-  logic [5:0] batch_rays_plus [5];
-  logic [4:0] pair_rays_plus [2][3];
-
-  // A full pair is split only where the pair's share or the batch ends
-  // inside it, or to hold back the final readable ray.
-  for (genvar p = 0; p < 2; p++) begin : g_want
-    assign want_two[p] = two_q[p] && room_two[p] && share_two_q[p];
-    assign want_one[p] = !want_two[p] && room_one[p] && share_one_q[p] && (two_q[p] ? !share_two_q[p] : one_q[p]);
-  end
-
-  assign count0 = want_two[0] ? 2'd2 : {1'b0, want_one[0]};
-  assign count1 = want_two[1] ? 2'd2 : {1'b0, want_one[1]};
-
-  // at most the rays left in the batch
-  always_comb begin
-    clamp0 = count0;
-    clamp1 = count1;
-    if (remaining_q[0]) begin
-      clamp0 = (count0 != 2'd0) ? 2'd1 : 2'd0;
-      clamp1 = (count0 == 2'd0 && count1 != 2'd0) ? 2'd1 : 2'd0;
-    end else if (remaining_q[1]) begin
-      if (count0 == 2'd2) begin
-        clamp1 = 2'd0;
-      end else if (count0 == 2'd1 && count1 != 2'd0) begin
-        clamp1 = 2'd1;
+  // Read size for one pair, as {single-ray head taken, count}. A batch needs
+  // an even number of one-ray reads to end on exactly 32 rays, so with an odd
+  // number of rays left a single-ray head is taken first, and a full pair is
+  // split only for the very last ray. Otherwise a single-ray head waits while
+  // its pair can give two rays, at most seven decisions.
+  function automatic logic [2:0] read_size(input logic two, input logic single, input logic room2, input logic room1,
+                                           input logic odd, input logic last_one, input logic force_single);
+    logic [2:0] size;
+    size = 3'b000;
+    if (odd) begin
+      if (single && room1) begin
+        size = 3'b101;
+      end else if (last_one) begin
+        size = {2'b00, two && room1};
+      end else if (two && room2) begin
+        size = 3'b010;
       end
-    end else if (remaining_q[2]) begin
-      if (count0 == 2'd2 && count1 != 2'd0) begin
-        clamp1 = 2'd1;
-      end
-    end
-  end
-
-  assign clamp_sum = 3'(clamp0) + 3'(clamp1);
-
-  always_comb begin
-    if (remaining_q[0]) begin
-      fills = clamp_sum == 3'd1;
-    end else if (remaining_q[1]) begin
-      fills = clamp_sum == 3'd2;
-    end else if (remaining_q[2]) begin
-      fills = clamp_sum == 3'd3;
     end else begin
-      fills = clamp_sum == 3'd4 && remaining_q[3];
-    end
-  end
-
-  // the final readable ray is held back until the batch is full or idle
-  always_comb begin
-    drains = 1'b0;
-    for (int n = 1; n <= 4; n++) begin
-      if (clamp_sum == 3'(n) && total_is_q[n]) begin
-        drains = 1'b1;
+      if (force_single && single && room1) begin
+        size = 3'b101;
+      end else if (two && room2) begin
+        size = 3'b010;
+      end else if (single && room1) begin
+        size = 3'b101;
       end
     end
-  end
+    return size;
+  endfunction
+
+  // Decision. Lane 1 settles one cycle behind lane 0, so the rays of a
+  // decision leave in the order pair 0, then pair 1, and a batch may end
+  // after either. Pair 1 then opens the next batch in the same decision. Its
+  // read size is formed for each outcome of pair 0 and picked late.
+  logic       active0;
+  logic       single0;
+  logic [1:0] count0;
+  logic       fills0;
+  logic [2:0] size_after [3];
+  logic [2:0] fills_after;
+  logic [2:0] size_new;
+  logic       single1;
+  logic [1:0] count1;
+  logic       fills1;
+  logic       kind1;
+
+  assign active0 = batch_open_q || opens_q;
+  assign {single0, count0} = active0 ? read_size(two_q[0], single_q[0], room_two[0], room_one[0], remaining_odd_q,
+                                                 remaining_q[1], force_q[0]) : 3'b000;
+  assign fills0 = (count0 == 2'd2 && remaining_q[2]) || (count0 == 2'd1 && remaining_q[1]);
 
   // The idle flag in the summary is three cycles old, so arrivals since then
   // also keep the batch open.
   logic idle_enough;
 
-  assign idle_enough = expired_kind_q && !arrived[kind_q] && !arrived_q[0][kind_q] && !arrived_q[1][kind_q];
-  assign closes = decide && (fills || (drains && idle_enough));
+  assign idle_enough = expired_kind_q && !arrived[kind_now_q] && !arrived_q[0][kind_now_q] && !arrived_q[1][kind_now_q];
+
+  // With at most four readable rays of the batch's kind, a decision never
+  // takes the final one unless that fills the batch or the batch has been
+  // idle long enough to close with it. Pair 1's share of what may be taken
+  // is formed for each outcome of pair 0, from the readable count alone.
+  logic [2:0] cap_after [3];
+  logic [2:0] rest_after;
+
+  for (genvar n = 0; n < 3; n++) begin : g_after
+    logic       last_one;
+    logic       last_two;
+    logic [2:0] size;
+    logic       capped;
+
+    assign last_one = remaining_q[n + 1];
+    assign last_two = remaining_q[n + 2];
+    assign size = read_size(two_q[1], single_q[1], room_two[1], room_one[1], remaining_odd_q ^ 1'(n % 2), last_one,
+                            force_q[1]);
+    assign fills_after[n] = (size[1:0] == 2'd2 && last_two) || (size[1:0] == 2'd1 && last_one);
+    assign rest_after[n] = low_q && size[1:0] != 2'd0 && total_is_q[3'(n) + 3'(size[1:0])];
+    assign capped = low_q && !fills_after[n] && !idle_enough;
+
+    // at most the readable count less n and less the ray held back
+    always_comb begin
+      cap_after[n] = 3'd2;
+      if (capped) begin
+        for (int t = 1; t <= 4; t++) begin
+          if (total_is_q[t]) begin
+            cap_after[n] = (t - 1 - n >= 2) ? 3'd2 : (t - 1 - n >= 1) ? 3'd1 : 3'd0;
+          end
+        end
+      end
+    end
+
+    always_comb begin
+      size_after[n] = size;
+      if (cap_after[n] == 3'd0) begin
+        size_after[n] = 3'b000;
+      end else if (cap_after[n] == 3'd1 && size[1:0] == 2'd2) begin
+        size_after[n] = 3'b001;
+      end
+    end
+  end
+
+  assign size_new = new_ok_q ? read_size(two_q[2], single_q[2], room_two[1], room_one[1], 1'b0, 1'b0, force_q[1])
+                             : 3'b000;
 
   always_comb begin
-    final0 = clamp0;
-    final1 = clamp1;
-    if (drains && !fills && !idle_enough) begin
-      if (clamp1 != 2'd0) begin
-        final1 = clamp1 - 2'd1;
-      end else begin
-        final0 = clamp0 - 2'd1;
-      end
+    if (!active0) begin
+      {single1, count1} = 3'b000;
+      fills1 = 1'b0;
+    end else if (fills0) begin
+      {single1, count1} = size_new;
+      fills1 = 1'b0;
+    end else begin
+      {single1, count1} = size_after[count0];
+      fills1 = fills_after[count0];
+    end
+  end
+
+  assign kind1 = fills0 ? kind_new_q : kind_now_q;
+
+  // pair 0 keeps the final readable ray back in the same way
+  logic       hold0;
+  logic       rest0;
+  logic       closes_idle0;
+  logic       closes_idle1;
+  logic [1:0] final0;
+  logic [1:0] final1;
+  logic       closes0;
+  logic       closes1;
+  logic       opens0;
+  logic       opens1;
+  logic       bank0;
+  logic       bank1;
+
+  assign hold0 = low_q && !fills0 && !idle_enough &&
+                 ((total_is_q[1] && count0 != 2'd0) || (total_is_q[2] && count0 == 2'd2));
+  assign rest0 = low_q && count0 != 2'd0 && total_is_q[3'(count0)];
+  assign closes_idle0 = idle_enough && !fills0 && count1 == 2'd0 && rest0;
+  assign closes_idle1 = idle_enough && !fills0 && !fills1 && count1 != 2'd0 && rest_after[count0];
+
+  always_comb begin
+    final0 = count0;
+    final1 = count1;
+    if (hold0) begin
+      final0 = count0 - 2'd1;
     end
     if (!decide) begin
       final0 = 2'd0;
@@ -385,28 +453,42 @@ module rqb_batch_former #(
     end
   end
 
-  assign request_count[0] = final0;
-  assign request_count[1] = final1;
+  assign closes0 = decide && (fills0 || closes_idle0);
+  assign closes1 = decide && (fills1 || closes_idle1);
+  assign opens0 = !batch_open_q && final0 != 2'd0;
+  assign opens1 = final1 != 2'd0 && (fills0 || (!batch_open_q && final0 == 2'd0));
 
-  for (genvar n = 0; n < 5; n++) begin : g_batch_plus
-    assign batch_rays_plus[n] = batch_rays_q + 6'(n);
-  end
+  logic opened_kind;
 
-  for (genvar n = 0; n < 3; n++) begin : g_pair_plus
-    assign pair_rays_plus[0][n] = pair_rays_q[0] + 5'(n);
-    assign pair_rays_plus[1][n] = pair_rays_q[1] + 5'(n);
-  end
+  assign opened_kind = opens0 ? kind_now_q : kind1;
+
+  assign bank0 = single0 ? single_bank_q[0] : two_bank_q[0];
+  assign bank1 = fills0 ? (single1 ? single_bank_q[2] : two_bank_q[2]) : (single1 ? single_bank_q[1] : two_bank_q[1]);
 
   // ring updates
+  logic [1:0] final_count [2];
+  logic [1:0] final_bank;
+  logic [1:0] final_kind;
+  logic [1:0] final_single;
+  logic [1:0] skipped_single;
+
+  assign final_count[0] = final0;
+  assign final_count[1] = final1;
+  assign final_bank = {bank1, bank0};
+  assign final_kind = {kind1, kind_now_q};
+  assign final_single = {single1, single0};
+  assign skipped_single = {fills0 ? single_q[2] : single_q[1], single_q[0]};
+
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       for (int k = 0; k < 2; k++) begin
-        take_one[b][k] = request_count[b/2] == 2'd1 && bank_q[b/2] == 1'(b % 2) && kind_q == 1'(k);
-        take_two[b][k] = request_count[b/2] == 2'd2 && bank_q[b/2] == 1'(b % 2) && kind_q == 1'(k);
+        take_one[b][k] = final_count[b/2] == 2'd1 && final_bank[b/2] == 1'(b % 2) && final_kind[b/2] == 1'(k);
+        take_two[b][k] = final_count[b/2] == 2'd2 && final_bank[b/2] == 1'(b % 2) && final_kind[b/2] == 1'(k);
       end
     end
-    taken_rays[0] = kind_q ? 3'd0 : 3'(final0) + 3'(final1);
-    taken_rays[1] = kind_q ? 3'(final0) + 3'(final1) : 3'd0;
+    for (int k = 0; k < 2; k++) begin
+      taken_rays[k] = (kind_now_q == 1'(k) ? 3'(final0) : 3'd0) + (kind1 == 1'(k) ? 3'(final1) : 3'd0);
+    end
   end
 
   always_ff @(posedge core_clk) begin
@@ -415,32 +497,42 @@ module rqb_batch_former #(
       batch_kind_q <= 1'b0;
       last_kind_q <= 1'b1;
       batch_rays_q <= '0;
-      pair_rays_q[0] <= '0;
-      pair_rays_q[1] <= '0;
       request_batch_q <= '0;
       bank_turn_q <= '0;
       skipped_q[0] <= '0;
       skipped_q[1] <= '0;
+      passed_q[0] <= '0;
+      passed_q[1] <= '0;
     end else if (decide) begin
-      if (closes) begin
-        batch_open_q <= 1'b0;
-        last_kind_q <= kind_q;
-        batch_rays_q <= '0;
-        pair_rays_q[0] <= '0;
-        pair_rays_q[1] <= '0;
+      if (closes0) begin
+        last_kind_q <= kind_now_q;
         request_batch_q <= request_batch_q + 1'b1;
+        batch_open_q <= final1 != 2'd0;
+        batch_kind_q <= kind1;
+        batch_rays_q <= 6'(final1);
+      end else if (closes1) begin
+        last_kind_q <= kind_now_q;
+        request_batch_q <= request_batch_q + 1'b1;
+        batch_open_q <= 1'b0;
+        batch_rays_q <= '0;
       end else if (final0 != 2'd0 || final1 != 2'd0) begin
         batch_open_q <= 1'b1;
-        batch_kind_q <= kind_q;
-        batch_rays_q <= batch_rays_plus[3'(final0) + 3'(final1)];
-        pair_rays_q[0] <= pair_rays_plus[0][final0];
-        pair_rays_q[1] <= pair_rays_plus[1][final1];
+        batch_kind_q <= kind_now_q;
+        batch_rays_q <= batch_rays_q + 6'(final0) + 6'(final1);
+      end
+      if (opens0 || opens1) begin
+        passed_q[opened_kind] <= '0;
+        if (total[!opened_kind] != '0 && passed_q[!opened_kind] != 2'd3) begin
+          passed_q[!opened_kind] <= passed_q[!opened_kind] + 2'd1;
+        end
       end
       for (int p = 0; p < 2; p++) begin
-        if (request_count[p] != 2'd0 && bank_q[p] == bank_turn_q[p]) begin
-          bank_turn_q[p] <= !bank_q[p];
+        if (final_count[p] == 2'd2 && final_bank[p] == bank_turn_q[p]) begin
+          bank_turn_q[p] <= !bank_turn_q[p];
+        end
+        if (final_single[p] && final_count[p] != 2'd0) begin
           skipped_q[p] <= '0;
-        end else if (request_count[p] != 2'd0) begin
+        end else if (final_count[p] == 2'd2 && skipped_single[p] && skipped_q[p] != 3'd7) begin
           skipped_q[p] <= skipped_q[p] + 3'd1;
         end
       end
@@ -459,9 +551,9 @@ module rqb_batch_former #(
       request_two_q <= '0;
     end else begin
       for (int b = 0; b < 4; b++) begin
-        request_valid_q[b] <= request_count[b/2] != 2'd0 && bank_q[b/2] == 1'(b % 2);
-        request_kind_q[b] <= request_count[b/2] != 2'd0 && bank_q[b/2] == 1'(b % 2) && kind_q;
-        request_two_q[b] <= request_count[b/2] == 2'd2 && bank_q[b/2] == 1'(b % 2);
+        request_valid_q[b] <= final_count[b/2] != 2'd0 && final_bank[b/2] == 1'(b % 2);
+        request_kind_q[b] <= final_count[b/2] != 2'd0 && final_bank[b/2] == 1'(b % 2) && final_kind[b/2];
+        request_two_q[b] <= final_count[b/2] == 2'd2 && final_bank[b/2] == 1'(b % 2);
       end
     end
   end
@@ -474,29 +566,25 @@ module rqb_batch_former #(
   logic [1:0] ticket_first [2];
   logic [1:0] ticket_last [2];
 
-  assign ticket_first[0][0] = first_q && final0 != 2'd0;
-  assign ticket_first[0][1] = 1'b0;
-  assign ticket_first[1][0] = first_q && final0 == 2'd0;
-  assign ticket_first[1][1] = 1'b0;
-  assign ticket_last[0][0] = closes && final1 == 2'd0 && final0 == 2'd1;
-  assign ticket_last[0][1] = closes && final1 == 2'd0;
-  assign ticket_last[1][0] = closes && final1 == 2'd1;
-  assign ticket_last[1][1] = closes;
+  assign ticket_first[0] = {1'b0, opens0};
+  assign ticket_first[1] = {1'b0, opens1};
+  assign ticket_last[0] = {closes0, closes0 && final0 == 2'd1};
+  assign ticket_last[1] = {closes1, closes1 && final1 == 2'd1};
 
   // Tickets are taken one cycle after the decision, off its registered copy,
   // to keep the late counts of the decision away from the ticket array.
   logic [1:0]            grant_count_q [2];
   logic [1:0]            grant_first_q [2];
   logic [1:0]            grant_last_q [2];
-  logic [BATCH_BITS-1:0] grant_batch_q;
+  logic [BATCH_BITS-1:0] grant_batch_q [2];
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       grant_count_q[0] <= '0;
       grant_count_q[1] <= '0;
     end else begin
-      grant_count_q[0] <= request_count[0];
-      grant_count_q[1] <= request_count[1];
+      grant_count_q[0] <= final0;
+      grant_count_q[1] <= final1;
     end
   end
 
@@ -505,9 +593,9 @@ module rqb_batch_former #(
     grant_first_q[1] <= ticket_first[1];
     grant_last_q[0] <= ticket_last[0];
     grant_last_q[1] <= ticket_last[1];
-    grant_batch_q <= request_batch_q;
+    grant_batch_q[0] <= request_batch_q;
+    grant_batch_q[1] <= closes0 ? request_batch_q + 1'b1 : request_batch_q;
   end
-
   // lanes
   logic [1:0]            out_valid;
   logic [1:0]            out_first;
@@ -591,11 +679,11 @@ module rqb_batch_former #(
     always_ff @(posedge core_clk) begin
       for (int e = 0; e < BUFFER; e++) begin
         if (grant_count_q[p] != 2'd0 && allocate_pointer == 3'(e)) begin
-          ticket_batch[e] <= grant_batch_q;
+          ticket_batch[e] <= grant_batch_q[p];
           ticket_is_first[e] <= grant_first_q[p][0];
           ticket_is_last[e] <= grant_last_q[p][0];
         end else if (grant_count_q[p] == 2'd2 && 3'(allocate_pointer + 3'd1) == 3'(e)) begin
-          ticket_batch[e] <= grant_batch_q;
+          ticket_batch[e] <= grant_batch_q[p];
           ticket_is_first[e] <= grant_first_q[p][1];
           ticket_is_last[e] <= grant_last_q[p][1];
         end
@@ -750,7 +838,7 @@ module rqb_batch_former #(
       end else if (remain) begin
         oldest_batch_q <= head_batch;
       end else begin
-        oldest_batch_q <= grant_batch_q;
+        oldest_batch_q <= grant_batch_q[p];
       end
     end
 
@@ -825,24 +913,72 @@ module rqb_batch_former #(
     end
   end
 
+  // Single-ray pairs per kind in the rings. A one-ray read either takes such
+  // a pair or leaves one behind, and a padded pair adds one, so the parity
+  // follows from those events alone.
+  logic [1:0] singles_odd_q;
+  logic [1:0] padded_odd;
+  logic [1:0] one_read_odd;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      padded_odd[k] = 1'b0;
+      for (int b = 0; b < 4; b++) begin
+        padded_odd[k] = padded_odd[k] ^ (ready_q[b][k] == 2'd1);
+      end
+      one_read_odd[k] = (final0 == 2'd1 && kind_now_q == 1'(k)) ^ (final1 == 2'd1 && kind1 == 1'(k));
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      singles_odd_q <= '0;
+    end else begin
+      singles_odd_q <= singles_odd_q ^ padded_odd ^ one_read_odd;
+    end
+  end
+
   // Pads are asked for when a lane is about to run dry and the open batch
   // has nothing left to request, or, with no batch open, nothing of either
   // kind is readable.
+  //
+  // A kind with an odd number of single-ray pairs cannot be read in full
+  // batches without splitting a pair in every batch of that kind. At full
+  // load one pad of that kind is asked for, outside its batches, and then
+  // none for 15 cycles, which covers the pad's way back as a ready count.
   logic [1:0] pad_request_q;
   logic [1:0] lane_low;
   logic       nothing_readable;
+  logic [1:0] starved;
+  logic [1:0] parity_pad;
+  logic [3:0] parity_wait_q [2];
 
   assign nothing_readable = total[0] == '0 && total[1] == '0;
 
   assign lane_low[0] = 4'(tickets[0]) + 4'(out_valid[0]) < 4'd4;
   assign lane_low[1] = 4'(tickets[1]) + 4'(out_valid[1]) < 4'd4;
 
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      starved[k] = |lane_low && (batch_open_q ? batch_kind_q == 1'(k) && total[k] <= TOTAL_BITS'(1) : nothing_readable);
+      parity_pad[k] = singles_odd_q[k] && total[k] >= TOTAL_BITS'(64) && parity_wait_q[k] == 4'd0 &&
+                      !(batch_open_q && batch_kind_q == 1'(k));
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       pad_request_q <= '0;
+      parity_wait_q[0] <= '0;
+      parity_wait_q[1] <= '0;
     end else begin
+      pad_request_q <= starved | parity_pad;
       for (int k = 0; k < 2; k++) begin
-        pad_request_q[k] <= |lane_low && (batch_open_q ? batch_kind_q == 1'(k) && total[k] <= TOTAL_BITS'(1) : nothing_readable);
+        if (parity_pad[k]) begin
+          parity_wait_q[k] <= 4'd15;
+        end else if (parity_wait_q[k] != 4'd0) begin
+          parity_wait_q[k] <= parity_wait_q[k] - 4'd1;
+        end
       end
     end
   end

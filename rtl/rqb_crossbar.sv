@@ -183,13 +183,28 @@ module rqb_crossbar #(
     end
   end
 
+  // An early pad completes one open pair a cycle, in the lowest bank with an open pair of the kind, so that
+  // the batch former can ask for exactly one.
+  logic [3:0] early_pick [2];
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      for (int b = 0; b < 4; b++) begin
+        early_pick[k][b] = early_pad_enable && pad_request[k] && tail[b][k][0];
+        for (int c = 0; c < b; c++) begin
+          early_pick[k][b] = early_pick[k][b] && !tail[c][k][0];
+        end
+      end
+    end
+  end
+
   // pads and room for the next cycle
   // A pad goes ahead of any ray for its bank, and kind 0 ahead of kind 1 when both are due. The outcome is
   // prepared for each of the three write cases, so the late write only selects it.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       for (int k = 0; k < 2; k++) begin
-        pad_ready[b][k] = due_next[b][k] || (tail[b][k][0] && early_pad_enable && pad_request[k]);
+        pad_ready[b][k] = due_next[b][k] || early_pick[k][b];
         room_idle[b][k] = credit_in[b][k] || has_free[b][k];
         room_used[b][k] = credit_in[b][k] || (free_slots[b][k] > FREE'(1));
       end

@@ -116,7 +116,7 @@ module rqb_top_regs (
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       early_pad_enable <= 1'b1;
-      pad_timeout      <= 16'd32;
+      pad_timeout      <= 16'd512;
       batch_idle       <= 16'd16;
       scratch          <= '0;
     end else if (write) begin
