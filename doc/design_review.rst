@@ -33,8 +33,10 @@ run of that test showed, and where nothing has run yet it says so.
        one cycle old, plus the table read, lets three cycles of results
        arrive together, and one is lost.
      - serious
-     - ``trv<l>_result_ready`` is low unless every result queue has room
-       for all results taken and not queued, plus two.
+     - ``trv<l>_result_ready`` is a register, high only when every result
+       queue has room for all results taken and not queued. A result counts
+       against every queue until its return address is read, so no queue
+       ever holds more than it can take.
      - bench ``one_quadrant``, with an overflow assertion
      - see below
    * - R3

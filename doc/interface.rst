@@ -277,9 +277,15 @@ Results
 
 Traversal returns each ray's result once, on either lane, in any order. A
 result transfers when ``trv<l>_result_valid`` and ``trv<l>_result_ready`` are
-both high. ``trv<l>_result_ready`` is a register output. It is high only when
-every quadrant's result queue has room for all results already taken and not
-yet queued, plus two.
+both high. ``trv<l>_result_ready`` is a register output. It is high in a
+cycle only if, in the cycle before, every quadrant's result queue, less the
+result it sends in that cycle, had room for all results already taken and not
+yet queued, those taken in that cycle included. A result counts against its
+own quadrant's queue once its return address has been read, and against every
+queue before that. No room is kept for the two results that a high ready
+admits, because they reach the queue three cycles later and a queue that
+holds results sends one every cycle. A quadrant therefore never has more than
+10 results taken and not yet on its result link.
 
 A result is matched to its slot by the tag. A slot is outstanding from the
 cycle its query is staged until its result is taken. A taken result whose

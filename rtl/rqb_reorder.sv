@@ -345,9 +345,12 @@ module rqb_reorder #(
   logic [3:0] room_needed;
   logic [3:0] room_ok;
 
-  // Results in the input register may still prove stray, and the two lanes that may transfer next are
-  // counted from ready alone to keep the ports out of this path, so ready is conservative.
-  assign room_needed = 4'd2 + (ready_q ? 4'd2 : 4'd0) + 4'(input_valid[0]) + 4'(input_valid[1]);
+  // Results taken and not yet queued count against every queue until the table names their quadrant, and
+  // this cycle's transfers are counted from ready alone to keep the ports out of this path. No room is kept
+  // for the two results that ready admits next, because they are queued three edges after the ready
+  // register loads and a queue that holds results sends one every cycle. A quadrant then never has more
+  // than ten results taken and not sent.
+  assign room_needed = (ready_q ? 4'd2 : 4'd0) + 4'(input_valid[0]) + 4'(input_valid[1]);
 
   for (genvar q = 0; q < 4; q++) begin : g_queue
     logic [3:0]             count;
