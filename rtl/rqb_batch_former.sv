@@ -602,10 +602,21 @@ module rqb_batch_former #(
   logic [1:0]            out_last;
   logic [1:0]            out_current;
   logic [1:0]            out_next;
-  logic [1:0]            holds_current;
-  logic [1:0]            transfer;
+  (* keep *) logic [1:0] transfer;
   logic [BATCH_BITS-1:0] current_q;
   logic                  first_done_q;
+
+  // lane flags for the next cycle, indexed by {batch done, own transfer}
+  logic [3:0]            current_after [2];
+  logic [3:0]            next_after [2];
+  logic [3:0]            holds_after [2];
+  logic [1:0]            first_after [2];
+  logic [1:0]            last_after [2];
+
+  // the same per pair of transfers, with the batch then leaving
+  (* keep *) logic [1:0]            lane_current_after [4];
+  (* keep *) logic [1:0]            lane_next_after [4];
+  (* keep *) logic [BATCH_BITS-1:0] batch_after [4];
 
   for (genvar p = 0; p < 2; p++) begin : g_lane
     // return bus register
@@ -649,11 +660,14 @@ module rqb_batch_former #(
     logic [2:0]             allocate_pointer;
     logic [2:0]             arrive_pointer;
     logic [2:0]             head_pointer;
+    logic [BUFFER-1:0]      head_select;
+    logic [BUFFER-1:0]      head_landed;
     logic [3:0]             count;
     logic                   room_two_q;
     logic                   room_one_q;
     logic [3:0]             count_kept [3];
     logic [3:0]             count_moved [3];
+    logic                   available;
     logic                   load;
     logic                   bypass;
     logic [ENTRY_WIDTH-1:0] head_entry;
@@ -665,16 +679,62 @@ module rqb_batch_former #(
     logic [1:0]             latency_bank_q;
     logic [7:0]             latency_cycles_q;
 
-    // the late load picks between counts formed ahead
     for (genvar n = 0; n < 3; n++) begin : g_count
       assign count_kept[n] = count + 4'(n);
       assign count_moved[n] = count + 4'(n) - 4'd1;
     end
 
     assign bypass = !landed[head_pointer];
-    assign load = (!out_valid_q || transfer[p]) && count != 4'd0 &&
-                  (landed[head_pointer] || (bus_valid_q && arrive_pointer == head_pointer));
-    assign head_entry = bypass ? bus_q : entry[head_pointer];
+    assign available = count != 4'd0 && (landed[head_pointer] || (bus_valid_q && arrive_pointer == head_pointer));
+
+    // The wide entry select runs off a one-hot copy of the head pointer, so
+    // that its fanout stays off the pointer behind the transfer decision.
+    assign head_landed = head_select & landed;
+
+    always_comb begin
+      head_entry = (head_landed == '0) ? bus_q : '0;
+      for (int e = 0; e < BUFFER; e++) begin
+        if (head_landed[e]) begin
+          head_entry = head_entry | entry[e];
+        end
+      end
+    end
+
+    // Lane state for either outcome of the transfer. The ready inputs arrive
+    // late in the cycle, so the transfer only picks between the two. The
+    // outcomes are kept as nets to stop synthesis from folding the ready
+    // inputs back into the decode.
+    (* keep *) logic [1:0]        load_if;
+    (* keep *) logic [2:0]        head_pointer_if [2];
+    (* keep *) logic [BUFFER-1:0] head_select_if [2];
+    (* keep *) logic [3:0]        count_if [2];
+    (* keep *) logic [1:0]        room_two_if;
+    (* keep *) logic [1:0]        room_one_if;
+    (* keep *) logic [BUFFER-1:0] landed_if [2];
+    (* keep *) logic [1:0]        out_valid_if;
+
+    for (genvar t = 0; t < 2; t++) begin : g_outcome
+      assign load_if[t] = available && (!out_valid_q || t == 1);
+      assign head_pointer_if[t] = head_pointer + 3'(load_if[t]);
+      assign head_select_if[t] = load_if[t] ? {head_select[BUFFER-2:0], head_select[BUFFER-1]} : head_select;
+      assign count_if[t] = load_if[t] ? count_moved[grant_count_q[p]] : count_kept[grant_count_q[p]];
+      assign room_two_if[t] = count_if[t] <= 4'(BUFFER - 2);
+      assign room_one_if[t] = count_if[t] <= 4'(BUFFER - 1);
+      assign out_valid_if[t] = load_if[t] || (out_valid_q && t == 0);
+
+      for (genvar e = 0; e < BUFFER; e++) begin : g_landed
+        always_comb begin
+          landed_if[t][e] = landed[e];
+          if (bus_valid_q && arrive_pointer == 3'(e) && !(load_if[t] && bypass)) begin
+            landed_if[t][e] = 1'b1;
+          end else if (load_if[t] && head_pointer == 3'(e)) begin
+            landed_if[t][e] = 1'b0;
+          end
+        end
+      end
+    end
+
+    assign load = load_if[transfer[p]];
 
     always_ff @(posedge core_clk) begin
       for (int e = 0; e < BUFFER; e++) begin
@@ -707,6 +767,7 @@ module rqb_batch_former #(
         allocate_pointer <= '0;
         arrive_pointer <= '0;
         head_pointer <= '0;
+        head_select <= BUFFER'(1);
         count <= '0;
         room_two_q <= 1'b1;
         room_one_q <= 1'b1;
@@ -715,22 +776,13 @@ module rqb_batch_former #(
       end else begin
         allocate_pointer <= allocate_pointer + 3'(grant_count_q[p]);
         arrive_pointer <= arrive_pointer + 3'(bus_valid_q);
-        head_pointer <= head_pointer + 3'(load);
-        count <= load ? count_moved[grant_count_q[p]] : count_kept[grant_count_q[p]];
-        room_two_q <= load ? count_moved[grant_count_q[p]] <= 4'(BUFFER - 2) : count_kept[grant_count_q[p]] <= 4'(BUFFER - 2);
-        room_one_q <= load ? count_moved[grant_count_q[p]] <= 4'(BUFFER - 1) : count_kept[grant_count_q[p]] <= 4'(BUFFER - 1);
-        for (int e = 0; e < BUFFER; e++) begin
-          if (bus_valid_q && arrive_pointer == 3'(e) && !(load && bypass)) begin
-            landed[e] <= 1'b1;
-          end else if (load && head_pointer == 3'(e)) begin
-            landed[e] <= 1'b0;
-          end
-        end
-        if (load) begin
-          out_valid_q <= 1'b1;
-        end else if (transfer[p]) begin
-          out_valid_q <= 1'b0;
-        end
+        head_pointer <= head_pointer_if[transfer[p]];
+        head_select <= head_select_if[transfer[p]];
+        count <= count_if[transfer[p]];
+        room_two_q <= room_two_if[transfer[p]];
+        room_one_q <= room_one_if[transfer[p]];
+        landed <= landed_if[transfer[p]];
+        out_valid_q <= out_valid_if[transfer[p]];
       end
     end
 
@@ -789,18 +841,16 @@ module rqb_batch_former #(
     assign out_valid[p] = out_valid_q;
     assign out_first[p] = out_data_q[RAY_WIDTH-2];
     assign out_last[p] = out_data_q[RAY_WIDTH-1];
-    // Position of the lane's rays against the batch now leaving, kept in
-    // registers so that the valid logic starts from flops. Each flag is formed
-    // for every outcome of this cycle and the late transfers pick one.
+
+    // Position of the lane's rays against the batch now leaving, for every
+    // outcome of this cycle. The oldest ray of the lane that has not
+    // transferred sits in the output register, at the head, or is granted.
     logic                  out_current_q;
     logic                  out_next_q;
-    logic                  oldest_valid_q;
-    logic [BATCH_BITS-1:0] oldest_batch_q;
     logic [BATCH_BITS-1:0] head_batch;
     logic [2:0]            head_is;
     logic [2:0]            out_is;
-    logic                  keep;
-    logic                  remain;
+    logic [1:0]            grant_is;
 
     assign head_batch = ticket_batch[head_pointer];
 
@@ -809,42 +859,49 @@ module rqb_batch_former #(
       assign out_is[n] = out_batch_q == BATCH_BITS'(current_q + n);
     end
 
-    assign keep = out_valid_q && !transfer[p];
-    assign remain = load ? count > 4'd1 : count != 4'd0;
+    assign grant_is[0] = grant_count_q[p] != 2'd0 && grant_batch_q[p] == current_q;
+    assign grant_is[1] = grant_count_q[p] != 2'd0 && grant_batch_q[p] == BATCH_BITS'(current_q + 1'b1);
+
+    for (genvar t = 0; t < 2; t++) begin : g_position
+      logic keep;
+      logic remain;
+
+      assign keep = out_valid_q && t == 0;
+      assign remain = load_if[t] ? count > 4'd1 : count != 4'd0;
+      assign first_after[p][t] = load_if[t] ? ticket_is_first[head_pointer] : out_first[p];
+      assign last_after[p][t] = load_if[t] ? ticket_is_last[head_pointer] : out_last[p];
+
+      for (genvar d = 0; d < 2; d++) begin : g_done
+        always_comb begin
+          if (load_if[t]) begin
+            current_after[p][2*d+t] = head_is[d];
+            next_after[p][2*d+t] = head_is[d+1];
+            holds_after[p][2*d+t] = head_is[d];
+          end else if (keep) begin
+            current_after[p][2*d+t] = out_is[d];
+            next_after[p][2*d+t] = out_is[d+1];
+            holds_after[p][2*d+t] = out_is[d];
+          end else begin
+            current_after[p][2*d+t] = 1'b0;
+            next_after[p][2*d+t] = 1'b0;
+            holds_after[p][2*d+t] = remain ? head_is[d] : grant_is[d];
+          end
+        end
+      end
+    end
 
     always_ff @(posedge core_clk) begin
       if (!rst_n) begin
         out_current_q <= 1'b0;
         out_next_q <= 1'b0;
-        oldest_valid_q <= 1'b0;
       end else begin
-        if (load) begin
-          out_current_q <= batch_done ? head_is[1] : head_is[0];
-          out_next_q <= batch_done ? head_is[2] : head_is[1];
-        end else begin
-          out_current_q <= keep && (batch_done ? out_is[1] : out_is[0]);
-          out_next_q <= keep && (batch_done ? out_is[2] : out_is[1]);
-        end
-        oldest_valid_q <= load || keep || remain || grant_count_q[p] != 2'd0;
-      end
-    end
-
-    // batch of the oldest ray of the lane that has not transferred
-    always_ff @(posedge core_clk) begin
-      if (load) begin
-        oldest_batch_q <= head_batch;
-      end else if (keep) begin
-        oldest_batch_q <= out_batch_q;
-      end else if (remain) begin
-        oldest_batch_q <= head_batch;
-      end else begin
-        oldest_batch_q <= grant_batch_q[p];
+        out_current_q <= lane_current_after[transfer][p];
+        out_next_q <= lane_next_after[transfer][p];
       end
     end
 
     assign out_current[p] = out_current_q;
     assign out_next[p] = out_next_q;
-    assign holds_current[p] = oldest_valid_q && oldest_batch_q == current_q;
     assign trv_ray_data[p*RAY_WIDTH +: RAY_WIDTH] = out_data_q;
     assign tickets[p] = count;
 
@@ -855,63 +912,107 @@ module rqb_batch_former #(
     assign room_one[p] = room_one_q;
   end
 
-  // Lane ordering. Each term of a lane's valid depends on registers and at
-  // most the other lane's ready, sorted by the class of the ray at its head,
-  // so the valid-ready logic has no loop even in structure.
-  logic [1:0] current;
-  logic [1:0] next;
+  // classes of the rays in the output registers
   logic [1:0] opens;
-  logic [1:0] middle;
-  logic [1:0] closes_batch;
   logic [1:0] opens_next;
   logic [1:0] ends_current;
 
   for (genvar p = 0; p < 2; p++) begin : g_class
-    assign current[p] = out_current[p];
-    assign next[p] = out_next[p];
-    assign opens[p] = current[p] && out_first[p];
-    assign middle[p] = current[p] && !out_first[p] && !out_last[p];
-    assign closes_batch[p] = current[p] && !out_first[p] && out_last[p];
-    assign opens_next[p] = next[p] && out_first[p];
-    assign ends_current[p] = current[p] && out_last[p];
+    assign opens[p] = out_current[p] && out_first[p];
+    assign opens_next[p] = out_next[p] && out_first[p];
+    assign ends_current[p] = out_current[p] && out_last[p];
   end
 
-  for (genvar p = 0; p < 2; p++) begin : g_valid
-    localparam int O = 1 - p;
-    logic middle_valid;
-    logic last_valid;
-    logic next_valid;
+  // Lane ordering. A lane's valid is a registered term, or a second
+  // registered term with the other lane's ready, so the ready inputs pass a
+  // single gate on their way out and the valid-ready logic has no loop even
+  // in structure. Both terms are formed a cycle ahead for each pair of
+  // transfers, from the flags the lanes will hold after them. The terms and
+  // their outcomes are kept as nets, so that synthesis leaves the ready
+  // inputs at the end of the logic.
+  (* keep *) logic [1:0] go_q;
+  (* keep *) logic [1:0] go_with_ready_q;
+  (* keep *) logic [1:0] go_after [4];
+  (* keep *) logic [1:0] go_with_ready_after [4];
+  (* keep *) logic [3:0] first_done_after;
 
-    // a middle ray may join the first ray of its batch in one cycle
-    assign middle_valid = middle[p] && (first_done_q || (opens[O] && trv_ray_ready[O]));
+  for (genvar c = 0; c < 4; c++) begin : g_outcome
+    localparam bit T0 = 1'(c % 2);
+    localparam bit T1 = 1'(c / 2);
+    logic       done;
+    logic [1:0] current;
+    logic [1:0] next;
+    logic [1:0] first;
+    logic [1:0] last;
+    logic [1:0] holds;
+    logic [1:0] starts;
+    logic [1:0] middle;
+    logic [1:0] closes;
+    logic [1:0] starts_next;
 
-    // The last ray waits until the other lane holds nothing else of its
-    // batch. It never shares a cycle with another ray of the batch, so at
-    // full load the lanes settle one cycle apart and the last ray of lane 1
-    // meets the first ray of the next batch on lane 0.
-    assign last_valid = closes_batch[p] && !holds_current[O];
+    assign done = (T0 && ends_current[0]) || (T1 && ends_current[1]);
+    assign batch_after[c] = current_q + BATCH_BITS'(done);
 
-    // the first ray of the next batch may join the last ray of this one
-    assign next_valid = opens_next[p] && trv_ray_ready[O] &&
-                        ((closes_batch[O] && !holds_current[p]) || (opens[O] && out_last[O]));
+    always_comb begin
+      if (done) begin
+        first_done_after[c] = (T0 && opens_next[0]) || (T1 && opens_next[1]);
+      end else begin
+        first_done_after[c] = first_done_q || (T0 && opens[0]) || (T1 && opens[1]);
+      end
+    end
 
-    assign trv_ray_valid[p] = opens[p] || middle_valid || last_valid || next_valid;
+    assign current[0] = current_after[0][{done, T0}];
+    assign current[1] = current_after[1][{done, T1}];
+    assign next[0] = next_after[0][{done, T0}];
+    assign next[1] = next_after[1][{done, T1}];
+    assign holds[0] = holds_after[0][{done, T0}];
+    assign holds[1] = holds_after[1][{done, T1}];
+    assign first[0] = first_after[0][T0];
+    assign first[1] = first_after[1][T1];
+    assign last[0] = last_after[0][T0];
+    assign last[1] = last_after[1][T1];
+    assign lane_current_after[c] = current;
+    assign lane_next_after[c] = next;
+
+    for (genvar p = 0; p < 2; p++) begin : g_side
+      localparam int O = 1 - p;
+
+      assign starts[p] = current[p] && first[p];
+      assign middle[p] = current[p] && !first[p] && !last[p];
+      assign closes[p] = current[p] && !first[p] && last[p];
+      assign starts_next[p] = next[p] && first[p];
+
+      // The last ray waits until the other lane holds nothing else of its
+      // batch. It never shares a cycle with another ray of the batch, so at
+      // full load the lanes settle one cycle apart and the last ray of lane 1
+      // meets the first ray of the next batch on lane 0.
+      assign go_after[c][p] = starts[p] || (middle[p] && first_done_after[c]) || (closes[p] && !holds[O]);
+
+      // a middle ray may join the first ray of its batch, and the first ray
+      // of the next batch may join the last ray of this one
+      assign go_with_ready_after[c][p] = (middle[p] && starts[O]) ||
+                                         (starts_next[p] && ((closes[O] && !holds[p]) || (starts[O] && last[O])));
+    end
   end
-
-  assign transfer = trv_ray_valid & trv_ray_ready;
-  assign batch_done = (transfer[0] && ends_current[0]) || (transfer[1] && ends_current[1]);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      current_q <= '0;
+      go_q <= '0;
+      go_with_ready_q <= '0;
       first_done_q <= 1'b0;
-    end else if (batch_done) begin
-      current_q <= current_q + 1'b1;
-      first_done_q <= (transfer[0] && opens_next[0]) || (transfer[1] && opens_next[1]);
-    end else if ((transfer[0] && opens[0]) || (transfer[1] && opens[1])) begin
-      first_done_q <= 1'b1;
+      current_q <= '0;
+    end else begin
+      go_q <= go_after[transfer];
+      go_with_ready_q <= go_with_ready_after[transfer];
+      first_done_q <= first_done_after[transfer];
+      current_q <= batch_after[transfer];
     end
   end
+
+  assign trv_ray_valid[0] = go_q[0] || (go_with_ready_q[0] && trv_ray_ready[1]);
+  assign trv_ray_valid[1] = go_q[1] || (go_with_ready_q[1] && trv_ray_ready[0]);
+  assign transfer = trv_ray_valid & trv_ray_ready;
+  assign batch_done = (transfer[0] && ends_current[0]) || (transfer[1] && ends_current[1]);
 
   // Single-ray pairs per kind in the rings. A one-ray read either takes such
   // a pair or leaves one behind, and a padded pair adds one, so the parity
