@@ -21,24 +21,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "rqb_tb",
-    "files": ["tb/rqb_ref_pkg.sv", "tb/rqb_tb.sv"],
+    "files": [
+      "tb/rqb_ref_pkg.sv",
+      "tb/rqb_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=tail", "+test=one_quadrant", "+test=core_reset", "+test=sync_warps", "+test=one_bank", "+test=odd_warps", "+test=ring_reset", "+test=lane_stall", "+test=wrap", "+test=alternating"]
+    "plusargs": [
+      "+test=workload",
+      "+test=tail",
+      "+test=one_quadrant",
+      "+test=core_reset",
+      "+test=sync_warps",
+      "+test=one_bank",
+      "+test=odd_warps",
+      "+test=ring_reset",
+      "+test=lane_stall",
+      "+test=wrap",
+      "+test=alternating",
+      "+test=short_batches"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/rqb_ref_pkg.sv",
-  "macros": ["fakeram7_64x256", "fakeregfile_128x64", "rqb_bank"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeregfile_128x64",
+    "rqb_bank"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/rqb_top/config.mk", "sdc": ["constraints/rqb_top.sdc"]},
-  "goal": {"figure": "bench_rays_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/rqb_top/config.mk",
+    "sdc": [
+      "constraints/rqb_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_rays_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

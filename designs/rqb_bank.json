@@ -66,7 +66,8 @@
       "+test=ring_reset",
       "+test=lane_stall",
       "+test=wrap",
-      "+test=alternating"
+      "+test=alternating",
+      "+test=short_batches"
     ]
   },
   "spec": "doc/interface.rst",

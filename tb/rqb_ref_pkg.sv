@@ -18,6 +18,10 @@ package rqb_ref_pkg;
   // later credits compete with the initial ones for the link, so a ray can reach a lane first
   localparam int CREDIT_SETTLE_CYCLES = 24;
 
+  // a slot's result taken in cycle r frees it on the bank port in r+1 at the earliest, the ring credit follows the
+  // free by 4 or more, and the quadrant's credit comes after its query has left for the bank
+  localparam int REUSE_CREDIT_CYCLES = 6;
+
   localparam logic [15:0] TOP_ID = 16'h5251;
   localparam logic [15:0] BANK_ID = 16'h5242;
 
@@ -31,6 +35,7 @@ package rqb_ref_pkg;
     longint credited;
     longint transferred;
     int tag;
+    longint reuse_taken;
     query_state_e state;
   } query_t;
 
@@ -44,6 +49,8 @@ package rqb_ref_pkg;
     int size;
     int lane0;
     int lane1;
+    int first_lane;
+    int last_lane;
     longint closed;
   } batch_t;
 
@@ -79,6 +86,7 @@ package rqb_ref_pkg;
   int batch_kind;
   int batch_size;
   int batch_lane [2];
+  int batch_first_lane;
   longint batch_newest_send;
   batch_t batches [$];
   int batch_idle = 16;
@@ -92,6 +100,11 @@ package rqb_ref_pkg;
   delivery_t expected [QUADRANTS][$];
   int strays;
   int pending_peak;
+
+  // slot reuse
+  longint tag_taken [int];
+  longint reuse_waiting;
+  longint reuse_gap_min;
 
   // register counts since the last core reset
   int rays_in;
@@ -172,6 +185,7 @@ package rqb_ref_pkg;
       moved[l] = 0;
     end
     tag_owner.delete();
+    tag_taken.delete();
     warp_bank.delete();
     warp_moved.delete();
     moved_ids.delete();
@@ -207,6 +221,9 @@ package rqb_ref_pkg;
     short_batches = 0;
     even_split_batches = 0;
     pending_peak = 0;
+    reuse_waiting = 0;
+    reuse_gap_min = -1;
+    batch_first_lane = 0;
     batch_size = 0;
     batch_kind = 0;
     batch_newest_send = 0;
@@ -224,6 +241,21 @@ package rqb_ref_pkg;
 
   function automatic void core_release();
     in_reset = 0;
+  endfunction
+
+  // a reused slot: the query that takes it cannot leave its queue before the slot's last result was taken
+  function automatic void check_reuse(int id);
+    longint gap;
+    if (queries[id].reuse_taken < 0 || queries[id].credited < 0)
+      return;
+    gap = queries[id].credited - queries[id].reuse_taken;
+    if (reuse_gap_min < 0 || gap < reuse_gap_min)
+      reuse_gap_min = gap;
+    if (queries[id].sent < queries[id].reuse_taken)
+      reuse_waiting++;
+    if (gap < REUSE_CREDIT_CYCLES)
+      fail($sformatf("quadrant %0d: credit for %s %0d cycles after the last result of its %s was taken, expected %0d or more",
+                     queries[id].quadrant, query_text(id), gap, tag_text(queries[id].tag), REUSE_CREDIT_CYCLES));
   endfunction
 
   // credits
@@ -256,6 +288,7 @@ package rqb_ref_pkg;
           fail($sformatf("quadrant %0d: credit for %s carries entry %0d, the query took entry %0d",
                          n, query_text(id), slot, j % QUEUE_ENTRIES));
         queries[id].credited = cycle;
+        check_reuse(id);
       end
       later_credits[n]++;
     end
@@ -273,6 +306,7 @@ package rqb_ref_pkg;
     q.credited = -1;
     q.transferred = -1;
     q.tag = -1;
+    q.reuse_taken = -1;
     if (in_reset) begin
       q.state = IGNORED;
     end else if (with_credit) begin
@@ -290,12 +324,14 @@ package rqb_ref_pkg;
     queries[id] = q;
   endfunction
 
-  function automatic void close_batch();
+  function automatic void close_batch(int lane);
     batch_t b;
     b.kind = batch_kind;
     b.size = batch_size;
     b.lane0 = batch_lane[0];
     b.lane1 = batch_lane[1];
+    b.first_lane = batch_first_lane;
+    b.last_lane = lane;
     b.closed = cycle;
     batches.push_back(b);
     batches_out++;
@@ -356,6 +392,10 @@ package rqb_ref_pkg;
         queries[id].state = ON_LANE;
         queries[id].transferred = cycle;
         queries[id].tag = tag;
+        if (tag_taken.exists(tag)) begin
+          queries[id].reuse_taken = tag_taken[tag];
+          check_reuse(id);
+        end
       end
       if (warp_moved.exists(q.warp))
         warp_moved[q.warp]++;
@@ -396,6 +436,7 @@ package rqb_ref_pkg;
       batch_size = 0;
       batch_lane[0] = 0;
       batch_lane[1] = 0;
+      batch_first_lane = lane;
       if (known)
         batch_newest_send = queries[id].sent;
     end else if (!batch_open) begin
@@ -405,6 +446,7 @@ package rqb_ref_pkg;
       batch_size = 0;
       batch_lane[0] = 0;
       batch_lane[1] = 0;
+      batch_first_lane = lane;
     end
     if (kind != batch_kind)
       fail($sformatf("lane %0d: %s in a kind %0d batch", lane, tag_text(tag), batch_kind));
@@ -415,7 +457,7 @@ package rqb_ref_pkg;
     if (known)
       moved_ids.push_back(id);
     if (last)
-      close_batch();
+      close_batch(lane);
   endfunction
 
   // both traversal lanes in one cycle
@@ -508,6 +550,7 @@ package rqb_ref_pkg;
         expected[destination].push_back(d);
         queries[id].state = TAKEN;
         tag_owner.delete(tag);
+        tag_taken[tag] = cycle;
         if (expected[destination].size() > pending_peak)
           pending_peak = expected[destination].size();
         return 1;

@@ -199,6 +199,8 @@ module rqb_tb;
   int hold_cycles;
   logic [139:0] due [longint][$];
   logic [139:0] lane_queue [2][$];
+  bit result_pool;
+  logic [139:0] pool [$];
   bit offer_valid [2];
   logic [139:0] offer_data [2];
   bit dup_pending [2];
@@ -261,6 +263,16 @@ module rqb_tb;
   int shadow_starved;
   longint snap_credit_starved [4];
 
+  // directed queries
+  typedef struct {
+    int kind;
+    bit new_warp;
+    bit last;
+  } directed_t;
+  directed_t directed [4][$];
+  int directed_ids [$];
+  int directed_last [4];
+
   // top-level flow
   initial begin : main
     int seed_value;
@@ -305,6 +317,7 @@ module rqb_tb;
       "lane_stall": test_lane_stall();
       "wrap": test_wrap();
       "alternating": test_alternating();
+      "short_batches": test_short_batches();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
@@ -337,6 +350,7 @@ module rqb_tb;
     warp_count = 0;
     overruns_sent = 0;
     sync_groups.delete();
+    directed_ids.delete();
     for (int n = 0; n < 4; n++) begin
       query_data[n] = '0;
       gen_rate[n] = 0;
@@ -350,6 +364,8 @@ module rqb_tb;
       gen_gap_max[n] = 0;
       gen_open_pct[n] = 0;
       plan[n].delete();
+      directed[n].delete();
+      directed_last[n] = -1;
       seq[n] = 0;
       warp_left[n] = 0;
       warp_kind_now[n] = 0;
@@ -381,6 +397,8 @@ module rqb_tb;
     lat_min = 100;
     lat_max = 200;
     result_lane_mode = 0;
+    result_pool = 0;
+    pool.delete();
     dup_same_pct = 0;
     dup_next_pct = 0;
     burst_until = -1;
@@ -587,10 +605,12 @@ module rqb_tb;
       warp_left[n] = 0;
       gap_left[n] = 0;
       plan[n].delete();
+      directed[n].delete();
       overrun_request[n] = 0;
       first_send[n] = -1;
     end
     due.delete();
+    pool.delete();
     for (int l = 0; l < 2; l++) begin
       lane_queue[l].delete();
       offer_valid[l] = 0;
@@ -657,6 +677,20 @@ module rqb_tb;
       gap_left[n] = range(gen_gap_min[n], gen_gap_max[n]);
   endtask
 
+  task automatic send_directed(int n);
+    directed_t d = directed[n].pop_front();
+    if (d.new_warp) begin
+      warp_id_now[n] = (warp_id_now[n] + 1) % 256;
+      warp_count++;
+      warp_instance_now[n] = warp_count;
+    end
+    query_valid[n] = 1'b1;
+    query_data[n] = make_query(n, d.kind, n, warp_id_now[n], d.last);
+    query_sent(n, query_data[n], 1'b1, warp_instance_now[n]);
+    directed_ids.push_back(int'(query_data[n][31:0]));
+    directed_last[n] = int'(query_data[n][31:0]);
+  endtask
+
   task automatic drive_queries();
     bit sync_go = gen_sync && traffic_on;
     for (int n = 0; n < 4; n++)
@@ -675,6 +709,9 @@ module rqb_tb;
         query_valid[n] = 1'b1;
         query_data[n] = make_query(n, int'(random32() & 1), n, (warp_id_now[n] + 128) % 256, 1'b1);
         query_sent(n, query_data[n], 1'b0, warp_count);
+      end else if (directed[n].size() > 0) begin
+        if (credits_held[n] > 0)
+          send_directed(n);
       end else if (warp_left[n] > 0) begin
         if (credits_held[n] > 0 && chance(gen_rate[n] == 0 ? 100 : gen_rate[n]))
           send_ray(n);
@@ -726,17 +763,31 @@ module rqb_tb;
   endfunction
 
   function automatic bit traversal_empty();
-    return due.size() == 0 && lane_queue[0].size() == 0 && lane_queue[1].size() == 0 && !offer_valid[0] && !offer_valid[1]
+    return due.size() == 0 && pool.size() == 0 && lane_queue[0].size() == 0 && lane_queue[1].size() == 0 && !offer_valid[0] && !offer_valid[1]
            && stray_tags.size() == 0;
   endfunction
 
   task automatic drive_results();
     if (due.exists(cycle_count)) begin
       foreach (due[cycle_count][k]) begin
-        int lane = result_lane();
-        lane_queue[lane].push_back(due[cycle_count][k]);
+        if (result_pool) begin
+          pool.push_back(due[cycle_count][k]);
+        end else begin
+          int lane = result_lane();
+          lane_queue[lane].push_back(due[cycle_count][k]);
+        end
       end
       due.delete(cycle_count);
+    end
+
+    // a unit with two results due offers both, one on each lane
+    if (result_pool) begin
+      int lane = result_lane();
+      for (int k = 0; k < 2; k++) begin
+        if (pool.size() > 0 && !offer_valid[lane] && lane_queue[lane].size() == 0)
+          lane_queue[lane].push_back(pool.pop_front());
+        lane = 1 - lane;
+      end
     end
 
     for (int l = 0; l < 2; l++) begin
@@ -1031,7 +1082,7 @@ module rqb_tb;
     while (1) begin
       bit idle = 1;
       for (int n = 0; n < 4; n++)
-        if (warp_left[n] != 0 || plan[n].size() != 0)
+        if (warp_left[n] != 0 || plan[n].size() != 0 || directed[n].size() != 0)
           idle = 0;
       if (idle && quiet() && traversal_empty())
         break;
@@ -1239,12 +1290,203 @@ module rqb_tb;
     csr_expect(0, SCRATCH, 16'h5a3c, "SCRATCH after packets past the last bank");
   endtask
 
+  // one query from quadrant n, sent in the next cycle that has a credit
+  task automatic send_query(int n, int kind, bit new_warp, bit last, output int id);
+    directed_t d;
+    d.kind = kind;
+    d.new_warp = new_warp;
+    d.last = last;
+    directed[n].push_back(d);
+    while (directed[n].size() != 0)
+      @(cycle_done);
+    id = directed_ids[directed_ids.size() - 1];
+  endtask
+
+  task automatic wait_state(int id, query_state_e state, int limit, string what);
+    longint start_cycle = cycle_count;
+    while (int'(queries[id].state) < int'(state)) begin
+      if (cycle_count - start_cycle > limit) begin
+        fail($sformatf("%s: %s not %s after %0d cycles", what, query_text(id), state.name(), limit));
+        break;
+      end
+      @(cycle_done);
+    end
+  endtask
+
+  task automatic expect_ring(int tag, int head, int write, string what);
+    logic [15:0] value;
+    int bank = (tag >> 8) & 3;
+    int kind = (tag >> 7) & 1;
+    csr_read(bank + 1, RING0_STATUS + 8'(kind), value);
+    if (int'(value[7:0]) != head % (SLOTS / 2) || int'(value[15:8]) != write % (SLOTS / 2))
+      fail($sformatf("%s: RING%0d_STATUS of u_bank%0d reads head %0d and write address %0d, expected %0d and %0d",
+                     what, kind, bank, value[7:0], value[15:8], head % (SLOTS / 2), write % (SLOTS / 2)));
+  endtask
+
+  function automatic int index_step(int from_id, int to_id);
+    return ((queries[to_id].tag & 127) - (queries[from_id].tag & 127) + SLOTS) % SLOTS;
+  endfunction
+
+  // a lone ray of each kind, the kinds in either order
+  task automatic lone_kinds();
+    int id [2];
+    int mark;
+    csr_write(0, CONTROL, 16'h0001);
+    csr_write(0, PAD_TIMEOUT, 16'd32);
+    set_batch_idle(16);
+    for (int order = 0; order < 2; order++) begin
+      mark = batches.size();
+      if (order == 0) begin
+        directed[1].push_back('{kind: 1, new_warp: 1, last: 1});
+        send_query(0, 0, 1'b1, 1'b1, id[0]);
+        id[1] = directed_ids[directed_ids.size() - 2];
+      end else begin
+        send_query(2, 1, 1'b1, 1'b1, id[1]);
+        wait_cycles(3);
+        send_query(3, 0, 1'b1, 1'b1, id[0]);
+      end
+      drain(2000);
+      if (batches.size() - mark != 2)
+        fail($sformatf("two lone rays of different kinds left %0d batches, expected 2", batches.size() - mark));
+      else if (batches[mark].size != 1 || batches[mark + 1].size != 1 || batches[mark].kind == batches[mark + 1].kind)
+        fail($sformatf("two lone rays of different kinds left batches of %0d (kind %0d) and %0d (kind %0d)",
+                       batches[mark].size, batches[mark].kind, batches[mark + 1].size, batches[mark + 1].kind));
+      for (int k = 0; k < 2; k++)
+        if (queries[id[k]].transferred - queries[id[k]].sent < rqb_ref_pkg::batch_idle)
+          fail($sformatf("lone kind %0d ray left %0d cycles after it was sent, before BATCH_IDLE %0d",
+                         k, queries[id[k]].transferred - queries[id[k]].sent, rqb_ref_pkg::batch_idle));
+    end
+    check_counters();
+  endtask
+
+  // a lone ray waits for PAD_TIMEOUT only while early pads are off
+  task automatic lone_pad_timeout();
+    int id;
+    longint delay;
+    csr_write(0, PAD_TIMEOUT, 16'd150);
+    for (int early = 0; early < 2; early++) begin
+      csr_write(0, CONTROL, 16'(early));
+      send_query(1, early, 1'b1, 1'b1, id);
+      drain(2000);
+      delay = queries[id].transferred - queries[id].sent;
+      $display("rqb_tb: lone ray on a lane %0d cycles after it was sent, PAD_TIMEOUT 150, CONTROL %0d", delay, early);
+      if (!early && (delay < 150 || delay > 150 + rqb_ref_pkg::batch_idle + 40))
+        fail($sformatf("lone ray with early pads off left after %0d cycles, expected PAD_TIMEOUT 150 plus at most %0d",
+                       delay, rqb_ref_pkg::batch_idle + 40));
+      if (early && delay > rqb_ref_pkg::batch_idle + 40)
+        fail($sformatf("lone ray with early pads on left after %0d cycles, expected at most BATCH_IDLE plus 40", delay));
+    end
+    csr_write(0, PAD_TIMEOUT, 16'd32);
+    check_counters();
+  endtask
+
+  // the head passes a freed address and stops at the next one while its ray is unread, and again while it is out
+  task automatic head_stops();
+    int first;
+    int second;
+    int address;
+    csr_write(0, CONTROL, 16'h0001);
+    set_batch_idle(200);
+    lat_min = 30;
+    lat_max = 40;
+    send_query(0, 0, 1'b1, 1'b0, first);
+    wait_state(first, ON_LANE, 1000, "head case");
+    send_query(0, 0, 1'b0, 1'b1, second);
+    address = (queries[first].tag & 127) / 2;
+    wait_state(first, DELIVERED, 1000, "head case");
+    hold_from = cycle_count;
+    hold_cycles = 150;
+    hold_mask = 8'hff;
+    wait_cycles(40);
+    if (queries[second].state != QUEUED)
+      fail($sformatf("bench: %s left its ring before the head check", query_text(second)));
+    expect_ring(queries[first].tag, address + 1, address + 2, "first address freed, next one written and unread");
+    wait_state(second, ON_LANE, 1000, "head case");
+    hold_mask = 0;
+    if (index_step(first, second) != 2)
+      fail($sformatf("%s took %s after a padded pair at address %0d", query_text(second), tag_text(queries[second].tag), address));
+    wait_cycles(40);
+    expect_ring(queries[first].tag, address + 1, address + 2, "next address read, its result held");
+    wait_state(second, DELIVERED, 1000, "head case");
+    wait_cycles(20);
+    expect_ring(queries[first].tag, address + 2, address + 2, "both addresses freed");
+    set_batch_idle(16);
+    drain(2000);
+  endtask
+
+  // a ray that meets the pad timeout of its own open pair, sent from 8 cycles before to 8 after it expires
+  task automatic pad_meets_ray();
+    int first;
+    int second;
+    int step;
+    int last_step = 1;
+    int paired = 0;
+    int padded = 0;
+    csr_write(0, CONTROL, 16'h0000);
+    csr_write(0, PAD_TIMEOUT, 16'd24);
+    lat_min = 10;
+    lat_max = 20;
+    for (int gap = 16; gap <= 32; gap++) begin
+      send_query(gap % 4, gap % 2, 1'b1, 1'b0, first);
+      wait_cycles(gap - 1);
+      send_query(gap % 4, gap % 2, 1'b0, 1'b1, second);
+      drain(1500);
+      step = index_step(first, second);
+      if ((queries[first].tag & 1) != 0)
+        fail($sformatf("%s opened a pair at %s", query_text(first), tag_text(queries[first].tag)));
+      if (step == 1) begin
+        paired++;
+        if (last_step == 2)
+          fail($sformatf("a ray sent %0d cycles after its partner paired with it, one sent earlier found a pad", gap));
+      end else if (step == 2) begin
+        padded++;
+        if (queries[first].transferred - queries[first].sent < 24)
+          fail($sformatf("pad sent %0d cycles after the ray that opened the pair, PAD_TIMEOUT 24",
+                         queries[first].transferred - queries[first].sent));
+      end else begin
+        fail($sformatf("%s follows %s of its warp", tag_text(queries[second].tag), tag_text(queries[first].tag)));
+      end
+      last_step = step;
+    end
+    $display("rqb_tb: pad timeout against the second ray: %0d paired, %0d after a pad", paired, padded);
+    if (paired == 0 || padded == 0)
+      fail("bench: the second ray did not cross the pad timeout");
+    csr_write(0, CONTROL, 16'h0001);
+    csr_write(0, PAD_TIMEOUT, 16'd32);
+  endtask
+
+  // a padded pair and then full pairs in one ring, read as one batch
+  task automatic padded_then_full();
+    int id [4];
+    int mark;
+    csr_write(0, CONTROL, 16'h0001);
+    set_batch_idle(40);
+    lat_min = 10;
+    lat_max = 20;
+    mark = batches.size();
+    send_query(3, 1, 1'b1, 1'b0, id[0]);
+    wait_cycles(12);
+    send_query(3, 1, 1'b0, 1'b0, id[1]);
+    send_query(3, 1, 1'b0, 1'b0, id[2]);
+    send_query(3, 1, 1'b0, 1'b1, id[3]);
+    drain(2000);
+    if (batches.size() - mark != 1 || batches[mark].size != 4)
+      fail($sformatf("padded pair, full pair and lone ray left %0d batches, the first of %0d rays, expected one of 4",
+                     batches.size() - mark, batches.size() > mark ? batches[mark].size : 0));
+    for (int k = 1; k < 4; k++)
+      if (index_step(id[0], id[k]) != k + 1)
+        fail($sformatf("ray %0d after a padded pair took %s, the pair's even slot %s", k, tag_text(queries[id[k]].tag),
+                       tag_text(queries[id[0]].tag)));
+    set_batch_idle(16);
+  endtask
+
   // runs
   task automatic test_workload();
     int worst;
     limit_cycles = 40000;
     lat_min = 100;
     lat_max = 200;
+    result_pool = 1;
     lanes_ready(READY_ALWAYS, READY_ALWAYS);
     start();
     traffic(100, 24, 32, KIND_RANDOM, DEST_RANDOM);
@@ -1306,6 +1548,13 @@ module rqb_tb;
     wait_cycles(40);
     check_counters();
     register_sweep();
+
+    lone_kinds();
+    lone_pad_timeout();
+    head_stops();
+    pad_meets_ray();
+    padded_then_full();
+    check_counters();
   endtask
 
   task automatic test_one_quadrant();
@@ -1336,6 +1585,8 @@ module rqb_tb;
     drain(3000);
     dup_same_pct = 0;
     dup_next_pct = 0;
+    if (dup_same_sent == 0)
+      fail("bench: no slot was returned on both lanes in one cycle");
     $display("FIGURE result_pending_peak %0d", pending_peak);
     check_counters();
   endtask
@@ -1710,6 +1961,126 @@ module rqb_tb;
     check_counters();
   endtask
 
+  task automatic test_short_batches();
+    int mark;
+    int behind = 0;
+    limit_cycles = 20000;
+    lat_min = 50;
+    lat_max = 150;
+    lanes_ready(READY_ALWAYS, READY_ALWAYS);
+    start();
+
+    // short batches behind a stalled lane 0
+    mark = batches.size();
+    set_batch_idle(4);
+    odd_traffic();
+    for (int n = 0; n < 4; n++) begin
+      gen_lone_pct[n] = 60;
+      gen_warp_max[n] = 4;
+    end
+    for (int i = 0; i < 40; i++) begin
+      lanes_ready(READY_LOW, READY_ALWAYS);
+      wait_cycles(range(10, 60));
+      lanes_ready(READY_ALWAYS, READY_ALWAYS);
+      wait_cycles(range(1, 12));
+    end
+    drain(3000);
+    for (int b = mark; b + 2 < batches.size(); b++)
+      if (batches[b].last_lane == 0 && batches[b].lane0 > 1 && batches[b + 1].size == 1 && batches[b + 1].first_lane == 0
+          && batches[b + 2].first_lane == 1)
+        behind++;
+    $display("rqb_tb: %0d times a one-ray batch on lane 0 followed a batch that ended on lane 0, and the next began on lane 1",
+             behind);
+    if (behind == 0)
+      fail("bench: no one-ray batch between two batches on different lanes");
+    set_batch_idle(16);
+    check_counters();
+  endtask
+
+  // lone rays, one at a time from each quadrant, so that every ring empties at each of its addresses in turn
+  task automatic ring_laps(int rays);
+    int sent = 0;
+    int passed [RINGS];
+    int fewest;
+    longint start_cycle = cycle_count;
+    csr_write(0, CONTROL, 16'h0001);
+    set_batch_idle(1);
+    lat_min = 1;
+    lat_max = 4;
+    for (int r = 0; r < RINGS; r++)
+      passed[r] = 0;
+    for (int n = 0; n < 4; n++)
+      directed_last[n] = -1;
+    while (sent < rays) begin
+      for (int n = 0; n < 4; n++)
+        if (sent < rays && directed[n].size() == 0
+            && (directed_last[n] == -1 || queries[directed_last[n]].state == DELIVERED)) begin
+          directed[n].push_back('{kind: (sent / 4) % 2, new_warp: 1, last: 1});
+          sent++;
+        end
+      if (cycle_count - start_cycle > 30000) begin
+        fail($sformatf("ring laps: %0d of %0d lone rays sent after 30000 cycles", sent, rays));
+        break;
+      end
+      @(cycle_done);
+    end
+    drain(2000);
+    foreach (directed_ids[k])
+      if (queries[directed_ids[k]].tag >= 0 && queries[directed_ids[k]].transferred >= start_cycle)
+        passed[ring_of(queries[directed_ids[k]].tag)]++;
+    fewest = passed[0];
+    for (int r = 1; r < RINGS; r++)
+      if (passed[r] < fewest)
+        fewest = passed[r];
+    $display("rqb_tb: %0d lone rays in %0d cycles, at least %0d in every ring", rays, cycle_count - start_cycle, fewest);
+    if (fewest < SLOTS / 2)
+      fail($sformatf("bench: a ring took %0d lone rays, fewer than its %0d addresses", fewest, SLOTS / 2));
+    set_batch_idle(16);
+    check_counters();
+  endtask
+
+  // both rings of a bank kept on one address from reset: a padded kind 1 pair, then a full kind 0 pair at the same address
+  task automatic paired_rings(int warps);
+    int id;
+    int steps [4];
+    int fewest;
+    logic [15:0] ring0;
+    logic [15:0] ring1;
+    csr_write(0, CONTROL, 16'h0000);
+    csr_write(0, PAD_TIMEOUT, 16'd2);
+    lat_min = 10;
+    lat_max = 30;
+    for (int b = 0; b < 4; b++)
+      steps[b] = 0;
+    for (int w = 0; w < warps; w++)
+      for (int k = 0; k < 10; k++) begin
+        send_query(0, 1, k == 0, 1'b0, id);
+        wait_cycles(4);
+        send_query(0, 0, 1'b0, 1'b0, id);
+        send_query(0, 0, 1'b0, k == 9, id);
+        wait_cycles(4);
+      end
+    drain(2000);
+    foreach (directed_ids[k])
+      if (queries[directed_ids[k]].data[256] && queries[directed_ids[k]].tag >= 0)
+        steps[(queries[directed_ids[k]].tag >> 8) & 3]++;
+    fewest = steps[0];
+    for (int b = 0; b < 4; b++) begin
+      if (steps[b] < fewest)
+        fewest = steps[b];
+      csr_read(b + 1, RING0_STATUS, ring0);
+      csr_read(b + 1, RING0_STATUS + 8'd1, ring1);
+      if (ring0[15:8] != ring1[15:8])
+        fail($sformatf("bench: rings of u_bank%0d write addresses %0d and %0d after paired pairs", b, ring0[15:8], ring1[15:8]));
+    end
+    $display("rqb_tb: %0d address steps with both rings of a bank on one address, at least %0d in every bank", warps * 10, fewest);
+    if (fewest < SLOTS / 2)
+      fail($sformatf("bench: a bank took %0d address steps, fewer than its %0d addresses", fewest, SLOTS / 2));
+    csr_write(0, CONTROL, 16'h0001);
+    csr_write(0, PAD_TIMEOUT, 16'd32);
+    check_counters();
+  endtask
+
   task automatic test_wrap();
     int wrapped = 0;
     limit_cycles = 40000;
@@ -1728,7 +2099,19 @@ module rqb_tb;
     $display("rqb_tb: rings wrapped %0d times in all", wrapped);
     if (wrapped == 0)
       fail("bench: no ring wrapped while results were held");
+    $display("rqb_tb: %0d queries waited for a slot whose result was still out, credit at the earliest %0d cycles after it",
+             reuse_waiting, reuse_gap_min);
+    if (reuse_waiting == 0)
+      fail("bench: no query waited for the result of the slot it took");
     check_counters();
+
+    // a core reset puts every ring back to address 0
+    assert_core();
+    wait_cycles(20);
+    release_core();
+    wait_running();
+    paired_rings(48);
+    ring_laps(900);
   endtask
 
   task automatic test_alternating();
