@@ -606,10 +606,10 @@ module rqb_batch_former #(
   logic [BATCH_BITS-1:0] current_q;
   logic                  first_done_q;
 
-  // lane flags for the next cycle, indexed by {batch done, own transfer}
-  logic [3:0]            current_after [2];
-  logic [3:0]            next_after [2];
-  logic [3:0]            holds_after [2];
+  // lane flags for the next cycle, indexed by {batches done, own transfer}
+  logic [5:0]            current_after [2];
+  logic [5:0]            next_after [2];
+  logic [5:0]            holds_after [2];
   logic [1:0]            first_after [2];
   logic [1:0]            last_after [2];
 
@@ -848,19 +848,20 @@ module rqb_batch_former #(
     logic                  out_current_q;
     logic                  out_next_q;
     logic [BATCH_BITS-1:0] head_batch;
-    logic [2:0]            head_is;
-    logic [2:0]            out_is;
-    logic [1:0]            grant_is;
+    logic [3:0]            head_is;
+    logic [3:0]            out_is;
+    logic [2:0]            grant_is;
 
     assign head_batch = ticket_batch[head_pointer];
 
-    for (genvar n = 0; n < 3; n++) begin : g_is
+    for (genvar n = 0; n < 4; n++) begin : g_is
       assign head_is[n] = head_batch == BATCH_BITS'(current_q + n);
       assign out_is[n] = out_batch_q == BATCH_BITS'(current_q + n);
     end
 
     assign grant_is[0] = grant_count_q[p] != 2'd0 && grant_batch_q[p] == current_q;
     assign grant_is[1] = grant_count_q[p] != 2'd0 && grant_batch_q[p] == BATCH_BITS'(current_q + 1'b1);
+    assign grant_is[2] = grant_count_q[p] != 2'd0 && grant_batch_q[p] == BATCH_BITS'(current_q + 2'd2);
 
     for (genvar t = 0; t < 2; t++) begin : g_position
       logic keep;
@@ -871,7 +872,7 @@ module rqb_batch_former #(
       assign first_after[p][t] = load_if[t] ? ticket_is_first[head_pointer] : out_first[p];
       assign last_after[p][t] = load_if[t] ? ticket_is_last[head_pointer] : out_last[p];
 
-      for (genvar d = 0; d < 2; d++) begin : g_done
+      for (genvar d = 0; d < 3; d++) begin : g_done
         always_comb begin
           if (load_if[t]) begin
             current_after[p][2*d+t] = head_is[d];
@@ -916,11 +917,13 @@ module rqb_batch_former #(
   logic [1:0] opens;
   logic [1:0] opens_next;
   logic [1:0] ends_current;
+  logic [1:0] ends_next;
 
   for (genvar p = 0; p < 2; p++) begin : g_class
     assign opens[p] = out_current[p] && out_first[p];
     assign opens_next[p] = out_next[p] && out_first[p];
     assign ends_current[p] = out_current[p] && out_last[p];
+    assign ends_next[p] = opens_next[p] && out_last[p];
   end
 
   // Lane ordering. A lane's valid is a registered term, or a second
@@ -940,6 +943,8 @@ module rqb_batch_former #(
     localparam bit T0 = 1'(c % 2);
     localparam bit T1 = 1'(c / 2);
     logic       done;
+    logic       done_two;
+    logic [1:0] advance;
     logic [1:0] current;
     logic [1:0] next;
     logic [1:0] first;
@@ -950,23 +955,29 @@ module rqb_batch_former #(
     logic [1:0] closes;
     logic [1:0] starts_next;
 
+    // A one-ray batch that joins the last ray of the batch before it ends a
+    // second batch in the same cycle.
     assign done = (T0 && ends_current[0]) || (T1 && ends_current[1]);
-    assign batch_after[c] = current_q + BATCH_BITS'(done);
+    assign done_two = done && ((T0 && ends_next[0]) || (T1 && ends_next[1]));
+    assign advance = {done_two, done && !done_two};
+    assign batch_after[c] = current_q + BATCH_BITS'(advance);
 
     always_comb begin
-      if (done) begin
+      if (done_two) begin
+        first_done_after[c] = 1'b0;
+      end else if (done) begin
         first_done_after[c] = (T0 && opens_next[0]) || (T1 && opens_next[1]);
       end else begin
         first_done_after[c] = first_done_q || (T0 && opens[0]) || (T1 && opens[1]);
       end
     end
 
-    assign current[0] = current_after[0][{done, T0}];
-    assign current[1] = current_after[1][{done, T1}];
-    assign next[0] = next_after[0][{done, T0}];
-    assign next[1] = next_after[1][{done, T1}];
-    assign holds[0] = holds_after[0][{done, T0}];
-    assign holds[1] = holds_after[1][{done, T1}];
+    assign current[0] = current_after[0][{advance, T0}];
+    assign current[1] = current_after[1][{advance, T1}];
+    assign next[0] = next_after[0][{advance, T0}];
+    assign next[1] = next_after[1][{advance, T1}];
+    assign holds[0] = holds_after[0][{advance, T0}];
+    assign holds[1] = holds_after[1][{advance, T1}];
     assign first[0] = first_after[0][T0];
     assign first[1] = first_after[1][T1];
     assign last[0] = last_after[0][T0];
@@ -1012,7 +1023,26 @@ module rqb_batch_former #(
   assign trv_ray_valid[0] = go_q[0] || (go_with_ready_q[0] && trv_ray_ready[1]);
   assign trv_ray_valid[1] = go_q[1] || (go_with_ready_q[1] && trv_ray_ready[0]);
   assign transfer = trv_ray_valid & trv_ray_ready;
-  assign batch_done = (transfer[0] && ends_current[0]) || (transfer[1] && ends_current[1]);
+
+  // Batch count. Two batches can end in one cycle, so the second is
+  // reported in a later cycle.
+  logic       batch_ended;
+  logic       batch_ended_two;
+  logic [4:0] batches_owed_q;
+
+  assign batch_ended = (transfer[0] && ends_current[0]) || (transfer[1] && ends_current[1]);
+  assign batch_ended_two = batch_ended && ((transfer[0] && ends_next[0]) || (transfer[1] && ends_next[1]));
+  assign batch_done = batch_ended || batches_owed_q != 5'd0;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      batches_owed_q <= '0;
+    end else if (batch_ended_two) begin
+      batches_owed_q <= batches_owed_q + 5'd1;
+    end else if (!batch_ended && batches_owed_q != 5'd0) begin
+      batches_owed_q <= batches_owed_q - 5'd1;
+    end
+  end
 
   // Single-ray pairs per kind in the rings. A one-ray read either takes such
   // a pair or leaves one behind, and a padded pair adds one, so the parity
