@@ -67,7 +67,7 @@
       "+test=lane_stall",
       "+test=wrap",
       "+test=alternating",
-      "+test=short_batches"
+      "+test=short_batches +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

@@ -335,10 +335,8 @@ module rqb_top #(
   assign csr_out_data  = ring_data[4];
   assign ring_ready[4] = csr_out_ready;
 
-  // banks
-  rqb_bank #(
-    .SLOTS (SLOTS)
-  ) u_bank0 (
+  // banks, hardened at their default SLOTS, which the top's must equal
+  rqb_bank u_bank0 (
     .core_clk      (core_clk),
     .ring_clk      (ring_clk),
     .core_rst_n    (bank_reset_second[0]),
@@ -373,9 +371,7 @@ module rqb_top #(
     .scan_out      ()
   );
 
-  rqb_bank #(
-    .SLOTS (SLOTS)
-  ) u_bank1 (
+  rqb_bank u_bank1 (
     .core_clk      (core_clk),
     .ring_clk      (ring_clk),
     .core_rst_n    (bank_reset_second[1]),
@@ -410,9 +406,7 @@ module rqb_top #(
     .scan_out      ()
   );
 
-  rqb_bank #(
-    .SLOTS (SLOTS)
-  ) u_bank2 (
+  rqb_bank u_bank2 (
     .core_clk      (core_clk),
     .ring_clk      (ring_clk),
     .core_rst_n    (bank_reset_second[2]),
@@ -447,9 +441,7 @@ module rqb_top #(
     .scan_out      ()
   );
 
-  rqb_bank #(
-    .SLOTS (SLOTS)
-  ) u_bank3 (
+  rqb_bank u_bank3 (
     .core_clk      (core_clk),
     .ring_clk      (ring_clk),
     .core_rst_n    (bank_reset_second[3]),

@@ -3,8 +3,8 @@ design = "designs/rqb_bank.json"
 
 [files]
 synth = "build/rqb_bank/synth/1_2_yosys.v"
-odb = "build/rqb_bank/final/6_final.odb"
-gds = "build/rqb_bank/final/6_final.gds"
+odb = "build/rqb_bank/6_final.odb"
+gds = "build/rqb_bank/6_final.gds"
 
 [[macro]]
 name = "fakeram7_64x256"

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/rqb_top/synth/1_2_yosys.v"
-odb = "build/rqb_top/final/6_final.odb"
-gds = "build/rqb_top/final/6_final.gds"
+odb = "build/rqb_top/6_final.odb"
+gds = "build/rqb_top/6_final.gds"
 
 [[macro]]
 name = "fakeram7_64x256"
@@ -17,7 +17,7 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 [[macro]]
 name = "rqb_bank"
 lef = "build/rqb_bank/views/rqb_bank.lef"
-gds = "build/rqb_bank/final/6_final.gds"
+gds = "build/rqb_bank/6_final.gds"
 lib = { slow = "build/rqb_bank/views/rqb_bank_slow.lib", typical = "build/rqb_bank/views/rqb_bank_typical.lib", fast = "build/rqb_bank/views/rqb_bank_fast.lib" }
 
 [[mode]]
