@@ -3,7 +3,7 @@ SHELL := /bin/bash
 THREADS ?= 4
 export NUM_CORES := $(THREADS)
 
-.PHONY: all help lock test signoff
+.PHONY: all lock ci ci-function-top ci-function-bank ci-early-bank ci-early-top ci-place
 all: bank-views top-place
 
 include model/model.mk
@@ -12,3 +12,25 @@ include flow/flow.mk
 
 lock:
 	signoff lock
+
+# continuous integration: the function checks of both levels, the bank through global placement,
+# early sign-off of both levels, and the floorplan check; the parts run side by side
+ci:
+	$(MAKE) --no-print-directory -j 3 ci-function-top ci-function-bank ci-place
+	$(MAKE) --no-print-directory -j 2 ci-early-bank ci-early-top
+
+ci-function-top:
+	signoff run signoff/rqb_top.toml -j 4 --only lock,design,bench,mutants --out build/ci/function_top
+
+ci-function-bank:
+	signoff run signoff/rqb_bank.toml -j 4 --only lock,design,bench,mutants --out build/ci/function_bank
+
+ci-place:
+	$(MAKE) --no-print-directory ci-flow top-synth
+	$(MAKE) --no-print-directory -f flow/flow.mk FLOW_LEVEL=rqb_bank level-check
+
+ci-early-bank: ci-place
+	signoff run signoff/rqb_bank.toml -j 4 --early build/rqb_bank/3_1_global_place.odb --out build/ci/early_bank
+
+ci-early-top: ci-place
+	signoff run signoff/rqb_top.toml -j 4 --early build/rqb_top/synth/1_2_yosys.v --out build/ci/early_top

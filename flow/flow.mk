@@ -1,0 +1,147 @@
+SHELL := /bin/bash
+NUM_CORES ?= 4
+export NUM_CORES
+OPENROAD ?= openroad
+FLOW_MAKE = $(MAKE) --no-print-directory -f flow/flow.mk
+
+.PHONY: bank-synth bank-floorplan bank-global-place bank-place bank-views
+.PHONY: top-synth top-floorplan top-global-place top-place ci-flow check-floorplan
+
+bank-synth:
+	@$(FLOW_MAKE) FLOW_LEVEL=rqb_bank level-synth
+
+bank-floorplan: bank-synth
+	@$(FLOW_MAKE) FLOW_LEVEL=rqb_bank level-floorplan
+
+bank-global-place: bank-floorplan
+	@$(FLOW_MAKE) FLOW_LEVEL=rqb_bank level-global-place
+
+bank-place: bank-global-place
+	@$(FLOW_MAKE) FLOW_LEVEL=rqb_bank level-place
+
+bank-views: bank-place
+	@$(FLOW_MAKE) FLOW_LEVEL=rqb_bank level-views
+
+top-synth:
+	@$(FLOW_MAKE) FLOW_LEVEL=rqb_top level-synth
+
+top-floorplan: top-synth bank-views
+	@$(FLOW_MAKE) FLOW_LEVEL=rqb_top level-floorplan
+
+top-global-place: top-floorplan
+	@$(FLOW_MAKE) FLOW_LEVEL=rqb_top level-global-place
+
+top-place: top-global-place
+	@$(FLOW_MAKE) FLOW_LEVEL=rqb_top level-place
+
+# the bank through global placement, held to its constraints, supplies and macro placement
+ci-flow: bank-global-place
+	@$(FLOW_MAKE) FLOW_LEVEL=rqb_bank level-ci
+
+# the placed levels against the floorplan and scan targets
+check-floorplan:
+	@$(FLOW_MAKE) FLOW_LEVEL=rqb_bank level-check; bank=$$?; $(FLOW_MAKE) FLOW_LEVEL=rqb_top level-check && exit $$bank
+
+ifdef FLOW_LEVEL
+FLOW_CONFIG ?= flow/$(FLOW_LEVEL)/config.mk
+include $(FLOW_CONFIG)
+export FLOW_LEVEL
+
+.PHONY: level-synth level-floorplan level-global-place level-place level-views level-ci level-check level-run
+
+LEVEL_DIR = build/$(FLOW_LEVEL)
+SYNTH_DIR = $(LEVEL_DIR)/synth
+NETLIST = $(SYNTH_DIR)/1_2_yosys.v
+SDC = constraints/$(FLOW_LEVEL).sdc
+LEVEL_FILES = $(FLOW_CONFIG) flow/scripts/load.tcl $(SDC)
+export FLOW_NETLIST = $(NETLIST)
+export FLOW_SDC = $(SDC)
+export FLOW_DIR = $(LEVEL_DIR)
+
+# A stage runs again only when the content of its inputs changes: the hash of its inputs is kept beside
+# its output, and a stage whose output exists with the same hash is skipped.
+# $(call stage,NAME,INPUTS,OUTPUT,COMMAND)
+define stage
+	@mkdir -p $(LEVEL_DIR)/logs $(LEVEL_DIR)/reports
+	@set -o pipefail; hash=$$(sha256sum $(2) | sha256sum | cut -c1-32) || exit 1; \
+	if [ -f $(3) ] && [ "$$hash" = "$$(cat $(3).hash 2>/dev/null)" ]; then \
+	  echo "$(FLOW_LEVEL) $(1): up to date"; \
+	else \
+	  rm -f $(3).hash; \
+	  echo "$(FLOW_LEVEL) $(1): running, log in $(LEVEL_DIR)/logs/$(1).log"; \
+	  start=$$(date +%s); \
+	  if ! ( $(4) ) > $(LEVEL_DIR)/logs/$(1).log 2>&1; then \
+	    tail -n 40 $(LEVEL_DIR)/logs/$(1).log; echo "$(FLOW_LEVEL) $(1): failed"; exit 1; \
+	  fi; \
+	  echo "$$hash" > $(3).hash; \
+	  echo "$(FLOW_LEVEL) $(1): done in $$(( $$(date +%s) - start )) s"; \
+	fi
+endef
+
+run_openroad = $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/scripts/$(1)
+
+# synthesis
+# ORFS decides by dates, so its results are cleared whenever the hashed inputs change. Only the netlist is
+# made: the top's would not load into a database before the bank's abstract exists.
+RTL_FILES = $(shell jq -r '.files[]' $(DESIGN_JSON))
+ORFS_SYNTH = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
+  WORK_HOME=$(CURDIR)/$(SYNTH_DIR) RESULTS_DIR=$(CURDIR)/$(SYNTH_DIR) LOG_DIR=$(CURDIR)/$(SYNTH_DIR)/logs \
+  OBJECTS_DIR=$(CURDIR)/$(SYNTH_DIR)/objects REPORTS_DIR=$(CURDIR)/$(SYNTH_DIR)/reports \
+  DONT_USE_CELLS='$(SYNTH_DONT_USE)'
+
+# The synthesis settings are written out, so that other settings of the level leave the netlist alone.
+SYNTH_SETTINGS = DESIGN_NAME VERILOG_FILES SYNTH_HDL_FRONTEND SYNTH_BLACKBOXES SYNTH_CANONICALIZE_TCL \
+  ABC_CLOCK_PERIOD_IN_PS ADDER_MAP_FILE CORNER ASAP7_USE_VT SYNTH_DONT_USE ADDITIONAL_LEFS ADDITIONAL_LIBS
+define newline
+
+
+endef
+
+level-synth:
+	@mkdir -p $(LEVEL_DIR)
+	$(file > $(LEVEL_DIR)/synth.settings,$(foreach name,$(SYNTH_SETTINGS),$(name) = $($(name))$(newline)))
+	$(call stage,synth,$(RTL_FILES) $(DESIGN_JSON) $(LEVEL_DIR)/synth.settings $(SDC) $(SYNTH_CANONICALIZE_TCL),$(NETLIST),\
+	  rm -rf $(SYNTH_DIR) && $(ORFS_SYNTH) $(CURDIR)/$(NETLIST))
+
+# own OpenROAD stages
+level-floorplan:
+	$(call stage,floorplan,$(NETLIST) $(FLOORPLAN_INPUTS) $(LEVEL_FILES) flow/scripts/floorplan_$(FLOW_LEVEL).tcl \
+	  flow/scripts/pdn_$(FLOW_LEVEL).tcl flow/scripts/outline.tcl flow/scripts/scan_swap.tcl,\
+	  $(LEVEL_DIR)/2_floorplan.odb,$(call run_openroad,floorplan_$(FLOW_LEVEL).tcl))
+
+level-global-place:
+	$(call stage,global_place,$(LEVEL_DIR)/2_floorplan.odb $(LEVEL_FILES) flow/scripts/global_place.tcl \
+	  flow/scripts/scan_stitch.tcl flow/scripts/netlist.tcl,$(LEVEL_DIR)/3_1_global_place.odb,\
+	  $(call run_openroad,global_place.tcl))
+
+# The pictures come from an offscreen GUI session.
+level-place:
+	$(call stage,place,$(LEVEL_DIR)/3_1_global_place.odb $(LEVEL_FILES) flow/scripts/place.tcl \
+	  flow/scripts/report_timing.tcl flow/scripts/image.tcl,$(LEVEL_DIR)/3_place.odb,\
+	  $(call run_openroad,place.tcl) && QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -gui \
+	  -threads $(NUM_CORES) flow/scripts/image.tcl)
+
+# One session a corner: with several corners loaded, every view would take the slow clock-to-output.
+level-views:
+	$(call stage,views,$(LEVEL_DIR)/3_place.odb $(LEVEL_FILES) flow/scripts/views.tcl,$(LEVEL_DIR)/views/$(FLOW_LEVEL).lef,\
+	  for corner in slow fast typical; do FLOW_VIEW_CORNER=$$corner $(call run_openroad,views.tcl) || exit 1; done)
+
+# checks
+run_check = $(1) $(call run_openroad,$(2)) > $(LEVEL_DIR)/logs/$(3).log 2>&1; status=$$?; \
+  grep -E '^(check|fail)' $(LEVEL_DIR)/logs/$(3).log; \
+  if [ $$status -ne 0 ]; then tail -n 5 $(LEVEL_DIR)/logs/$(3).log; exit 1; fi
+
+level-ci:
+	@mkdir -p $(LEVEL_DIR)/logs
+	@$(call run_check,FLOW_CHECK=supplies,ci_checks.tcl,ci_supplies)
+	@$(call run_check,FLOW_CHECK=func,ci_checks.tcl,ci_func)
+	@$(call run_check,FLOW_CHECK=shift,ci_checks.tcl,ci_shift)
+
+level-check:
+	@mkdir -p $(LEVEL_DIR)/logs
+	@$(call run_check,,check_floorplan.tcl,check_floorplan)
+
+# analysis in the level's settings: make -f flow/flow.mk FLOW_LEVEL=rqb_top level-run SCRIPT=file.tcl
+level-run:
+	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(SCRIPT)
+endif

@@ -1,0 +1,52 @@
+export DESIGN_NAME = rqb_top
+export DESIGN_NICKNAME = rqb_top
+export PLATFORM = asap7
+export DESIGN_JSON = design.json
+
+# synthesis, with the bank partition as a black box
+export VERILOG_FILES = $(addprefix $(CURDIR)/,$(shell jq -r '.files[]' $(CURDIR)/$(DESIGN_JSON)))
+export SDC_FILE = $(CURDIR)/constraints/rqb_top.sdc
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = rqb_bank
+export SYNTH_CANONICALIZE_TCL = $(CURDIR)/flow/scripts/synth_unparameterize.tcl
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+# Without the platform's adder map, ABC builds the counters and timers for speed: the half-adder ripple
+# chains of the map made the 16-bit ones the slowest paths.
+export ADDER_MAP_FILE =
+export CORNER = WC
+# LVT gives the flops and clock buffers; SLVT is kept for the few gates that need it.
+export ASAP7_USE_VT = LVT RVT SLVT
+# DFFHQx4 has no scan twin; the platform's list is repeated because it is passed on make's command line.
+export SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+export ADDITIONAL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+# The bank's ring macro is read too, so that the black-boxed bank's sources elaborate.
+export ADDITIONAL_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
+
+# macros and views for the own stages: the bank's abstract and its timing model at each corner
+BANK_VIEWS = $(CURDIR)/build/rqb_bank/views
+export FLOW_MACRO_LEFS = $(ADDITIONAL_LEFS) $(BANK_VIEWS)/rqb_bank.lef
+export FLOW_MACRO_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $(BANK_VIEWS)/rqb_bank_@CORNER@.lib
+FLOORPLAN_INPUTS = $(BANK_VIEWS)/rqb_bank.lef $(BANK_VIEWS)/rqb_bank_slow.lib $(BANK_VIEWS)/rqb_bank_fast.lib
+
+# floorplan
+export FLOORPLAN_UTIL = 48
+export FLOORPLAN_ASPECT = 2.0
+export MACRO_HALO = 2
+export EAST_COLUMN = 20
+export TABLE_CHANNEL = 8
+export SOUTH_PIN_PITCH = 0.064
+
+# power grid
+export M7_STRAP_PITCH = 5.4
+
+# scan: clock and scan port of each chain, then the banks that each chain runs through
+export SCAN_CHAINS = core_clk 0 core_clk 1 core_clk 2 core_clk 3 ring_clk 4
+export SCAN_BLOCKS = u_bank0 u_bank1 u_bank2 u_bank3
+export SCAN_STRIP = 10
+
+# placement
+export PLACE_DENSITY = 0.58
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,23 @@
+source flow/scripts/load.tcl
+load_database $level_dir/3_1_global_place.odb
+set block [ord::get_db_block]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# port buffers and electrical repair
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+# legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $level_dir/3_place.odb
+
+source flow/scripts/report_timing.tcl
+
+# congestion of a global route that is not kept, with few rounds of rerouting
+global_route -allow_congestion -congestion_iterations 10 -verbose \
+  -congestion_report_file [file normalize $level_dir/reports/place_congestion.rpt]
