@@ -27,7 +27,7 @@ run of that test showed, and where nothing has run yet it says so.
      - The last ray is named at the request. The final readable ray is held
        back until the 32nd ray is known or ``BATCH_IDLE`` cycles pass.
      - bench ``tail``; protocol model
-     - see below
+     - pass at e8c5002
    * - R2
      - Both result lanes return to quadrant 0. Ready decided from a queue
        one cycle old, plus the table read, lets three cycles of results
@@ -38,7 +38,7 @@ run of that test showed, and where nothing has run yet it says so.
        against every queue until its return address is read, so no queue
        ever holds more than it can take.
      - bench ``one_quadrant``, with an overflow assertion
-     - see below
+     - pass at e8c5002, at most 10 results pending per quadrant
    * - R3
      - ``core_rst_n`` alone in mid-traffic. The quadrant keeps unused
        credits and gets 8 more, and a late result for a reassigned slot
@@ -47,7 +47,7 @@ run of that test showed, and where nothing has run yet it says so.
      - The partners are reset with the core. Initial credits follow the
        reset. An outstanding bit per slot drops and counts a stray result.
      - bench ``core_reset``
-     - see below
+     - pass at e8c5002
    * - R4
      - Four quadrants start closest-hit warps in one cycle and all pick
        ``u_bank0``, so input falls to one ray a cycle.
@@ -56,7 +56,7 @@ run of that test showed, and where nothing has run yet it says so.
        kind figure, keeps both pairs supplied, and decides same-cycle warps
        in rotating order.
      - bench ``sync_warps``; the throughput figure of ``workload``
-     - see below
+     - pass at e8c5002; sync_warps gives 1,931 rays per 1,000 cycles
    * - R5
      - No ASAP7 scan flop has a reset pin, so flops with an asynchronous
        reset would stay off the chains.
@@ -64,8 +64,9 @@ run of that test showed, and where nothing has run yet it says so.
      - Functional flops take a synchronous reset. Only the reset
        synchronisers assert asynchronously, and they stay off the chains.
      - scan insertion report of the flow; scan shift simulation
-     - scan insertion runs in the placement flow; the shift simulation is
-       not written yet
+     - the bank's placed database has all 2,350 flops on five chains
+       (floorplan check, run bank-2); the scan shift simulation is not
+       written yet
    * - R6
      - Unpaced read requests reach one bank on consecutive edges, and one is
        lost. A request queue instead makes the third request late.
@@ -73,7 +74,7 @@ run of that test showed, and where nothing has run yet it says so.
      - One request to a bank pair every two cycles, timed to the read
        phase. Lane buffers of 8 rays.
      - bench ``one_bank``; latency registers; pipeline model
-     - see below
+     - pass at e8c5002; read latency at most 7 cycles
    * - R7
      - A padded pair gives one ray while reads take pairs, so a batch holds
        31 or 33 rays.
@@ -81,14 +82,15 @@ run of that test showed, and where nothing has run yet it says so.
      - A read names one or two rays and the read pointer moves by slot. The
        batch former keeps pair sizes.
      - bench ``odd_warps``
-     - see below
+     - pass at e8c5002
    * - R8
      - The top's registers alone exceed the area first budgeted for all of
        the top's cells.
      - serious
      - The first synthesis sets the top's planned size and outline.
      - first synthesis of each level, in the run table
-     - see the run table
+     - top 94,112 cells at first synthesis (run top-1), over its planned
+       size; see the floorplan note
    * - R9
      - With the banks around an east-west strip, about 2,000 bits cross the
        middle of the outline against about 1,230 tracks.
@@ -102,7 +104,8 @@ run of that test showed, and where nothing has run yet it says so.
      - minor
      - The bank outline is derived from the first synthesis.
      - floorplan check in CI
-     - see the run table
+     - fails: the bank starts at 11.8%, not 54% (run bank-2); see the
+       floorplan note
    * - R11
      - About 5,000 hold buffers a bank at the macro inputs, with no room in
        the pin channels.
@@ -117,14 +120,14 @@ run of that test showed, and where nothing has run yet it says so.
      - minor
      - A raised handshake completes with its data held.
      - bench ``ring_reset``
-     - see below
+     - pass at e8c5002
    * - R13
      - At 256 slots the tag grows and 64 macros do not fit. A one-kind
        workload covers only about 150 cycles of traversal latency.
      - minor
      - Both are stated. The block is built at 128 slots.
      - the plan; bench ``wrap``
-     - see below
+     - pass at e8c5002
    * - S1
      - The top and each bank synchronise ``core_rst_n`` on their own. A
        release near a clock edge lets one bank leave reset a cycle later,
@@ -135,7 +138,7 @@ run of that test showed, and where nothing has run yet it says so.
        through equal register stages.
      - bench ``core_reset`` (release at a random offset); the structure
        check of the crossings
-     - see below
+     - pass at e8c5002
    * - S2
      - One lane stalls while the other sends the last ray of a batch and
        the first of the next. The stalled lane's rays arrive after the next
@@ -144,7 +147,7 @@ run of that test showed, and where nothing has run yet it says so.
      - Lane ordering rules: first no later, last no earlier, the next batch
        only from the cycle of the last ray.
      - bench ``lane_stall``
-     - see below
+     - pass at e8c5002, with short_batches, which found and now covers two batches ending in one cycle
    * - S3
      - Kind 0 rings read on odd cycles and kind 1 on even ones, so each
        change of kind costs a bus cycle: 1,882 rays per 1,000 cycles with
@@ -152,7 +155,7 @@ run of that test showed, and where nothing has run yet it says so.
      - serious
      - Both rings of a bank share one read phase and one write phase.
      - bench ``alternating``
-     - see below
+     - pass at e8c5002; alternating gives 1,995 rays per 1,000 cycles, under the goal of 2,000
    * - S4
      - A 4-cycle pad timeout pads a third of the pairs at full load with
        mixed kinds, and each padded pair takes a full read slot.
@@ -160,7 +163,7 @@ run of that test showed, and where nothing has run yet it says so.
      - Pads only after ``PAD_TIMEOUT`` (default 512), or at once when the
        batch former is starved of that kind and a lane would idle.
      - bench ``workload`` (mixed kinds at random)
-     - see below
+     - pass at e8c5002; workload gives 1,999 rays per 1,000 cycles, under the goal of 2,000
    * - S5
      - A core reset during a register access leaves the request up, so the
        old value is written again after reset. The port could not refuse
@@ -170,7 +173,7 @@ run of that test showed, and where nothing has run yet it says so.
        it is in reset. A core reset cancels the access, with done and error
        set.
      - bench ``core_reset``
-     - see below
+     - pass at e8c5002
    * - S6
      - Credits carried ring slot tags, and the initial credits had no slot
        to name.
@@ -178,4 +181,4 @@ run of that test showed, and where nothing has run yet it says so.
      - A credit names the ingress queue entry that it grants. Initial
        credits carry 0 to 7.
      - every bench run (the credit checks of the reference model)
-     - see below
+     - pass at e8c5002

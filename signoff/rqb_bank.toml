@@ -21,3 +21,20 @@ sdc = ["constraints/rqb_bank.sdc"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
+
+# The bank's port budgets, from the floorplan note: 500 ps outside the bank on every core_clk port,
+# 45% of the period on the register ring, as at the top.
+[[timing.port]]
+name = "csr_*"
+modes = ["func"]
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0

@@ -27,3 +27,12 @@ sdc = ["constraints/rqb_top.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/rqb_top.sdc"]
+
+# Clocks, resets and scan in every mode, and every port in shift, where the specification's entries
+# (functional mode only) do not reach: at least the shortest of its budgets, the traversal side's 400 ps.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0

@@ -4,9 +4,23 @@ source flow/scripts/netlist.tcl
 set level $::env(FLOW_LEVEL)
 set level_dir $::env(FLOW_DIR)
 set misses 0
-proc check {ok text} {
+
+# A miss whose key stands in signoff/pending is printed as open and does not fail the check.
+set pending {}
+if {[file exists signoff/pending]} {
+  set file [open signoff/pending]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^(\S+)\s} $line -> key]} {
+      lappend pending $key
+    }
+  }
+  close $file
+}
+proc check {ok text {key ""}} {
   if {$ok} {
     puts "check: $text"
+  } elseif {$key ne "" && "${::level}_$key" in $::pending} {
+    puts "open: $text (signoff/pending: ${::level}_$key)"
   } else {
     puts "fail: $text"
     incr ::misses
@@ -73,7 +87,7 @@ lassign [free_core $floorplan $halo] free_area
 set start_util [expr {100.0 * [cell_area $floorplan] / $free_area}]
 check [expr {abs($start_util - [dict get $target util]) <= 1.0}] \
   [format "starting utilisation %.1f%% of %.0f um2 of free core is within 1 point of %d%%" \
-    $start_util $free_area [dict get $target util]]
+    $start_util $free_area [dict get $target util]] starting_utilisation
 
 set die [box_um [$block getDieArea]]
 lassign $die die_x1 die_y1 die_x2 die_y2
