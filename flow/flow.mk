@@ -128,7 +128,7 @@ level-views:
 
 # checks
 run_check = $(1) $(call run_openroad,$(2)) > $(LEVEL_DIR)/logs/$(3).log 2>&1; status=$$?; \
-  grep -E '^(check|fail)' $(LEVEL_DIR)/logs/$(3).log; \
+  grep -E '^(check|open|fail)' $(LEVEL_DIR)/logs/$(3).log; \
   if [ $$status -ne 0 ]; then tail -n 5 $(LEVEL_DIR)/logs/$(3).log; exit 1; fi
 
 level-ci:
