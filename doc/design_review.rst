@@ -182,3 +182,43 @@ run of that test showed, and where nothing has run yet it says so.
        credits carry 0 to 7.
      - every bench run (the credit checks of the reference model)
      - pass at e8c5002
+
+Surviving mutants
+-----------------
+
+The mutant runs in CI (commit e8c5002) leave these survivors. Each is either
+shown to change no output, or still needs a better test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - level
+     - status
+   * - ``u_bank3.g_ring[1].u_ring`` written bit of address 20, address
+       compare inverted
+     - top
+     - needs a better test: the paired-rings step of the ``wrap`` run
+       catches the neighbouring mutant of this compare, but not this one
+   * - ``u_bank2.g_ring[1].u_ring.initial_left``, bit 6 of the decrement
+       inverted
+     - top
+     - changes no output: the count still reaches 0 after exactly 64
+       steps, and it is used only through its compare with 0
+   * - ``u_regs.g_latency[0].lane1_above`` stuck at 0
+     - top
+     - changes no output: lane 1 carries only banks 2 and 3, so bank 0's
+       lane 1 figure is always 0
+   * - ``u_bank0.u_ring_reset_sync.sync_stage1`` never reset
+     - top
+     - changes no output: bank 0's node leaves ring reset one edge early,
+       while the top's node upstream is still in reset
+   * - ``g_ring[0].u_ring.head[3]`` stuck at 0 in the compare for
+       address 60
+     - bank
+     - needs a test that stops the kind 0 head at address 60 or 52 and reads
+       ``RING0_STATUS``
+   * - ``scan_mode`` inverted in the ring reset synchroniser's bypass
+     - bank
+     - needs a test that times ``csr_in_ready`` against the release of
+       ``ring_rst_n`` to the edge

@@ -49,7 +49,7 @@ edge on M2 and M4 in turn. This arrangement has not been built yet.
 Top outline
 -----------
 
-.. list-table:: Top sizing, run top-3
+.. list-table:: Top sizing, run top-4
    :header-rows: 1
 
    * - item
@@ -57,15 +57,15 @@ Top outline
    * - top cells at first synthesis
      - 94,112 cells, 18,471 um2 with 16 table macros (run top-1)
    * - top cells after the area changes
-     - 14,129 um2 of standard cells at floorplan
+     - 13,881 um2 of standard cells at floorplan
    * - free area at 48%
-     - 29,436 um2
+     - 28,919 um2
    * - outline as built
-     - 497.880 x 248.940 um, free core 47.8%
+     - 496.260 x 248.130 um, free core 47.8%, utilisation 51.7% after
+       placement
    * - arrangement
-     - banks of 174.3 x 118.8 um, a 10.3 um row channel, a 128.3 um
-       central column with the table in two stacks of eight, a 20 um east
-       column
+     - banks of 174.3 x 118.8 um, a 9.4 um row channel, a 126.7 um central
+       column with the table in four stacks of four, a 20 um east column
 
 Bank port budgets
 -----------------

@@ -99,7 +99,7 @@ endef
 
 level-synth:
 	@mkdir -p $(LEVEL_DIR)
-	$(file > $(LEVEL_DIR)/synth.settings,$(foreach name,$(SYNTH_SETTINGS),$(name) = $($(name))$(newline)))
+	@printf '%s\n' $(foreach name,$(SYNTH_SETTINGS),'$(name) = $($(name))') > $(LEVEL_DIR)/synth.settings
 	$(call stage,synth,$(RTL_FILES) $(DESIGN_JSON) $(LEVEL_DIR)/synth.settings $(SDC) $(SYNTH_CANONICALIZE_TCL),$(NETLIST),\
 	  rm -rf $(SYNTH_DIR) && $(ORFS_SYNTH) $(CURDIR)/$(NETLIST))
 

@@ -27,3 +27,29 @@ to +48.8 ps. The top placed on the new RTL is in the run table.
 Pins. The path needs ``trv0_ray_ready`` beside ``trv1_ray_valid`` and
 ``trv1_ray_ready`` beside ``trv0_ray_valid`` on the east edge; the wire from
 the ready pin was about 55 ps of the placed path.
+
+Run top-4, on the RTL of 404d0a1 (lane valid one AO21, two-batch end fixed),
+shows the logic on the ready-to-valid path down to two gates, and the wire
+now the whole problem::
+
+    trv0_ray_ready (in)               457.4
+    wire2477/Y (BUFx12f_ASAP7_75t_R)  510.4
+    wire21379/Y (BUFx16f_ASAP7_75t_R) 552.3
+    place17879/Y (BUFx6f_ASAP7_75t_L) 708.8
+    _063173_/Y (AO21x1_ASAP7_75t_SL)  740.3
+    _088469_/Y (AND2x2_ASAP7_75t_R)   799.9
+    ...
+    trv1_ray_valid (out)             1130.1   slack -560.1
+
+The AO21 sits with the rest of the batch former in the central column,
+about 250 um from the east-edge pins, so the ready crosses to it and the
+valid crosses back: about 450 ps of buffered wire. The AND2 gates the valid
+with the reset. The lane state paths are now led by
+``u_batch_former.g_lane[1].head_select`` at -304 ps and the new
+``batches_owed_q`` count at -228 ps, from the two-batch fix.
+
+Next, not yet run: keep the lane output registers and their AO21 in the
+east column beside the traversal pins (a region for them), place each
+lane's ready pin beside the other lane's valid pin, fold the reset gating
+into the registered terms so that the ready passes one gate, and register
+the batch count's second increment apart from the lane select.

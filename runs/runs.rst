@@ -77,5 +77,17 @@ design, macros aside.
      - 79,487
      - 14,727
 
+   * - top-4
+     - top
+     - working tree of 06:46, the logic of 404d0a1
+     - placement
+     - -560.1
+     - -12,783
+     - not run
+     - not run
+     - not run
+     - 76,432
+     - 14,996
+
 Records: ``lane_paths.rst`` (top-2 and the lane logic), ``throughput.rst``
 (the bench's throughput figure and its causes).
