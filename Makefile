@@ -13,8 +13,9 @@ include flow/flow.mk
 lock:
 	signoff lock
 
-# continuous integration: the function checks of both levels, the bank through global placement,
-# early sign-off of both levels, and the floorplan check; the parts run side by side
+# continuous integration: the function checks of both levels, the bank through global placement with
+# its checks and on to legal placement for the floorplan check, and early sign-off of both levels; the
+# parts run side by side
 ci:
 	$(MAKE) --no-print-directory -j 3 ci-function-top ci-function-bank ci-place
 	$(MAKE) --no-print-directory -j 2 ci-early-bank ci-early-top
@@ -26,7 +27,7 @@ ci-function-bank:
 	signoff run signoff/rqb_bank.toml -j 4 --only lock,design,bench,mutants --out build/ci/function_bank
 
 ci-place:
-	$(MAKE) --no-print-directory ci-flow top-synth
+	$(MAKE) --no-print-directory ci-flow bank-place top-synth
 	$(MAKE) --no-print-directory -f flow/flow.mk FLOW_LEVEL=rqb_bank level-check
 
 ci-early-bank: ci-place
