@@ -53,3 +53,10 @@ east column beside the traversal pins (a region for them), place each
 lane's ready pin beside the other lane's valid pin, fold the reset gating
 into the registered terms so that the ready passes one gate, and register
 the batch count's second increment apart from the lane select.
+
+Run top-5 tried one part of that in the placement step alone: every gate on
+a path from an input port to an output port was moved to the mean position
+of its ports before legalisation. WNS moved only from -560.1 to -547.5 ps,
+and TNS grew from -12,783 to -21,447 ps, because the lane registers that
+feed those gates stayed in the central column. The step was not kept. The
+registers and their gates have to move together, which needs the region.

@@ -88,6 +88,17 @@ design, macros aside.
      - not run
      - 76,432
      - 14,996
+   * - top-5
+     - top
+     - e8c5002, with an uncommitted placement step
+     - placement
+     - -547.5
+     - -21,447
+     - not run
+     - not run
+     - not run
+     - 76,466
+     - 15,005
 
 Records: ``lane_paths.rst`` (top-2 and the lane logic), ``throughput.rst``
 (the bench's throughput figure and its causes).
