@@ -3,6 +3,9 @@ NUM_CORES ?= 4
 export NUM_CORES
 OPENROAD ?= openroad
 FLOW_MAKE = $(MAKE) --no-print-directory -f flow/flow.mk
+# results of every level go under BUILD_DIR; a second folder keeps a side run apart
+BUILD_DIR ?= build
+export BUILD_DIR
 
 .PHONY: bank-synth bank-floorplan bank-global-place bank-place bank-views
 .PHONY: top-synth top-floorplan top-global-place top-place ci-flow check-floorplan
@@ -49,7 +52,7 @@ export FLOW_LEVEL
 
 .PHONY: level-synth level-floorplan level-global-place level-place level-views level-ci level-check level-run
 
-LEVEL_DIR = build/$(FLOW_LEVEL)
+LEVEL_DIR = $(BUILD_DIR)/$(FLOW_LEVEL)
 SYNTH_DIR = $(LEVEL_DIR)/synth
 NETLIST = $(SYNTH_DIR)/1_2_yosys.v
 SDC = constraints/$(FLOW_LEVEL).sdc

@@ -1,10 +1,14 @@
 include = "signoff/rqb_bank.limits.toml"
 design = "designs/rqb_bank.json"
 
+# build folder; a side run names its own with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/rqb_bank/synth/1_2_yosys.v"
-odb = "build/rqb_bank/6_final.odb"
-gds = "build/rqb_bank/6_final.gds"
+synth = "$build/rqb_bank/synth/1_2_yosys.v"
+odb = "$build/rqb_bank/6_final.odb"
+gds = "$build/rqb_bank/6_final.gds"
 
 [[macro]]
 name = "fakeram7_64x256"

@@ -1,10 +1,14 @@
 include = "signoff/rqb_top.limits.toml"
 design = "design.json"
 
+# build folder; a side run names its own with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/rqb_top/synth/1_2_yosys.v"
-odb = "build/rqb_top/6_final.odb"
-gds = "build/rqb_top/6_final.gds"
+synth = "$build/rqb_top/synth/1_2_yosys.v"
+odb = "$build/rqb_top/6_final.odb"
+gds = "$build/rqb_top/6_final.gds"
 
 [[macro]]
 name = "fakeram7_64x256"
@@ -16,9 +20,9 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "rqb_bank"
-lef = "build/rqb_bank/views/rqb_bank.lef"
-gds = "build/rqb_bank/6_final.gds"
-lib = { slow = "build/rqb_bank/views/rqb_bank_slow.lib", typical = "build/rqb_bank/views/rqb_bank_typical.lib", fast = "build/rqb_bank/views/rqb_bank_fast.lib" }
+lef = "$build/rqb_bank/views/rqb_bank.lef"
+gds = "$build/rqb_bank/6_final.gds"
+lib = { slow = "$build/rqb_bank/views/rqb_bank_slow.lib", typical = "$build/rqb_bank/views/rqb_bank_typical.lib", fast = "$build/rqb_bank/views/rqb_bank_fast.lib" }
 
 [[mode]]
 name = "func"

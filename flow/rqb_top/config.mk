@@ -24,7 +24,7 @@ export ADDITIONAL_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x6
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
 
 # macros and views for the own stages: the bank's abstract and its timing model at each corner
-BANK_VIEWS = $(CURDIR)/build/rqb_bank/views
+BANK_VIEWS = $(abspath $(BUILD_DIR))/rqb_bank/views
 export FLOW_MACRO_LEFS = $(ADDITIONAL_LEFS) $(BANK_VIEWS)/rqb_bank.lef
 export FLOW_MACRO_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $(BANK_VIEWS)/rqb_bank_@CORNER@.lib
 FLOORPLAN_INPUTS = $(BANK_VIEWS)/rqb_bank.lef $(BANK_VIEWS)/rqb_bank_slow.lib $(BANK_VIEWS)/rqb_bank_fast.lib
