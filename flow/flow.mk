@@ -114,7 +114,7 @@ level-floorplan:
 
 level-global-place:
 	$(call stage,global_place,$(LEVEL_DIR)/2_floorplan.odb $(LEVEL_FILES) flow/scripts/global_place.tcl \
-	  flow/scripts/scan_stitch.tcl flow/scripts/netlist.tcl,$(LEVEL_DIR)/3_1_global_place.odb,\
+	  flow/scripts/scan_stitch.tcl flow/scripts/netlist.tcl flow/scripts/port_cones.tcl,$(LEVEL_DIR)/3_1_global_place.odb,\
 	  $(call run_openroad,global_place.tcl))
 
 # The pictures come from an offscreen GUI session.

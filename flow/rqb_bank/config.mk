@@ -25,14 +25,10 @@ export FLOW_MACRO_LIBS = $(ADDITIONAL_LIBS)
 
 # floorplan
 export FLOORPLAN_UTIL = 54
-# The top's 2:1 outline sets the height: its own cells at 48% of its free area need a top about 249 um
-# tall, which leaves (249 - 1.08 - 10) / 2 um, on the 2.16 um row grid, for each bank row.
-export FLOORPLAN_HEIGHT = 118.8
 export MACRO_HALO = 2
-# Channel between the two halves of a ring, for their pins, input hold buffers and the wires of 1,040
-# macro pins, which leave it southward on M3 and M5 only. At 12 um its mouth overflowed in global routing.
-export MACRO_CHANNEL = 16
-export PORT_STRIP = 8
+# Channel between the two macro columns, which all 2,080 macro pins face: it holds the write fan-out, the
+# read select and the macro input hold buffers, and its mouth takes the port wires on M3 and M5.
+export MACRO_CHANNEL = 20
 
 # power grid and the top's M6 bands
 export M6_BAND_PERIOD = 10.8

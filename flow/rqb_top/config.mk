@@ -33,9 +33,11 @@ FLOORPLAN_INPUTS = $(BANK_VIEWS)/rqb_bank.lef $(BANK_VIEWS)/rqb_bank_slow.lib $(
 export FLOORPLAN_UTIL = 48
 export FLOORPLAN_ASPECT = 2.0
 export MACRO_HALO = 2
-export EAST_COLUMN = 20
+# Plain channels between the banks: the halos and one more micron, for the top's wires to the north edge.
+export BANK_CHANNEL = 5.4
+# The table row ends this far from the east edge, for the result lanes' logic.
+export TABLE_EAST_GAP = 30
 export TABLE_CHANNEL = 8
-export SOUTH_PIN_PITCH = 0.064
 
 # power grid
 export M7_STRAP_PITCH = 5.4
@@ -47,6 +49,8 @@ export SCAN_STRIP = 10
 
 # placement
 export PLACE_DENSITY = 0.58
+# the lane handshake's logic, gathered beside the ready ports
+export PORT_CONES = trv0_ray_ready trv1_ray_ready
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7

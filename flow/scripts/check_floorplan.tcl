@@ -193,7 +193,7 @@ foreach inst [$block getInsts] {
 }
 
 if {$level eq "rqb_bank"} {
-  check_ports $block $die east [list \
+  check_ports $block $die south [list \
     {core_clk core_rst_n} \
     {wr_valid wr_pad wr_kind wr_slot* wr_ray*} \
     {credit_valid* ready_count0* ready_count1*} \
@@ -203,29 +203,34 @@ if {$level eq "rqb_bank"} {
     {ring_clk ring_rst_n csr_in_valid csr_in_data* csr_in_ready csr_out_valid csr_out_data* csr_out_ready} \
     {scan_en scan_mode scan_in* scan_out*}]
 
-  # each ring's halves: half 0 MY and half 1 R0 in one row on the north edge, pins facing over the channel
+  # ring 0 MY in the west column and ring 1 R0 in the east, half 0 over half 1, against the north edge,
+  # every pin facing the channel between the columns
   set row_top [lindex $core 3]
   set arranged 1
   set notes {}
   foreach inst $macros {
     regexp {g_ring\[([0-9])\].*g_half\[([0-9])\]} [clean [$inst getName]] -> ring half
     dict set placement $ring $half [box_um [$inst getBBox]]
-    set wanted [expr {$half ? "R0" : "MY"}]
-    if {[$inst getOrient] ne $wanted || abs([lindex [box_um [$inst getBBox]] 3] - $row_top) > 0.05} {
+    set wanted [expr {$ring ? "R0" : "MY"}]
+    if {[$inst getOrient] ne $wanted} {
       set arranged 0
       lappend notes "[clean [$inst getName]] [$inst getOrient]"
     }
   }
-  set channels {}
   foreach ring {0 1} {
-    set gap [expr {[lindex [dict get $placement $ring 1] 0] - [lindex [dict get $placement $ring 0] 2]}]
-    lappend channels [format %.2f $gap]
-    if {$gap < $::env(MACRO_CHANNEL) - 0.06} {
+    lassign [dict get $placement $ring 0] x1 y1 x2 y2
+    lassign [dict get $placement $ring 1] lx1 ly1 lx2 ly2
+    if {abs($y2 - $row_top) > 0.05 || $ly2 > $y1 || abs($lx1 - $x1) > 0.01} {
       set arranged 0
+      lappend notes "ring $ring stack"
     }
   }
-  check [expr {[llength $macros] == 4 && $arranged}] \
-    "4 macros on the north edge, half 0 MY and half 1 R0, pin channels $channels um (setting $::env(MACRO_CHANNEL)) $notes"
+  set channel [expr {[lindex [dict get $placement 1 0] 0] - [lindex [dict get $placement 0 0] 2]}]
+  if {$channel < $::env(MACRO_CHANNEL) - 0.06} {
+    set arranged 0
+  }
+  check [expr {[llength $macros] == 4 && $arranged}] [format "4 macros in two stacks against the north edge,\
+    ring 0 MY and ring 1 R0, pin channel %.2f um (setting %s) %s" $channel $::env(MACRO_CHANNEL) $notes]
 
   # the top's M6 bands: a third of the core height, free of the bank's supply shapes
   set m6_bands {}
@@ -270,52 +275,56 @@ if {$level eq "rqb_top"} {
     {q1_query_valid q1_query_data* q1_credit_valid q1_credit_slot* q1_result_valid q1_result_data*} \
     {q2_query_valid q2_query_data* q2_credit_valid q2_credit_slot* q2_result_valid q2_result_data*} \
     {q3_query_valid q3_query_data* q3_credit_valid q3_credit_slot* q3_result_valid q3_result_data*}]
-  check_ports $block $die east [list {trv1_ray_data*} {trv1_result_*} \
-    {trv1_ray_valid trv1_ray_ready trv0_ray_ready trv0_ray_valid} {trv0_result_*} {trv0_ray_data*}]
+  check_ports $block $die east [list {trv0_result_*} {trv1_result_*} {trv0_ray_data*} \
+    {trv1_ray_valid trv0_ray_ready trv1_ray_ready trv0_ray_valid} {trv1_ray_data*}]
   check_ports $block $die north [list {scan_en scan_mode scan_in*} {csr_in_*} {core_rst_n core_clk} \
     {ring_clk ring_rst_n} {csr_out_*} {scan_out*}]
 
-  # outline: 2:1, banks in the corners with their port edges toward the central column
+  # outline: 2:1, the four banks in one row against the north edge, ports facing the logic strip
   set aspect [expr {($die_x2 - $die_x1) / ($die_y2 - $die_y1)}]
   check [expr {abs($aspect - [dict get $target aspect]) < 0.01}] [format "outline %.2f x %.2f um, aspect %.3f" \
     [expr {$die_x2 - $die_x1}] [expr {$die_y2 - $die_y1}] $aspect]
-  set wanted {u_bank0 {R0 west north} u_bank1 {MY east north} u_bank2 {MX west south} u_bank3 {R180 east south}}
   set notes {}
   set boxes {}
-  dict for {name place} $wanted {
-    lassign $place orientation column row
+  foreach name {u_bank0 u_bank1 u_bank2 u_bank3} {
     set inst [$block findInst $name]
     set box [box_um [$inst getBBox]]
     dict set boxes $name $box
-    set x [expr {([lindex $box 0] + [lindex $box 2]) / 2}]
-    set y [expr {([lindex $box 1] + [lindex $box 3]) / 2}]
-    set is_column [expr {$x < ($die_x1 + $die_x2) / 2 ? "west" : "east"}]
-    set is_row [expr {$y > ($die_y1 + $die_y2) / 2 ? "north" : "south"}]
-    if {[$inst getOrient] ne $orientation || $is_column ne $column || $is_row ne $row} {
-      lappend notes "$name [$inst getOrient] $is_row-$is_column"
+    if {[$inst getOrient] ne "R0" || abs([lindex $box 3] - [lindex $core 3]) > 0.05} {
+      lappend notes "$name [$inst getOrient]"
     }
   }
-  check [expr {![llength $notes]}] "banks u_bank0 NW R0, u_bank1 NE MY, u_bank2 SW MX, u_bank3 SE R180 $notes"
-  set channel [expr {[lindex [dict get $boxes u_bank0] 1] - [lindex [dict get $boxes u_bank2] 3]}]
-  check [expr {$channel <= [dict get $target channel]}] [format "row channel %.2f um, at most %.0f um" $channel \
-    [dict get $target channel]]
+  set channels {}
+  foreach west {u_bank0 u_bank1 u_bank2} east {u_bank1 u_bank2 u_bank3} {
+    set gap [expr {[lindex [dict get $boxes $east] 0] - [lindex [dict get $boxes $west] 2]}]
+    lappend channels [format %.2f $gap]
+    if {$gap <= 0} {
+      lappend notes "$west and $east out of order"
+    }
+  }
+  check [expr {![llength $notes]}] "banks u_bank0 to u_bank3 west to east in one row on the north edge, R0 $notes"
+  check [expr {[tcl::mathfunc::max {*}$channels] <= [dict get $target channel]}] \
+    "channels between the banks $channels um, at most [format %.0f [dict get $target channel]] um"
 
-  # table: sixteen macros in four stacks of four inside the central column
-  set column_left [lindex [dict get $boxes u_bank0] 2]
-  set column_right [lindex [dict get $boxes u_bank1] 0]
-  set stacks {}
-  set outside {}
+  # table: sixteen macros in one row on the south edge, in pairs MY then R0 with their pins facing
+  set row {}
+  set south 1
   foreach inst $macros {
     if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
     lassign [box_um [$inst getBBox]] x1 y1 x2 y2
-    dict lappend stacks [format %.3f $x1] [$inst getOrient]
-    if {$x1 < $column_left || $x2 > $column_right} {
-      lappend outside [clean [$inst getName]]
+    lappend row [list $x1 [$inst getOrient]]
+    if {$y1 > [lindex $core 1] + 2 * $halo + 0.1} {
+      set south 0
     }
   }
-  set shapes [lmap {x orientations} $stacks {expr {"[llength $orientations][lsort -unique $orientations]"}}]
-  check [expr {[dict size $stacks] == 4 && [lsort -unique $shapes] in {{4MY 4R0} {4R0 4MY}} && ![llength $outside]}] \
-    "table macros in [dict size $stacks] stacks ($shapes) inside the central column $outside"
+  set orientations [lmap place [lsort -real -index 0 $row] {lindex $place 1}]
+  set paired [expr {[llength $row] == 16}]
+  foreach {first second} $orientations {
+    if {$first ne "MY" || $second ne "R0"} {
+      set paired 0
+    }
+  }
+  check [expr {$paired && $south}] "table macros in one row of [llength $row] on the south edge, in pairs MY R0"
 
   # M8 and M9 carry power
   set power_layers {}

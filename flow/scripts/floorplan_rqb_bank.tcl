@@ -22,69 +22,71 @@ set site_width 0.054
 set halo $::env(MACRO_HALO)
 set channel $::env(MACRO_CHANNEL)
 
-# macro row, west to east: ring 0 half 0 (MY), channel, ring 0 half 1 (R0), then ring 1 alike.
-# Each ring's halves face their pins into the shared channel; the two pairs stand back to back.
-set half_offset [round_up [expr {$macro_width + $channel}] $site_width]
-set pair_width [round_up [expr {$half_offset + $macro_width}] $site_width]
-set row_x {}
-foreach ring {0 1} {
-  set pair_x [expr {$ring * $pair_width}]
-  dict set row_x $ring 0 [list $pair_x MY]
-  dict set row_x $ring 1 [list [expr {$pair_x + $half_offset}] R0]
+# macros: ring 0 in the west column (MY) and ring 1 in the east column (R0), half 0 over half 1, every pin
+# facing the one channel between the columns. Each ray bit then meets all four macros in the channel, so
+# the write fan-out and the read select stay local, and the channel opens south toward the ports.
+set column_offset [round_up [expr {$macro_width + $channel}] $site_width]
+set stack_step [expr {ceil(($macro_height + 2 * $halo) / 0.048 - 1e-9) * 0.048}]
+set places {}
+foreach ring {0 1} orientation {MY R0} {
+  foreach half {0 1} {
+    dict set places $ring $half [list [expr {$ring * $column_offset}] [expr {$half * $stack_step}] $orientation]
+  }
 }
-set row_width [expr {2 * $pair_width}]
+set row_width [round_up [expr {$column_offset + $macro_width}] $site_width]
+set stack_height [expr {$stack_step + $macro_height}]
 
 # outline
-# The bank is a slicing floorplan of two blocks stacked vertically: the hard macro row over the soft logic.
-# By the shape functions of "Floorplanning Algorithms: Floorplan Sizing and Cluster Growth" (3.5.1 Floorplan
-# Sizing), the soft block keeps its area at any width, so the bank's shape function is every width from the
-# macro row's upward at one area.
-# Tracing back from the top's 2:1 outline sets the height (FLOORPLAN_HEIGHT); the width is the larger of
-# the area's and the macro row's with its port strip. In the second case the bank is larger than its
-# cells need and starts below the target utilisation.
+# The bank is a slicing floorplan of two blocks stacked vertically: the hard macro block over the soft
+# logic. By the shape functions of "Floorplanning Algorithms: Floorplan Sizing and Cluster Growth" (3.5.1
+# Floorplan Sizing), the macro block is a hard block of one shape and the soft block keeps its area at any
+# width, so the bank's shape function is every width from the macro block's upward at one area. The
+# narrowest point, the macro block itself, gives the least wire between the channel and the ports; the
+# height is then the one that holds the cells at the target utilisation, with the channel counted as
+# free area. The ports stand on the south edge under the logic.
 set std_area [cell_area $block]
 set blocked {}
-dict for {ring halves} $row_x {
+dict for {ring halves} $places {
   dict for {half place} $halves {
-    set x [lindex $place 0]
-    lappend blocked [list [expr {max(0, $x - $halo)}] [expr {-$macro_height - $halo}] \
-      [expr {$x + $macro_width + $halo}] 0]
+    lassign $place x y
+    lappend blocked [list [expr {max(0, $x - $halo)}] [expr {-$y - $macro_height - $halo}] \
+      [expr {min($row_width, $x + $macro_width + $halo)}] [expr {min(0, -$y + $halo)}]]
   }
 }
 set blocked_area [union_area $blocked]
 set util [expr {$::env(FLOORPLAN_UTIL) / 100.0}]
 set core_area [expr {$blocked_area + $std_area / $util}]
-set row_step 2.16
-# The core stands 0.54 um inside the die on every side, so that the outer rails keep their vias and the
-# rails make no supply pins at the edges.
+# Two rows a step keep the outer rails alike. The core stands 0.54 um inside the die on every side, so that
+# the outer rails keep their vias and the rails make no supply pins at the edges.
+set row_step 0.54
 set margin 0.54
-set height [round_up $::env(FLOORPLAN_HEIGHT) $row_step]
+set core_width $row_width
+set core_height [expr {max($core_area / $core_width, $stack_height + $halo + 8 * 0.27)}]
+set height [expr {round(($core_height + 2 * $margin) / $row_step) * $row_step}]
 set core_height [expr {$height - 2 * $margin}]
-set area_width [round_up [expr {$core_area / $core_height}] $site_width]
-set core_width [expr {max($area_width, [round_up [expr {$row_width + $::env(PORT_STRIP)}] $site_width])}]
 set width [expr {$core_width + 2 * $margin}]
 set start_util [expr {100 * $std_area / ($core_width * $core_height - $blocked_area)}]
-puts [format "outline: cells %.1f um2 at %.0f%% need %.1f um2, macros and halos %.1f um2, width %.3f um by area" \
-  $std_area $::env(FLOORPLAN_UTIL) [expr {$std_area / $util}] $blocked_area $area_width]
-puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um, macro row %.3f um, port strip %.3f um" \
-  $width $height $core_width $core_height $row_width [expr {$core_width - $row_width}]]
+puts [format "outline: cells %.1f um2 at %.0f%% need %.1f um2, macros and halos %.1f um2" \
+  $std_area $::env(FLOORPLAN_UTIL) [expr {$std_area / $util}] $blocked_area]
+puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um, macro block %.3f x %.3f um" $width $height \
+  $core_width $core_height $row_width $stack_height]
 puts [format "outline: starting utilisation %.1f%% of the core less macros and halos" $start_util]
 
 initialize_floorplan -die_area [list 0 0 $width $height] \
   -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]] -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
-# macros along the north edge of the core, on the M4 pin grid
-set row_y [expr {floor(($height - $margin - $macro_height) / 0.048 + 1e-9) * 0.048}]
+# macro block in the north of the core, half 0 on top, on the M4 pin grid
+set top_y [expr {floor(($height - $margin - $macro_height) / 0.048 + 1e-9) * 0.048}]
 dict for {ring halves} $macros {
   dict for {half inst} $halves {
-    lassign [dict get $row_x $ring $half] x orientation
-    place_macro -macro_name [$inst getName] -location [list [expr {$margin + $x}] $row_y] \
+    lassign [dict get $places $ring $half] x y orientation
+    place_macro -macro_name [$inst getName] -location [list [expr {$margin + $x}] [expr {$top_y - $y}]] \
       -orientation $orientation
   }
 }
 
-# ports on the east edge, grouped by interface from the row-channel end (south) upward
+# ports on the south edge, grouped by interface from west to east
 set port_groups [list \
   {core_clk core_rst_n} \
   {wr_valid wr_pad wr_kind wr_slot* wr_ray*} \
@@ -94,7 +96,8 @@ set port_groups [list \
   {free_valid* free_kind* free_slot*} \
   {ring_clk ring_rst_n csr_in_valid csr_in_data* csr_in_ready csr_out_valid csr_out_data* csr_out_ready} \
   {scan_en scan_mode scan_in* scan_out*}]
-set port_count [place_edge_pins $block east $port_groups M4 $margin [expr {$height - $margin}]]
+# M3 keeps the ports clear of the M5 supply straps.
+set port_count [place_edge_pins $block south $port_groups {M3} $margin [expr {$width - $margin}]]
 set signal_ports [lmap bterm [$block getBTerms] {expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : $bterm}}]
 if {$port_count != [llength $signal_ports]} {
   error "floorplan: $port_count of [llength $signal_ports] ports are in a group"

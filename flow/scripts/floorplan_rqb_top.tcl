@@ -30,34 +30,39 @@ set table_height [ord::dbu_to_microns [$table_master getHeight]]
 set site_width 0.054
 set margin 0.54
 set halo $::env(MACRO_HALO)
-set east_column $::env(EAST_COLUMN)
 set aspect $::env(FLOORPLAN_ASPECT)
+set bank_channel $::env(BANK_CHANNEL)
+set table_channel $::env(TABLE_CHANNEL)
 
-# Layout for a die height: banks in the corners of the core around the central column, the east column
-# beside the east banks, and the table's four stacks in the column, two back-to-back pairs with their pins
-# toward the logic between them. Returns the macro places and the area they keep from the cells.
+# Layout for a die height: the four banks in one row along the north edge, their port edges facing the
+# logic strip below, with plain channels between them and the lane column east of them; the table in one
+# row along the south edge, east of the quadrant ports. Each pair of table macros faces its pins into a
+# channel between them. Returns the macro places and the area they leave to the cells.
 proc layout {height} {
-  global aspect margin bank_width bank_height table_width table_height east_column halo site_width
+  global aspect margin bank_width bank_height table_width table_height bank_channel table_channel halo \
+    site_width
   set width [expr {$aspect * $height}]
   set places {}
-  set east_x [expr {$width - $margin - $east_column - $bank_width}]
-  set north_y [expr {floor(($height - $margin - $bank_height) / 0.048 + 1e-9) * 0.048}]
-  dict set places bank 0 [list $margin $north_y R0]
-  dict set places bank 1 [list $east_x $north_y MY]
-  dict set places bank 2 [list $margin $margin MX]
-  dict set places bank 3 [list $east_x $margin R180]
-
-  set column_x [expr {$margin + $bank_width}]
-  set column_width [expr {$east_x - $column_x}]
-  set strip [expr {($column_width - 4 * $table_width) / 3}]
-  set stack_y [expr {floor(($height / 2 - 2 * $table_height) / 0.048) * 0.048}]
-  set x [expr {$column_x + $strip}]
-  foreach bank {0 2 1 3} orientation {R0 MY R0 MY} {
+  set bank_y [expr {floor(($height - $margin - $bank_height) / 0.048 + 1e-9) * 0.048}]
+  for {set bank 0} {$bank < 4} {incr bank} {
+    set x [expr {$margin + $bank * ($bank_width + $bank_channel)}]
     set x [expr {ceil($x / $site_width - 1e-9) * $site_width}]
-    foreach slot {0 1 2 3} {
-      dict set places table $bank $slot [list $x [expr {$stack_y + $slot * $table_height}] $orientation]
+    dict set places bank $bank [list $x $bank_y R0]
+  }
+  set row_east [expr {[lindex [dict get $places bank 3] 0] + $bank_width}]
+
+  set pair_width [expr {2 * $table_width + $table_channel}]
+  set table_row [expr {8 * $pair_width + 7 * 2 * $halo}]
+  set x [expr {$width - $margin - $::env(TABLE_EAST_GAP) - $table_row}]
+  set table_y [expr {ceil(($margin + $halo) / 0.048 - 1e-9) * 0.048}]
+  foreach bank {0 1 2 3} {
+    foreach pair {0 1} {
+      foreach slot [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] orientation {MY R0} {
+        set x [expr {ceil($x / $site_width - 1e-9) * $site_width}]
+        dict set places table $bank $slot [list $x $table_y $orientation]
+        set x [expr {$x + $table_width + ($orientation eq "MY" ? $table_channel : 2 * $halo)}]
+      }
     }
-    set x [expr {$x + $table_width + ($orientation eq "MY" ? $strip : 0)}]
   }
 
   set keepouts {}
@@ -66,6 +71,11 @@ proc layout {height} {
     lassign [dict get $places bank $bank] x y
     lappend keepouts [list [expr {$x - $halo}] [expr {$y - $halo}] [expr {$x + $bank_width + $halo}] \
       [expr {$y + $bank_height + $halo}]]
+    # the channel east of a bank is plain: wires only
+    if {$bank < 3} {
+      lappend keepouts [list [expr {$x + $bank_width}] [expr {$y - $halo}] \
+        [lindex [dict get $places bank [expr {$bank + 1}]] 0] [lindex $core 3]]
+    }
   }
   dict for {bank slots} [dict get $places table] {
     dict for {slot place} $slots {
@@ -74,11 +84,6 @@ proc layout {height} {
         [expr {$y + $table_height + $halo}]]
     }
   }
-  # the row channel between the banks of a column is plain: wires only
-  set south_top [expr {$margin + $bank_height}]
-  foreach x [list $margin $east_x] {
-    lappend keepouts [list $x $south_top [expr {$x + $bank_width}] $north_y]
-  }
   set clipped {}
   foreach box $keepouts {
     lassign $box x1 y1 x2 y2
@@ -86,39 +91,37 @@ proc layout {height} {
       [expr {min($x2, [lindex $core 2])}] [expr {min($y2, [lindex $core 3])}]]
   }
   set core_area [expr {([lindex $core 2] - [lindex $core 0]) * ([lindex $core 3] - [lindex $core 1])}]
-  return [list $places [expr {$core_area - [union_area $clipped]}] $column_width $strip]
+  return [list $places [expr {$core_area - [union_area $clipped]}] [expr {$width - $margin - $row_east}] \
+    [expr {$bank_y - $halo - $margin}]]
 }
 
 # outline
-# The top is a slicing floorplan: a west column of two banks, the central column, an east column of two
-# banks, and the lane column. By the shape functions of "Floorplanning Algorithms: Floorplan Sizing and
-# Cluster Growth" (3.5.1 Floorplan Sizing), the banks are hard blocks of one shape and the top's own logic
-# a soft block, so with the outline held at 2:1 the free area grows with the height alone; the height is
-# the one that leaves the cells at the target utilisation.
-# The plain row channels and all halos are no free area.
+# The top is a slicing floorplan: the bank row over the logic strip, and the lane column beside the row.
+# By the shape functions of "Floorplanning Algorithms: Floorplan Sizing and Cluster Growth" (3.5.1 Floorplan
+# Sizing), the banks and the table are hard blocks of one shape and the top's own logic a soft block, so
+# with the outline held at 2:1 the free area grows with the height alone; the height is the one that
+# leaves the cells at the target utilisation. The plain channels and all halos are no free area.
 set std_area [cell_area $block]
 set util [expr {$::env(FLOORPLAN_UTIL) / 100.0}]
 set needed [expr {$std_area / $util}]
-set height [expr {2 * $bank_height + 10}]
-for {set step 0} {$step < 20} {incr step} {
+set height [expr {$bank_height + $table_height + 20}]
+for {set step 0} {$step < 30} {incr step} {
   lassign [layout $height] places free
   set height [expr {$height + ($needed - $free) / (2 * $aspect * $height)}]
 }
 set height [round_up $height 0.27]
 set width [expr {$aspect * $height}]
-lassign [layout $height] places free column_width strip
-set channel [expr {[lindex [dict get $places bank 0] 1] - $margin - $bank_height}]
+lassign [layout $height] places free lane_column strip
 puts [format "outline: cells %.1f um2 at %.0f%% need %.1f um2 of free core" $std_area $::env(FLOORPLAN_UTIL) $needed]
 puts [format "outline: die %.3f x %.3f um, free core %.1f um2 (%.1f%%), bank %.3f x %.3f um" \
   $width $height $free [expr {100 * $std_area / $free}] $bank_width $bank_height]
-puts [format "outline: row channel %.3f um, central column %.3f um, table strips %.3f um, east column %.3f um" \
-  $channel $column_width $strip $east_column]
-if {$channel > 12.0 || $channel < 2 * $halo + 1.08} {
-  error "floorplan: the row channel of [format %.2f $channel] um is outside 12 um and the halos; the bank height\
-    sets it"
+puts [format "outline: bank channels %.3f um, lane column %.3f um, logic strip %.3f um" \
+  $bank_channel $lane_column $strip]
+if {$bank_channel > 12.0 || $bank_channel < 2 * $halo + 1.08} {
+  error "floorplan: bank channels of $bank_channel um are outside 12 um and the halos"
 }
-if {$strip < $::env(TABLE_CHANNEL)} {
-  error "floorplan: table strips of [format %.2f $strip] um are narrower than TABLE_CHANNEL"
+if {$lane_column < 0 || $strip < $table_height + 2 * $halo} {
+  error "floorplan: the bank row leaves no lane column or too short a strip for the table"
 }
 
 initialize_floorplan -die_area [list 0 0 $width $height] \
@@ -138,44 +141,41 @@ dict for {bank slots} $tables {
 }
 
 # ports
-# Quadrant links on the south edge at the foot of the central column, traversal on the east edge, lane 0
-# beside the north banks, and the register ring, clocks, resets and scan on the north edge at the head of
-# the column.
-set column_center [expr {$margin + $bank_width + $column_width / 2}]
+# Quadrant links on the south edge west of the table, traversal on the east edge with the results at the
+# table's end and the rays beside the lane column, and the register ring, clocks, resets and scan on the
+# north edge over the lane column.
+set table_west [expr {[lindex [dict get $places table 0 0] 0] - $halo}]
 set quadrant_groups {}
 foreach quadrant {0 1 2 3} {
   lappend quadrant_groups [list q${quadrant}_query_valid q${quadrant}_query_data* q${quadrant}_credit_valid \
     q${quadrant}_credit_slot* q${quadrant}_result_valid q${quadrant}_result_data*]
 }
-set south_span [expr {max($column_width - 2 * $halo, $::env(SOUTH_PIN_PITCH) * 1800)}]
-place_edge_pins $block south $quadrant_groups {M5 M7} [expr {$column_center - $south_span / 2}] \
-  [expr {$column_center + $south_span / 2}]
-# A ray's valid on one lane depends on the other lane's ready in the same cycle, so the four handshake
-# pins stand together in the middle of the edge.
-set lane_groups [list {trv1_ray_data*} {trv1_result_valid trv1_result_ready trv1_result_data*} \
-  {trv1_ray_valid trv1_ray_ready trv0_ray_ready trv0_ray_valid} \
-  {trv0_result_valid trv0_result_ready trv0_result_data*} {trv0_ray_data*}]
+place_edge_pins $block south $quadrant_groups {M5 M7} [expr {$margin + 2}] [expr {$table_west - 2}]
+# A ray's valid on one lane depends on the other lane's ready in the same cycle, so each ready stands
+# beside the other lane's valid.
+set lane_groups [list {trv0_result_valid trv0_result_ready trv0_result_data*} \
+  {trv1_result_valid trv1_result_ready trv1_result_data*} {trv0_ray_data*} \
+  {trv1_ray_valid trv0_ray_ready trv1_ray_ready trv0_ray_valid} {trv1_ray_data*}]
 place_edge_pins $block east $lane_groups {M4 M6} $margin [expr {$height - $margin}]
 set north_groups [list {scan_en scan_mode scan_in*} {csr_in_valid csr_in_data* csr_in_ready} \
   {core_rst_n core_clk} {ring_clk ring_rst_n} {csr_out_valid csr_out_data* csr_out_ready} {scan_out*}]
-place_edge_pins $block north $north_groups {M5 M7} [expr {$column_center - 8}] [expr {$column_center + 8}]
+place_edge_pins $block north $north_groups {M5 M7} [expr {$width - $margin - $lane_column + 2}] \
+  [expr {$width - $margin - 2}]
 
-# plain row channel
-# Each stretch between two banks gets a hard blockage, and the rows there are cut away before the taps
-# go in, so that the stretch holds neither cells nor taps.
-set core_x1 $margin
-set core_x2 [expr {$width - $margin}]
-set channel_y1 [expr {$margin + floor(($bank_height + $halo) / 0.27) * 0.27}]
-set channel_y2 [expr {$margin + ceil(([lindex [dict get $places bank 0] 1] - $halo - $margin) / 0.27) * 0.27}]
+# plain channels between the banks
+# Each channel gets a hard blockage from the strip to the north edge, and the rows there are cut away
+# before the taps go in, so that it holds neither cells nor taps.
 set dbu [ord::microns_to_dbu 1.0]
-foreach bank {0 1} {
-  set x1 [expr {max($core_x1, [lindex [dict get $places bank $bank] 0] - $halo)}]
-  set x2 [expr {min($core_x2, [lindex [dict get $places bank $bank] 0] + $bank_width + $halo)}]
+set channel_y1 [expr {[lindex [dict get $places bank 0] 1] - $halo}]
+set channel_y2 [expr {$height - $margin}]
+foreach bank {0 1 2} {
+  set x1 [expr {[lindex [dict get $places bank $bank] 0] + $bank_width}]
+  set x2 [lindex [dict get $places bank [expr {$bank + 1}]] 0]
   odb::dbBlockage_create $block [ord::microns_to_dbu $x1] [ord::microns_to_dbu $channel_y1] \
     [ord::microns_to_dbu $x2] [ord::microns_to_dbu $channel_y2]
   foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMin] < $channel_y1 * $dbu - 1 || [$box yMax] > $channel_y2 * $dbu + 1} continue
+    if {[$box yMax] <= $channel_y1 * $dbu + 1} continue
     if {[$box xMax] <= $x1 * $dbu || [$box xMin] >= $x2 * $dbu} continue
     set site [$row getSite]
     set step [$site getWidth]

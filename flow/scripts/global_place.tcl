@@ -9,6 +9,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # global placement
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
 
+if {[info exists ::env(PORT_CONES)]} {
+  source flow/scripts/port_cones.tcl
+}
+
 # scan chains by location
 source flow/scripts/scan_stitch.tcl
 

@@ -1,7 +1,7 @@
 # Ports in groups along one die edge between two positions, spread evenly with a gap of four pin places
 # between groups. Consecutive pins take the layers in turn, each on its own track grid.
 proc place_edge_pins {block edge groups layers from to} {
-  set tracks {M4 {0.012 0.048 0.024} M5 {0.012 0.048 0.024} M6 {0.016 0.064 0.032} M7 {0.016 0.064 0.032}}
+  set tracks {M3 {0.009 0.036 0.018} M4 {0.012 0.048 0.024} M5 {0.012 0.048 0.024} M6 {0.016 0.064 0.032} M7 {0.016 0.064 0.032}}
   set die [$block getDieArea]
   set die_x [ord::dbu_to_microns [$die xMax]]
   set die_y [ord::dbu_to_microns [$die yMax]]

@@ -4,10 +4,11 @@ set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# port buffers and electrical repair
+# port buffers, electrical repair and setup repair
 estimate_parasitics -placement
 buffer_ports
 repair_design
+repair_timing -setup -verbose
 
 # legal placement
 detailed_placement
