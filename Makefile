@@ -35,3 +35,9 @@ ci-early-bank: ci-place
 
 ci-early-top: ci-place
 	signoff run signoff/rqb_top.toml -j 4 --early build/rqb_top/synth/1_2_yosys.v --out build/ci/early_top
+
+# the pictures in doc/images, scaled from the placement pictures of the last top and bank runs
+.PHONY: images
+images:
+	convert $(BUILD_DIR)/rqb_top/reports/place.png -resize 800x400 doc/images/layout.png
+	convert $(BUILD_DIR)/rqb_bank/reports/place.png -resize 341x452 doc/images/bank_place.png

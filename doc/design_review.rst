@@ -95,17 +95,22 @@ run of that test showed, and where nothing has run yet it says so.
      - With the banks around an east-west strip, about 2,000 bits cross the
        middle of the outline against about 1,230 tracks.
      - serious
-     - Crossbar, quadrant ports and table in a central column. Banks of a
-       pair share one return bus. A table of cuts under 70%.
+     - The banks stand in one row along the north edge, each with its ports
+       facing the logic strip below, so that no bank's wires cross another
+       bank. Banks of a pair share one return bus. A table of cuts under
+       70%.
      - global route of the top, congestion per cut
-     - not run yet
+     - table of cuts not run yet; the congestion estimate at placement shows
+       no overflow (run top-6)
    * - R10
      - A 150 x 83 um bank leaves 51% utilisation, not 54%.
      - minor
-     - The bank outline is derived from the first synthesis.
+     - The bank outline is derived from the first synthesis, at the
+       narrowest width of its shape function.
      - floorplan check in CI
-     - fails: the bank starts at 11.8%, not 54% (run bank-2); see the
-       floorplan note
+     - passes: the bank starts at 53.9% with both rings facing one pin
+       channel (run bank-5); a single macro row at 54% overflowed (runs
+       bank-3 and bank-4)
    * - R11
      - About 5,000 hold buffers a bank at the macro inputs, with no room in
        the pin channels.

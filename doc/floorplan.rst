@@ -9,47 +9,61 @@ Bank outline
 ------------
 
 The bank is a slicing floorplan of two blocks stacked vertically, the macro
-row over the logic. By the shape functions of Floorplanning Algorithms:
-Floorplan Sizing and Cluster Growth (section 3.5.1, Floorplan Sizing), the
-macro row is a hard block whose shape function is a single point, and the
-logic is a soft block whose area is fixed at any width. The bank's shape
-function is therefore every width from the macro row's upward at one area.
+block over the logic. The four 64x256 macros stand in two stacks, half 0 over
+half 1, ring 0 mirrored in the west column and ring 1 upright in the east, so
+that all 2,080 macro pins face one channel between the columns. Every ray bit
+meets all four macros, and the write fan-out and read select of each bit are
+then local to the channel. The channel opens south onto the logic and the
+ports, which stand on the south edge on M3.
 
-.. list-table:: Bank sizing, run bank-2
+By the shape functions of Floorplanning Algorithms: Floorplan Sizing and
+Cluster Growth (section 3.5.1, Floorplan Sizing), the macro block is a hard
+block whose shape function is a single point, and the logic is a soft block
+whose area is fixed at any width. The bank's shape function is therefore
+every width from the macro block's upward at one area. The narrowest point
+gives the least wire between the channel and the ports, and the height is
+the one that holds the cells at 54%.
+
+.. list-table:: Bank sizing, run bank-5
    :header-rows: 1
 
    * - item
      - figure
-   * - standard cells at first synthesis
-     - 10,993 cells, 1,582 um2 after scan insertion
+   * - standard cells after scan insertion
+     - 1,582 um2
    * - area at 54%
      - 2,929 um2
    * - four 64x256 macros with 2 um halos
-     - 6,979 um2
-   * - macro row
-     - 165.1 um: two ring pairs, each half facing a 16 um pin channel
+     - 7,023 um2
+   * - macro block
+     - 86.562 x 97.632 um, a 20 um pin channel
    * - outline as built
-     - 174.258 x 118.800 um
+     - 87.642 x 116.100 um (core 86.562 x 115.020 um)
    * - starting utilisation as built
-     - 11.8% of the core less macros and halos (target 54%)
+     - 53.9% of the core less macros and halos
+   * - M6 bands for the top
+     - 11 bands of 3.6 um in every 10.8 um
 
-The flow takes the bank's height from the top's 2:1 outline, and the top's
-own cells at 48% of its free area ask for a top about 249 um tall. That
-leaves a bank row 118.8 um tall, far more than the bank's cells need, so the
-bank starts at 11.8% and misses the target of 54%. The 610 ports on the
-east edge, on M4 at 0.185 um, also fill that height.
-
-A bank at 54% is about 165 x 60 um (9,900 um2). Four of them and the top's
-own cells at 48% (29,400 um2) make about 69,000 um2, a 2:1 outline of about
-372 x 186 um. The bank rows then take 132 um of its height, and the top's
-cells fill the central column and strips along the north and south edges,
-which suits the quadrant ports under the south banks. The ports fit 60 um of
-edge on M2 and M4 in turn. This arrangement has not been built yet.
+A single macro row at 54% (runs bank-3 and bank-4) could not be routed: the
+two channels stood 83 um apart, and 512 bits crossed between them over a
+10 um strip of logic. ``runs/floorplan_54.rst`` has the figures.
 
 Top outline
 -----------
 
-.. list-table:: Top sizing, run top-4
+The top is a slicing floorplan as well: the row of four banks along the north
+edge, the logic strip below it, and the lane column east of the banks. Each
+bank faces its ports south into the strip. The banks are separated by plain
+channels of 5.4 um, the halos and one more micron, which carry the top's
+wires to the north edge. The table stands in one row of eight pairs on the
+south edge, each pair facing its pins into an 8 um channel, east of the
+quadrant ports and 30 um short of the east edge. The traversal ports are on
+the east edge, results at the table's end and rays beside the lane column.
+The register ring, clocks, resets and scan are on the north edge over the lane
+column. With the outline held at 2:1, the free area grows with the height
+alone, and the height is the one that leaves the top's cells at 48%.
+
+.. list-table:: Top sizing, run top-6
    :header-rows: 1
 
    * - item
@@ -61,11 +75,15 @@ Top outline
    * - free area at 48%
      - 28,919 um2
    * - outline as built
-     - 496.260 x 248.130 um, free core 47.8%, utilisation 51.7% after
+     - 401.760 x 200.880 um, free core 29,069 um2 (47.8%), 50.8% after
        placement
    * - arrangement
-     - banks of 174.3 x 118.8 um, a 9.4 um row channel, a 126.7 um central
-       column with the table in four stacks of four, a 20 um east column
+     - banks of 87.6 x 116.1 um in one row, 5.4 um plain channels, a logic
+       strip 81.7 um tall, a lane column 33.9 um wide
+
+The lane handshake's logic, the forward cone of both ready ports with the
+registers and clock gates that end it, is moved beside the ready pins after
+global placement (``runs/lane_paths.rst``).
 
 Bank port budgets
 -----------------

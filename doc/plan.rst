@@ -23,8 +23,8 @@ Names
    * - levels
      - ``rqb_top``, ``rqb_bank``
    * - bank instances
-     - ``u_bank0`` (north-west), ``u_bank1`` (north-east), ``u_bank2``
-       (south-west), ``u_bank3`` (south-east)
+     - ``u_bank0`` to ``u_bank3``, west to east in one row along the top's
+       north edge
    * - bank pairs
      - pair 0 is ``u_bank0`` and ``u_bank1``, pair 1 is ``u_bank2`` and
        ``u_bank3``
@@ -217,11 +217,11 @@ an asynchronous one. Asynchronous assertion exists only inside
 Clocking
 --------
 
-``core_clk`` enters on the north edge, at the head of the central column, and
-runs down the column to a root near its centre, close to all four bank clock
-pins. The top's tree is balanced to each bank's insertion delay from the
-bank's timing model. The macros' clock pins hang on the register tree. The
-east column is reached through the row channel. ``ring_clk`` has its own
+``core_clk`` enters on the north edge over the lane column, east of the
+bank row. The top's tree runs along the logic strip below the banks, whose
+clock pins all face it on their south edges, and is balanced to each bank's
+insertion delay from the bank's timing model. The macros' clock pins hang on
+the register tree. ``ring_clk`` has its own
 small tree at each level.
 
 Clock gates carry the wide data registers: ingress queues, pair and read

@@ -60,3 +60,16 @@ of its ports before legalisation. WNS moved only from -560.1 to -547.5 ps,
 and TNS grew from -12,783 to -21,447 ps, because the lane registers that
 feed those gates stayed in the central column. The step was not kept. The
 registers and their gates have to move together, which needs the region.
+
+Run top-6 does that on the new floorplan (``floorplan_54.rst``). After
+global placement the forward cone of both ready ports, 368 cells with the
+registers and clock gates that end it, is moved into a square beside the
+ready pins, and placement repairs setup after its electrical repair::
+
+    port cones: 368 cells of trv0_ray_ready trv1_ray_ready moved into 10.6 um square at (390.6, 129.8)
+
+At global placement the lane outputs were already at -133.4 and -82.8 ps,
+and the moved registers took the misses (``go_with_ready_q`` at -614.9 ps,
+from unbuffered wire to the rest of the batch former). After repair the
+top's worst slack is -4.0 ps and TNS -12.0 ps. The reset gating and the
+lane state logic were left as they are in the RTL.

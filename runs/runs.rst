@@ -99,6 +99,52 @@ design, macros aside.
      - not run
      - 76,466
      - 15,005
+   * - bank-3
+     - bank
+     - 7c04bc5, floorplan not committed
+     - placement
+     - +184.5
+     - 0
+     - not run
+     - 29,251 (congestion estimate)
+     - not run
+     - 12,048
+     - 1,730
+   * - bank-4
+     - bank
+     - 7c04bc5, floorplan not committed
+     - placement
+     - +98.9
+     - 0
+     - not run
+     - 22,971 (congestion estimate)
+     - not run
+     - not recorded
+     - not recorded
+   * - bank-5
+     - bank
+     - cf8385d
+     - placement
+     - +204.7
+     - 0
+     - not run
+     - 0 (congestion estimate)
+     - not run
+     - 11,337
+     - 1,661
+   * - top-6
+     - top
+     - cf8385d
+     - placement
+     - -4.0
+     - -12.0
+     - not run
+     - 0 (congestion estimate)
+     - not run
+     - 74,694
+     - 14,752
 
-Records: ``lane_paths.rst`` (top-2 and the lane logic), ``throughput.rst``
-(the bench's throughput figure and its causes).
+Records: ``lane_paths.rst`` (top-2 to top-6 and the lane logic),
+``floorplan_54.rst`` (bank-3 to bank-5 and top-6: the bank at its target
+utilisation and the top rearranged around it), ``throughput.rst`` (the bench's
+throughput figure and its causes).

@@ -10,6 +10,10 @@ result through a reorder table to the quadrant that asked. The bank partition
 
 ![layout](doc/images/layout.png)
 
+The top as placed in run top-6: the four banks in one row along the north
+edge, the logic strip and the table row below them, and the lane column on
+the east. The picture is made by `make images`.
+
 The specification is in `doc/`: the design plan with its floorplan and
 clocking (`doc/plan.rst`), the ports and registers (`doc/interface.rst`), the
 protocol models (`doc/protocol_model.rst`) and the review table
@@ -22,13 +26,13 @@ protocol models (`doc/protocol_model.rst`) and the review table
 |---|---|---|---|
 | sustained throughput | at least 2,000 rays per 1,000 cycles | 1,999 (workload); 1,995 alternating kinds; 1,931 four warps at once | testbench, e8c5002 |
 | read latency, every bank | at most 8 cycles | 6, 6, 7, 7 (banks 0 to 3) | testbench workload, e8c5002 |
-| core_clk at SS, bank placed | within about 5% of 1.0 ns | WNS +228.2 ps, TNS 0 | bank-2, bc428a7 RTL |
-| core_clk at SS, top placed | within about 5% of 1.0 ns | WNS -560.1 ps, TNS -12,783 ps | top-4, 404d0a1 RTL |
-| bank starting utilisation | 54% | 11.8% | bank-2 |
-| top starting utilisation of free area | 48% | 47.8% | top-4 |
-| top outline | 2:1 | 496.26 x 248.13 um | top-4 |
-| channel between partitions | at most 12 um | 9.4 um | top-4 |
-| SLVT share | at most 25% | bank 12.7%, top 7.3% | bank-2, top-4 |
+| core_clk at SS, bank placed | within about 5% of 1.0 ns | WNS +204.7 ps, TNS 0 | bank-5, cf8385d |
+| core_clk at SS, top placed | within about 5% of 1.0 ns | WNS -4.0 ps, TNS -12.0 ps | top-6, cf8385d |
+| bank starting utilisation | 54% | 53.9% | bank-5, cf8385d |
+| top starting utilisation of free area | 48% | 47.8% | top-6, cf8385d |
+| top outline | 2:1 | 401.76 x 200.88 um; bank 87.64 x 116.10 um | top-6, bank-5 |
+| channel between partitions | at most 12 um | 5.4 um | top-6 |
+| SLVT share | at most 25% | bank 13.2%, top 7.6% | bank-5, top-6 |
 | cells at synthesis | bank about 20,000 as placed, top about 17,000 (limits 40,000 and 34,000) | bank 10,807, top 70,210 (64,403 without buffers and ties) | top-4 synthesis |
 | mutants (26 of 30, 14 of 20 control) | | top 30/30 and 17/20; bank passes | CI, e8c5002 |
 | static IR drop, DRC, LVS, flat timing, hold | | not run: no level is routed yet | |
@@ -38,18 +42,13 @@ protocol models (`doc/protocol_model.rst`) and the review table
 Closed: the full-size RTL (`SLOTS` = 128, four banks of four 64x256 and sixteen
 128x64 macros) passes all twelve testbench runs, with mutants, in CI. Both
 Murphi models pass (`make model`). Both levels are placed on their
-floorplans with scan chains stitched, and early sign-off passes at both.
+floorplans with scan chains stitched, at their target utilisations, with
+placed timing at the slow corner within 5% of the period (top WNS -4.0 ps,
+bank +204.7 ps), and early sign-off passes at both. The floorplans and how
+they were reached are in `doc/floorplan.rst` and `runs/floorplan_54.rst`.
 
 Open, each listed in `signoff/pending` with its figure:
 - The workload gives 1,999 rays per 1,000 cycles, one short of the goal.
-- The top misses placed timing by 560 ps on the two traversal paths from a
-  lane's ready input to the other lane's valid output. Both of these paths
-  are wire between the east-edge pins and the central column. The lane state
-  paths miss by up to 304 ps. The cause and the next fix are in
-  `runs/lane_paths.rst`. The bank meets timing with 228 ps to spare.
-- The bank starts at 11.8% utilisation, not 54%, because its height
-  follows the top's 2:1 outline. `doc/floorplan.rst` gives the rearrangement
-  that would meet both levels' targets.
 - The top has 64,403 logic cells at synthesis. The specification's planned
   size allows 51,000. Its required registers alone come to about 25,000
   flops.
@@ -65,5 +64,6 @@ synchroniser.
 `SLOTS` stays at 128, the plan's value. The levels were not synthesised at
 96 or 256, so how far `SLOTS` moves the count is not measured. The top's
 required queues and buffers make it far larger than its estimate. The bank
-has 11,860 cells once placed, against an estimate of about 20,000 as placed.
+has 11,337 cells once placed (run bank-5), against an estimate of about
+20,000 as placed.
 That estimate includes the clock tree and hold repair, which have not run.
