@@ -341,6 +341,21 @@ if {$level eq "rqb_top"} {
     "supply grid on [lsort [dict keys $power_layers]]"
 }
 
+# threshold voltage mix: SLVT on at most a quarter of the standard cells, taps aside
+set cell_count 0
+set slvt_count 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master]} continue
+  incr cell_count
+  if {[string match *_SL $master]} {
+    incr slvt_count
+  }
+}
+set slvt_share [expr {100.0 * $slvt_count / max(1, $cell_count)}]
+check [expr {$cell_count && $slvt_share <= 25.0}] \
+  [format "SLVT on %d of %d cells (%.1f%%), at most 25%%" $slvt_count $cell_count $slvt_share]
+
 # scan chains, traced from each scan input
 set domain_of {}
 foreach {clock index} $::env(SCAN_CHAINS) {
