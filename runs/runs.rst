@@ -123,7 +123,7 @@ design, macros aside.
      - not recorded
    * - bank-5
      - bank
-     - cf8385d
+     - cf8385d, placement before its setup repair step
      - placement
      - +204.7
      - 0
