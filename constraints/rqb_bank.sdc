@@ -71,6 +71,12 @@ set_input_delay {*}$core_clock -min 0 $core_inputs
 set_output_delay {*}$core_clock -max $core_budget $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
 
+# ports whose top side is longer: the ready counts feed an adder over all four banks, the write slot
+# also feeds the reorder, and one free register serves all four banks
+set_output_delay {*}$core_clock -max 650 [get_ports {ready_count0* ready_count1*}]
+set_input_delay {*}$core_clock -max 600 [get_ports {wr_slot*}]
+set_input_delay {*}$core_clock -max 550 [get_ports {free_valid* free_kind* free_slot*}]
+
 # ring_clk ports: register ring and the ring scan chain
 set ring_budget [expr {0.45 * $ring_period}]
 set ring_inputs [get_ports {csr_in_valid csr_in_data* csr_out_ready scan_in[4]}]

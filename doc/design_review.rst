@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work, against the requirements alone, by
 working concrete cases through it. A second review of the plan added the
-cases S1 to S6. Each finding below has its failing case, its severity, the
+cases S1 to S6, and a review of the changed floorplan (the bank at 54% and
+the banks in one row) added R14 to R18. Each finding below has its failing case, its severity, the
 fix or the reason for none, and the test or run that covers it. Bench runs
 are named by their ``+test`` argument. The status column says what the last
 run of that test showed, and where nothing has run yet it says so.
@@ -187,6 +188,53 @@ run of that test showed, and where nothing has run yet it says so.
        credits carry 0 to 7.
      - every bench run (the credit checks of the reference model)
      - pass at e8c5002
+   * - R14
+     - The top's supply grid has no pins, so its IR drop has no feed and the
+       top's abstract for chip integration carries no supply pins.
+     - serious
+     - The top's grid makes VDD and VSS pins on M9, and sign-off feeds the
+       drop at a bump pattern of its own.
+     - floorplan check (supply pins on M9); ``signoff run`` ir at the top
+     - the check fails on run top-6, which was built before the fix
+   * - R15
+     - On run top-6 the top side of some bank ports exceeds the 500 ps left
+       to it: ``ready_count0[1]`` of ``u_bank0`` 595 ps (270 um to the
+       four-bank adder), ``wr_slot[1]`` 541 ps, ``free_slot[5]`` 489 ps.
+       The bank could use its whole share and the flat path miss by 95 ps.
+     - serious
+     - The bank's budgets are set per port group from the top's measured
+       side: 650 ps outside for the ready counts, 600 ps for the write
+       slot, 550 ps for the frees, and 500 ps for the rest.
+     - bank sign-off against its port budgets; flat timing across both
+       levels
+     - not run yet: needs both levels routed
+   * - R16
+     - ``q1_credit_valid`` is gated by the synchronised core reset, whose
+       second stage sits 290 um from the quadrant ports: +2.1 ps at run
+       top-6, before the clock tree.
+     - minor
+     - None yet: the margin is watched after the clock tree and routing. A
+       copy of the second stage beside the quadrant ports is the fix if it
+       fails.
+     - top sign-off, slack at the output ports
+     - +2.1 ps at placement (run top-6)
+   * - R17
+     - Run top-6 was timed on bank views written from a placed bank with
+       propagated clocks, whose clock-tree arcs of 767 ps hid the bank
+       output paths from the top's repair.
+     - minor
+     - The bank's views are written from its routed database after its
+       clock tree.
+     - the flow's views stage; flat timing
+     - top-6 figures rest on the placed bank's views
+   * - R18
+     - The documents said two cycles of read latency margin, macro clock
+       pins on the register tree, and wires to the north edge in the bank
+       channels, none of which the design does.
+     - minor
+     - Corrected in the plan and the floorplan note.
+     - review of the documents
+     - corrected
 
 Surviving mutants
 -----------------

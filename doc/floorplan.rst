@@ -42,7 +42,7 @@ the one that holds the cells at 54%.
    * - starting utilisation as built
      - 53.9% of the core less macros and halos
    * - M6 bands for the top
-     - 11 bands of 3.6 um in every 10.8 um
+     - 11 bands of 3.6 um in every 10.8 um, 34.4% of the core height
 
 A single macro row at 54% (runs bank-3 and bank-4) could not be routed: the
 two channels stood 83 um apart, and 512 bits crossed between them over a
@@ -54,8 +54,7 @@ Top outline
 The top is a slicing floorplan as well: the row of four banks along the north
 edge, the logic strip below it, and the lane column east of the banks. Each
 bank faces its ports south into the strip. The banks are separated by plain
-channels of 5.4 um, the halos and one more micron, which carry the top's
-wires to the north edge. The table stands in one row of eight pairs on the
+channels of 5.4 um, the two halos and one more micron. The table stands in one row of eight pairs on the
 south edge, each pair facing its pins into an 8 um channel, east of the
 quadrant ports and 30 um short of the east edge. The traversal ports are on
 the east edge, results at the table's end and rays beside the lane column.
@@ -88,13 +87,46 @@ global placement (``runs/lane_paths.rst``).
 Bank port budgets
 -----------------
 
-Every bank input and output on ``core_clk`` has 500 ps outside the bank,
-counted from the mean clock arrival at the bank's registers, and every
-register ring port 45% of the ``ring_clk`` period. The 500 ps is the plan's
-first proposal: each hop between the top and a bank must fit one cycle, and
-half of it is left to each side. It has not yet been checked by flat timing
-across both levels with extracted parasitics, which needs routed databases
-of both levels.
+Every bank input and output on ``core_clk`` has a share of the cycle outside
+the bank, counted from the mean clock arrival at the bank's registers, and
+every register ring port 45% of the ``ring_clk`` period. Each hop between the
+top and a bank must fit one cycle. The first proposal left 500 ps to each
+side. Run top-6 measured the top's side of every bank port (the arrival at a
+bank input, or the path from a bank output to its capturing register with its
+setup), and three groups needed more than 500 ps.
+
+.. list-table:: Bank port budgets, outside the bank
+   :header-rows: 1
+
+   * - ports
+     - budget (ps)
+     - top side at run top-6 (ps)
+     - cause of the top side
+   * - ``ready_count0``, ``ready_count1``
+     - 650
+     - 595 (``u_bank0``)
+     - 270 um to the batch former's adder over all four banks
+   * - ``wr_slot``
+     - 600
+     - 541 (``u_bank0``)
+     - one register feeds the bank port and the reorder
+   * - ``free_valid``, ``free_kind``, ``free_slot``
+     - 550
+     - 489 (``u_bank0``)
+     - one register serves the frees of all four banks
+   * - every other ``core_clk`` port
+     - 500
+     - at most 499
+     -
+   * - register ring
+     - 45% of the ``ring_clk`` period
+     -
+     -
+
+The bank is signed off against these budgets, so each group leaves the bank
+the rest of the cycle less the setup uncertainty. Top-6 was timed on views of
+a placed bank, so its figures are estimates until flat timing across both
+routed levels with extracted parasitics confirms them.
 
 Wire cuts
 ---------

@@ -187,7 +187,8 @@ Read latency
 
 Every hop between the top and a bank is one cycle, so no stage can be added
 for the far bank. The worst ray is offered at edge 6, two cycles inside the
-bound of 8.
+bound of 8. Lane 1 runs one cycle behind lane 0, so the banks on lane 1
+(``u_bank2`` and ``u_bank3``) measure 7 cycles and keep one cycle of margin.
 
 Throughput
 ----------

@@ -26,13 +26,35 @@ sdc = ["constraints/rqb_bank.sdc"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
-# The bank's port budgets, from the floorplan note: 500 ps outside the bank on every core_clk port,
+# The bank's port budgets, from the floorplan note: 500 ps outside the bank on most core_clk ports,
 # 45% of the period on the register ring, as at the top.
 [[timing.port]]
 name = "csr_*"
 modes = ["func"]
 input_pct = [0.0, 45.0]
 output_pct = [0.0, 45.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# Ports whose top side is longer, from the floorplan note: the ready counts, the write slot and the frees.
+[[timing.port]]
+name = "ready_count*"
+modes = ["func"]
+output_ns = [0.0, 0.65]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "wr_slot*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "free_*"
+modes = ["func"]
+input_ns = [0.0, 0.55]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 

@@ -33,7 +33,7 @@ FLOORPLAN_INPUTS = $(BANK_VIEWS)/rqb_bank.lef $(BANK_VIEWS)/rqb_bank_slow.lib $(
 export FLOORPLAN_UTIL = 48
 export FLOORPLAN_ASPECT = 2.0
 export MACRO_HALO = 2
-# Plain channels between the banks: the halos and one more micron, for the top's wires to the north edge.
+# Plain channels between the banks: the two halos and one more micron.
 export BANK_CHANNEL = 5.4
 # The table row ends this far from the east edge, for the result lanes' logic.
 export TABLE_EAST_GAP = 30

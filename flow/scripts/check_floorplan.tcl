@@ -339,6 +339,20 @@ if {$level eq "rqb_top"} {
   }
   check [expr {"M8" in [dict keys $power_layers] && "M9" in [dict keys $power_layers]}] \
     "supply grid on [lsort [dict keys $power_layers]]"
+  set pin_layers {}
+  foreach net {VDD VSS} {
+    set bterm [$block findBTerm $net]
+    if {$bterm eq "NULL"} continue
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        dict set pin_layers $net [[$box getTechLayer] getName] 1
+      }
+    }
+  }
+  set supply_pins [lmap net {VDD VSS} {expr {[dict exists $pin_layers $net] ? \
+    "$net [lsort [dict keys [dict get $pin_layers $net]]]" : "$net none"}}]
+  check [expr {[dict exists $pin_layers VDD M9] && [dict exists $pin_layers VSS M9]}] \
+    "supply pins on M9 for chip integration: [join $supply_pins {, }]"
 }
 
 # threshold voltage mix: SLVT on at most a quarter of the standard cells, taps aside

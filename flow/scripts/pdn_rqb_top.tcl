@@ -8,7 +8,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The M7 pitch is below a table macro's width less one strap pair, so that a pair crosses every table
 # macro wherever it stands. The cut pitches keep V6 and V8 arrays within the kit's spacing rules.
 set m7_pitch $::env(M7_STRAP_PITCH)
-define_pdn_grid -name top -voltage_domains CORE
+define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 0.288 -pitch $m7_pitch -offset [expr {$m7_pitch / 4}]
