@@ -128,6 +128,24 @@ the rest of the cycle less the setup uncertainty. Top-6 was timed on views of
 a placed bank, so its figures are estimates until flat timing across both
 routed levels with extracted parasitics confirms them.
 
+Power grid and bumps
+--------------------
+
+The bank's grid runs M1 and M2 rails, M5 straps every 5.4 um and M6 strap
+pairs every 10.8 um outside the top's bands, with its supply pins on M6. The
+top's grid runs M1 and M2 rails, M7 straps every 5.4 um, and M8 and M9 strap
+pairs every 21.6 um, and joins the banks from M7 to their M6 pins. The top's
+VDD and VSS pins are its M9 straps.
+
+The top is fed at a bump pattern of flip-chip pads of 16 um. Each rail has a
+bump on every second M9 strap of its own (43.2 um apart) and every 40 um
+upward, and the two rails are staggered by one strap pair and 20 um. Sign-off
+feeds each bump at three points 6 um apart along its strap
+(``flow/scripts/bumps.tcl`` writes them into the top's sign-off
+configuration). The static drop is shared between the levels: at most 1% of
+the supply inside a bank and 2% in the top's grid, so that their sum stays
+within 3% per rail.
+
 Wire cuts
 ---------
 
