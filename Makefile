@@ -8,16 +8,18 @@ all: bank-views top-place
 
 include model/model.mk
 include tb/bench.mk
+include tb/checks.mk
 include flow/flow.mk
 
 lock:
 	signoff lock
 
 # continuous integration: the function checks of both levels, the bank through global placement with
-# its checks and on to legal placement for the floorplan check, and early sign-off of both levels; the
-# parts run side by side
+# its checks and on to legal placement for the floorplan check, the four-state reset simulation, and early
+# sign-off of both levels; the parts run side by side
 ci:
 	$(MAKE) --no-print-directory -j 3 ci-function-top ci-function-bank ci-place
+	$(MAKE) --no-print-directory reset-x
 	$(MAKE) --no-print-directory -j 2 ci-early-bank ci-early-top
 
 ci-function-top:

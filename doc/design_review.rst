@@ -65,9 +65,10 @@ run of that test showed, and where nothing has run yet it says so.
      - Functional flops take a synchronous reset. Only the reset
        synchronisers assert asynchronously, and they stay off the chains.
      - scan insertion report of the flow; scan shift simulation
-     - the bank's placed database has all 2,350 flops on five chains
-       (floorplan check, run bank-2); the scan shift simulation is not
-       written yet
+     - every scan flop is on a chain at both levels (floorplan check,
+       runs bank-5 and top-6); ``make scan-shift`` shifts a pattern
+       through all five chains of both placed levels, once the stitching
+       removes the scan outputs' tie buffers
    * - R6
      - Unpaced read requests reach one bank on consecutive edges, and one is
        lost. A request queue instead makes the third request late.
@@ -239,8 +240,12 @@ run of that test showed, and where nothing has run yet it says so.
 Surviving mutants
 -----------------
 
-The mutant runs in CI (commit e8c5002) leave these survivors. Each is either
-shown to change no output, or still needs a better test.
+The mutant runs leave these survivors at the top, each shown to change no
+output. The bank's runs kill all of their mutants. The three earlier
+survivors that needed a test (the ring head compare at address 60, the
+bypass of the ring reset synchroniser, and ``u_bank3``'s written compare at
+address 20) are killed by new steps of the ``wrap``, ``ring_reset`` and
+``tail`` runs.
 
 .. list-table::
    :header-rows: 1
@@ -248,11 +253,6 @@ shown to change no output, or still needs a better test.
    * - mutant
      - level
      - status
-   * - ``u_bank3.g_ring[1].u_ring`` written bit of address 20, address
-       compare inverted
-     - top
-     - needs a better test: the paired-rings step of the ``wrap`` run
-       catches the neighbouring mutant of this compare, but not this one
    * - ``u_bank2.g_ring[1].u_ring.initial_left``, bit 6 of the decrement
        inverted
      - top
@@ -266,12 +266,3 @@ shown to change no output, or still needs a better test.
      - top
      - changes no output: bank 0's node leaves ring reset one edge early,
        while the top's node upstream is still in reset
-   * - ``g_ring[0].u_ring.head[3]`` stuck at 0 in the compare for
-       address 60
-     - bank
-     - needs a test that stops the kind 0 head at address 60 or 52 and reads
-       ``RING0_STATUS``
-   * - ``scan_mode`` inverted in the ring reset synchroniser's bypass
-     - bank
-     - needs a test that times ``csr_in_ready`` against the release of
-       ``ring_rst_n`` to the edge

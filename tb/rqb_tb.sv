@@ -1555,6 +1555,7 @@ module rqb_tb;
     pad_meets_ray();
     padded_then_full();
     check_counters();
+    ring_walk(3, 1, 20);
   endtask
 
   task automatic test_one_quadrant();
@@ -1893,12 +1894,38 @@ module rqb_tb;
     #(ring_period_ns * 0.25);
     ring_rst_n = 1'b1;
     csr_expect(0, ID, TOP_ID, "ID in the first cycle after a ring reset");
+    short_ring_resets();
     csr_expect(4, BANK_SCRATCH, 16'h3c3c, "SCRATCH of hop 4 across ring resets");
     csr_expect(0, PAD_TIMEOUT, 16'd40, "PAD_TIMEOUT across ring resets");
     csr_write(0, PAD_TIMEOUT, 16'd32);
     out_ready_pct = 100;
     drain(3000);
     check_counters();
+  endtask
+
+  // Ring resets shorter than half a ring cycle, after a rising edge, while a read of hop 4 is on its way. Every node
+  // must lose the packet although no edge sees the reset pin low, and the host, which samples near the edges,
+  // drops the request itself.
+  task automatic short_ring_resets();
+    for (int i = 0; i < 12; i++) begin
+      cancel_done = 0;
+      fork
+        begin
+          csr_access(1'b0, 4, ID, 16'h0000, 2'b00, cancel_reply);
+          cancel_done = 1;
+        end
+      join_none
+      @(csr_data_taken);
+      repeat (2 + 2 * i) @(posedge ring_clk);
+      #(ring_period_ns * 0.1);
+      ring_rst_n = 1'b0;
+      #(ring_period_ns * 0.2);
+      ring_rst_n = 1'b1;
+      host_abort();
+      while (!cancel_done)
+        @(posedge ring_clk);
+      repeat (40) @(posedge ring_clk);
+    end
   endtask
 
   task automatic test_lane_stall();
@@ -2081,6 +2108,64 @@ module rqb_tb;
     check_counters();
   endtask
 
+  // results still held come back in the next cycle
+  task automatic release_held();
+    longint later [$];
+    foreach (due[when])
+      if (when > cycle_count + 1)
+        later.push_back(when);
+    foreach (later[i]) begin
+      foreach (due[later[i]][k])
+        due[cycle_count + 1].push_back(due[later[i]][k]);
+      due.delete(later[i]);
+    end
+  endtask
+
+  // With the batcher empty every bank shows the same figure and steering takes the lowest, so lone rays sent one at
+  // a time walk one ring round to an address. A result held in each lower bank leaves that bank fewer free slots.
+  // The ring's head must stop at the address on the empty ring, however long ago it was last written.
+  task automatic ring_walk(int bank, int kind, int address);
+    int id;
+    int steps = 0;
+    int ring = bank * 2 + kind;
+    csr_write(0, CONTROL, 16'h0001);
+    set_batch_idle(1);
+    lat_min = 1;
+    lat_max = 4;
+    hold_from = cycle_count;
+    hold_cycles = 20000;
+    hold_mask = 0;
+    for (int b = 0; b < bank; b++)
+      hold_mask[b * 2 + kind] = 1'b1;
+    for (int b = 0; b < bank; b++) begin
+      send_query(0, kind, 1'b1, 1'b1, id);
+      wait_state(id, ON_LANE, 1000, "ring walk");
+      if (ring_of(queries[id].tag) != b * 2 + kind)
+        fail($sformatf("bench: lone ray held for the ring walk took %s, not u_bank%0d", tag_text(queries[id].tag), b));
+    end
+    while (next_address(ring) != address) begin
+      send_query(0, kind, 1'b1, 1'b1, id);
+      wait_state(id, DELIVERED, 1000, "ring walk");
+      wait_cycles(12);
+      steps++;
+      if (ring_of(queries[id].tag) != ring) begin
+        fail($sformatf("bench: lone ray of the ring walk took %s, not u_bank%0d", tag_text(queries[id].tag), bank));
+        break;
+      end
+      if (steps > SLOTS / 2) begin
+        fail($sformatf("bench: ring walk not at address %0d after %0d lone rays", address, steps));
+        break;
+      end
+    end
+    $display("rqb_tb: %0d lone rays walked the kind %0d ring of u_bank%0d to address %0d in %0d cycles", steps, kind, bank,
+             address, cycle_count - hold_from);
+    expect_ring(bank << 8 | kind << 7, address, address, "ring walked to an empty address");
+    hold_mask = 0;
+    release_held();
+    drain(2000);
+    set_batch_idle(16);
+  endtask
+
   task automatic test_wrap();
     int wrapped = 0;
     limit_cycles = 40000;
@@ -2112,6 +2197,7 @@ module rqb_tb;
     wait_running();
     paired_rings(48);
     ring_laps(900);
+    ring_walk(0, 0, 60);
   endtask
 
   task automatic test_alternating();

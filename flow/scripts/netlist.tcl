@@ -73,3 +73,8 @@ proc scan_sinks {net} {
   }
   return $found
 }
+
+# flops, latches and clock gates
+proc sequential {inst} {
+  return [regexp {^(DFF|SDF|ICG|DHL|DLL)} [[$inst getMaster] getName]]
+}

@@ -3,9 +3,7 @@
 # output, and the ready also steers the lane registers. Global placement pulls that logic toward the lane
 # buffers, far from the east edge, so each listed input's combinational cone and the registers and clock
 # gates that end it are moved next to the listed ports before legalisation.
-proc sequential {inst} {
-  return [regexp {^(DFF|SDF|ICG|DHL|DLL)} [[$inst getMaster] getName]]
-}
+source flow/scripts/netlist.tcl
 
 proc forward_cone {block port} {
   set seen {}

@@ -105,8 +105,21 @@ foreach {clock index} $::env(SCAN_CHAINS) {
     }
   }
 
+  # The RTL ties each scan output low through a buffer. Left behind, the buffer's net would keep the port's
+  # name in a written netlist and give the port a second driver, so the buffer and its net go.
+  set old_net [$out_port getNet]
   $out_port disconnect
   $out_port connect $net
+  while {$old_net ne "NULL" && ![llength [$old_net getBTerms]]} {
+    set drivers [lmap iterm [$old_net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
+    set loads [lmap iterm [$old_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] || [llength $drivers] != 1 || [sequential $drivers]} break
+    set driver [lindex $drivers 0]
+    set inputs [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? [$iterm getNet] : [continue]}}]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old_net
+    set old_net [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : "NULL"}]
+  }
   set last [lindex $flops end]
   puts [format "scan chain %d on %s: %d flops, %s to %s, then %s" $index $clock [llength $flops] \
     [[lindex $flops 0] getName] [$last getName] [expr {[llength $::env(SCAN_BLOCKS)] ? $::env(SCAN_BLOCKS) : "the port"}]]
