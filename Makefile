@@ -23,10 +23,10 @@ ci:
 	$(MAKE) --no-print-directory -j 2 ci-early-bank ci-early-top
 
 ci-function-top:
-	signoff run signoff/rqb_top.toml -j 4 --only lock,design,bench,mutants --out build/ci/function_top
+	signoff run signoff/rqb_top.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/function_top
 
 ci-function-bank:
-	signoff run signoff/rqb_bank.toml -j 4 --only lock,design,bench,mutants --out build/ci/function_bank
+	signoff run signoff/rqb_bank.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/function_bank
 
 ci-place:
 	$(MAKE) --no-print-directory ci-flow bank-place top-synth

@@ -67,3 +67,35 @@ required queues and buffers make it far larger than its estimate. The bank
 has 11,337 cells once placed (run bank-5), against an estimate of about
 20,000 as placed.
 That estimate includes the clock tree and hold repair, which have not run.
+
+## Use
+
+The test command, which CI runs from an empty checkout, is:
+
+    make ci THREADS=8
+
+It runs `signoff run --only lock,design,bench,coverage,mutants` at both
+levels, the bank's flow through global placement with its constraint, supply
+and macro checks, the floorplan check on the placed bank, the four-state reset
+simulation, and `signoff run --early` at both levels. Other targets:
+
+| target | what it does |
+|---|---|
+| `make` | both levels through the flow, and the bank's views |
+| `make model` | the two Murphi models (outside CI, about 6 minutes) |
+| `make check-floorplan` | the floorplan, scan and SLVT check of both placed levels |
+| `make reset-x` | the four-state reset simulation of the top in Icarus |
+| `make scan-shift` | a pattern through every scan chain of both placed levels |
+| `make images` | the pictures in `doc/images` from the last placement runs |
+
+`BUILD_DIR` (default `build`) takes a run's results elsewhere, and
+`THREADS` pins the thread count, so that a run repeats exactly.
+
+## Tools
+
+The project needs these installed tools: `signoff`, the machine's sign-off
+command, which is the project's only sign-off (only its SIGNOFF PASS counts
+as signed off); OpenROAD and OpenROAD-flow-scripts (`FLOW_HOME`) with its
+ASAP7 platform; Yosys with `read_slang`; Verilator; Icarus Verilog; KLayout;
+`rumur` and a C compiler for `make model`; ImageMagick's `convert` for
+`make images`; and `make`, `jq`, `python3` and `git`.
