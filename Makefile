@@ -10,6 +10,7 @@ include model/model.mk
 include tb/bench.mk
 include tb/checks.mk
 include flow/flow.mk
+include flow/flat.mk
 
 lock:
 	signoff lock

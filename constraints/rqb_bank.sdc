@@ -34,6 +34,9 @@ if {$sdc_mode eq "func"} {
 } else {
   # shift mode: test mode opens the clock gates and bypasses the reset synchroniser
   set_case_analysis 1 [get_ports scan_mode]
+  # The ring reset is held released while shifting. The bypass would otherwise join it to the outputs
+  # that it gates, against the bound of one core period kept for the functional mode.
+  set_case_analysis 1 [get_ports ring_rst_n]
 }
 # The flow leaves scan_en free and untimed (sdc_test_free), so that its net is buffered and shift paths
 # are repaired.

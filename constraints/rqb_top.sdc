@@ -34,6 +34,9 @@ if {$sdc_mode eq "func"} {
 } else {
   # shift mode: test mode opens the clock gates and bypasses the reset synchronisers
   set_case_analysis 1 [get_ports scan_mode]
+  # The resets are held released while shifting. The bypass would otherwise join them to the outputs
+  # that they gate, against the bound of one core period kept for the functional mode.
+  set_case_analysis 1 [get_ports {core_rst_n ring_rst_n}]
 }
 # The flow leaves scan_en free and untimed (sdc_test_free), so that its net is buffered and shift paths
 # are repaired.

@@ -1,0 +1,103 @@
+Integration notes
+=================
+
+The bank is hardened once and placed four times under the top. The sign-off
+command judges each level on its own and times the top against the bank's
+timing model. This note gives the hand-off views and the two checks of the
+project that span the levels. Both checks read the folders that the sign-off
+runs of the two levels write, so they run after those runs, and both fail
+when an input is missing.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels into ``build/handoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - bank
+     - top
+   * - layout
+     - ``rqb_bank.gds``
+     - ``rqb_top.gds``
+   * - database
+     - ``rqb_bank.odb``
+     - ``rqb_top.odb``
+   * - abstract, with the top's M6 bands open
+     - ``rqb_bank.lef``
+     -
+   * - timing model, one session a corner, without driving cells
+     - ``rqb_bank_slow.lib``, ``rqb_bank_typical.lib``,
+       ``rqb_bank_fast.lib``
+     -
+   * - netlist
+     - ``rqb_bank.v``
+     - ``rqb_top.v``
+   * - parasitics
+     - ``rqb_bank.spef``
+     - ``rqb_top.spef``
+   * - constraints of each mode, with the clocks propagated
+     - ``rqb_bank_func.sdc``, ``rqb_bank_shift.sdc``
+     - ``rqb_top_func.sdc``, ``rqb_top_shift.sdc``
+
+The bank's port budgets are in the floorplan note. The top is fed at the
+bump pattern given there, and its VDD and VSS pins are its M9 straps.
+
+Flat timing
+-----------
+
+``make flat-timing`` links the top's final netlist with the bank's, so that
+every copy (``u_bank0`` to ``u_bank3``) is timed through its own cells and
+wires. The top's extracted parasitics are read once, and the bank's once
+under each copy's instance path. The top's constraints are read in each mode
+with the clocks propagated, and the ring macro inside the bank gets the
+bank's 10% derate, which the top's constraints do not carry. Each mode is
+timed at the slow and the fast corner, each in a session of its own, because
+one session with both corners mixes their clock latencies.
+
+A session fails on negative setup or hold slack, on a missing file, on
+parasitics of another design, on a bank copy that is not linked to the bank's
+netlist, and on any loaded net that the parasitics leave unannotated in whole
+or in part. It prints setup and hold WNS and TNS and the worst path across
+each copy's boundary, and writes its reports to ``build/flat``.
+
+Note that in the flat session the port budgets of the top's constraints count
+from the mean clock arrival of all registers, the banks' included. The top's
+own sign-off counts only the top's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+     - meaning
+   * - ``FLAT_TOP_RUN``
+     - ``build/signoff/rqb_top``
+     - folder of the top's sign-off run
+   * - ``FLAT_BANK_RUN``
+     - ``build/signoff/rqb_bank``
+     - folder of the bank's sign-off run
+   * - ``FLAT_MODES``
+     - ``func shift``
+     - modes of the top's constraints
+   * - ``FLAT_CORNERS``
+     - ``SS FF``
+     - corners, for libraries and parasitics
+   * - ``FLAT_UNANNOTATED_MAX``
+     - 0
+     - loaded drivers allowed without parasitics
+   * - ``FLAT_CLOCK_TREE``
+     - 1
+     - clocks propagated (0 before the tree)
+
+IR drop across the levels
+-------------------------
+
+The static drops of the bank and the top add along each rail. The 3% per
+rail of the specification is shared out as 1% in the bank and 2% in the top,
+which are the levels' own sign-off limits. ``make ir-shared`` reads the drop
+of each rail from both levels' sign-off reports and fails when a rail's sum
+exceeds 3%, when a report or its drop figure is missing, or when the two
+levels name different rails.
