@@ -4,7 +4,7 @@ THREADS ?= 4
 export NUM_CORES := $(THREADS)
 
 .PHONY: all lock ci ci-function-top ci-function-bank ci-early-bank ci-early-top ci-place
-all: bank-views top-place
+all: handoff
 
 include model/model.mk
 include tb/bench.mk
@@ -44,3 +44,18 @@ ci-early-top: ci-place
 images:
 	convert $(BUILD_DIR)/rqb_top/reports/place.png -resize 800x400 doc/images/layout.png
 	convert $(BUILD_DIR)/rqb_bank/reports/place.png -resize 341x452 doc/images/bank_place.png
+
+# sign-off of both levels from a clean checkout: the flow to GDS, the command at each level, then the
+# project's own checks of what it does not measure; every part runs, and any failure fails the target
+.PHONY: signoff
+signoff: handoff
+	@failed=0; \
+	signoff run signoff/rqb_bank.toml -j $(THREADS) -D build=$(BUILD_DIR) --out $(BUILD_DIR)/signoff/rqb_bank || failed=1; \
+	signoff run signoff/rqb_top.toml -j $(THREADS) -D build=$(BUILD_DIR) --out $(BUILD_DIR)/signoff/rqb_top || failed=1; \
+	$(MAKE) --no-print-directory check-floorplan || failed=1; \
+	$(MAKE) --no-print-directory reset-x || failed=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_BANK_ODB=$(BUILD_DIR)/rqb_bank/6_final.odb \
+	  SCAN_TOP_ODB=$(BUILD_DIR)/rqb_top/6_final.odb || failed=1; \
+	$(MAKE) --no-print-directory flat-timing || failed=1; \
+	$(MAKE) --no-print-directory ir-shared || failed=1; \
+	if [ $$failed -ne 0 ]; then echo "signoff: some parts failed, see above"; exit 1; fi

@@ -7,8 +7,8 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f flow/flow.mk
 BUILD_DIR ?= build
 export BUILD_DIR
 
-.PHONY: bank-synth bank-floorplan bank-global-place bank-place bank-views
-.PHONY: top-synth top-floorplan top-global-place top-place ci-flow check-floorplan
+.PHONY: bank-synth bank-floorplan bank-global-place bank-place bank-cts bank-route bank-final bank-views
+.PHONY: top-synth top-floorplan top-global-place top-place top-cts top-route top-final ci-flow check-floorplan
 
 bank-synth:
 	@$(FLOW_MAKE) FLOW_LEVEL=rqb_bank level-synth
@@ -22,7 +22,16 @@ bank-global-place: bank-floorplan
 bank-place: bank-global-place
 	@$(FLOW_MAKE) FLOW_LEVEL=rqb_bank level-place
 
-bank-views: bank-place
+bank-cts: bank-place
+	@$(FLOW_MAKE) FLOW_LEVEL=rqb_bank level-cts
+
+bank-route: bank-cts
+	@$(FLOW_MAKE) FLOW_LEVEL=rqb_bank level-route
+
+bank-final: bank-route
+	@$(FLOW_MAKE) FLOW_LEVEL=rqb_bank level-finish
+
+bank-views: bank-final
 	@$(FLOW_MAKE) FLOW_LEVEL=rqb_bank level-views
 
 top-synth:
@@ -37,6 +46,16 @@ top-global-place: top-floorplan
 top-place: top-global-place
 	@$(FLOW_MAKE) FLOW_LEVEL=rqb_top level-place
 
+top-cts: top-place
+	@$(FLOW_MAKE) FLOW_LEVEL=rqb_top level-cts
+
+top-route: top-cts
+	@$(FLOW_MAKE) FLOW_LEVEL=rqb_top level-route
+
+# the top's layout takes in the routed bank's
+top-final: top-route bank-final
+	@$(FLOW_MAKE) FLOW_LEVEL=rqb_top level-finish
+
 # the bank through global placement, held to its constraints, supplies and macro placement
 ci-flow: bank-global-place
 	@$(FLOW_MAKE) FLOW_LEVEL=rqb_bank level-ci
@@ -50,7 +69,8 @@ FLOW_CONFIG ?= flow/$(FLOW_LEVEL)/config.mk
 include $(FLOW_CONFIG)
 export FLOW_LEVEL
 
-.PHONY: level-synth level-floorplan level-global-place level-place level-views level-ci level-check level-run
+.PHONY: level-synth level-floorplan level-global-place level-place level-cts level-route level-finish level-views
+.PHONY: level-ci level-check level-run
 
 LEVEL_DIR = $(BUILD_DIR)/$(FLOW_LEVEL)
 SYNTH_DIR = $(LEVEL_DIR)/synth
@@ -88,8 +108,8 @@ run_openroad = $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/scripts/$(1
 # made: the top's would not load into a database before the bank's abstract exists.
 RTL_FILES = $(shell jq -r '.files[]' $(DESIGN_JSON))
 ORFS_SYNTH = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
-  WORK_HOME=$(CURDIR)/$(SYNTH_DIR) RESULTS_DIR=$(CURDIR)/$(SYNTH_DIR) LOG_DIR=$(CURDIR)/$(SYNTH_DIR)/logs \
-  OBJECTS_DIR=$(CURDIR)/$(SYNTH_DIR)/objects REPORTS_DIR=$(CURDIR)/$(SYNTH_DIR)/reports \
+  WORK_HOME=$(abspath $(SYNTH_DIR)) RESULTS_DIR=$(abspath $(SYNTH_DIR)) LOG_DIR=$(abspath $(SYNTH_DIR))/logs \
+  OBJECTS_DIR=$(abspath $(SYNTH_DIR))/objects REPORTS_DIR=$(abspath $(SYNTH_DIR))/reports \
   DONT_USE_CELLS='$(SYNTH_DONT_USE)'
 
 # The synthesis settings are written out, so that other settings of the level leave the netlist alone.
@@ -104,7 +124,7 @@ level-synth:
 	@mkdir -p $(LEVEL_DIR)
 	@printf '%s\n' $(foreach name,$(SYNTH_SETTINGS),'$(name) = $($(name))') > $(LEVEL_DIR)/synth.settings
 	$(call stage,synth,$(RTL_FILES) $(DESIGN_JSON) $(LEVEL_DIR)/synth.settings $(SDC) $(SYNTH_CANONICALIZE_TCL),$(NETLIST),\
-	  rm -rf $(SYNTH_DIR) && $(ORFS_SYNTH) $(CURDIR)/$(NETLIST))
+	  rm -rf $(SYNTH_DIR) && $(ORFS_SYNTH) $(abspath $(NETLIST)))
 
 # own OpenROAD stages
 level-floorplan:
@@ -124,9 +144,36 @@ level-place:
 	  $(call run_openroad,place.tcl) && QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -gui \
 	  -threads $(NUM_CORES) flow/scripts/image.tcl)
 
+level-cts:
+	$(call stage,cts,$(LEVEL_DIR)/3_place.odb $(LEVEL_FILES) flow/scripts/cts.tcl flow/scripts/clock.tcl \
+	  flow/scripts/stage_report.tcl,$(LEVEL_DIR)/4_cts.odb,$(call run_openroad,cts.tcl))
+
+# The global route is kept as 5_1_grt.odb with its guides.
+level-route:
+	$(call stage,route,$(LEVEL_DIR)/4_cts.odb $(LEVEL_FILES) flow/scripts/route.tcl flow/scripts/stage_report.tcl,\
+	  $(LEVEL_DIR)/5_route.odb,$(call run_openroad,route.tcl))
+
+# The layout is streamed by KLayout with the platform's script. Its technology file names the LEFs relative to
+# the DEF's folder, so a copy is written for each level under the build folder.
+PYTHON_EXE ?= python3
+CELL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(ASAP7_USE_VT),$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
+CELL_GDS = $(foreach vt,$(ASAP7_USE_VT),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
+STREAM = mkdir -p $(LEVEL_DIR)/objects && \
+  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+  --output $(LEVEL_DIR)/objects/klayout.lyt --lef-files $(CELL_LEFS) $(FLOW_MACRO_LEFS) --reference-dir $(LEVEL_DIR) && \
+  GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(FLOW_LEVEL) -rd in_def=$(LEVEL_DIR)/6_final.def \
+  -rd in_files='$(CELL_GDS) $(FLOW_MACRO_GDS)' -rd seal_file= -rd out_file=$(LEVEL_DIR)/6_final.gds \
+  -rd tech_file=$(LEVEL_DIR)/objects/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py
+
+level-finish:
+	$(call stage,finish,$(LEVEL_DIR)/5_route.odb $(LEVEL_FILES) flow/scripts/finish.tcl flow/scripts/stage_report.tcl \
+	  $(FLOW_MACRO_GDS),$(LEVEL_DIR)/6_final.gds,$(call run_openroad,finish.tcl) && $(STREAM))
+
 # One session a corner: with several corners loaded, every view would take the slow clock-to-output.
 level-views:
-	$(call stage,views,$(LEVEL_DIR)/3_place.odb $(LEVEL_FILES) flow/scripts/views.tcl,$(LEVEL_DIR)/views/$(FLOW_LEVEL).lef,\
+	$(call stage,views,$(LEVEL_DIR)/6_final.odb $(LEVEL_DIR)/6_final.spef $(LEVEL_FILES) flow/scripts/views.tcl,\
+	  $(LEVEL_DIR)/views/$(FLOW_LEVEL).lef,\
 	  for corner in slow fast typical; do FLOW_VIEW_CORNER=$$corner $(call run_openroad,views.tcl) || exit 1; done)
 
 # checks
@@ -148,3 +195,16 @@ level-check:
 level-run:
 	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(SCRIPT)
 endif
+
+# hand-off views of both levels: layout, abstract, timing models, netlist, parasitics and constraints
+.PHONY: handoff
+HANDOFF_DIR = $(BUILD_DIR)/handoff
+handoff: bank-views top-final
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(BUILD_DIR)/rqb_bank/views/rqb_bank.lef $(BUILD_DIR)/rqb_bank/views/rqb_bank_*.lib $(HANDOFF_DIR)/
+	for level in rqb_bank rqb_top; do \
+	  for kind in gds v spef odb; do cp $(BUILD_DIR)/$$level/6_final.$$kind $(HANDOFF_DIR)/$$level.$$kind || exit 1; done; \
+	  HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) $(MAKE) --no-print-directory -f flow/flow.mk FLOW_LEVEL=$$level level-run \
+	    SCRIPT=flow/scripts/handoff_sdc.tcl > $(HANDOFF_DIR)/$$level.sdc.log 2>&1 || { tail -5 $(HANDOFF_DIR)/$$level.sdc.log; exit 1; }; \
+	done
+	@ls $(HANDOFF_DIR)

@@ -143,8 +143,20 @@ design, macros aside.
      - not run
      - 74,694
      - 14,752
+   * - bank-6
+     - bank
+     - f44945f with the stages of 16:55
+     - GDS
+     - -21.6
+     - -140.6
+     - +0.9 (FF)
+     - 0
+     - 0 (router); DRC check passes
+     - 14,059
+     - 1,972
 
 Records: ``lane_paths.rst`` (top-2 to top-6 and the lane logic),
 ``floorplan_54.rst`` (bank-3 to bank-5 and top-6: the bank at its target
-utilisation and the top rearranged around it), ``throughput.rst`` (the bench's
+utilisation and the top rearranged around it), ``closure.rst`` (bank-6 and
+top-7: clock trees, routing and sign-off), ``throughput.rst`` (the bench's
 throughput figure and its causes).

@@ -64,3 +64,28 @@ input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# scan flops are swapped in and stitched by location in the flow, after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched by the flow after synthesis; the RTL ties the scan outputs low"
+
+# register ring node: the request and answer handshake crosses through two-flop synchronisers, and the
+# address, data and answer are held stable while it is up
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr_node.ack", "u_csr_node.core_ready", "u_csr_node.down_ack", "u_csr_node.req"]
+reason = "register ring handshake between ring_clk and core_clk, through two-flop synchronisers"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous ring reset, taken by the ring reset synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_node.reg_wdata", "u_csr_node.reg_write", "u_csr_node.reg_addr", "u_csr_node.ack_data", "u_csr_node.ack_error"]
+reason = "address, write data and answer are held stable while the synchronised request or acknowledge is up"

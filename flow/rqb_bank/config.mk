@@ -43,3 +43,31 @@ export PLACE_DENSITY = 0.45
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
+
+# clock tree
+export CTS_BUFFER = BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 40
+# Extraction after routing took up to 22 ps from the write paths into the SRAMs (run bank-6).
+export SETUP_SLACK_MARGIN = 30
+# The fast corner keeps 10 ps of hold in hand for the step from estimated to extracted parasitics and the
+# few picoseconds more that flat timing finds inside a block. At 20 ps, 1,600 more scan inputs took buffers.
+export HOLD_SLACK_MARGIN = 10
+
+# routing
+# The wires of 1,040 macro pins leave each ring's channel southward on M3 and M5 alone, so those keep
+# most of their capacity. With the platform's 0.25 on every layer, global routing overflowed at the
+# channel mouths.
+export ROUTE_LAYER_ADJUSTMENTS = M2 0.15 M3 0.1 M4 0.15 M5 0.1 M6 0.15
+export DETAILED_ROUTE_END_ITERATION = 64
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
+# fill and layout
+export TAP_CELL = TAPCELL_ASAP7_75t_L
+# the filler needs cells of each threshold voltage's implant
+export FILL_CELLS = $(foreach vt,$(patsubst %VT,%,$(ASAP7_USE_VT)),$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 FILLER \
+  DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
+# fakeram7_64x256 ships without a layout
+export GDS_ALLOW_EMPTY = fakeram.*
+export FLOW_MACRO_GDS =

@@ -54,3 +54,27 @@ export PORT_CONES = trv0_ray_ready trv1_ray_ready
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+
+# clock tree
+export CTS_BUFFER = BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 40
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
+# routing
+# With 0.25 on every layer, global routing still overflowed after 25 rounds of rerouting (run top-7);
+# the bank's figures left none.
+export ROUTE_LAYER_ADJUSTMENTS = M2 0.15 M3 0.1 M4 0.15 M5 0.1 M6 0.15 M7 0.1
+export DETAILED_ROUTE_END_ITERATION = 64
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
+# fill and layout
+export TAP_CELL = TAPCELL_ASAP7_75t_L
+# the filler needs cells of each threshold voltage's implant
+export FILL_CELLS = $(foreach vt,$(patsubst %VT,%,$(ASAP7_USE_VT)),$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 FILLER \
+  DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
+# the SRAM and table macros ship without a layout
+export GDS_ALLOW_EMPTY = fake.*
+export FLOW_MACRO_GDS = $(abspath $(BUILD_DIR))/rqb_bank/6_final.gds

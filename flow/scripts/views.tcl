@@ -1,13 +1,14 @@
-# abstract and timing model of the placed level, one corner a session
+# abstract and timing model of the routed level, one corner a session
 set corner $::env(FLOW_VIEW_CORNER)
 set ::env(FLOW_CORNERS) $corner
 source flow/scripts/load.tcl
 
 # The model is written without driving cells, which write_timing_model would count into every arc.
 set ::timing_model 1
-load_database $level_dir/3_place.odb
+set ::clock_tree_built 1
+load_database $level_dir/6_final.odb
 set block [ord::get_db_block]
-estimate_parasitics -placement
+read_spef $level_dir/6_final.spef
 
 set views $level_dir/views
 file mkdir $views

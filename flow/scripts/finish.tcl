@@ -1,0 +1,24 @@
+source flow/scripts/load.tcl
+source flow/scripts/stage_report.tcl
+set ::clock_tree_built 1
+load_database $level_dir/5_route.odb
+set block [ord::get_db_block]
+
+# filler in every gap left in the rows
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+# database, layout and netlist, before extraction drops the router's patches
+write_db $level_dir/6_final.odb
+write_def $level_dir/6_final.def
+write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL)] $level_dir/6_final.v
+
+# extracted parasitics, read at each corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $level_dir/6_final.spef
+foreach corner $corners {
+  read_spef -corner $corner $level_dir/6_final.spef
+}
+report_stage final

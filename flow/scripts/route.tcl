@@ -1,0 +1,60 @@
+source flow/scripts/load.tcl
+source flow/scripts/stage_report.tcl
+set ::clock_tree_built 1
+load_database $level_dir/4_cts.odb
+set block [ord::get_db_block]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# global route
+# Without -allow_congestion the stage stops on any overflow that the rerouting rounds leave.
+pin_access
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file [file normalize $level_dir/reports/route_congestion.rpt]
+
+# repair on global route parasitics
+estimate_parasitics -global_routing
+puts "route: global route, before repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+# Slew and capacitance keep a margin: extracted after detailed routing, 222 pins of the bank exceeded the
+# 320 ps slew limit that they had met on global route parasitics.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+global_route -start_incremental
+# Repeaters on wires that cross a macro are put over it, beyond the legaliser's default reach.
+detailed_placement -max_displacement {1000 300}
+global_route -end_incremental -congestion_report_file [file normalize $level_dir/reports/route_congestion_design.rpt]
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 60 -verbose
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [file normalize $level_dir/reports/route_congestion_timing.rpt]
+check_placement -verbose
+
+# ASAP7's technology LEF has no antenna rules and the kit no diode cell, so this only confirms none.
+check_antennas -report_file [file normalize $level_dir/reports/route_antennas.rpt]
+
+estimate_parasitics -global_routing
+report_stage global_route
+write_guides $level_dir/route.guide
+write_db $level_dir/5_1_grt.odb
+
+# detailed route
+detailed_route -output_drc [file normalize $level_dir/reports/route_drc.rpt] -drc_report_iter_step 5 \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+set drc_count 0
+if {[file exists $level_dir/reports/route_drc.rpt]} {
+  set report [open $level_dir/reports/route_drc.rpt]
+  set drc_count [regexp -all -line {^violation type} [read $report]]
+  close $report
+}
+puts "route: $drc_count router violations"
+check_antennas
+write_db $level_dir/5_route.odb
