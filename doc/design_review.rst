@@ -118,9 +118,12 @@ run of that test showed, and where nothing has run yet it says so.
        the pin channels.
      - minor
      - Pin channels beside each macro pair and table stack are sized for
-       them.
+       them. Hold repair may use the platform's delay cells, which take
+       fewer cells than buffers.
      - hold repair count after the clock tree
-     - not run yet
+     - bank: 2,380 delay cells closed hold at the fast corner in the 20 um
+       channel (run bank-6), where 4,989 buffers had left -20.8 ps; the
+       top's table not yet routed
    * - R12
      - ``ring_rst_n`` clears the node while a write handshake is raised, so
        a torn value is written.

@@ -80,3 +80,39 @@ on extracted parasitics after routing. An ECO stage that locked the routed
 cells, repaired on OpenRCX parasitics and routed the touched nets again was
 tried on a copy of bank-6: its detailed route reported broken connectivity
 on untouched nets and stopped with a segmentation fault, so it was not kept.
+
+Top to its clock tree
+---------------------
+
+Run top-7 places the top on the views of bank-6's global route and takes
+the tree on the final views. Placement repaired setup to -23.5 ps (TNS -50.3
+ps, 74,610 cells), with the bank outputs now timed against their real clock
+arcs. The clock tree left the top far from closure::
+
+    cts: setup (slow corner binds)
+    worst slack max -122.4
+    tns max -37497.0
+    cts: hold (fast corner binds)
+    worst slack min -98.3
+    cts: cells 97160, 17444.2 um2, SLVT 6419 (6.6%)
+      836.4 source latency u_batch_former.bank_rd_req_kind[0]$_SDFF_PN0_/CLK ^
+     -355.8 target latency u_bank0/core_clk ^
+
+The tree reaches the batch former's registers 836 ps after the clock port
+and the bank clock pins after 356 ps, so the paths into the banks lose
+about 480 ps of skew. The clock enters on the north edge over the lane
+column, and the tree builder balanced neither the bank pins to the
+registers nor the registers among themselves. The next run needs the tree
+built from a root in the logic strip and the bank pins balanced by their
+models' insertion delay.
+
+The route stage's global route with the bank's layer adjustments at 0.25 on
+every layer was still rerouting overflow after 25 of 50 rounds and was
+stopped. With 0.15 on M2, M4 and M6 and 0.1 on M3, M5 and M7 it finished
+without overflow::
+
+    Total          6426530       2192003           34.11%             0 /  0 /  0
+
+Its setup repair on global-route parasitics was still running at -85 ps
+with 4,264 endpoints when this record was written. The top has no routed
+database, GDS or sign-off run yet.

@@ -154,6 +154,17 @@ design, macros aside.
      - 0 (router); DRC check passes
      - 14,059
      - 1,972
+   * - top-7
+     - top
+     - 322ff77 (stages), on the views of bank-6
+     - clock tree; global route without overflow
+     - -122.4
+     - -37,497
+     - -98.3 (FF)
+     - 0 with adjustments of 0.1 to 0.15
+     - not reached
+     - 97,160
+     - 17,444
 
 Records: ``lane_paths.rst`` (top-2 to top-6 and the lane logic),
 ``floorplan_54.rst`` (bank-3 to bank-5 and top-6: the bank at its target

@@ -34,8 +34,14 @@ protocol models (`doc/protocol_model.rst`) and the review table
 | channel between partitions | at most 12 um | 5.4 um | top-6 |
 | SLVT share | at most 25% | bank 13.2%, top 7.6% | bank-5, top-6 |
 | cells at synthesis | bank about 20,000 as placed, top about 17,000 (limits 40,000 and 34,000) | bank 10,807, top 70,210 (64,403 without buffers and ties) | top-4 synthesis |
-| mutants (26 of 30, 14 of 20 control) | | top 30/30 and 17/20; bank passes | CI, e8c5002 |
-| static IR drop, DRC, LVS, flat timing, hold | | not run: no level is routed yet | |
+| mutants (26 of 30, 14 of 20 control) | | top 30/30 and 17/20; bank 30/30 and 20/20 | `signoff run --only mutants`, ccbf3ef; CI |
+| coverage | 90% of lines and branches | bank 99.3% and 98.6%, top 99.8% and 98.2% | `signoff run --only coverage`, ccbf3ef; CI |
+| core_clk at SS, bank routed and extracted | setup and hold slack not negative | setup -21.6 ps (14 endpoints), hold +3.9 ps | `signoff run`, bank-6 |
+| bank DRC and LVS | clean | DRC 0 violations, LVS passes | `signoff run`, bank-6 |
+| bank static IR drop | at most 1% (the bank's share of 3%) | 0.64% (4.5 mV) at 28.3 mW | `signoff run`, bank-6 |
+| bank clock skew, slew | limits of the specification | skew 60 ps; 30 pins over the slew limit (scan enable) | `signoff run`, bank-6 |
+| top after its clock tree | setup and hold slack not negative | setup -122.4 ps, hold -98.3 ps (estimated parasitics) | top-7 |
+| top DRC, LVS, IR drop, flat timing | | not run: the top is not routed yet | |
 
 ## Status
 
@@ -47,19 +53,29 @@ placed timing at the slow corner within 5% of the period (top WNS -4.0 ps,
 bank +204.7 ps), and early sign-off passes at both. The floorplans and how
 they were reached are in `doc/floorplan.rst` and `runs/floorplan_54.rst`.
 
+The bank is routed to GDS (run bank-6), and its full `signoff run` passes
+25 checks, DRC, LVS, equivalence, crossings, IR drop, gate simulation and
+mutants among them. The design is not signed off.
+
 Open, each listed in `signoff/pending` with its figure:
 - The workload gives 1,999 rays per 1,000 cycles, one short of the goal.
 - The top has 64,403 logic cells at synthesis. The specification's planned
   size allows 51,000. Its required registers alone come to about 25,000
   flops.
+- The bank misses setup by 21.6 ps on 14 write paths into the SRAMs once
+  its routed parasitics are extracted, and 30 clock-gate scan enable pins
+  exceed the slew limit (run bank-6). An ECO stage on the routed database
+  was tried and crashed in detailed routing; `runs/closure.rst` has the
+  record.
 
-Not yet built: clock trees, routing, GDS, a full `signoff run` at either
-level, flat timing across the levels, the scan shift simulation, the
-four-state reset simulation, IR drop and the table of wire cuts at global
-route. The design is not signed off. Surviving mutants not yet answered by a
-test are listed in `doc/design_review.rst`. One is the bank's ring head
-compare at address 60. The other is the scan bypass of the ring reset
-synchroniser.
+Not yet done: the top's routing, GDS and `signoff run`, and therefore flat
+timing and the shared IR-drop check, which read both levels' sign-off runs.
+Run top-7 reached its clock tree with setup at -122.4 ps and hold at -98.3
+ps, a clock tree up to 836 ps deep, and 97,160 cells; its global route
+overflowed with the bank's layer adjustments at 0.25 and routed without
+overflow at 0.1 to 0.15. The scan shift simulation passes on the placed
+levels (`make scan-shift`), and the four-state reset simulation passes in
+CI. RTL freeze has not been declared.
 
 `SLOTS` stays at 128, the plan's value. The levels were not synthesised at
 96 or 256, so how far `SLOTS` moves the count is not measured. The top's
