@@ -81,6 +81,26 @@ cells, repaired on OpenRCX parasitics and routed the touched nets again was
 tried on a copy of bank-6: its detailed route reported broken connectivity
 on untouched nets and stopped with a segmentation fault, so it was not kept.
 
+Setup margin in the bank
+------------------------
+
+Run bank-7 repeated bank-6 on the stages of commit 322ff77 (repair with a
+20% slew and capacitance margin, tree buffers moved off the macros) with a
+setup margin of 30 ps instead of 10::
+
+    final: setup (slow corner binds)
+    worst slack max -6.7
+    final: hold (fast corner binds)
+    worst slack min -18.0
+    hold3507/Y                            320.0  411.5  -91.5 (VIOLATED)
+
+The larger margin bought 15 ps of setup and lost 19 ps of hold at the SRAM
+inputs, and a hold cell on a long wire broke the slew limit. The margin went
+back to 10 ps. The stages as committed have not been run on the bank with
+that margin, and bank-6's figures come from the stages before those two
+changes. The misses of both runs need repair on extracted parasitics after
+routing.
+
 Top to its clock tree
 ---------------------
 

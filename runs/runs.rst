@@ -165,9 +165,20 @@ design, macros aside.
      - not reached
      - 97,160
      - 17,444
+   * - bank-7
+     - bank
+     - 322ff77 with a setup margin of 30 ps
+     - GDS
+     - -6.7
+     - -9.5
+     - -18.0 (FF)
+     - 0
+     - 0 (router)
+     - 14,215
+     - 1,989
 
 Records: ``lane_paths.rst`` (top-2 to top-6 and the lane logic),
 ``floorplan_54.rst`` (bank-3 to bank-5 and top-6: the bank at its target
-utilisation and the top rearranged around it), ``closure.rst`` (bank-6 and
-top-7: clock trees, routing and sign-off), ``throughput.rst`` (the bench's
+utilisation and the top rearranged around it), ``closure.rst`` (bank-6,
+bank-7 and top-7: clock trees, routing and sign-off), ``throughput.rst`` (the bench's
 throughput figure and its causes).

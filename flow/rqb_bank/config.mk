@@ -48,8 +48,9 @@ export MAX_ROUTING_LAYER = M6
 export CTS_BUFFER = BUFx12f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 40
-# Extraction after routing took up to 22 ps from the write paths into the SRAMs (run bank-6).
-export SETUP_SLACK_MARGIN = 30
+# A margin of 30 ps (run bank-7) moved the extracted setup miss from -21.6 to -6.7 ps but left hold at
+# -18.0 ps and a hold cell's output over the slew limit.
+export SETUP_SLACK_MARGIN = 10
 # The fast corner keeps 10 ps of hold in hand for the step from estimated to extracted parasitics and the
 # few picoseconds more that flat timing finds inside a block. At 20 ps, 1,600 more scan inputs took buffers.
 export HOLD_SLACK_MARGIN = 10
