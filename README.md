@@ -97,7 +97,10 @@ simulation, and `signoff run --early` at both levels. Other targets:
 
 | target | what it does |
 |---|---|
-| `make` | both levels through the flow, and the bank's views |
+| `make` | both levels to GDS and the hand-off views (`make handoff`, in `build/handoff`) |
+| `make signoff` | the above, `signoff run` at each level, and every own check below; it has not yet run to its end, since the top has not been routed |
+| `make flat-timing` | timing of the top with every bank copy flat, from both levels' sign-off runs |
+| `make ir-shared` | the bank's and the top's static drop added per rail, against 3% |
 | `make model` | the two Murphi models (outside CI, about 6 minutes) |
 | `make check-floorplan` | the floorplan, scan and SLVT check of both placed levels |
 | `make reset-x` | the four-state reset simulation of the top in Icarus |
