@@ -219,11 +219,16 @@ Clocking
 --------
 
 ``core_clk`` enters on the north edge over the lane column, east of the
-bank row. The top's tree runs along the logic strip below the banks, whose
-clock pins all face it on their south edges, and is balanced to each bank's
-insertion delay from the bank's timing model. The macros' clock pins hang on
-the register tree. ``ring_clk`` has its own
-small tree at each level.
+bank row. The top's tree is built by the tree builder and then balanced by
+groups of sinks: the registers behind each clock gate, the registers on each
+leaf of the register tree, each table macro, and each bank, whose latency is
+its clock pin's plus the insertion delay in the bank's timing model. The
+builder's own delay chains are removed. Each bank clock pin is fed from the
+tree's root by repeaters of its own, since on the builder's macro tree the
+banks were the latest group. Every other group is padded with buffers, as
+high in the tree as its sinks allow, until it meets the latest group.
+``ring_clk`` has its own small tree at each level, balanced the same way at
+the top.
 
 Clock gates carry the wide data registers: ingress queues, pair and read
 registers, lane buffers and result queues. A register that takes a reset has
@@ -237,3 +242,30 @@ Full scan. Each bank has five chains, four on ``core_clk`` and one on
 segment and the matching chain of every bank. No chain crosses a clock domain
 or ends on a synchroniser's first stage. Scan flops are swapped in and
 stitched by location after global placement, by the project's own script.
+
+RTL freeze
+----------
+
+The RTL is frozen. After the freeze, a change to the RTL needs a reason from
+a report, a review finding or a failing test, named in its commit. The
+outlines below are those of the floorplans, and the core is the die less a
+0.54 um margin on every side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - die area (um2)
+     - core (um)
+     - core area (um2)
+   * - ``rqb_bank``
+     - 87.642 x 116.100
+     - 10,175.2
+     - 86.562 x 115.020
+     - 9,956.4
+   * - ``rqb_top``
+     - 401.760 x 200.880
+     - 80,705.5
+     - 400.680 x 199.800
+     - 80,055.9

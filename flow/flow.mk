@@ -7,7 +7,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f flow/flow.mk
 BUILD_DIR ?= build
 export BUILD_DIR
 
-.PHONY: bank-synth bank-floorplan bank-global-place bank-place bank-cts bank-route bank-final bank-views
+.PHONY: bank-synth bank-floorplan bank-global-place bank-place bank-cts bank-route bank-eco bank-final bank-views
 .PHONY: top-synth top-floorplan top-global-place top-place top-cts top-route top-final ci-flow check-floorplan
 
 bank-synth:
@@ -28,7 +28,10 @@ bank-cts: bank-place
 bank-route: bank-cts
 	@$(FLOW_MAKE) FLOW_LEVEL=rqb_bank level-route
 
-bank-final: bank-route
+bank-eco: bank-route
+	@$(FLOW_MAKE) FLOW_LEVEL=rqb_bank level-eco
+
+bank-final: bank-eco
 	@$(FLOW_MAKE) FLOW_LEVEL=rqb_bank level-finish
 
 bank-views: bank-final
@@ -64,12 +67,21 @@ ci-flow: bank-global-place
 check-floorplan:
 	@$(FLOW_MAKE) FLOW_LEVEL=rqb_bank level-check; bank=$$?; $(FLOW_MAKE) FLOW_LEVEL=rqb_top level-check && exit $$bank
 
+# levels whose clock tree is balanced by groups of sinks after the tree builder (flow/scripts/balance.tcl)
+CTS_BALANCE_LEVELS = rqb_top
+# levels repaired on extracted parasitics after routing (flow/scripts/eco.tcl)
+ECO_LEVELS = rqb_bank
+# levels without hold repair on global-route parasitics
+ROUTE_HOLD_SKIP_LEVELS = rqb_top
+
 ifdef FLOW_LEVEL
+export CTS_BALANCE = $(if $(filter $(FLOW_LEVEL),$(CTS_BALANCE_LEVELS)),1)
+export ROUTE_HOLD_REPAIR = $(if $(filter $(FLOW_LEVEL),$(ROUTE_HOLD_SKIP_LEVELS)),0,1)
 FLOW_CONFIG ?= flow/$(FLOW_LEVEL)/config.mk
 include $(FLOW_CONFIG)
 export FLOW_LEVEL
 
-.PHONY: level-synth level-floorplan level-global-place level-place level-cts level-route level-finish level-views
+.PHONY: level-synth level-floorplan level-global-place level-place level-cts level-route level-eco level-finish level-views
 .PHONY: level-ci level-check level-run
 
 LEVEL_DIR = $(BUILD_DIR)/$(FLOW_LEVEL)
@@ -146,7 +158,7 @@ level-place:
 
 level-cts:
 	$(call stage,cts,$(LEVEL_DIR)/3_place.odb $(LEVEL_FILES) flow/scripts/cts.tcl flow/scripts/clock.tcl \
-	  flow/scripts/stage_report.tcl,$(LEVEL_DIR)/4_cts.odb,$(call run_openroad,cts.tcl))
+	  flow/scripts/stage_report.tcl $(if $(CTS_BALANCE),flow/scripts/balance.tcl $(FLOORPLAN_INPUTS)),$(LEVEL_DIR)/4_cts.odb,$(call run_openroad,cts.tcl))
 
 # The global route is kept as 5_1_grt.odb with its guides.
 level-route:
@@ -166,8 +178,15 @@ STREAM = mkdir -p $(LEVEL_DIR)/objects && \
   -rd in_files='$(CELL_GDS) $(FLOW_MACRO_GDS)' -rd seal_file= -rd out_file=$(LEVEL_DIR)/6_final.gds \
   -rd tech_file=$(LEVEL_DIR)/objects/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py
 
+# Repair on extracted parasitics, for the levels that take it; the others finish from the routed database.
+ECO_ODB = $(if $(filter $(FLOW_LEVEL),$(ECO_LEVELS)),$(LEVEL_DIR)/5_2_eco.odb,$(LEVEL_DIR)/5_route.odb)
+export FLOW_FINISH_ODB = $(ECO_ODB)
+level-eco:
+	$(call stage,eco,$(LEVEL_DIR)/5_route.odb $(LEVEL_FILES) flow/scripts/eco.tcl,$(LEVEL_DIR)/5_2_eco.odb,\
+	  $(call run_openroad,eco.tcl))
+
 level-finish:
-	$(call stage,finish,$(LEVEL_DIR)/5_route.odb $(LEVEL_FILES) flow/scripts/finish.tcl flow/scripts/stage_report.tcl \
+	$(call stage,finish,$(ECO_ODB) $(LEVEL_FILES) flow/scripts/finish.tcl flow/scripts/stage_report.tcl \
 	  $(FLOW_MACRO_GDS),$(LEVEL_DIR)/6_final.gds,$(call run_openroad,finish.tcl) && $(STREAM))
 
 # One session a corner: with several corners loaded, every view would take the slow clock-to-output.

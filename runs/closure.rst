@@ -120,11 +120,7 @@ arcs. The clock tree left the top far from closure::
 
 The tree reaches the batch former's registers 836 ps after the clock port
 and the bank clock pins after 356 ps, so the paths into the banks lose
-about 480 ps of skew. The clock enters on the north edge over the lane
-column, and the tree builder balanced neither the bank pins to the
-registers nor the registers among themselves. The next run needs the tree
-built from a root in the logic strip and the bank pins balanced by their
-models' insertion delay.
+about 480 ps of skew.
 
 The route stage's global route with the bank's layer adjustments at 0.25 on
 every layer was still rerouting overflow after 25 of 50 rounds and was
@@ -136,3 +132,117 @@ without overflow::
 Its setup repair on global-route parasitics was still running at -85 ps
 with 4,264 endpoints when this record was written. The top has no routed
 database, GDS or sign-off run yet.
+
+Top clock tree by groups
+------------------------
+
+The clock arrival at every register of top-7's tree, grouped by the gate or
+port above it, showed where the skew came from. Each gated group was tight,
+but the groups were not::
+
+    676.5 u_batch_former.g_lane[0].u_out_gate.u_icg   n=272 min 665.4 max 688.0
+    705.4 u_reorder.g_queue[0].u_output_gate.u_icg    n=152 min 701.0 max 707.7
+    776.3 port:core_clk                                n=3429 min 522.7 max 845.4
+    819.8 u_reorder.g_queue[0].g_entry[0].u_gate.u_icg n=152 min 815.5 max 825.1
+
+The tree builder treats the clock gates like macros and balances them with
+chains of delay buffers, up to 21 ``BUFx12f`` in a row (about 350 ps) ahead
+of the register tree. Its estimate of each gated branch was off by up to
+150 ps, and the chains made the tree about 770 ps deep, where the 5% derate
+on the unshared part costs hold and setup alike.
+
+``flow/scripts/balance.tcl`` now runs after the tree builder at the top. It
+removes the builder's delay buffers, feeds each bank clock pin from the
+tree's root by repeaters of its own (the banks, at their pin latency plus
+the model's 281 ps of insertion delay, were the latest group), and then pads
+every group with buffers, as high in the tree as its sinks allow, until it
+meets the latest one. Three passes correct what the first misjudges.
+
+.. list-table:: Top clock tree at SS, after the tree stage's repair
+   :header-rows: 1
+
+   * - run
+     - register latency (ps)
+     - middle 98% (ps)
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - cells
+   * - top-7, tree builder alone
+     - 523 to 845
+     - about 300
+     - -122.4
+     - -98.3
+     - 97,160
+   * - top-8, balanced by groups
+     - 638 to 691
+     - 648 to 677
+     - -59.5
+     - -21.9
+     - 99,647
+
+Run top-8 places the top on the views of the bank routed on the committed
+flow (run bank-8). Its worst setup paths after the tree are quadrant inputs
+into the ingress entries (``q0_query_data[284]`` to
+``g_port[0].u_port.queue_fields[4]``, -59.5 ps), which keep 500 ps of the
+period for the wire from the pin to the register.
+
+Bank repair after routing
+-------------------------
+
+Run bank-8 rebuilds the bank on the committed flow and adds a repair stage
+between routing and finishing (``flow/scripts/eco.tcl``). It extracts the
+routed bank with OpenRCX, buffers ``scan_mode`` at its port (``buffer_ports``
+skips inputs under case analysis, so 30 clock-gate pins hung on the bare
+port net), repairs slew, setup and hold on the extracted parasitics, and
+routes every signal net again from a new global route, the supply grid
+kept.
+
+Three trials shaped it. Rerouting only the changed nets had crashed the
+router before (run bank-6). With every unchanged cell locked, 142 hold cells
+from a 25 ps hold margin found no room at the write registers (DPL-0036).
+With none locked and a wide legalising reach, they were spread so far that
+the new global route overflowed (4,948). The stage now keeps the flow's
+hold margin, widens the setup margin to 30 ps and the slew margin to 30%,
+and lets only cells within 10 um of a changed cell move.
+
+.. list-table:: Bank at SS on extracted parasitics, ``signoff run``
+   :header-rows: 1
+
+   * - run
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - pins over the slew limit
+     - clock port skew (ps)
+     - cells
+   * - bank-6, no repair after routing
+     - -21.6 (14 endpoints)
+     - +3.9 (FF)
+     - 30
+     - 32.6
+     - 14,059
+   * - bank-8, with the repair stage
+     - -4.2 (2 endpoints)
+     - -8.1 (1 endpoint)
+     - 22
+     - 61.6 (limit 50)
+     - 14,355
+
+The repair stage took 16 minutes at eight threads, most of it in detailed
+routing, which ended with no violations. The full ``signoff run`` passes 24
+checks, DRC, LVS, equivalence, crossings, gate simulation and IR drop
+(0.64% at 28.4 mW) among them, and fails slack and clocks; the four misses
+are listed with their causes in ``signoff/pending``::
+
+    fail setup/func/SS: -0.004191 ns (at least 0), u_write.hold_kind$_DFFE_PP_/QN to
+      g_ring[0].g_half[1].g_depth[0].u_sram.u_macro/wd_in[154]; 2 of 5764 endpoints miss
+    fail hold/func/SS: -0.008082 ns (at least 0), wr_ray[162] to u_write.port_ray[162]$_DFF_P_/D
+    fail port_skew/func/SS/core_clk: 0.061567 ns (at most 0.05), u_write.port_ray[23]$_DFF_P_/CLK
+      at 0.3705, mean 0.3089; 67 of 564 port registers over
+    fail slew/func/SS: 22 pins over; worst _08968_/A 0.3533 ns (at most 0.32)
+
+The port skew rose from 32.6 to 61.6 ps. The repair stage routes the clock
+nets again too, and the flow changed between the two runs (tree buffers
+moved off the macros, repair margins); which of them moved the port
+registers' clock was not isolated. The bank's route stage ran with the route script as it was before
+the top's hold repair switch was added; that switch leaves the bank's route
+unchanged.

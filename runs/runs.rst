@@ -176,9 +176,21 @@ design, macros aside.
      - 0 (router)
      - 14,215
      - 1,989
+   * - bank-8
+     - bank
+     - 23a9dd7 (RTL), with the repair stage after routing
+     - GDS, ``signoff run``
+     - -4.2
+     - -5.4
+     - -8.1 (SS, one input path)
+     - 0
+     - 0 (router); DRC check passes
+     - 14,355
+     - 2,002
 
 Records: ``lane_paths.rst`` (top-2 to top-6 and the lane logic),
 ``floorplan_54.rst`` (bank-3 to bank-5 and top-6: the bank at its target
-utilisation and the top rearranged around it), ``closure.rst`` (bank-6,
-bank-7 and top-7: clock trees, routing and sign-off), ``throughput.rst`` (the bench's
+utilisation and the top rearranged around it), ``closure.rst`` (bank-6 to
+bank-8 and top-7 to top-8: clock trees, routing, repair after routing and
+sign-off), ``throughput.rst`` (the bench's
 throughput figure and its causes).

@@ -25,16 +25,16 @@ rqb_bank,bench_sync_warps_latency_bank2,7
 rqb_bank,bench_sync_warps_latency_bank3,7
 rqb_bank,bench_sync_warps_latency_max,7
 rqb_bank,bench_sync_warps_rays_per_kcycle,1931
-rqb_bank,cell_area_um2,1972.11
+rqb_bank,cell_area_um2,2002.1
 rqb_bank,core_area_um2,9956.36
 rqb_bank,die_area_um2,10175.2
 rqb_bank,excepted_endpoints,218
 rqb_bank,exceptions,10
-rqb_bank,hold_slack_ns,0.003928
+rqb_bank,hold_slack_ns,-0.008082
 rqb_bank,max_delays_ns,1
 rqb_bank,period_ns,1
-rqb_bank,power_mw,28.342
-rqb_bank,setup_slack_ns,-0.021644
+rqb_bank,power_mw,28.3811
+rqb_bank,setup_slack_ns,-0.004191
 rqb_bank,synth_cells,10803
 rqb_bank,timed_endpoints,12117
-rqb_bank,wire_length_um,165393
+rqb_bank,wire_length_um,166398

@@ -63,6 +63,10 @@ set ::clock_tree_built 1
 load_constraints
 clock_wire_rc
 estimate_parasitics -placement
+if {[info exists ::env(CTS_BALANCE)] && $::env(CTS_BALANCE) eq "1"} {
+  source flow/scripts/balance.tcl
+  estimate_parasitics -placement
+}
 
 # legal placement of the tree
 detailed_placement

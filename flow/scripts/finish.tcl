@@ -1,7 +1,7 @@
 source flow/scripts/load.tcl
 source flow/scripts/stage_report.tcl
 set ::clock_tree_built 1
-load_database $level_dir/5_route.odb
+load_database $::env(FLOW_FINISH_ODB)
 set block [ord::get_db_block]
 
 # filler in every gap left in the rows
