@@ -246,3 +246,36 @@ moved off the macros, repair margins); which of them moved the port
 registers' clock was not isolated. The bank's route stage ran with the route script as it was before
 the top's hold repair switch was added; that switch leaves the bank's route
 unchanged.
+
+Top route
+---------
+
+The first route of top-8 met no overflow in global routing, and its setup
+repair on global-route parasitics reached -33.7 ps. Its hold repair then
+found 6,340 endpoints with 52,947 ps of total negative slack, against about
+100 ps after the tree stage's own repair::
+
+    [INFO RSZ-0046] Found 6340 endpoints with hold violations.
+          0 |       0 |       0 |            0 |    +0.0% | -63.164 | -52946.848 | g_port[0]...entry_data[201]
+        350 |       0 |       5 |            0 |    +0.0% | -36.908 | -36582.141 | u_batch_former.g_lane[1].bus_q[189]
+
+Each round legalised and routed again, and the run was stopped after about
+20 minutes of it. A second try balanced the tree's groups once more on
+global-route parasitics before repair. Its first pass did not end within 15
+minutes, because each timing query after an inserted buffer routes the
+changed nets again, and it was stopped too. The route stage now leaves hold
+repair out at the top (``ROUTE_HOLD_REPAIR``), and the misses are left to
+sign-off and to a repair after routing like the bank's.
+
+The third try ran on the bank's views from after its repair stage. Before
+repair, global routing gave setup -127.4 ps and hold -32.7 ps; after
+repair, setup -134.5 ps at a scan input (a shift path, which the flow times
+at the functional period while ``scan_en`` is free) and hold -54.9 ps, with
+99,356 cells. The worst functional paths are the quadrant's valid input
+into the enables of its entries' clock gates (``q3_query_valid`` to
+``g_port[3].u_port.g_entry[1].u_entry_gate.u_icg``, -48.6 ps). After the tree
+of top-8 a gate was clocked 112 to 172 ps (median 133) before its
+registers, by the depth of the tree below it, so the input's 500 ps budget leaves the enable logic too little. Gates
+cloned down to the leaves of their trees would shorten that lead; it has
+not been tried.
+@TOPROUTE@

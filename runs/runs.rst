@@ -187,6 +187,17 @@ design, macros aside.
      - 0 (router); DRC check passes
      - 14,355
      - 2,002
+   * - top-8
+     - top
+     - 23a9dd7 (RTL), tree balanced by groups, on the views of bank-8
+     - global route; detailed routing running at this record
+     - -48.6 functional (-134.5 at a scan input)
+     - -435.0 at global route
+     - -54.9 (FF)
+     - 0
+     - not reached
+     - 99,356
+     - 17,800
 
 Records: ``lane_paths.rst`` (top-2 to top-6 and the lane logic),
 ``floorplan_54.rst`` (bank-3 to bank-5 and top-6: the bank at its target

@@ -10,7 +10,7 @@ result through a reorder table to the quadrant that asked. The bank partition
 
 ![layout](doc/images/layout.png)
 
-The top as placed in run top-6: the four banks in one row along the north
+The top as placed in run top-8: the four banks in one row along the north
 edge, the logic strip and the table row below them, and the lane column on
 the east. The picture is made by `make images`.
 
@@ -36,12 +36,13 @@ protocol models (`doc/protocol_model.rst`) and the review table
 | cells at synthesis | bank about 20,000 as placed, top about 17,000 (limits 40,000 and 34,000) | bank 10,807, top 70,210 (64,403 without buffers and ties) | top-4 synthesis |
 | mutants (26 of 30, 14 of 20 control) | | top 30/30 and 17/20; bank 30/30 and 20/20 | `signoff run --only mutants`, ccbf3ef; CI |
 | coverage | 90% of lines and branches | bank 99.3% and 98.6%, top 99.8% and 98.2% | `signoff run --only coverage`, ccbf3ef; CI |
-| core_clk at SS, bank routed and extracted | setup and hold slack not negative | setup -21.6 ps (14 endpoints), hold +3.9 ps | `signoff run`, bank-6 |
-| bank DRC and LVS | clean | DRC 0 violations, LVS passes | `signoff run`, bank-6 |
-| bank static IR drop | at most 1% (the bank's share of 3%) | 0.64% (4.5 mV) at 28.3 mW | `signoff run`, bank-6 |
-| bank clock skew, slew | limits of the specification | skew 60 ps; 30 pins over the slew limit (scan enable) | `signoff run`, bank-6 |
-| top after its clock tree | setup and hold slack not negative | setup -122.4 ps, hold -98.3 ps (estimated parasitics) | top-7 |
-| top DRC, LVS, IR drop, flat timing | | not run: the top is not routed yet | |
+| core_clk at SS, bank routed and extracted | setup and hold slack not negative | setup -4.2 ps (2 endpoints), hold -8.1 ps (1 endpoint) | `signoff run`, bank-8, 1bfb365 |
+| bank DRC and LVS | clean | DRC 0 violations, LVS passes | `signoff run`, bank-8 |
+| bank static IR drop | at most 1% (the bank's share of 3%) | 0.64% (4.5 mV) at 28.4 mW | `signoff run`, bank-8 |
+| bank clock skew, slew | limits of the specification | port skew 61.6 ps (limit 50); 22 pins over the slew limit | `signoff run`, bank-8 |
+| top after its clock tree | setup and hold slack not negative | setup -59.5 ps, hold -21.9 ps (estimated parasitics); register latency 648 to 677 ps for 98% | top-8, 1bfb365 |
+| top after global routing | | setup -134.5 ps at a scan input timed at the functional period, -48.6 ps on functional paths; hold -54.9 ps; no overflow; 99,356 cells | top-8 |
+| top DRC, LVS, IR drop, flat timing | | not run: the top's detailed routing had not ended when this was written | |
 
 ## Status
 
@@ -53,29 +54,35 @@ placed timing at the slow corner within 5% of the period (top WNS -4.0 ps,
 bank +204.7 ps), and early sign-off passes at both. The floorplans and how
 they were reached are in `doc/floorplan.rst` and `runs/floorplan_54.rst`.
 
-The bank is routed to GDS (run bank-6), and its full `signoff run` passes
-25 checks, DRC, LVS, equivalence, crossings, IR drop, gate simulation and
-mutants among them. The design is not signed off.
+The bank is routed to GDS with a repair stage on its extracted parasitics
+after routing (run bank-8), and its full `signoff run` passes 24 checks,
+DRC, LVS, equivalence, crossings, IR drop, gate simulation and mutants among
+them. The design is not signed off.
 
 Open, each listed in `signoff/pending` with its figure:
 - The workload gives 1,999 rays per 1,000 cycles, one short of the goal.
 - The top has 64,403 logic cells at synthesis. The specification's planned
   size allows 51,000. Its required registers alone come to about 25,000
   flops.
-- The bank misses setup by 21.6 ps on 14 write paths into the SRAMs once
-  its routed parasitics are extracted, and 30 clock-gate scan enable pins
-  exceed the slew limit (run bank-6). An ECO stage on the routed database
-  was tried and crashed in detailed routing; `runs/closure.rst` has the
-  record.
+- The bank misses setup by 4.2 ps on 2 write paths into the SRAMs and hold
+  by 8.1 ps on one write port input. Its write port registers are clocked
+  up to 61.6 ps from the mean of the port registers (limit 50), and 22 pins
+  exceed the slew limit (run bank-8). `runs/closure.rst` has the record.
 
-Not yet done: the top's routing, GDS and `signoff run`, and therefore flat
-timing and the shared IR-drop check, which read both levels' sign-off runs.
-Run top-7 reached its clock tree with setup at -122.4 ps and hold at -98.3
-ps, a clock tree up to 836 ps deep, and 97,160 cells; its global route
-overflowed with the bank's layer adjustments at 0.25 and routed without
-overflow at 0.1 to 0.15. The scan shift simulation passes on the placed
-levels (`make scan-shift`), and the four-state reset simulation passes in
-CI. RTL freeze has not been declared.
+The top's tree is balanced by groups of sinks after the tree builder
+(`flow/scripts/balance.tcl`): 98% of its registers are clocked within 648
+to 677 ps, where the builder alone left 523 to 845 ps (runs top-8 and
+top-7). Run top-8 reached global routing without overflow, with setup at
+-48.6 ps on functional paths (quadrant valid inputs into clock-gate
+enables) and hold at -54.9 ps. Hold repair on global-route parasitics is
+left out at the top, since it did not converge. Not yet done: the top's
+detailed routing, GDS and `signoff run`, and therefore flat timing and the
+shared IR-drop check, which read both levels' sign-off runs.
+
+RTL freeze is declared: the RTL is frozen as of commit 1bfb365, and a later
+change needs a reason from a report, a review finding or a failing test.
+The outlines are given in the plan (`doc/plan.rst`, RTL freeze): bank die
+87.642 x 116.100 um, top die 401.760 x 200.880 um.
 
 `SLOTS` stays at 128, the plan's value. The levels were not synthesised at
 96 or 256, so how far `SLOTS` moves the count is not measured. The top's
