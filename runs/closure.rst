@@ -278,4 +278,7 @@ of top-8 a gate was clocked 112 to 172 ps (median 133) before its
 registers, by the depth of the tree below it, so the input's 500 ps budget leaves the enable logic too little. Gates
 cloned down to the leaves of their trees would shorten that lead; it has
 not been tried.
-@TOPROUTE@
+
+Its detailed routing began with 83,788 violations after the first pass and
+32,161 after the second, and was still running when this record was
+written.
