@@ -39,11 +39,23 @@ ci-early-bank: ci-place
 ci-early-top: ci-place
 	signoff run signoff/rqb_top.toml -j 4 --early build/rqb_top/synth/1_2_yosys.v --out build/ci/early_top
 
-# the pictures in doc/images, scaled from the placement pictures of the last top and bank runs
+# the pictures in doc/images, scaled from the placement pictures of the last top and bank runs, and
+# pictures of the finished levels where they exist
 .PHONY: images
 images:
 	convert $(BUILD_DIR)/rqb_top/reports/place.png -resize 800x400 doc/images/layout.png
 	convert $(BUILD_DIR)/rqb_bank/reports/place.png -resize 341x452 doc/images/bank_place.png
+	for level in rqb_bank rqb_top; do \
+	  if [ -f $(BUILD_DIR)/$$level/6_final.odb ]; then \
+	    QT_QPA_PLATFORM=offscreen $(MAKE) --no-print-directory -f flow/flow.mk FLOW_LEVEL=$$level level-run \
+	      OPENROAD='openroad -gui' SCRIPT=flow/scripts/final_image.tcl > $(BUILD_DIR)/$$level/logs/final_image.log 2>&1 \
+	      || { tail -5 $(BUILD_DIR)/$$level/logs/final_image.log; exit 1; }; \
+	  fi; \
+	done
+	if [ -f $(BUILD_DIR)/rqb_bank/reports/final.png ]; then \
+	  convert $(BUILD_DIR)/rqb_bank/reports/final.png -resize 341x452 doc/images/bank_final.png; fi
+	if [ -f $(BUILD_DIR)/rqb_top/reports/final.png ]; then \
+	  convert $(BUILD_DIR)/rqb_top/reports/final.png -resize 800x400 doc/images/top_final.png; fi
 
 # sign-off of both levels from a clean checkout: the flow to GDS, the command at each level, then the
 # project's own checks of what it does not measure; every part runs, and any failure fails the target

@@ -14,6 +14,11 @@ The top as placed in run top-8: the four banks in one row along the north
 edge, the logic strip and the table row below them, and the lane column on
 the east. The picture is made by `make images`.
 
+![bank layout](doc/images/bank_final.png)
+
+The bank as finished in run bank-8, with its signal routing: the four SRAMs
+in two stacks facing the pin channel, and the ports on the south edge.
+
 The specification is in `doc/`: the design plan with its floorplan and
 clocking (`doc/plan.rst`), the ports and registers (`doc/interface.rst`), the
 protocol models (`doc/protocol_model.rst`) and the review table
