@@ -279,6 +279,23 @@ registers, by the depth of the tree below it, so the input's 500 ps budget leave
 cloned down to the leaves of their trees would shorten that lead; it has
 not been tried.
 
-Its detailed routing began with 83,788 violations after the first pass and
-32,161 after the second, and was still running when this record was
-written.
+Its detailed routing did not converge within the session. The violations
+after each pass, from the first, were::
+
+    83788 32161 29275 9469 5494 3844 2883 2199 1873 1576 1147
+
+The passes took 20 minutes at first and still 9 to 18 minutes at the end,
+two and a half hours in all at eight threads, and the run was left going
+when this record was written. After the eleventh pass, 1,006 of the 1,147
+violations lay in one patch of the logic strip, x 50 to 150 um and y 50 to
+75 um, 10 to 35 um south of the first two banks' pin edges (at about
+y = 84 um), and 746 were on M2::
+
+    520 Lef58EolKeepOut   302 Short   144 Metal Spacing   125 Lef58SpacingEndOfLine
+
+The global route had no overflow there, so the adjustments it ran with
+(0.15 on M2) did not show the crowding that the detailed router met beside
+the banks' pin fields. The
+next run needs more room there before routing (a lower placement density
+under the bank pins, or a larger M2 adjustment in that region) and should be
+judged at global route by that patch's use.

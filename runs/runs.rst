@@ -190,7 +190,7 @@ design, macros aside.
    * - top-8
      - top
      - 23a9dd7 (RTL), tree balanced by groups, on the views of bank-8
-     - global route; detailed routing running at this record
+     - global route; detailed routing not converged (1,147 violations after 11 passes)
      - -48.6 functional (-134.5 at a scan input)
      - -435.0 at global route
      - -54.9 (FF)

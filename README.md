@@ -47,7 +47,8 @@ protocol models (`doc/protocol_model.rst`) and the review table
 | bank clock skew, slew | limits of the specification | port skew 61.6 ps (limit 50); 22 pins over the slew limit | `signoff run`, bank-8 |
 | top after its clock tree | setup and hold slack not negative | setup -59.5 ps, hold -21.9 ps (estimated parasitics); register latency 648 to 677 ps for 98% | top-8, 1bfb365 |
 | top after global routing | | setup -134.5 ps at a scan input timed at the functional period, -48.6 ps on functional paths; hold -54.9 ps; no overflow; 99,356 cells | top-8 |
-| top DRC, LVS, IR drop, flat timing | | not run: the top's detailed routing had not ended when this was written | |
+| top detailed routing | no violations | 1,147 violations after 11 passes, 2.5 hours, still running; not converged | top-8 |
+| top DRC, LVS, IR drop, flat timing | | not run: the top has no routed database | |
 
 ## Status
 
@@ -80,9 +81,13 @@ to 677 ps, where the builder alone left 523 to 845 ps (runs top-8 and
 top-7). Run top-8 reached global routing without overflow, with setup at
 -48.6 ps on functional paths (quadrant valid inputs into clock-gate
 enables) and hold at -54.9 ps. Hold repair on global-route parasitics is
-left out at the top, since it did not converge. Not yet done: the top's
-detailed routing, GDS and `signoff run`, and therefore flat timing and the
-shared IR-drop check, which read both levels' sign-off runs.
+left out at the top, since it did not converge. The top's detailed routing
+did not converge either: after 11 passes and 2.5 hours, 1,147 violations
+remained, most of them in one patch of M2 and M3 just south of the first
+two banks' pin edges (`runs/closure.rst`). Not yet done: the top's routed
+database, GDS and `signoff run`, and therefore flat timing, the scan shift
+on the final netlists and the shared IR-drop check, which read both levels'
+sign-off runs.
 
 RTL freeze is declared: the RTL is frozen as of commit 1bfb365, and a later
 change needs a reason from a report, a review finding or a failing test.
