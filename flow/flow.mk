@@ -67,7 +67,8 @@ ci-flow: bank-global-place
 check-floorplan:
 	@$(FLOW_MAKE) FLOW_LEVEL=rqb_bank level-check; bank=$$?; $(FLOW_MAKE) FLOW_LEVEL=rqb_top level-check && exit $$bank
 
-# levels whose clock tree is balanced by groups of sinks after the tree builder (flow/scripts/balance.tcl)
+# levels whose clock tree is balanced by groups of sinks after the tree builder, and whose scan chains are then
+# stitched again leaf by leaf (flow/scripts/balance.tcl, flow/scripts/scan_order.tcl)
 CTS_BALANCE_LEVELS = rqb_top
 # levels repaired on extracted parasitics after routing (flow/scripts/eco.tcl)
 ECO_LEVELS = rqb_bank
@@ -158,7 +159,8 @@ level-place:
 
 level-cts:
 	$(call stage,cts,$(LEVEL_DIR)/3_place.odb $(LEVEL_FILES) flow/scripts/cts.tcl flow/scripts/clock.tcl \
-	  flow/scripts/stage_report.tcl $(if $(CTS_BALANCE),flow/scripts/balance.tcl $(FLOORPLAN_INPUTS)),$(LEVEL_DIR)/4_cts.odb,$(call run_openroad,cts.tcl))
+	  flow/scripts/stage_report.tcl $(if $(CTS_BALANCE),flow/scripts/balance.tcl flow/scripts/scan_order.tcl flow/scripts/netlist.tcl \
+	  $(FLOORPLAN_INPUTS)),$(LEVEL_DIR)/4_cts.odb,$(call run_openroad,cts.tcl))
 
 # The global route is kept as 5_1_grt.odb with its guides.
 level-route:

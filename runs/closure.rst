@@ -299,3 +299,55 @@ the banks' pin fields. The
 next run needs more room there before routing (a lower placement density
 under the bank pins, or a larger M2 adjustment in that region) and should be
 judged at global route by that patch's use.
+
+Scan order after the tree
+-------------------------
+
+Top-8's tree stage inserted 21,471 hold buffers, a fifth of its cells. With
+them taken out of its database again, the tree's hold misses (10 ps margin)
+were 28,927 endpoints, and 18,000 of the buffers sat on scan inputs. The
+chains are stitched by location before the tree exists, so neighbours in a
+chain mostly hang on different leaves of a tree about 680 ps deep, and each
+shift path then carries the 5% derate on the unshared part of two long
+clock paths.
+
+``flow/scripts/scan_order.tcl`` now stitches each chain's own segment of the
+top again once the tree is balanced, ahead of the tree stage's repair. The
+flops are ordered by the net that clocks them: the leaves follow one
+another along the same serpentine as before, and the flops of a leaf by
+nearest neighbour. A synchroniser pair stays together and falling-edge
+flops still lead, so the chains' clocks, lengths and ends are unchanged.
+On top-8's tree, with its hold buffers taken out, the endpoints within the
+margin fell from 28,927 to 12,032, and most of those left are quadrant
+inputs into the ingress entries (9,300 of them, eight entries to an input
+bit).
+
+.. list-table:: Top after the tree stage, at SS (hold at FF)
+   :header-rows: 1
+
+   * - run
+     - hold buffers
+     - cells
+     - area (um2)
+     - setup WNS (ps)
+     - hold WNS (ps)
+   * - top-8, chains by location
+     - 21,471
+     - 99,647
+     - 17,805
+     - -59.5
+     - -21.9
+   * - top-9, chains by leaf
+     - 4,898
+     - 83,085
+     - 16,115
+     - -55.3
+     - -23.8
+
+Run top-9 took the tree stage 13 minutes at twelve threads. Its balance
+target was 685.6 ps, against 668.8 ps in top-8, which had been built on the
+bank's views from before its repair stage. The global route had no
+overflow, and its guides in the crowded patch south of the first two banks
+were much as in top-8 (2,700 to 2,900 guides on M2 in each 10 um square at
+y 70 to 80 um, against 2,700 to 3,000), so the hold buffers were not what
+crowded it.

@@ -280,3 +280,6 @@ foreach clock [all_clocks] {
     if {$::balance_count == $start} break
   }
 }
+
+# the scan chains follow the tree's leaves
+source flow/scripts/scan_order.tcl

@@ -1,0 +1,145 @@
+# Scan chains stitched again leaf by leaf, once the clock tree stands.
+#
+# Stitched by location before the tree, neighbours in a chain mostly sat on different leaves of a deep tree,
+# and their shift paths took about 20,000 hold buffers at the top (run top-8). Each chain's own segment is
+# now ordered by the net that clocks each flop: the leaves follow one another by location, and the flops of
+# a leaf by nearest neighbour. A synchroniser pair stays together, and falling-edge flops still lead.
+source flow/scripts/netlist.tcl
+set block [ord::get_db_block]
+
+proc scan_order_next {net} {
+  set sinks {}
+  foreach sink [scan_sinks $net] {
+    if {[lindex $sink 0] ne "port" || [string match scan_out* [lindex $sink 1]]} {
+      lappend sinks $sink
+    }
+  }
+  if {[llength $sinks] != 1} {
+    error "scan order: [$net getName] reaches [llength $sinks] scan inputs"
+  }
+  return [lindex $sinks 0]
+}
+
+proc scan_order_distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+set strip $::env(SCAN_STRIP)
+set moved 0
+foreach {clock index} $::env(SCAN_CHAINS) {
+  set in_port [$block findBTerm "scan_in\[$index\]"]
+
+  # the chain's own segment as it stands
+  set flops {}
+  set sink [scan_order_next [$in_port getNet]]
+  while {[lindex $sink 0] eq "flop"} {
+    set flop [lindex $sink 1]
+    lappend flops $flop
+    set sink [scan_order_next [[$flop findITerm QN] getNet]]
+  }
+  if {![llength $flops]} continue
+  set head [[[lindex $flops 0] findITerm SI] getNet]
+  if {[lindex $sink 0] eq "block"} {
+    set tail [[lindex $sink 1] findITerm [lindex $sink 2]]
+  } else {
+    set tail [$block findBTerm [lindex $sink 1]]
+  }
+
+  # units: a synchroniser's first stage with the flop that follows it
+  set units {}
+  for {set position 0} {$position < [llength $flops]} {incr position} {
+    set flop [lindex $flops $position]
+    if {[string match *sync_stage1* [$flop getName]]} {
+      set second [lindex $flops [expr {$position + 1}]]
+      if {$second eq "" || $second ne [flop_fed_by $flop]} {
+        error "scan order: [$flop getName] is not followed by its second stage"
+      }
+      lappend units [list $flop $second]
+      incr position
+    } else {
+      lappend units [list $flop]
+    }
+  }
+
+  # leaves, falling-edge ones first, then by location along a serpentine
+  set leaves {}
+  foreach unit $units {
+    set first [lindex $unit 0]
+    set leaf [[[$first findITerm CLK] getNet] getName]
+    dict lappend leaves $leaf $unit
+  }
+  set keyed {}
+  dict for {leaf members} $leaves {
+    set falling [string match SDFL* [[[lindex $members 0 0] getMaster] getName]]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach unit $members {
+      lassign [center [lindex $unit 0]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {$sum_x / [llength $members]}]
+    set y [expr {$sum_y / [llength $members]}]
+    set row [expr {int($y / $strip)}]
+    lappend keyed [list $falling $row [expr {$row % 2 ? -$x : $x}] $leaf]
+  }
+  set ordered [lsort -integer -decreasing -index 0 [lsort -integer -index 1 [lsort -real -index 2 $keyed]]]
+
+  # flops of a leaf by nearest neighbour, from where the previous leaf ended
+  set box [$in_port getBBox]
+  set point [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+  set order {}
+  foreach entry $ordered {
+    set left [dict get $leaves [lindex $entry 3]]
+    while {[llength $left]} {
+      set best 0
+      set best_distance 1e12
+      for {set candidate 0} {$candidate < [llength $left]} {incr candidate} {
+        set distance [scan_order_distance $point [center [lindex $left $candidate 0]]]
+        if {$distance < $best_distance} {
+          set best $candidate
+          set best_distance $distance
+        }
+      }
+      set unit [lindex $left $best]
+      set left [lreplace $left $best $best]
+      lappend order $unit
+      set point [center [lindex $unit end]]
+    }
+  }
+
+  # stitch again: each unit's first scan input on the previous unit's output, the tail on the last
+  set net $head
+  foreach unit $order {
+    set input [[lindex $unit 0] findITerm SI]
+    if {[$input getNet] ne $net} {
+      $input disconnect
+      $input connect $net
+      incr moved
+    }
+    set net [[[lindex $unit end] findITerm QN] getNet]
+  }
+  if {[$tail getNet] ne $net} {
+    $tail disconnect
+    $tail connect $net
+  }
+  puts [format "scan order: chain %d, %d flops on %d leaves" $index [llength $flops] [dict size $leaves]]
+}
+
+# buffers that fed only a scan input
+set removed 1
+set total 0
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} continue
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  incr total $removed
+}
+puts "scan order: $moved scan inputs stitched again, $total buffers left without a load removed"
