@@ -73,7 +73,7 @@ CTS_BALANCE_LEVELS = rqb_top
 # levels repaired on extracted parasitics after routing (flow/scripts/eco.tcl)
 ECO_LEVELS = rqb_bank
 # levels without hold repair on global-route parasitics
-ROUTE_HOLD_SKIP_LEVELS = rqb_top
+ROUTE_HOLD_SKIP_LEVELS =
 
 ifdef FLOW_LEVEL
 export CTS_BALANCE = $(if $(filter $(FLOW_LEVEL),$(CTS_BALANCE_LEVELS)),1)
@@ -81,6 +81,13 @@ export ROUTE_HOLD_REPAIR = $(if $(filter $(FLOW_LEVEL),$(ROUTE_HOLD_SKIP_LEVELS)
 FLOW_CONFIG ?= flow/$(FLOW_LEVEL)/config.mk
 include $(FLOW_CONFIG)
 export FLOW_LEVEL
+
+# The top's detailed routing stops after ten passes, fewer than its configuration gives. Beside the bank pin
+# fields it converged too slowly to end within a working day (run top-8), and a route with violations left
+# still goes on to finishing and sign-off, where they are counted.
+ifeq ($(FLOW_LEVEL),rqb_top)
+DETAILED_ROUTE_END_ITERATION = 10
+endif
 
 .PHONY: level-synth level-floorplan level-global-place level-place level-cts level-route level-eco level-finish level-views
 .PHONY: level-ci level-check level-run
@@ -162,10 +169,14 @@ level-cts:
 	  flow/scripts/stage_report.tcl $(if $(CTS_BALANCE),flow/scripts/balance.tcl flow/scripts/scan_order.tcl flow/scripts/netlist.tcl \
 	  $(FLOORPLAN_INPUTS)),$(LEVEL_DIR)/4_cts.odb,$(call run_openroad,cts.tcl))
 
-# The global route is kept as 5_1_grt.odb with its guides.
+# The global route is kept as 5_1_grt.odb with its guides. Route settings that this file sets rather than the
+# level's configuration are written out, so that a change to them runs the stage again.
 level-route:
-	$(call stage,route,$(LEVEL_DIR)/4_cts.odb $(LEVEL_FILES) flow/scripts/route.tcl flow/scripts/stage_report.tcl,\
-	  $(LEVEL_DIR)/5_route.odb,$(call run_openroad,route.tcl))
+	@mkdir -p $(LEVEL_DIR)
+	@printf '%s\n' 'ROUTE_HOLD_REPAIR = $(ROUTE_HOLD_REPAIR)' \
+	  'DETAILED_ROUTE_END_ITERATION = $(DETAILED_ROUTE_END_ITERATION)' > $(LEVEL_DIR)/route.settings
+	$(call stage,route,$(LEVEL_DIR)/4_cts.odb $(LEVEL_FILES) $(LEVEL_DIR)/route.settings flow/scripts/route.tcl \
+	  flow/scripts/stage_report.tcl,$(LEVEL_DIR)/5_route.odb,$(call run_openroad,route.tcl))
 
 # The layout is streamed by KLayout with the platform's script. Its technology file names the LEFs relative to
 # the DEF's folder, so a copy is written for each level under the build folder.

@@ -31,8 +31,6 @@ global_route -end_incremental -congestion_report_file [file normalize $level_dir
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-# At the top, hold repair on global-route parasitics met 6,340 endpoints (52,947 ps of total slack), and
-# after 350 rounds in about 20 minutes 36,582 ps were left (run top-8); it is left out there.
 if {$::env(ROUTE_HOLD_REPAIR) eq "1"} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 60 -verbose
 }
