@@ -242,6 +242,9 @@ Full scan. Each bank has five chains, four on ``core_clk`` and one on
 segment and the matching chain of every bank. No chain crosses a clock domain
 or ends on a synchroniser's first stage. Scan flops are swapped in and
 stitched by location after global placement, by the project's own script.
+At the top, each chain's own segment is stitched again after the clock tree,
+leaf by leaf, so that neighbours in a chain share most of their clock path
+and the shift paths need few hold buffers.
 
 RTL freeze
 ----------
