@@ -31,6 +31,8 @@ global_route -end_incremental -congestion_report_file [file normalize $level_dir
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+# At the top, hold repair on global-route parasitics met 4,945 endpoints (-48,945 ps in all), and after 230
+# rounds -32,881 ps were left with no round in the last two minutes (run top-9); it is left out there.
 if {$::env(ROUTE_HOLD_REPAIR) eq "1"} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 60 -verbose
 }
