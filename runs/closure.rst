@@ -351,3 +351,33 @@ overflow, and its guides in the crowded patch south of the first two banks
 were much as in top-8 (2,700 to 2,900 guides on M2 in each 10 um square at
 y 70 to 80 um, against 2,700 to 3,000), so the hold buffers were not what
 crowded it.
+
+The first route of top-9, on the flow of commit a0828ea, had no overflow
+and the same crowding as top-8: its global route gave setup -90.0 ps at a
+scan input timed at the functional period, -61.3 ps on functional paths
+(``q3_query_valid`` to the entries' clock-gate enables, as in top-8) and
+hold -65.8 ps. Its detailed routing began as top-8's had::
+
+    pass          1        2
+    top-8    83,788   32,161
+    top-9    81,195   30,722
+
+The first pass took 17 minutes at twelve threads, so the route would not
+have ended within the session, and it was stopped. A global route of the
+same tree with 0.35 on M2 (against 0.15) still needed rounds of rerouting
+after eight of them, and was stopped too; whether it clears the crowding is
+not known.
+
+With few shift paths left short, hold repair on global-route parasitics was
+tried at the top once more. It met 4,945 endpoints (-48,945 ps in all,
+worst -65.8 ps at a quadrant input into an ingress entry), and after 230
+rounds -32,881 ps were left, with no round ending in the last two minutes::
+
+    [INFO RSZ-0046] Found 4945 endpoints with hold violations.
+          0 |       0 |       0 |            0 |    +0.0% | -65.800 | -48945.207 | g_port[0]...entry_data[201]
+        230 |       0 |     111 |            0 |    +0.0% | -45.462 | -32880.875 | u_batch_former.g_lane[1].bus_q[81]
+
+It was stopped, and the top's route stage now leaves hold repair out again
+and stops its detailed routing after eight passes, so that the top reaches
+finishing and sign-off with whatever violations are left, and they are
+counted there.
