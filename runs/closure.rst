@@ -381,3 +381,20 @@ It was stopped, and the top's route stage now leaves hold repair out again
 and stops its detailed routing after eight passes, so that the top reaches
 finishing and sign-off with whatever violations are left, and they are
 counted there.
+
+The crowded patch was read from top-9's global route guides. In x 70 to
+120 um and y 60 to 82 um, between the first bank's output pins and the
+second bank's input pins, 4,654 nets have M2 or M4 guides. Most are local,
+but 483 span 100 um or more, and the patch is where the crossbar's write
+selection for the first two banks was placed::
+
+    nets  guides  kind
+    1,085 13,253  nets of repair buffers
+    2,205  9,079  other logic
+      639  1,962  u_crossbar.g_write[*].ray_select
+      404  2,341  bank_wr_ray (crossbar to the bank write ports)
+      190  1,280  bank_rd_ray (bank read ports to the batch former)
+
+Placement with a lower density there, or the write selection of each bank
+spread under its own pin field, would give the router room; neither has been
+tried.

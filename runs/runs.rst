@@ -198,10 +198,21 @@ design, macros aside.
      - not reached
      - 99,356
      - 17,800
+   * - top-9
+     - top
+     - 23a9dd7 (RTL), chains stitched again by clock leaf after the tree, on the views of bank-8
+     - detailed routing, held to eight passes (running)
+     - -61.3 functional (-90.0 at a scan input) at global route
+     - -508.8 at global route
+     - -65.8 (FF) at global route
+     - 0
+     - running
+     - 82,911
+     - 16,124
 
 Records: ``lane_paths.rst`` (top-2 to top-6 and the lane logic),
 ``floorplan_54.rst`` (bank-3 to bank-5 and top-6: the bank at its target
 utilisation and the top rearranged around it), ``closure.rst`` (bank-6 to
-bank-8 and top-7 to top-8: clock trees, routing, repair after routing and
+bank-8 and top-7 to top-9: clock trees, routing, repair after routing and
 sign-off), ``throughput.rst`` (the bench's
 throughput figure and its causes).

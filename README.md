@@ -10,7 +10,7 @@ result through a reorder table to the quadrant that asked. The bank partition
 
 ![layout](doc/images/layout.png)
 
-The top as placed in run top-8: the four banks in one row along the north
+The top as placed in run top-8 (top-9 has the same placement): the four banks in one row along the north
 edge, the logic strip and the table row below them, and the lane column on
 the east. The picture is made by `make images`.
 
@@ -45,10 +45,10 @@ protocol models (`doc/protocol_model.rst`) and the review table
 | bank DRC and LVS | clean | DRC 0 violations, LVS passes | `signoff run`, bank-8 |
 | bank static IR drop | at most 1% (the bank's share of 3%) | 0.64% (4.5 mV) at 28.4 mW | `signoff run`, bank-8 |
 | bank clock skew, slew | limits of the specification | port skew 61.6 ps (limit 50); 22 pins over the slew limit | `signoff run`, bank-8 |
-| top after its clock tree | setup and hold slack not negative | setup -59.5 ps, hold -21.9 ps (estimated parasitics); register latency 648 to 677 ps for 98% | top-8, 1bfb365 |
-| top after global routing | | setup -134.5 ps at a scan input timed at the functional period, -48.6 ps on functional paths; hold -54.9 ps; no overflow; 99,356 cells | top-8 |
-| top detailed routing | no violations | 1,147 violations after 11 passes, 2.5 hours, still running; not converged | top-8 |
-| top DRC, LVS, IR drop, flat timing | | not run: the top has no routed database | |
+| top after its clock tree | setup and hold slack not negative | setup -55.3 ps, hold -23.8 ps (estimated parasitics), 83,085 cells, 4,898 hold buffers (top-8: 99,647 and 21,471) | top-9, a0828ea |
+| top after global routing | | setup -90.0 ps at a scan input timed at the functional period, -61.3 ps on functional paths; hold -65.8 ps; no overflow; 82,911 cells | top-9 |
+| top detailed routing | no violations | held to eight passes; running at this commit | top-9 |
+| top DRC, LVS, IR drop, flat timing | | not run: the top has no routed database yet | |
 
 ## Status
 
@@ -78,13 +78,17 @@ Open, each listed in `signoff/pending` with its figure:
 The top's tree is balanced by groups of sinks after the tree builder
 (`flow/scripts/balance.tcl`): 98% of its registers are clocked within 648
 to 677 ps, where the builder alone left 523 to 845 ps (runs top-8 and
-top-7). Run top-8 reached global routing without overflow, with setup at
--48.6 ps on functional paths (quadrant valid inputs into clock-gate
-enables) and hold at -54.9 ps. Hold repair on global-route parasitics is
-left out at the top, since it did not converge. The top's detailed routing
-did not converge either: after 11 passes and 2.5 hours, 1,147 violations
-remained, most of them in one patch of M2 and M3 just south of the first
-two banks' pin edges (`runs/closure.rst`). Not yet done: the top's routed
+top-7). After the tree, the top's scan chains are stitched again leaf by
+leaf (`flow/scripts/scan_order.tcl`), which took the tree stage's hold
+buffers from 21,471 to 4,898 (runs top-8 and top-9). Run top-9 reached
+global routing without overflow, with setup at -61.3 ps on functional
+paths (quadrant valid inputs into clock-gate enables) and hold at -65.8 ps.
+Hold repair on global-route parasitics is left out at the top, since it
+stalled in both tries. The top's detailed routing converges slowly in one
+patch of M2 just south of the first two banks' pin fields, beside the
+crossbar's write selection (`runs/closure.rst`), so the route stage stops
+it after eight passes and the top goes on to finishing and sign-off with
+the violations left. Not yet done at this commit: the top's routed
 database, GDS and `signoff run`, and therefore flat timing, the scan shift
 on the final netlists and the shared IR-drop check, which read both levels'
 sign-off runs.
