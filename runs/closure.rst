@@ -398,3 +398,32 @@ selection for the first two banks was placed::
 Placement with a lower density there, or the write selection of each bank
 spread under its own pin field, would give the router room; neither has been
 tried.
+
+A side run from top-9's floorplan with a placement density of 0.52
+(against 0.58), on the same flow otherwise, was taken to global routing and
+stopped there. Its crowded patch was barely lighter (2,540 to 2,820 guides
+on M2 in each 10 um square at y 70 to 80 um, against 2,690 to 2,930), but
+its timing was far better, and the quadrant inputs into the clock-gate
+enables no longer lead the list:
+
+.. list-table:: Top at global route, after setup repair
+   :header-rows: 1
+
+   * - run
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - cells
+   * - top-9, density 0.58
+     - -90.0 (-61.3 functional)
+     - -508.8
+     - -65.8
+     - 82,911
+   * - side run, density 0.52
+     - -13.0 (a quadrant port's queue field into a bank's write address)
+     - -228.4
+     - -62.4
+     - 82,412
+
+Its detailed routing was not run, so whether it converges any faster is
+not known.
