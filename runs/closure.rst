@@ -427,3 +427,46 @@ enables no longer lead the list:
 
 Its detailed routing was not run, so whether it converges any faster is
 not known.
+
+Top sign-off, first pass
+------------------------
+
+Run top-9's detailed routing, held to eight passes, took 1 hour 50 minutes
+at twelve threads and left 1,869 violations, 1,508 of them in the crowded
+patch and 1,084 on M2::
+
+    pass      1       2       3      4      5      6      7      8
+    top-8  83,788  32,161  29,275  9,469  5,494  3,844  2,883  2,199
+    top-9  81,214  30,471  27,142  8,951  5,440  3,947  2,785  1,869
+
+    815 Lef58EolKeepOut   566 Short   192 Metal Spacing   182 Lef58SpacingEndOfLine   93 Lef58CutSpacingTable
+
+Finishing took 209 seconds. The full ``signoff run`` then ran on the dirty
+layout, with drc in a run of its own, so that every miss is known. The
+results, with the figures in ``signoff/pending``:
+
+.. list-table:: Top ``signoff run`` on top-9
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, bench, coverage, mutants, gatesim, placement, macros, grid, crossings, corners, parasitics, power
+     - pass
+   * - size
+     - open: 64,383 logic cells against 51,000
+   * - structure
+     - failed on the two constant bits of the lanes' slot tags (``trv0_ray_data[265]``, ``trv1_ray_data[265]``); with the ``[[allow]]`` entry now in the configuration, a run of structure alone passes
+   * - equiv
+     - the 20 bank scan inputs differ, which scan rewires after synthesis; the configuration's ``[[inserted]]`` takes ports only (``make equiv-points`` stands in)
+   * - rtl
+     - 295 registers differ and 5,847 are unmatched, of 24,316; 26 macro inputs differ (the 20 scan inputs, four bank resets and two free flags)
+   * - slack
+     - setup -162.8 ps at SS (1,589 endpoints), hold -47.9 ps at SS and -45.0 ps at FF (1,503 endpoints)
+   * - electrical
+     - 326 pins over the slew limit at SS, the worst at 49.7 ns on a net that routing left open
+   * - lvs
+     - 120 shorts, from the router's 566
+   * - routing
+     - the router's violations, 26 of 30 items
+   * - ir
+     - VDD 7.1% and VSS 10.3% against 2%, the worst at a table macro in the south row

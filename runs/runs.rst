@@ -201,12 +201,12 @@ design, macros aside.
    * - top-9
      - top
      - 23a9dd7 (RTL), chains stitched again by clock leaf after the tree, on the views of bank-8
-     - detailed routing, held to eight passes (running)
-     - -61.3 functional (-90.0 at a scan input) at global route
-     - -508.8 at global route
-     - -65.8 (FF) at global route
+     - GDS, ``signoff run`` (detailed routing held to eight passes)
+     - -162.8 (-61.3 functional at global route)
+     - -88,450
+     - -47.9 (SS), -45.0 (FF, 1,503 endpoints)
      - 0
-     - running
+     - 1,869 (router); routing and LVS checks fail
      - 82,911
      - 16,124
 

@@ -14,6 +14,12 @@ The top as placed in run top-8 (top-9 has the same placement): the four banks in
 edge, the logic strip and the table row below them, and the lane column on
 the east. The picture is made by `make images`.
 
+![top routed](doc/images/top_final.png)
+
+The top as finished in run top-9, with its signal routing; the banks show
+as their abstracts. The route stage stopped its detailed routing after eight
+passes with 1,869 violations left, most of them south of the first two banks.
+
 ![bank layout](doc/images/bank_final.png)
 
 The bank as finished in run bank-8, with its signal routing: the four SRAMs
@@ -47,8 +53,10 @@ protocol models (`doc/protocol_model.rst`) and the review table
 | bank clock skew, slew | limits of the specification | port skew 61.6 ps (limit 50); 22 pins over the slew limit | `signoff run`, bank-8 |
 | top after its clock tree | setup and hold slack not negative | setup -55.3 ps, hold -23.8 ps (estimated parasitics), 83,085 cells, 4,898 hold buffers (top-8: 99,647 and 21,471) | top-9, a0828ea |
 | top after global routing | | setup -90.0 ps at a scan input timed at the functional period, -61.3 ps on functional paths; hold -65.8 ps; no overflow; 82,911 cells | top-9 |
-| top detailed routing | no violations | held to eight passes; running at this commit | top-9 |
-| top DRC, LVS, IR drop, flat timing | | not run: the top has no routed database yet | |
+| top detailed routing | no violations | 1,869 violations after the eight passes that the route stage allows, 1,508 of them in one patch of M2 south of the first two banks | top-9, 559272b |
+| top setup and hold, routed and extracted | not negative | setup -162.8 ps at SS (1,589 endpoints); hold -47.9 ps at SS, -45.0 ps at FF (1,503 endpoints) | `signoff run`, top-9 |
+| top LVS, DRC | clean | 120 shorts; the router's violations fail the routing check | `signoff run`, top-9 |
+| top static IR drop | at most 2% | VDD 7.1%, VSS 10.3%, at a table macro | `signoff run`, top-9 |
 
 ## Status
 
@@ -87,11 +95,19 @@ Hold repair on global-route parasitics is left out at the top, since it
 stalled in both tries. The top's detailed routing converges slowly in one
 patch of M2 just south of the first two banks' pin fields, beside the
 crossbar's write selection (`runs/closure.rst`), so the route stage stops
-it after eight passes and the top goes on to finishing and sign-off with
-the violations left. Not yet done at this commit: the top's routed
-database, GDS and `signoff run`, and therefore flat timing, the scan shift
-on the final netlists and the shared IR-drop check, which read both levels'
-sign-off runs.
+it after eight passes, and run top-9 went on to GDS and a full `signoff run`
+with 1,869 router violations left. That run passes lock, design, bench,
+coverage, mutants, gate simulation, placement, macros, grid, crossings,
+corners, parasitics and power. It fails on the dirty route (routing, 120
+LVS shorts, slew on nets left open), on timing (setup -162.8 ps, hold
+-47.9 ps), on IR drop at the table row (VDD 7.1%, VSS 10.3% against 2%),
+and on equivalence with the RTL (registers the check does not match), each
+listed in `signoff/pending` with its figure. The structure check failed on
+two constant slot-tag bits that the lanes carry by design; they are now
+listed under `[[allow]]`, and a run of that check alone passes. The
+equivalence check's only open points are the 20 bank scan inputs that
+scan rewires, which its `[[inserted]]` entry cannot name; that row is
+marked as a fault of the command, and `make equiv-points` stands in for it.
 
 RTL freeze is declared: the RTL is frozen as of commit 1bfb365, and a later
 change needs a reason from a report, a review finding or a failing test.
@@ -125,6 +141,7 @@ simulation, and `signoff run --early` at both levels. Other targets:
 | `make model` | the two Murphi models (outside CI, about 6 minutes) |
 | `make check-floorplan` | the floorplan, scan and SLVT check of both placed levels |
 | `make reset-x` | the four-state reset simulation of the top in Icarus |
+| `make equiv-points` | the top's open equivalence points, from its sign-off run, against the banks' scan inputs that scan rewires |
 | `make scan-shift` | a pattern through every scan chain of both placed levels |
 | `make images` | the pictures in `doc/images` from the last placement runs |
 
