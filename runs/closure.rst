@@ -470,3 +470,31 @@ results, with the figures in ``signoff/pending``:
      - the router's violations, 26 of 30 items
    * - ir
      - VDD 7.1% and VSS 10.3% against 2%, the worst at a table macro in the south row
+   * - clocks, sdc, constrained, exceptions
+     - pass (their audits took an hour)
+   * - levels, goals
+     - open: the bank's own run is open, and the workload gives 1,999 rays per 1,000 cycles
+   * - drc (a run of its own)
+     - 11 of 14 rules fail where the router left violations, and V6 spacing in the grid's via arrays over the table row
+
+The whole run took 61 minutes at ten jobs and drc 56 minutes at three. Its
+verdict was SIGNOFF FAIL, because the pending rows for the top were written
+while it ran. The top's power on the workload is 259.5 mW, the four banks'
+28.4 mW each included, and its figures are now in ``runs/signoff.csv``,
+written by ``signoff run --record``.
+
+``make flat-timing`` then read both levels' sign-off runs, with every bank
+copy flat, and failed in every session::
+
+    flat func SS: setup WNS -482.5 ps TNS -96047.6 ps, hold WNS -60.8 ps TNS -15343.1 ps
+    flat func SS: u_bank0 setup -482.5 ps, u_reorder.deliver_slot[0][6]$_DFF_P_/QN to u_bank0/free_slot_q[6]$_DFF_P_/D
+    flat func FF: setup WNS -13.8 ps TNS -13.8 ps, hold WNS -51.6 ps TNS -30190.6 ps
+    flat shift SS: setup WNS 295.6 ps TNS 0.0 ps, hold WNS -17.3 ps TNS -43.1 ps
+    flat shift FF: setup WNS 638.0 ps TNS 0.0 ps, hold WNS -45.8 ps TNS -715.2 ps
+
+The worst setup path runs from the reorder table's delivery slot into the
+first bank's free-slot register, 320 ps worse than the top's own run read
+it through the bank's timing model (-162.8 ps). Why the model and the flat
+netlist differ this much on that input has not been looked into. The scan
+shift on the final netlists and the shared IR check were still running
+when this record was written.

@@ -38,3 +38,42 @@ rqb_bank,setup_slack_ns,-0.004191
 rqb_bank,synth_cells,10803
 rqb_bank,timed_endpoints,12117
 rqb_bank,wire_length_um,166398
+rqb_top,bench_alternating_latency_bank0,6
+rqb_top,bench_alternating_latency_bank1,6
+rqb_top,bench_alternating_latency_bank2,7
+rqb_top,bench_alternating_latency_bank3,7
+rqb_top,bench_alternating_latency_max,7
+rqb_top,bench_alternating_rays_per_kcycle,1995
+rqb_top,bench_cycles,14297
+rqb_top,bench_one_bank_latency_bank0,6
+rqb_top,bench_one_bank_latency_bank1,6
+rqb_top,bench_one_bank_latency_bank2,7
+rqb_top,bench_one_bank_latency_bank3,7
+rqb_top,bench_one_bank_latency_max,7
+rqb_top,bench_one_bank_shadow_wait_max,111
+rqb_top,bench_rays_per_kcycle,1999
+rqb_top,bench_read_latency_bank0,6
+rqb_top,bench_read_latency_bank1,6
+rqb_top,bench_read_latency_bank2,7
+rqb_top,bench_read_latency_bank3,7
+rqb_top,bench_read_latency_max,7
+rqb_top,bench_result_pending_peak,10
+rqb_top,bench_sync_warps_latency_bank0,6
+rqb_top,bench_sync_warps_latency_bank1,6
+rqb_top,bench_sync_warps_latency_bank2,7
+rqb_top,bench_sync_warps_latency_bank3,7
+rqb_top,bench_sync_warps_latency_max,7
+rqb_top,bench_sync_warps_rays_per_kcycle,1931
+rqb_top,cell_area_um2,16123.7
+rqb_top,core_area_um2,80055.9
+rqb_top,die_area_um2,80705.5
+rqb_top,excepted_endpoints,620
+rqb_top,exceptions,10
+rqb_top,hold_slack_ns,-0.047868
+rqb_top,max_delays_ns,1
+rqb_top,period_ns,1
+rqb_top,power_mw,259.475
+rqb_top,setup_slack_ns,-0.162747
+rqb_top,synth_cells,70190
+rqb_top,timed_endpoints,107115
+rqb_top,wire_length_um,1.27459e+06

@@ -56,7 +56,9 @@ protocol models (`doc/protocol_model.rst`) and the review table
 | top detailed routing | no violations | 1,869 violations after the eight passes that the route stage allows, 1,508 of them in one patch of M2 south of the first two banks | top-9, 559272b |
 | top setup and hold, routed and extracted | not negative | setup -162.8 ps at SS (1,589 endpoints); hold -47.9 ps at SS, -45.0 ps at FF (1,503 endpoints) | `signoff run`, top-9 |
 | top LVS, DRC | clean | 120 shorts; the router's violations fail the routing check | `signoff run`, top-9 |
-| top static IR drop | at most 2% | VDD 7.1%, VSS 10.3%, at a table macro | `signoff run`, top-9 |
+| top static IR drop | at most 2% | VDD 7.1%, VSS 10.3%, at a table macro, at 259.5 mW | `signoff run`, top-9 |
+| top clocks, SDC, constraints, exceptions | | pass | `signoff run`, top-9 |
+| flat timing, both levels | setup and hold not negative | func SS setup -482.5 ps (a top-to-bank input), hold -60.8 ps; func FF hold -51.6 ps | `make flat-timing`, top-9 and bank-8 |
 
 ## Status
 
@@ -98,7 +100,7 @@ crossbar's write selection (`runs/closure.rst`), so the route stage stops
 it after eight passes, and run top-9 went on to GDS and a full `signoff run`
 with 1,869 router violations left. That run passes lock, design, bench,
 coverage, mutants, gate simulation, placement, macros, grid, crossings,
-corners, parasitics and power. It fails on the dirty route (routing, 120
+corners, parasitics, power, clocks, SDC, constraints and exceptions. It fails on the dirty route (routing, 120
 LVS shorts, slew on nets left open), on timing (setup -162.8 ps, hold
 -47.9 ps), on IR drop at the table row (VDD 7.1%, VSS 10.3% against 2%),
 and on equivalence with the RTL (registers the check does not match), each
@@ -108,6 +110,9 @@ listed under `[[allow]]`, and a run of that check alone passes. The
 equivalence check's only open points are the 20 bank scan inputs that
 scan rewires, which its `[[inserted]]` entry cannot name; that row is
 marked as a fault of the command, and `make equiv-points` stands in for it.
+Flat timing across both levels fails too (setup -482.5 ps at SS on a path
+into the first bank). The scan shift on the final netlists and the shared
+IR check had not ended at this commit.
 
 RTL freeze is declared: the RTL is frozen as of commit 1bfb365, and a later
 change needs a reason from a report, a review finding or a failing test.
@@ -135,7 +140,7 @@ simulation, and `signoff run --early` at both levels. Other targets:
 | target | what it does |
 |---|---|
 | `make` | both levels to GDS and the hand-off views (`make handoff`, in `build/handoff`) |
-| `make signoff` | the above, `signoff run` at each level, and every own check below; it has not yet run to its end, since the top has not been routed |
+| `make signoff` | the above, `signoff run` at each level, and every own check below; it has not yet run to its end as one target |
 | `make flat-timing` | timing of the top with every bank copy flat, from both levels' sign-off runs |
 | `make ir-shared` | the bank's and the top's static drop added per rail, against 3% |
 | `make model` | the two Murphi models (outside CI, about 6 minutes) |
