@@ -495,6 +495,10 @@ copy flat, and failed in every session::
 The worst setup path runs from the reorder table's delivery slot into the
 first bank's free-slot register, 320 ps worse than the top's own run read
 it through the bank's timing model (-162.8 ps). Why the model and the flat
-netlist differ this much on that input has not been looked into. The scan
-shift on the final netlists and the shared IR check were still running
-when this record was written.
+netlist differ this much on that input has not been looked into. ``make scan-shift`` on
+both final netlists passed every chain (the top's five with 8,560, 8,560,
+8,561, 8,560 and 350 flops), and ``make ir-shared`` failed with the top's
+drop::
+
+    fail: ir VDD: bank 0.633 %, top 7.136 %, both 7.769 % (at most 3 %)
+    fail: ir VSS: bank 0.638 %, top 10.257 %, both 10.895 % (at most 3 %)

@@ -111,8 +111,10 @@ equivalence check's only open points are the 20 bank scan inputs that
 scan rewires, which its `[[inserted]]` entry cannot name; that row is
 marked as a fault of the command, and `make equiv-points` stands in for it.
 Flat timing across both levels fails too (setup -482.5 ps at SS on a path
-into the first bank). The scan shift on the final netlists and the shared
-IR check had not ended at this commit.
+into the first bank). The scan shift on the final netlists passes through
+all five chains of both levels (8,560 flops a chain at the top). The shared
+IR check fails with the top's drop (VDD 7.8%, VSS 10.9% with the bank's,
+against 3%).
 
 RTL freeze is declared: the RTL is frozen as of commit 1bfb365, and a later
 change needs a reason from a report, a review finding or a failing test.
