@@ -68,7 +68,6 @@ signoff: handoff
 	$(MAKE) --no-print-directory reset-x || failed=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_BANK_ODB=$(BUILD_DIR)/rqb_bank/6_final.odb \
 	  SCAN_TOP_ODB=$(BUILD_DIR)/rqb_top/6_final.odb || failed=1; \
-	$(MAKE) --no-print-directory equiv-points || failed=1; \
 	$(MAKE) --no-print-directory flat-timing || failed=1; \
 	$(MAKE) --no-print-directory ir-shared || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "signoff: some parts failed, see above"; exit 1; fi

@@ -5,7 +5,7 @@ ASAP7_VERILOG ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MEMORY_MODELS = tb/models/fakeram7_64x256.sv tb/models/fakeregfile_128x64.sv
 OPENROAD ?= openroad
 
-.PHONY: reset-x scan-shift equiv-points
+.PHONY: reset-x scan-shift
 
 # four-state reset simulation of the top in Icarus, on the RTL of design.json or on RESET_X_RTL
 RESET_X_RTL ?= $(shell jq -r '.files[]' design.json)
@@ -60,10 +60,3 @@ scan-shift:
 	$(call scan_level,rqb_bank,$(SCAN_BANK_ODB),,$(SCAN_BANK_NETLIST)); \
 	$(call scan_level,rqb_top,$(SCAN_TOP_ODB),$(SCAN_DIR)/rqb_bank.chains,$(SCAN_TOP_NETLIST) $(SCAN_BANK_NETLIST)); \
 	if [ $$failed -ne 0 ]; then echo "scan-shift: FAIL"; exit 1; fi; echo "scan-shift: PASS"
-
-# the open points of the top's equivalence check, from its sign-off run: only the banks' scan inputs
-EQUIV_POINTS ?= $(BUILD_DIR)/signoff/rqb_top/equiv/points.txt
-
-equiv-points:
-	@EQUIV_POINTS=$(EQUIV_POINTS) EQUIV_BANKS='u_bank0 u_bank1 u_bank2 u_bank3' EQUIV_CHAINS=5 \
-	  tclsh flow/scripts/equiv_points.tcl

@@ -107,9 +107,9 @@ and on equivalence with the RTL (registers the check does not match), each
 listed in `signoff/pending` with its figure. The structure check failed on
 two constant slot-tag bits that the lanes carry by design; they are now
 listed under `[[allow]]`, and a run of that check alone passes. The
-equivalence check's only open points are the 20 bank scan inputs that
-scan rewires, which its `[[inserted]]` entry cannot name; that row is
-marked as a fault of the command, and `make equiv-points` stands in for it.
+equivalence check's only open points were the 20 bank scan inputs that
+scan rewires. They are now held low in its `[[inserted]]` entry, as the
+RTL ties them, and a run of that check alone passes.
 Flat timing across both levels fails too (setup -482.5 ps at SS on a path
 into the first bank). The scan shift on the final netlists passes through
 all five chains of both levels (8,560 flops a chain at the top). The shared
@@ -148,7 +148,6 @@ simulation, and `signoff run --early` at both levels. Other targets:
 | `make model` | the two Murphi models (outside CI, about 6 minutes) |
 | `make check-floorplan` | the floorplan, scan and SLVT check of both placed levels |
 | `make reset-x` | the four-state reset simulation of the top in Icarus |
-| `make equiv-points` | the top's open equivalence points, from its sign-off run, against the banks' scan inputs that scan rewires |
 | `make scan-shift` | a pattern through every scan chain of both placed levels |
 | `make images` | the pictures in `doc/images` from the last placement runs |
 
