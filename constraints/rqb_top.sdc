@@ -59,13 +59,22 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# input hold margin of the flow
+# The flow repairs input hold against data that arrives INPUT_HOLD_MARGIN ps before the budgets allow,
+# because routing spread the port registers' clock arrivals by about 55 ps more than the tree stage had
+# estimated (run top-9). Sign-off and the hand-off constraints, which keep the test inputs held, take none.
+set input_hold_margin 0
+if {$test_free && [info exists ::env(INPUT_HOLD_MARGIN)]} {
+  set input_hold_margin $::env(INPUT_HOLD_MARGIN)
+}
+
 # quadrant links
 set quadrant_budget 500
 set quadrant_inputs [get_ports {q*_query_valid q*_query_data*}]
 set quadrant_outputs [get_ports {q*_credit_valid q*_credit_slot* q*_result_valid q*_result_data*}]
 set core_clock [at_mean_arrival core_clk]
 set_input_delay {*}$core_clock -max $quadrant_budget $quadrant_inputs
-set_input_delay {*}$core_clock -min 0 $quadrant_inputs
+set_input_delay {*}$core_clock -min [expr {-$input_hold_margin}] $quadrant_inputs
 set_output_delay {*}$core_clock -max $quadrant_budget $quadrant_outputs
 set_output_delay {*}$core_clock -min 0 $quadrant_outputs
 
@@ -74,7 +83,7 @@ set traversal_budget 400
 set traversal_inputs [get_ports {trv*_ray_ready trv*_result_valid trv*_result_data*}]
 set traversal_outputs [get_ports {trv*_ray_valid trv*_ray_data* trv*_result_ready}]
 set_input_delay {*}$core_clock -max $traversal_budget $traversal_inputs
-set_input_delay {*}$core_clock -min 0 $traversal_inputs
+set_input_delay {*}$core_clock -min [expr {-$input_hold_margin}] $traversal_inputs
 set_output_delay {*}$core_clock -max $traversal_budget $traversal_outputs
 set_output_delay {*}$core_clock -min 0 $traversal_outputs
 
@@ -83,7 +92,7 @@ set scan_budget 500
 set scan_core_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_input_delay {*}$core_clock -max $scan_budget $scan_core_inputs
-set_input_delay {*}$core_clock -min 0 $scan_core_inputs
+set_input_delay {*}$core_clock -min [expr {-$input_hold_margin}] $scan_core_inputs
 set_output_delay {*}$core_clock -max $scan_budget $scan_core_outputs
 set_output_delay {*}$core_clock -min 0 $scan_core_outputs
 
@@ -93,7 +102,7 @@ set ring_inputs [get_ports {csr_in_valid csr_in_data* csr_out_ready scan_in[4]}]
 set ring_outputs [get_ports {csr_in_ready csr_out_valid csr_out_data* scan_out[4]}]
 set ring_clock [at_mean_arrival ring_clk]
 set_input_delay {*}$ring_clock -max $ring_budget $ring_inputs
-set_input_delay {*}$ring_clock -min 0 $ring_inputs
+set_input_delay {*}$ring_clock -min [expr {-$input_hold_margin}] $ring_inputs
 set_output_delay {*}$ring_clock -max $ring_budget $ring_outputs
 set_output_delay {*}$ring_clock -min 0 $ring_outputs
 

@@ -82,11 +82,11 @@ FLOW_CONFIG ?= flow/$(FLOW_LEVEL)/config.mk
 include $(FLOW_CONFIG)
 export FLOW_LEVEL
 
-# The top's detailed routing stops after eight passes, fewer than its configuration gives. Beside the bank pin
+# The top's detailed routing stops after ten passes, fewer than its configuration gives. Beside the bank pin
 # fields it converged too slowly to end within a working day (run top-8), and a route with violations left
 # still goes on to finishing and sign-off, where they are counted.
 ifeq ($(FLOW_LEVEL),rqb_top)
-DETAILED_ROUTE_END_ITERATION = 8
+DETAILED_ROUTE_END_ITERATION = 10
 endif
 
 .PHONY: level-synth level-floorplan level-global-place level-place level-cts level-route level-eco level-finish level-views

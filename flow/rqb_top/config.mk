@@ -48,7 +48,8 @@ export SCAN_BLOCKS = u_bank0 u_bank1 u_bank2 u_bank3
 export SCAN_STRIP = 10
 
 # placement
-export PLACE_DENSITY = 0.58
+# At 0.58 the top's setup at global route was -90.0 ps, and at 0.52 -13.0 ps (run top-9 and its side run).
+export PLACE_DENSITY = 0.52
 # the lane handshake's logic, gathered beside the ready ports
 export PORT_CONES = trv0_ray_ready trv1_ray_ready
 export MIN_ROUTING_LAYER = M2
@@ -61,6 +62,8 @@ export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 40
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
+# input hold is repaired against data this much earlier, in ps (constraints/rqb_top.sdc)
+export INPUT_HOLD_MARGIN = 50
 
 # routing
 # With 0.25 on every layer, global routing still overflowed after 25 rounds of rerouting (run top-7);
