@@ -133,18 +133,33 @@ Power grid and bumps
 
 The bank's grid runs M1 and M2 rails, M5 straps every 5.4 um and M6 strap
 pairs every 10.8 um outside the top's bands, with its supply pins on M6. The
-top's grid runs M1 and M2 rails, M7 straps every 5.4 um, and M8 and M9 strap
-pairs every 21.6 um, and joins the banks from M7 to their M6 pins. The top's
-VDD and VSS pins are its M9 straps.
+top's grid runs M1 and M2 rails and M7 straps every 5.4 um, and M8 and M9
+strap pairs of 2 um, the kit's widest, at the same 5.4 um pitch. It joins the
+banks from M7 to their M6 pins and the table macros from M7 to their M4
+bars. The top's VDD and VSS pins are its M9 straps. Routing ends at M7, so
+M8 and M9 carry only supply.
 
 The top is fed at a bump pattern of flip-chip pads of 16 um. Each rail has a
-bump on every second M9 strap of its own (43.2 um apart) and every 40 um
-upward, and the two rails are staggered by one strap pair and 20 um. Sign-off
-feeds each bump at three points 6 um apart along its strap
+bump on every eighth of its M9 straps (43.2 um apart) and every 40 um
+upward, and the two rails are staggered by four straps and 20 um, with VSS
+rows from 10 um and VDD rows from 30 um, so that every point of the die is
+within 30 um of a row of each rail. Every pad lies inside the die, which
+leaves nine columns a rail. A pad covers three straps of its rail, and
+sign-off feeds each of them at three points 6 um apart
 (``flow/scripts/bumps.tcl`` writes them into the top's sign-off
 configuration). The static drop is shared between the levels: at most 1% of
 the supply inside a bank and 2% in the top's grid, so that their sum stays
 within 3% per rail.
+
+Run top-9 had M8 and M9 pairs of 1.6 um every 21.6 um, one feed strap a
+pad and no VSS row below 34 um, and dropped 7.1% (VDD) and 10.3% (VSS) at
+sign-off, the worst in the table row. In a static drop trial on top-9's
+placement, with the cells' power spread by area (146 mW of top logic,
+28.4 mW a bank and 0.8 mW a table macro) rather than by sign-off's
+activity, the old grid and bumps read 12.2% and 17.3% and the present ones
+1.94% and 1.76%. The trial reads about 1.7 times sign-off's figure on the
+old grid, so the present grid is estimated at 1.1% and 1.0% until run
+top-10's sign-off measures it.
 
 Wire cuts
 ---------

@@ -13,7 +13,30 @@ read_spef $level_dir/6_final.spef
 set views $level_dir/views
 file mkdir $views
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
-puts "views: timing model $views/${level}_$corner.lib"
+
+# input transition limit
+# The model's input constraints are scalars taken at ideal transitions, but a hold cell at an input port
+# took 848 ps at the slew that a long net of the top gave it (flat timing on runs top-9 and bank-8). A limit
+# on every data input makes the top repair the slew of its nets into the bank.
+set input_transition 120
+set file [open $views/${level}_$corner.lib]
+set model [read $file]
+close $file
+set limited 0
+set lines {}
+set pin ""
+foreach line [split $model "\n"] {
+  lappend lines $line
+  if {[regexp {^(\s*)direction : input;} $line -> indent] && ![regexp {_clk$} $pin]} {
+    lappend lines "${indent}max_transition : $input_transition;"
+    incr limited
+  }
+  regexp {pin\("([^"]+)"\)} $line -> pin
+}
+set file [open $views/${level}_$corner.lib w]
+puts -nonewline $file [join $lines "\n"]
+close $file
+puts "views: timing model $views/${level}_$corner.lib, $limited inputs limited to $input_transition ps"
 # abstract, once, its M6 obstruction opened over the bands that the top routes in
 if {$corner ne "typical"} {
   exit
