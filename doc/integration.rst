@@ -28,7 +28,8 @@ Hand-off views
    * - abstract, with the top's M6 bands open
      - ``rqb_bank.lef``
      -
-   * - timing model, one session a corner, without driving cells
+   * - timing model, one session a corner, without driving cells, with a
+       120 ps transition limit on every data input
      - ``rqb_bank_slow.lib``, ``rqb_bank_typical.lib``,
        ``rqb_bank_fast.lib``
      -
@@ -42,7 +43,12 @@ Hand-off views
      - ``rqb_bank_func.sdc``, ``rqb_bank_shift.sdc``
      - ``rqb_top_func.sdc``, ``rqb_top_shift.sdc``
 
-The bank's port budgets are in the floorplan note. The top is fed at the
+The bank's port budgets are in the floorplan note. The timing model gives
+each input's setup and hold as a single value, found at an ideal transition,
+while the hold cells at the bank's inputs slow down steeply with the
+transition they receive. The model therefore limits every data input to
+120 ps, and a net of the parent that exceeds it must be repaired, or timed
+flat. The top is fed at the
 bump pattern given there, and its VDD and VSS pins are its M9 straps.
 
 Flat timing

@@ -228,6 +228,17 @@ level-run:
 	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(SCRIPT)
 endif
 
+# static drop trial of the top's grid and bumps on its placed database, for sizing them ahead of sign-off
+.PHONY: grid-trial
+grid-trial:
+	tclsh flow/scripts/bumps.tcl 401.76 200.88 > $(BUILD_DIR)/rqb_top/reports/bumps.txt
+	for rail in VDD VSS; do \
+	  TRIAL_NET=$$rail TRIAL_PDN=flow/scripts/pdn_rqb_top.tcl TRIAL_POINTS=$(BUILD_DIR)/rqb_top/reports/bumps.txt \
+	    $(FLOW_MAKE) FLOW_LEVEL=rqb_top level-run SCRIPT=flow/scripts/grid_trial.tcl \
+	    > $(BUILD_DIR)/rqb_top/logs/grid_trial_$$rail.log 2>&1 || { tail -5 $(BUILD_DIR)/rqb_top/logs/grid_trial_$$rail.log; exit 1; }; \
+	  grep -A 12 'IR report' $(BUILD_DIR)/rqb_top/logs/grid_trial_$$rail.log | grep -E 'Net|Worstcase IR|Percentage'; \
+	done
+
 # hand-off views of both levels: layout, abstract, timing models, netlist, parasitics and constraints
 .PHONY: handoff
 HANDOFF_DIR = $(BUILD_DIR)/handoff

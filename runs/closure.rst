@@ -502,3 +502,68 @@ drop::
 
     fail: ir VDD: bank 0.633 %, top 7.136 %, both 7.769 % (at most 3 %)
     fail: ir VSS: bank 0.638 %, top 10.257 %, both 10.895 % (at most 3 %)
+
+Run top-10: grid, bank inputs and input hold
+---------------------------------------------
+
+Four causes found in top-9's sign-off were fixed together for run top-10.
+
+The static drop came from the top's M8 and M9 mesh and from the bumps. The
+pairs were 1.6 um wide every 21.6 um, at 0.401 ohm a square, and the lowest
+VSS row of bumps stood at 34 to 46 um, so the south strip, with the table row,
+was fed over up to 40 um of thin strap. M8 and M9 now carry pairs of 2 um
+(the kit's widest, as pdngen reported with PDN-0107 for 4 um) at the M7
+pitch of 5.4 um, both rails have five rows of bumps, and each 16 um pad feeds
+the three straps of its rail that it covers (floorplan note). A static drop
+trial on top-9's placement, with power spread by area, read per rail as
+below. The last row is ``make grid-trial``; the others were the same script
+with the grid and bump points edited, the one-strap rows with bump columns two
+straps off the present ones.
+
+.. list-table:: Static drop trial on top-9's placement
+   :header-rows: 1
+
+   * - grid and bumps
+     - VDD
+     - VSS
+   * - top-9 (sign-off measured 7.1% and 10.3%)
+     - 12.2%
+     - 17.3%
+   * - top-9 grid, VSS rows from 10 um
+     -
+     - 4.9%
+   * - 2 um straps every 5.4 um, one strap a pad
+     - 1.96%
+     - 2.29%
+   * - the same, three straps a pad (top-10)
+     - 1.94%
+     - 1.76%
+
+The six V6 spacing markers at x 299.55 um were in the top's own stacks from
+the M2 rails to an M7 strap, where the rails end under the strap beside a
+table macro's halo: pdngen fitted two V6 cuts into the 0.126 um overlap at a
+pitch of 0.066 um, below the 0.078 um of the kit's via rule. The rail stacks
+now get that cut pitch. The same cut pitch on the table macros' stacks made
+pdngen drop every via on one strap (PDN-0195), so those are left as before.
+
+The flat-timing miss of -482.5 ps was a hold cell at the first bank's
+free-slot input (``u_bank0/hold1772``, HB4xp67), which took 847.7 ps behind a
+top net whose driver already had a 311 ps slew. The bank's timing model gives
+each input's setup and hold as one value, found at an ideal transition, so the
+top never saw it. The model now limits every data input to 120 ps, which the
+top's repair of slew then meets.
+
+Top-9's hold misses at sign-off were quadrant inputs into port registers
+clocked up to 43 ps after the mean arrival that the input budgets count from,
+about 55 ps worse than the tree stage had estimated. The flow now repairs the
+top's input hold against data 50 ps earlier than the budgets allow
+(``INPUT_HOLD_MARGIN``); sign-off and the hand-off constraints take none.
+
+The placement density is 0.52, as in top-9's side run. A global route trial on
+that side run's tree stage with M2 derated by 0.45 (against 0.15), to leave
+the router more of M2 near the bank pin fields, still overflowed after 25
+rounds of rerouting and 25 minutes, and was stopped.
+
+Equivalence at the top no longer fails on the banks' scan inputs. The
+configuration's ``[[inserted]]`` entry holds them low as instance pins, as
+the RTL ties them, and a run of equiv alone then passed all six items.
