@@ -62,8 +62,9 @@ export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 40
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
-# input hold is repaired against data this much earlier, in ps (constraints/rqb_top.sdc)
-export INPUT_HOLD_MARGIN = 50
+# Input hold is repaired against data this much earlier, in ps (constraints/rqb_top.sdc). At 50 the tree
+# stage's hold cells on the quadrant inputs took setup to -73 ps at SS, where they are three times slower.
+export INPUT_HOLD_MARGIN = 25
 
 # routing
 # With 0.25 on every layer, global routing still overflowed after 25 rounds of rerouting (run top-7);
