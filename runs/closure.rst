@@ -556,8 +556,20 @@ top's repair of slew then meets.
 Top-9's hold misses at sign-off were quadrant inputs into port registers
 clocked up to 43 ps after the mean arrival that the input budgets count from,
 about 55 ps worse than the tree stage had estimated. The flow now repairs the
-top's input hold against data 50 ps earlier than the budgets allow
-(``INPUT_HOLD_MARGIN``); sign-off and the hand-off constraints take none.
+top's input hold against data arriving earlier than the budgets allow
+(``INPUT_HOLD_MARGIN``); sign-off and the hand-off constraints take none. The
+first try of top-10, at 50 ps, was stopped after its tree stage: the hold cells
+(HB4xp67, 115 ps at SS against 39 ps at FF) took the quadrant inputs' setup to
+-73.4 ps at SS, and hold repair stalled at -73.8 ps with the margin counted.
+The reference register of the input budgets and the port registers share the
+tree only down to its second level, so the 5% derate on their own branches
+narrows the window further. The run was started again at 25 ps::
+
+    cts: setup (slow corner binds)
+    worst slack max -48.0
+    tns max -23159.2
+    cts: hold (fast corner binds)
+    worst slack min -73.5
 
 The placement density is 0.52, as in top-9's side run. A global route trial on
 that side run's tree stage with M2 derated by 0.45 (against 0.15), to leave
