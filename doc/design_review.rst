@@ -199,7 +199,7 @@ run of that test showed, and where nothing has run yet it says so.
      - The top's grid makes VDD and VSS pins on M9, and sign-off feeds the
        drop at a bump pattern of its own.
      - floorplan check (supply pins on M9); ``signoff run`` ir at the top
-     - the check fails on run top-6, which was built before the fix
+     - ir passes on top-10 (VDD 1.59%, VSS 1.74% against 2%)
    * - R15
      - On run top-6 the top side of some bank ports exceeds the 500 ps left
        to it: ``ready_count0[1]`` of ``u_bank0`` 595 ps (270 um to the
@@ -211,7 +211,8 @@ run of that test showed, and where nothing has run yet it says so.
        slot, 550 ps for the frees, and 500 ps for the rest.
      - bank sign-off against its port budgets; flat timing across both
        levels
-     - not run yet: needs both levels routed
+     - flat timing fails on top-10 and bank-8: the top's side of
+       ``free_slot[10]`` into ``u_bank0`` takes 661 ps, setup -134.1 ps
    * - R16
      - ``q1_credit_valid`` is gated by the synchronised core reset, whose
        second stage sits 290 um from the quadrant ports: +2.1 ps at run

@@ -579,3 +579,66 @@ rounds of rerouting and 25 minutes, and was stopped.
 Equivalence at the top no longer fails on the banks' scan inputs. The
 configuration's ``[[inserted]]`` entry holds them low as instance pins, as
 the RTL ties them, and a run of equiv alone then passed all six items.
+
+Run top-10 to sign-off
+----------------------
+
+Top-10 ran from synthesis on the fixes above, at twelve threads. After the
+tree stage setup was -48.1 ps and hold -48.5 ps with the 25 ps input margin
+counted. Global routing left no overflow, and its setup repair reached
+-2.8 ps (top-9: -90.0 ps). Hold read -69.0 ps there, margin counted, and is
+not repaired at the top after the tree. Detailed routing, stopped after
+eleven passes, took 95 minutes and left 706 violations (288 shorts, 219
+end-of-line keep-outs), 604 of them in the patch south of the first two
+banks::
+
+    pass      1       2       3      4      5      6      7      8      9     10     11
+    top-10 85,454  34,989  32,754  8,170  4,325  2,623  1,735  1,318  1,034    881    706
+
+The full ``signoff run`` (``--record``, twelve jobs, drc included) took 56
+minutes and ended in SIGNOFF FAIL:
+
+.. list-table:: Top ``signoff run`` on top-10
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, bench, coverage, mutants, gatesim, structure, equiv, crossings, placement, macros, grid, corners, parasitics, power, sdc, constrained, exceptions
+     - pass
+   * - rtl
+     - pass; its two pending rows of top-9 failed as rows with nothing under them, and are removed
+   * - ir
+     - pass, VDD 1.59% and VSS 1.74% against 2% (top-9: 7.1% and 10.3%); its pending row is removed
+   * - slack
+     - setup -108.3 ps at SS (1,087 endpoints, a quadrant port's queue field into the crossbar's write register); hold -48.0 ps at SS, -47.6 ps at FF (1,202 endpoints); the output setup row of top-9 is removed
+   * - clocks
+     - fail, new: one port register 56.7 ps from the mean (limit 50) and 15 clock pins at 120.1 ps of slew at TT (limit 60), at the lane bus registers
+   * - electrical
+     - 311 pins over the slew limit at SS, the worst on a net that the route left open
+   * - lvs
+     - 31 shorts (top-9: 120)
+   * - routing, drc
+     - the router's violations; drc fails M4 and M5 spacing and V5 spacing there, and the grid's V6 markers are gone
+   * - size, levels, goals
+     - open, as before
+
+The static drop came out 0.5 and 0.7 points above the grid trial's
+estimate, which had been scaled from top-9. ``make ir-shared`` passes with
+VDD 2.22% and VSS 2.38% against 3%. ``make flat-timing`` still fails::
+
+    flat func SS: setup WNS -134.1 ps TNS -38913.6 ps, hold WNS -63.6 ps TNS -6106.8 ps
+    flat func SS: u_bank0 setup -134.1 ps, u_reorder.deliver_slot[0][10]$_DFF_P_/QN to u_bank0/free_slot_q[10]$_DFF_P_/D
+    flat func FF: setup WNS 47.1 ps TNS 0.0 ps, hold WNS -51.9 ps TNS -30060.8 ps
+    flat shift SS: setup WNS 367.9 ps TNS 0.0 ps, hold WNS -30.4 ps TNS -60.4 ps
+    flat shift FF: setup WNS 690.2 ps TNS 0.0 ps, hold WNS -38.7 ps TNS -640.6 ps
+
+The input hold cell that took 847.7 ps in top-9 now takes 189.6 ps. The
+free-slot path still misses: the top's side takes 661 ps from the reorder
+table to the first bank's pin, against the 550 ps that the budgets give it,
+and the bank's two hold cells on that input take 302 ps more. The top's own
+run, through the bank's model, does not show this miss; why the model reads
+that input so much better has not been found.
+
+Not done: hold repair on the top's routed parasitics, the crowded patch at
+the banks' write-port pins (a change to the bank's pin fields would be needed),
+and the new clock misses, which have not been traced.

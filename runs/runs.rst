@@ -209,10 +209,21 @@ design, macros aside.
      - 1,869 (router); routing and LVS checks fail
      - 82,911
      - 16,124
+   * - top-10
+     - top
+     - 23a9dd7 (RTL), density 0.52, new top grid and bumps, bank model input limits, input hold margin, on the views of bank-8
+     - GDS, ``signoff run`` (detailed routing held to eleven passes)
+     - -108.3 (-2.8 at global route)
+     - see the setup item of ``signoff/pending`` (1,087 endpoints)
+     - -48.0 (SS), -47.6 (FF, 1,202 endpoints)
+     - 0
+     - 706 (router); routing, DRC and LVS checks fail
+     - 83,419
+     - 15,908
 
 Records: ``lane_paths.rst`` (top-2 to top-6 and the lane logic),
 ``floorplan_54.rst`` (bank-3 to bank-5 and top-6: the bank at its target
 utilisation and the top rearranged around it), ``closure.rst`` (bank-6 to
-bank-8 and top-7 to top-9: clock trees, routing, repair after routing and
+bank-8 and top-7 to top-10: clock trees, routing, repair after routing and
 sign-off), ``throughput.rst`` (the bench's
 throughput figure and its causes).

@@ -10,15 +10,15 @@ result through a reorder table to the quadrant that asked. The bank partition
 
 ![layout](doc/images/layout.png)
 
-The top as placed in run top-8 (top-9 has the same placement): the four banks in one row along the north
+The top as placed in run top-10: the four banks in one row along the north
 edge, the logic strip and the table row below them, and the lane column on
 the east. The picture is made by `make images`.
 
 ![top routed](doc/images/top_final.png)
 
-The top as finished in run top-9, with its signal routing; the banks show
-as their abstracts. The route stage stopped its detailed routing after eight
-passes with 1,869 violations left, most of them south of the first two banks.
+The top as finished in run top-10, with its signal routing; the banks show
+as their abstracts. The route stage stopped its detailed routing after eleven
+passes with 706 violations left, 604 of them south of the first two banks.
 
 ![bank layout](doc/images/bank_final.png)
 
@@ -51,14 +51,14 @@ protocol models (`doc/protocol_model.rst`) and the review table
 | bank DRC and LVS | clean | DRC 0 violations, LVS passes | `signoff run`, bank-8 |
 | bank static IR drop | at most 1% (the bank's share of 3%) | 0.64% (4.5 mV) at 28.4 mW | `signoff run`, bank-8 |
 | bank clock skew, slew | limits of the specification | port skew 61.6 ps (limit 50); 22 pins over the slew limit | `signoff run`, bank-8 |
-| top after its clock tree | setup and hold slack not negative | setup -55.3 ps, hold -23.8 ps (estimated parasitics), 83,085 cells, 4,898 hold buffers (top-8: 99,647 and 21,471) | top-9, a0828ea |
-| top after global routing | | setup -90.0 ps at a scan input timed at the functional period, -61.3 ps on functional paths; hold -65.8 ps; no overflow; 82,911 cells | top-9 |
-| top detailed routing | no violations | 1,869 violations after the eight passes that the route stage allows, 1,508 of them in one patch of M2 south of the first two banks | top-9, 559272b |
-| top setup and hold, routed and extracted | not negative | setup -162.8 ps at SS (1,589 endpoints); hold -47.9 ps at SS, -45.0 ps at FF (1,503 endpoints) | `signoff run`, top-9 |
-| top LVS, DRC | clean | 120 shorts; the router's violations fail the routing check | `signoff run`, top-9 |
-| top static IR drop | at most 2% | VDD 7.1%, VSS 10.3%, at a table macro, at 259.5 mW | `signoff run`, top-9 |
-| top clocks, SDC, constraints, exceptions | | pass | `signoff run`, top-9 |
-| flat timing, both levels | setup and hold not negative | func SS setup -482.5 ps (a top-to-bank input), hold -60.8 ps; func FF hold -51.6 ps | `make flat-timing`, top-9 and bank-8 |
+| top after its clock tree | setup and hold slack not negative | setup -48.1 ps, hold -48.5 ps with the flow's 25 ps input hold margin (estimated parasitics) | top-10 |
+| top after global routing | | setup -2.8 ps (top-9: -90.0 ps); hold -69.0 ps with the margin; no overflow | top-10 |
+| top detailed routing | no violations | 706 violations after the eleven passes that the route stage allows, 604 of them in one patch south of the first two banks (top-9: 1,869 after nine) | top-10 |
+| top setup and hold, routed and extracted | not negative | setup -108.3 ps at SS (1,087 endpoints); hold -48.0 ps at SS, -47.6 ps at FF (1,202 endpoints) | `signoff run`, top-10 |
+| top LVS, DRC | clean | 31 shorts; 4 DRC rules and the routing check fail where the router left violations | `signoff run`, top-10 |
+| top static IR drop | at most 2% | VDD 1.59%, VSS 1.74% (top-9: 7.1% and 10.3%) | `signoff run`, top-10 |
+| top equivalence with the synthesised netlist and with the RTL | proved | both pass | `signoff run`, top-10 |
+| flat timing, both levels | setup and hold not negative | func SS setup -134.1 ps (a top-to-bank input), hold -63.6 ps; func FF hold -51.9 ps (top-9: -482.5, -60.8, -51.6) | `make flat-timing`, top-10 and bank-8 |
 
 ## Status
 
@@ -86,35 +86,32 @@ Open, each listed in `signoff/pending` with its figure:
   exceed the slew limit (run bank-8). `runs/closure.rst` has the record.
 
 The top's tree is balanced by groups of sinks after the tree builder
-(`flow/scripts/balance.tcl`): 98% of its registers are clocked within 648
-to 677 ps, where the builder alone left 523 to 845 ps (runs top-8 and
-top-7). After the tree, the top's scan chains are stitched again leaf by
-leaf (`flow/scripts/scan_order.tcl`), which took the tree stage's hold
-buffers from 21,471 to 4,898 (runs top-8 and top-9). Run top-9 reached
-global routing without overflow, with setup at -61.3 ps on functional
-paths (quadrant valid inputs into clock-gate enables) and hold at -65.8 ps.
-Hold repair on global-route parasitics is left out at the top, since it
-stalled in both tries. The top's detailed routing converges slowly in one
-patch of M2 just south of the first two banks' pin fields, beside the
-crossbar's write selection (`runs/closure.rst`), so the route stage stops
-it after eight passes, and run top-9 went on to GDS and a full `signoff run`
-with 1,869 router violations left. That run passes lock, design, bench,
-coverage, mutants, gate simulation, placement, macros, grid, crossings,
-corners, parasitics, power, clocks, SDC, constraints and exceptions. It fails on the dirty route (routing, 120
-LVS shorts, slew on nets left open), on timing (setup -162.8 ps, hold
--47.9 ps), on IR drop at the table row (VDD 7.1%, VSS 10.3% against 2%),
-and on equivalence with the RTL (registers the check does not match), each
-listed in `signoff/pending` with its figure. The structure check failed on
-two constant slot-tag bits that the lanes carry by design; they are now
-listed under `[[allow]]`, and a run of that check alone passes. The
-equivalence check's only open points were the 20 bank scan inputs that
-scan rewires. They are now held low in its `[[inserted]]` entry, as the
-RTL ties them, and a run of that check alone passes.
-Flat timing across both levels fails too (setup -482.5 ps at SS on a path
-into the first bank). The scan shift on the final netlists passes through
-all five chains of both levels (8,560 flops a chain at the top). The shared
-IR check fails with the top's drop (VDD 7.8%, VSS 10.9% with the bank's,
-against 3%).
+(`flow/scripts/balance.tcl`), and its scan chains are then stitched again
+leaf by leaf (`flow/scripts/scan_order.tcl`), which took the tree stage's
+hold buffers from 21,471 to 4,898 (runs top-8 and top-9). Run top-10 went to
+GDS and a full `signoff run` with a placement density of 0.52, the top's M8
+and M9 straps widened to 2 um at a 5.4 um pitch, bumps in five rows a rail
+that feed every strap under a pad, a 120 ps transition limit on the bank
+model's inputs, and input hold repaired 25 ps early in the flow
+(`runs/closure.rst`). Global routing left no overflow at -2.8 ps of setup,
+and detailed routing, stopped after eleven passes, left 706 violations, 604
+of them in one patch just south of the first two banks' write-port pins.
+
+Its `signoff run` ends in SIGNOFF FAIL only because four pending rows of
+top-9 no longer failed (IR drop, equivalence with the RTL and one output's
+setup) and because clocks failed, which had passed on top-9: one port register
+56.7 ps from the mean (limit 50) and 15 clock pins at 120 ps of slew at TT.
+These rows are now updated. It passes lock, design, bench, coverage,
+mutants, gate simulation, structure, equivalence with both the synthesised
+netlist and the RTL, crossings, placement, macros, grid, IR drop (VDD 1.59%,
+VSS 1.74% against 2%), corners, parasitics, power, SDC, constraints and
+exceptions. It misses setup by 108.3 ps and hold by 48.0 ps at SS (hold
+-47.6 ps at FF), has 31 LVS shorts, 311 slew pins at SS (the worst on a net
+that the route left open), and fails routing and 4 DRC rules where the router
+left its violations, each listed in `signoff/pending` with its figure.
+`make ir-shared` passes (VDD 2.22%, VSS 2.38% against 3%), and flat timing
+across both levels still fails (setup -134.1 ps at SS on the reorder table's
+free slot into the first bank, hold -63.6 ps).
 
 RTL freeze is declared: the RTL is frozen as of commit 1bfb365, and a later
 change needs a reason from a report, a review finding or a failing test.
@@ -145,6 +142,7 @@ simulation, and `signoff run --early` at both levels. Other targets:
 | `make signoff` | the above, `signoff run` at each level, and every own check below; it has not yet run to its end as one target |
 | `make flat-timing` | timing of the top with every bank copy flat, from both levels' sign-off runs |
 | `make ir-shared` | the bank's and the top's static drop added per rail, against 3% |
+| `make grid-trial` | a static drop trial of the top's grid and bumps on its placed database, power spread by area, for sizing ahead of sign-off |
 | `make model` | the two Murphi models (outside CI, about 6 minutes) |
 | `make check-floorplan` | the floorplan, scan and SLVT check of both placed levels |
 | `make reset-x` | the four-state reset simulation of the top in Icarus |
