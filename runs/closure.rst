@@ -639,6 +639,9 @@ and the bank's two hold cells on that input take 302 ps more. The top's own
 run, through the bank's model, does not show this miss; why the model reads
 that input so much better has not been found.
 
+``make scan-shift`` on top-10's and bank-8's final netlists passed every
+chain (the top's five with 8,560, 8,560, 8,561, 8,560 and 350 flops).
+
 Not done: hold repair on the top's routed parasitics, the crowded patch at
 the banks' write-port pins (a change to the bank's pin fields would be needed),
 and the new clock misses, which have not been traced.

@@ -111,7 +111,8 @@ that the route left open), and fails routing and 4 DRC rules where the router
 left its violations, each listed in `signoff/pending` with its figure.
 `make ir-shared` passes (VDD 2.22%, VSS 2.38% against 3%), and flat timing
 across both levels still fails (setup -134.1 ps at SS on the reorder table's
-free slot into the first bank, hold -63.6 ps).
+free slot into the first bank, hold -63.6 ps). The scan shift on the final
+netlists passes through all five chains of both levels.
 
 RTL freeze is declared: the RTL is frozen as of commit 1bfb365, and a later
 change needs a reason from a report, a review finding or a failing test.
