@@ -8,7 +8,7 @@ BUILD_DIR ?= build
 export BUILD_DIR
 
 .PHONY: bank-synth bank-floorplan bank-global-place bank-place bank-cts bank-route bank-eco bank-final bank-views
-.PHONY: top-synth top-floorplan top-global-place top-place top-cts top-route top-final ci-flow check-floorplan
+.PHONY: top-synth top-floorplan top-global-place top-place top-cts top-route top-eco top-final ci-flow check-floorplan
 
 bank-synth:
 	@$(FLOW_MAKE) FLOW_LEVEL=rqb_bank level-synth
@@ -55,8 +55,11 @@ top-cts: top-place
 top-route: top-cts
 	@$(FLOW_MAKE) FLOW_LEVEL=rqb_top level-route
 
+top-eco: top-route
+	@$(FLOW_MAKE) FLOW_LEVEL=rqb_top level-eco
+
 # the top's layout takes in the routed bank's
-top-final: top-route bank-final
+top-final: top-eco bank-final
 	@$(FLOW_MAKE) FLOW_LEVEL=rqb_top level-finish
 
 # the bank through global placement, held to its constraints, supplies and macro placement
@@ -70,8 +73,8 @@ check-floorplan:
 # levels whose clock tree is balanced by groups of sinks after the tree builder, and whose scan chains are then
 # stitched again leaf by leaf (flow/scripts/balance.tcl, flow/scripts/scan_order.tcl)
 CTS_BALANCE_LEVELS = rqb_top
-# levels repaired on extracted parasitics after routing (flow/scripts/eco.tcl)
-ECO_LEVELS = rqb_bank
+# levels repaired on extracted parasitics after routing (flow/scripts/eco.tcl, and eco_top.tcl at the top)
+ECO_LEVELS = rqb_bank rqb_top
 # levels without hold repair on global-route parasitics
 ROUTE_HOLD_SKIP_LEVELS = rqb_top
 
@@ -87,7 +90,10 @@ export FLOW_LEVEL
 # still goes on to finishing and sign-off, where they are counted.
 ifeq ($(FLOW_LEVEL),rqb_top)
 DETAILED_ROUTE_END_ITERATION = 10
+# The repair stage routes every net again from its own global route, with more passes.
+ECO_ROUTE_END_ITERATION = 16
 endif
+export ECO_ROUTE_END_ITERATION
 
 .PHONY: level-synth level-floorplan level-global-place level-place level-cts level-route level-eco level-finish level-views
 .PHONY: level-ci level-check level-run
@@ -194,9 +200,13 @@ STREAM = mkdir -p $(LEVEL_DIR)/objects && \
 # Repair on extracted parasitics, for the levels that take it; the others finish from the routed database.
 ECO_ODB = $(if $(filter $(FLOW_LEVEL),$(ECO_LEVELS)),$(LEVEL_DIR)/5_2_eco.odb,$(LEVEL_DIR)/5_route.odb)
 export FLOW_FINISH_ODB = $(ECO_ODB)
+ECO_SCRIPT = $(if $(filter $(FLOW_LEVEL),rqb_top),eco_top.tcl,eco.tcl)
+ECO_SETTINGS = $(if $(filter $(FLOW_LEVEL),rqb_top),$(LEVEL_DIR)/eco.settings)
 level-eco:
-	$(call stage,eco,$(LEVEL_DIR)/5_route.odb $(LEVEL_FILES) flow/scripts/eco.tcl,$(LEVEL_DIR)/5_2_eco.odb,\
-	  $(call run_openroad,eco.tcl))
+	@mkdir -p $(LEVEL_DIR)
+	@$(if $(ECO_SETTINGS),printf '%s\n' 'ECO_ROUTE_END_ITERATION = $(ECO_ROUTE_END_ITERATION)' > $(ECO_SETTINGS))
+	$(call stage,eco,$(LEVEL_DIR)/5_route.odb $(LEVEL_FILES) flow/scripts/$(ECO_SCRIPT) $(ECO_SETTINGS),\
+	  $(LEVEL_DIR)/5_2_eco.odb,$(call run_openroad,$(ECO_SCRIPT)))
 
 level-finish:
 	$(call stage,finish,$(ECO_ODB) $(LEVEL_FILES) flow/scripts/finish.tcl flow/scripts/stage_report.tcl \
