@@ -220,10 +220,21 @@ design, macros aside.
      - 706 (router); routing, DRC and LVS checks fail
      - 83,419
      - 15,908
+   * - top-10-eco
+     - top
+     - 23a9dd7 (RTL), top-10's routed database through the new repair stage (``flow/scripts/eco_top.tcl``)
+     - GDS, ``signoff run`` (the stage's route held to 17 passes)
+     - -1,622.8 (-10.0 in the stage before its new route)
+     - see the setup item of ``signoff/pending`` (3,380 endpoints)
+     - -84.3 (SS), -146.5 (FF, 7,825 endpoints)
+     - 0
+     - 65 (router), all against the grid; DRC passes, 2 LVS shorts
+     - 85,858
+     - 16,155
 
 Records: ``lane_paths.rst`` (top-2 to top-6 and the lane logic),
 ``floorplan_54.rst`` (bank-3 to bank-5 and top-6: the bank at its target
 utilisation and the top rearranged around it), ``closure.rst`` (bank-6 to
-bank-8 and top-7 to top-10: clock trees, routing, repair after routing and
+bank-8 and top-7 to top-10-eco: clock trees, routing, repair after routing and
 sign-off), ``throughput.rst`` (the bench's
 throughput figure and its causes).

@@ -16,9 +16,9 @@ the east. The picture is made by `make images`.
 
 ![top routed](doc/images/top_final.png)
 
-The top as finished in run top-10, with its signal routing; the banks show
-as their abstracts. The route stage stopped its detailed routing after eleven
-passes with 706 violations left, 604 of them south of the first two banks.
+The top as finished in run top-10-eco, with its signal routing; the banks
+show as their abstracts. The repair stage after routing routed every signal
+net again in 17 passes and left 65 violations, all against the power grid.
 
 ![bank layout](doc/images/bank_final.png)
 
@@ -53,9 +53,9 @@ protocol models (`doc/protocol_model.rst`) and the review table
 | bank clock skew, slew | limits of the specification | port skew 61.6 ps (limit 50); 22 pins over the slew limit | `signoff run`, bank-8 |
 | top after its clock tree | setup and hold slack not negative | setup -48.1 ps, hold -48.5 ps with the flow's 25 ps input hold margin (estimated parasitics) | top-10 |
 | top after global routing | | setup -2.8 ps (top-9: -90.0 ps); hold -69.0 ps with the margin; no overflow | top-10 |
-| top detailed routing | no violations | 706 violations after the eleven passes that the route stage allows, 604 of them in one patch south of the first two banks (top-9: 1,869 after nine) | top-10 |
-| top setup and hold, routed and extracted | not negative | setup -108.3 ps at SS (1,087 endpoints); hold -48.0 ps at SS, -47.6 ps at FF (1,202 endpoints) | `signoff run`, top-10 |
-| top LVS, DRC | clean | 31 shorts; 4 DRC rules and the routing check fail where the router left violations | `signoff run`, top-10 |
+| top detailed routing | no violations | 706 violations after the eleven passes of the route stage, 604 of them in one patch south of the first two banks (top-10); 65 after the repair stage's new route of 17 passes, all against VDD or VSS (top-10-eco) | top-10, top-10-eco |
+| top setup and hold, routed and extracted | not negative | top-10: setup -108.3 ps at SS (1,087 endpoints), hold -48.0 ps at SS, -47.6 ps at FF; top-10-eco: setup -1,622.8 ps at SS (3,380 endpoints), hold -146.5 ps at FF (7,825 endpoints) | `signoff run`, top-10 and top-10-eco |
+| top LVS, DRC | clean | top-10: 31 shorts, 4 DRC rules fail; top-10-eco: 2 shorts, DRC passes | `signoff run`, top-10 and top-10-eco |
 | top static IR drop | at most 2% | VDD 1.59%, VSS 1.74% (top-9: 7.1% and 10.3%) | `signoff run`, top-10 |
 | top equivalence with the synthesised netlist and with the RTL | proved | both pass | `signoff run`, top-10 |
 | flat timing, both levels | setup and hold not negative | func SS setup -134.1 ps (a top-to-bank input), hold -63.6 ps; func FF hold -51.9 ps (top-9: -482.5, -60.8, -51.6) | `make flat-timing`, top-10 and bank-8 |
@@ -97,22 +97,34 @@ model's inputs, and input hold repaired 25 ps early in the flow
 and detailed routing, stopped after eleven passes, left 706 violations, 604
 of them in one patch just south of the first two banks' write-port pins.
 
-Its `signoff run` ends in SIGNOFF FAIL only because four pending rows of
-top-9 no longer failed (IR drop, equivalence with the RTL and one output's
-setup) and because clocks failed, which had passed on top-9: one port register
-56.7 ps from the mean (limit 50) and 15 clock pins at 120 ps of slew at TT.
-These rows are now updated. It passes lock, design, bench, coverage,
-mutants, gate simulation, structure, equivalence with both the synthesised
-netlist and the RTL, crossings, placement, macros, grid, IR drop (VDD 1.59%,
-VSS 1.74% against 2%), corners, parasitics, power, SDC, constraints and
-exceptions. It misses setup by 108.3 ps and hold by 48.0 ps at SS (hold
--47.6 ps at FF), has 31 LVS shorts, 311 slew pins at SS (the worst on a net
-that the route left open), and fails routing and 4 DRC rules where the router
-left its violations, each listed in `signoff/pending` with its figure.
+Top-10's `signoff run` passed lock, design, bench, coverage, mutants, gate
+simulation, structure, equivalence with both the synthesised netlist and
+the RTL, crossings, placement, macros, grid, IR drop (VDD 1.59%, VSS 1.74%
+against 2%), corners, parasitics, power, SDC, constraints and exceptions. It
+missed setup by 108.3 ps and hold by 48.0 ps at SS, had 31 LVS shorts, and
+failed routing and 4 DRC rules where the router left its violations.
 `make ir-shared` passes (VDD 2.22%, VSS 2.38% against 3%), and flat timing
 across both levels still fails (setup -134.1 ps at SS on the reorder table's
-free slot into the first bank, hold -63.6 ps). The scan shift on the final
-netlists passes through all five chains of both levels.
+free slot into the first bank, hold -63.6 ps). The scan shift on top-10's
+final netlists passes through all five chains of both levels.
+
+The top now has a repair stage after routing (`flow/scripts/eco_top.tcl`,
+`make top-eco`), run as top-10-eco on top-10's routed database. It buffers
+the long clock leaf wires and the test mode port, repairs slew, setup and
+hold on extracted parasitics (setup -10.0 ps and hold -25.6 ps with its
+margin, in its own timing), and routes every net again, holding back half
+of M2 and M3 in the tiles where top-10's router had left its violations.
+That route left 65 violations, all against the grid, and in sign-off DRC
+passes and LVS has 2 shorts. But the new global route took bank pin nets
+and the clock nets round the held tiles: setup fell to -1,622.8 ps and hold
+to -146.5 ps, and the port registers' clock arrivals spread to 108.1 ps from
+the mean. Its `signoff run` ends in SIGNOFF FAIL with 20 checks passing.
+drc reads FAIL only because its pending row no longer has anything under it,
+and the row is now removed; slack and electrical read FAIL because of three
+new misses (one output's setup, 40 outputs' hold at FF and one flop output's
+capacitance), now listed. Flat timing, the shared drop and the scan shift
+were not run again on this database. `runs/closure.rst` has the record and
+what the next try of the stage should change.
 
 RTL freeze is declared: the RTL is frozen as of commit 1bfb365, and a later
 change needs a reason from a report, a review finding or a failing test.
@@ -139,7 +151,7 @@ simulation, and `signoff run --early` at both levels. Other targets:
 
 | target | what it does |
 |---|---|
-| `make` | both levels to GDS and the hand-off views (`make handoff`, in `build/handoff`) |
+| `make` | both levels to GDS, each through its repair stage after routing, and the hand-off views (`make handoff`, in `build/handoff`) |
 | `make signoff` | the above, `signoff run` at each level, and every own check below; it has not yet run to its end as one target |
 | `make flat-timing` | timing of the top with every bank copy flat, from both levels' sign-off runs |
 | `make ir-shared` | the bank's and the top's static drop added per rail, against 3% |
