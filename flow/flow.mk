@@ -8,7 +8,7 @@ BUILD_DIR ?= build
 export BUILD_DIR
 
 .PHONY: bank-synth bank-floorplan bank-global-place bank-place bank-cts bank-route bank-eco bank-final bank-views
-.PHONY: top-synth top-floorplan top-global-place top-place top-cts top-route top-eco top-final ci-flow check-floorplan
+.PHONY: top-synth top-floorplan top-global-place top-place top-cts top-route top-eco top-vt top-final ci-flow check-floorplan
 
 bank-synth:
 	@$(FLOW_MAKE) FLOW_LEVEL=rqb_bank level-synth
@@ -59,7 +59,11 @@ top-eco: top-route
 	@$(FLOW_MAKE) FLOW_LEVEL=rqb_top level-eco
 
 # the top's layout takes in the routed bank's
-top-final: top-eco bank-final
+# threshold-voltage swaps on the rerouted top's extracted parasitics (flow/scripts/eco_vt.tcl)
+top-vt: top-eco
+	@$(FLOW_MAKE) FLOW_LEVEL=rqb_top level-vt
+
+top-final: top-vt bank-final
 	@$(FLOW_MAKE) FLOW_LEVEL=rqb_top level-finish
 
 # the bank through global placement, held to its constraints, supplies and macro placement
@@ -95,7 +99,7 @@ ECO_ROUTE_END_ITERATION = 16
 endif
 export ECO_ROUTE_END_ITERATION
 
-.PHONY: level-synth level-floorplan level-global-place level-place level-cts level-route level-eco level-finish level-views
+.PHONY: level-synth level-floorplan level-global-place level-place level-cts level-route level-eco level-vt level-finish level-views
 .PHONY: level-ci level-check level-run
 
 LEVEL_DIR = $(BUILD_DIR)/$(FLOW_LEVEL)
@@ -198,7 +202,9 @@ STREAM = mkdir -p $(LEVEL_DIR)/objects && \
   -rd tech_file=$(LEVEL_DIR)/objects/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py
 
 # Repair on extracted parasitics, for the levels that take it; the others finish from the routed database.
-ECO_ODB = $(if $(filter $(FLOW_LEVEL),$(ECO_LEVELS)),$(LEVEL_DIR)/5_2_eco.odb,$(LEVEL_DIR)/5_route.odb)
+# The top then takes threshold-voltage swaps on the new route's parasitics, which leave its wires in place.
+ECO_ODB = $(if $(filter $(FLOW_LEVEL),rqb_top),$(LEVEL_DIR)/5_3_vt.odb,\
+  $(if $(filter $(FLOW_LEVEL),$(ECO_LEVELS)),$(LEVEL_DIR)/5_2_eco.odb,$(LEVEL_DIR)/5_route.odb))
 export FLOW_FINISH_ODB = $(ECO_ODB)
 ECO_SCRIPT = $(if $(filter $(FLOW_LEVEL),rqb_top),eco_top.tcl,eco.tcl)
 ECO_SETTINGS = $(if $(filter $(FLOW_LEVEL),rqb_top),$(LEVEL_DIR)/eco.settings)
@@ -207,6 +213,10 @@ level-eco:
 	@$(if $(ECO_SETTINGS),printf '%s\n' 'ECO_ROUTE_END_ITERATION = $(ECO_ROUTE_END_ITERATION)' > $(ECO_SETTINGS))
 	$(call stage,eco,$(LEVEL_DIR)/5_route.odb $(LEVEL_FILES) flow/scripts/$(ECO_SCRIPT) $(ECO_SETTINGS),\
 	  $(LEVEL_DIR)/5_2_eco.odb,$(call run_openroad,$(ECO_SCRIPT)))
+
+level-vt:
+	$(call stage,vt,$(LEVEL_DIR)/5_2_eco.odb $(LEVEL_DIR)/5_2_eco.spef $(LEVEL_FILES) flow/scripts/eco_vt.tcl,\
+	  $(LEVEL_DIR)/5_3_vt.odb,$(call run_openroad,eco_vt.tcl))
 
 level-finish:
 	$(call stage,finish,$(ECO_ODB) $(LEVEL_FILES) flow/scripts/finish.tcl flow/scripts/stage_report.tcl \

@@ -1,5 +1,5 @@
-# Repair of the routed top on extracted parasitics: clock pins at the end of long leaf wires, slew, setup and
-# hold, then a new route of every signal net.
+# Repair of the routed top on extracted parasitics: clock pins at the end of long leaf wires, ties, the test
+# mode net, slew, setup and hold, then a new global route of the changed nets and a new detailed route.
 #
 # The top's route stage repairs on global-route parasitics and leaves hold alone (flow/scripts/route.tcl).
 # Extracted after detailed routing, run top-10 missed setup by 108 ps and hold by 48 ps at the slow and fast
@@ -16,6 +16,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# The global router keeps its routes from here on and marks every net that the repair below changes.
+global_route -start_incremental
 
 # cells as routed
 set masters [dict create]
@@ -31,6 +33,14 @@ if {$port ne "NULL"} {
   set box [$port getBBox]
   insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [get_nets [[$port getNet] getName]] \
     -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] -buffer_name scan_mode_buffer
+}
+
+# The top has one tie-high cell for 1,031 loads and one tie-low cell for 641, mostly unused data inputs of the
+# table macros: in run top-10-eco the tie-low net read 58.9 ns of slew at its far loads. Each load gets a
+# tie cell of its own beside it.
+foreach {cell port} {TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L} {
+  set lib_cell [lindex [get_lib_cells $cell] 0]
+  repair_tie_fanout -separation 0.5 [get_name [get_property $lib_cell library]]/$cell/$port
 }
 
 # extracted parasitics at each corner
@@ -112,7 +122,11 @@ puts "eco: [dict size $far_pins] clock nets with pins over $clock_slew_limit ps,
 set eco_setup_margin [expr {$::env(SETUP_SLACK_MARGIN) + 20}]
 set eco_hold_margin $::env(HOLD_SLACK_MARGIN)
 set eco_slew_margin [expr {$::env(SLEW_MARGIN) + 10}]
+# The repair leaves a net under case analysis alone, so the test mode net is freed for it: with only its port
+# buffer, it still read 7.7 ns of slew at the clock gates in run top-10-eco.
+unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin $eco_slew_margin -cap_margin $::env(CAP_MARGIN)
+set_case_analysis [expr {$::sdc_mode eq "func" ? 0 : 1}] [get_ports scan_mode]
 report_check_types -max_slew -max_capacitance -violators -digits 1
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
@@ -163,9 +177,27 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# reroute every signal net, as in the bank's repair stage
-# Where the earlier route left its violations, the global route keeps more of M2 and M3 free for the
-# cells' pins: each 10 um tile with five or more of them gets half of those layers' tracks held back.
+# new global route of the changed nets only, then a new detailed route of every signal net
+# Run top-10-eco routed every net from a new global route, which needed 37 extra rounds against top-10's 6
+# and took bank pin nets and clock nets far round: bank_ready_count1[2] had 125.4 fF of wire against
+# 16.0 fF, and setup fell from -10.0 ps to -1,622.8 ps. The second try, with only M2 held back in the tiles
+# of top-10's violations, read -145.9 ps on its new global route with as much wire (1,541,303 um). Here the
+# global router keeps top-10's routes (incremental mode, started above) and routes only the nets that the
+# repair changed. The detailed router then routes every signal net from those guides, since on a routed
+# database it stopped on pins without access points when only some nets had lost their wires.
+global_route -end_incremental -congestion_report_file [file normalize $level_dir/reports/eco_congestion.rpt]
+# timing on the global route, to judge the route before the detailed router's passes
+estimate_parasitics -global_routing
+puts "eco: global route"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+foreach name {bank_ready_count1[2] bank_ready_count0[3] bank_rd_ray[335]} {
+  set net [get_nets -quiet $name]
+  if {[llength $net]} {
+    report_net -digits 1 [get_full_name $net]
+  }
+}
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
@@ -173,26 +205,6 @@ foreach net [$block getNets] {
   incr destroyed
 }
 puts "eco: wires of $destroyed nets removed"
-set tiles [dict create]
-set report [open $level_dir/reports/route_drc.rpt]
-foreach {all x y} [regexp -all -inline {bbox = \(\s*([0-9.]+),\s*([0-9.]+)\s*\)} [read $report]] {
-  dict incr tiles [expr {int($x / 10)}],[expr {int($y / 10)}]
-}
-close $report
-set held 0
-dict for {tile count} $tiles {
-  if {$count < 5} continue
-  lassign [split $tile ,] tx ty
-  set box [list [expr {$tx * 10}] [expr {$ty * 10}] [expr {$tx * 10 + 10}] [expr {$ty * 10 + 10}]]
-  foreach layer {M2 M3} {
-    set_global_routing_region_adjustment $box -layer $layer -adjustment 0.5
-  }
-  incr held
-}
-puts "eco: $held tiles of 10 um with M2 and M3 held back"
-pin_access
-global_route -congestion_iterations 50 -verbose \
-  -congestion_report_file [file normalize $level_dir/reports/eco_congestion.rpt]
 
 file delete -force $level_dir/reports/eco_drc.rpt
 detailed_route -output_drc [file normalize $level_dir/reports/eco_drc.rpt] -drc_report_iter_step 5 \

@@ -1,0 +1,185 @@
+# Setup and hold repair of the rerouted top by threshold-voltage swaps only, on the parasitics extracted from
+# its new route (flow/scripts/eco_top.tcl writes both).
+#
+# The repair stage before it repairs on the parasitics of the earlier route, and its new route then changes
+# them. A cell of ASAP7 and its other threshold-voltage versions have the same size and pins in their
+# abstracts, which differ only in the implant layers, so swapping between them leaves every routed wire in
+# place. No cell is added, moved, resized or rewired here, and the stage stops with an error if anything
+# but a swap changed.
+#
+# The resizer's own swap move could not be used: it took hold buffers for versions of BUFx4, and updating
+# its parasitics sent the swapped cells' nets to the global router, which removed their wires. The swaps
+# are therefore made here, path by path, each only where the other check keeps its room:
+# - setup: a cell on a failing setup path goes one step faster (RVT to LVT, LVT to SLVT) when its output
+#   has at least VT_HOLD_ROOM of hold slack, so that the faster cell cannot make a hold miss;
+# - hold: a cell on a failing hold path goes one step slower when its output has at least VT_SETUP_ROOM of
+#   setup slack.
+# Clock tree cells, clock gates, hold buffers and the macros are left alone, and SLVT stays under
+# VT_SLVT_SHARE of the cells.
+source flow/scripts/load.tcl
+set ::clock_tree_built 1
+# as in the repair stage: on extracted parasitics the input hold margin is left out
+set ::env(INPUT_HOLD_MARGIN) 0
+load_database $level_dir/5_2_eco.odb
+set block [ord::get_db_block]
+foreach corner $corners {
+  read_spef -corner $corner $level_dir/5_2_eco.spef
+}
+set hold_room 15.0
+set setup_room 40.0
+set slvt_share 20.0
+set passes 8
+set paths_per_pass 3000
+
+# A swap changes the cell's pins, which the global router is told of. Its net data is only loaded in its
+# incremental mode, and without it the first swap crashed the program. The incremental route is never
+# ended: ending it would route the swapped cells' nets again and remove their wires.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -start_incremental
+
+proc vt_cells {} {
+  global block
+  set cells 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+  }
+  return [list $cells $slvt]
+}
+proc vt_report {title} {
+  puts "vt: $title"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  lassign [vt_cells] cells slvt
+  puts [format "vt: SLVT on %d of %d cells (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / max(1, $cells)}]]
+}
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+# the routed wires, to be found unchanged after the swaps
+proc vt_wires {} {
+  global block
+  set wires [dict create]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { dict set wires [$net getName] "[$wire length] [$wire count]" }
+  }
+  return $wires
+}
+set wires [vt_wires]
+vt_report "rerouted, before the swaps"
+
+# cells that may be swapped: standard cells of a known threshold voltage, not on a clock net, not a clock
+# gate or a hold buffer
+set db [ord::get_db]
+proc vt_step {inst faster} {
+  global db
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $name all base vt]} { return "" }
+  set order {R L SL}
+  set index [expr {[lsearch $order $vt] + ($faster ? 1 : -1)}]
+  if {$index < 0 || $index > 2} { return "" }
+  set master [$db findMaster ${base}_ASAP7_75t_[lindex $order $index]]
+  if {$master eq "NULL"} { return "" }
+  return $master
+}
+proc vt_swappable {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} { return 0 }
+  set name [$master getName]
+  if {[string match HB* $name] || [string match ICG* $name]} { return 0 }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 0 }
+  }
+  return 1
+}
+
+lassign [vt_cells] cell_count slvt_count
+set swaps 0
+foreach {check faster room_property room} [list setup 1 slack_min $hold_room hold 0 slack_max $setup_room] {
+  set path_delay [expr {$check eq "setup" ? "max" : "min"}]
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set ends [find_timing_paths -path_delay $path_delay -group_path_count $paths_per_pass -endpoint_path_count 1 \
+      -slack_max 0 -sort_by_slack]
+    if {![llength $ends]} break
+    # The slacks are read before any swap of the pass, so that the timer is brought up to date once a pass.
+    # The pins of every path are taken first: reading a pin's slack frees the timer's path objects.
+    set path_pins {}
+    foreach end $ends {
+      lappend path_pins [[$end path] pins]
+    }
+    set done [dict create]
+    set todo {}
+    foreach pins $path_pins {
+      foreach pin $pins {
+        # driver pins of cells only: a port's pin has no instance part in its name
+        if {[string first / [get_full_name $pin]] < 0 || [get_property $pin direction] ne "output"} continue
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        if {[dict exists $done [$inst getName]]} continue
+        dict set done [$inst getName] 1
+        if {![vt_swappable $inst]} continue
+        set slack [get_property $pin $room_property]
+        if {$slack eq "" || $slack < $room} continue
+        set master [vt_step $inst $faster]
+        if {$master eq ""} continue
+        set to_slvt [string match *_SL [$master getName]]
+        if {$to_slvt && 100.0 * ($slvt_count + 1) / $cell_count > $slvt_share} continue
+        set from_slvt [string match *_SL [[$inst getMaster] getName]]
+        incr slvt_count [expr {$to_slvt - $from_slvt}]
+        lappend todo $inst $master
+      }
+    }
+    foreach {inst master} $todo {
+      $inst swapMaster $master
+    }
+    set pass_swaps [expr {[llength $todo] / 2}]
+    incr swaps $pass_swaps
+    puts "vt: $check pass $pass: [llength $ends] failing endpoints, $pass_swaps cells swapped"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    if {!$pass_swaps} break
+  }
+}
+
+# every change must be a swap between versions of one cell
+proc vt_base {name} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $name {} base
+  return $base
+}
+set swapped 0
+set others {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $masters $name]} {
+    lappend others "new cell $name ($master)"
+    continue
+  }
+  set was [dict get $masters $name]
+  if {$was eq $master} continue
+  if {[vt_base $was] eq [vt_base $master]} {
+    incr swapped
+  } else {
+    lappend others "$name resized from $was to $master"
+  }
+}
+if {[dict size $masters] != [llength [$block getInsts]]} {
+  lappend others "cell count went from [dict size $masters] to [llength [$block getInsts]]"
+}
+if {[vt_wires] ne $wires} {
+  lappend others "routed wires changed"
+}
+if {[llength $others]} {
+  error "vt: the repair changed more than threshold voltages: [lrange $others 0 9]"
+}
+puts "vt: $swapped cells swapped to another threshold voltage ($swaps swaps)"
+vt_report "after the swaps"
+write_db $level_dir/5_3_vt.odb
