@@ -59,8 +59,8 @@ top-eco: top-route
 	@$(FLOW_MAKE) FLOW_LEVEL=rqb_top level-eco
 
 # the top's layout takes in the routed bank's
-# threshold-voltage swaps on the rerouted top's extracted parasitics (flow/scripts/eco_vt.tcl)
-top-vt: top-eco
+# threshold-voltage swaps on the routed top's extracted parasitics (flow/scripts/eco_vt.tcl)
+top-vt: top-route
 	@$(FLOW_MAKE) FLOW_LEVEL=rqb_top level-vt
 
 top-final: top-vt bank-final
@@ -77,8 +77,10 @@ check-floorplan:
 # levels whose clock tree is balanced by groups of sinks after the tree builder, and whose scan chains are then
 # stitched again leaf by leaf (flow/scripts/balance.tcl, flow/scripts/scan_order.tcl)
 CTS_BALANCE_LEVELS = rqb_top
-# levels repaired on extracted parasitics after routing (flow/scripts/eco.tcl, and eco_top.tcl at the top)
-ECO_LEVELS = rqb_bank rqb_top
+# levels repaired on extracted parasitics after routing (flow/scripts/eco.tcl). The top takes only
+# threshold-voltage swaps (flow/scripts/eco_vt.tcl); its repair stage with a new route
+# (flow/scripts/eco_top.tcl, make top-eco) is kept for its records but is not on the way to the top's GDS.
+ECO_LEVELS = rqb_bank
 # levels without hold repair on global-route parasitics
 ROUTE_HOLD_SKIP_LEVELS = rqb_top
 
@@ -202,7 +204,7 @@ STREAM = mkdir -p $(LEVEL_DIR)/objects && \
   -rd tech_file=$(LEVEL_DIR)/objects/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py
 
 # Repair on extracted parasitics, for the levels that take it; the others finish from the routed database.
-# The top then takes threshold-voltage swaps on the new route's parasitics, which leave its wires in place.
+# The top takes threshold-voltage swaps on its route's parasitics, which leave its wires in place.
 ECO_ODB = $(if $(filter $(FLOW_LEVEL),rqb_top),$(LEVEL_DIR)/5_3_vt.odb,\
   $(if $(filter $(FLOW_LEVEL),$(ECO_LEVELS)),$(LEVEL_DIR)/5_2_eco.odb,$(LEVEL_DIR)/5_route.odb))
 export FLOW_FINISH_ODB = $(ECO_ODB)
@@ -215,8 +217,8 @@ level-eco:
 	  $(LEVEL_DIR)/5_2_eco.odb,$(call run_openroad,$(ECO_SCRIPT)))
 
 level-vt:
-	$(call stage,vt,$(LEVEL_DIR)/5_2_eco.odb $(LEVEL_DIR)/5_2_eco.spef $(LEVEL_FILES) flow/scripts/eco_vt.tcl,\
-	  $(LEVEL_DIR)/5_3_vt.odb,$(call run_openroad,eco_vt.tcl))
+	$(call stage,vt,$(LEVEL_DIR)/5_route.odb $(LEVEL_FILES) flow/scripts/eco_vt.tcl,\
+	  $(LEVEL_DIR)/5_3_vt.odb,VT_STEP=extract $(call run_openroad,eco_vt.tcl) && $(call run_openroad,eco_vt.tcl))
 
 level-finish:
 	$(call stage,finish,$(ECO_ODB) $(LEVEL_FILES) flow/scripts/finish.tcl flow/scripts/stage_report.tcl \

@@ -762,3 +762,121 @@ none at the bank pin rows, split the tie-low net of 641 loads into ties near
 their loads, let the repair buffer the ``scan_mode`` net (with only its port buffer it still read 7.7 ns after the repair, which
 suggests that the repair does not split a net under case analysis), and repair
 again on the new route's parasitics before finishing.
+
+Run top-10-eco2: the repair stage on top-10's global routes
+-----------------------------------------------------------
+
+The second try of the repair stage (``flow/scripts/eco_top.tcl`` as of commit
+21ed781) made the changes that run top-10-eco had called for, at twelve
+threads on top-10's routed database:
+
+- each of the 1,672 loads of the top's two tie nets (1,031 on the one
+  ``TIEHIx1``, 641 on the one ``TIELOx1``) got a tie cell of its own;
+- the test mode net was freed from case analysis for the slew repair, which
+  buffered it; a trial on placement parasitics read 33.4 ps of slew at
+  ``u_bank0/scan_mode``, against 7.7 ns in top-10-eco;
+- the global router was put in its incremental mode before the repair, so
+  that it kept top-10's routes and routed again only the nets that the repair
+  changed, with no tracks held back.
+
+A first launch of this form, with only M2 held back and a new global route of
+every net, stopped on a script error just after its global route. That route
+had needed more than 22 extra rounds, had as much wire as top-10-eco's
+(1,541,303 um) and read setup -145.9 ps, hold -76.8 ps and TNS -66,852 ps on
+global-route parasitics, so holding back M3 had not been the main cause of
+top-10-eco's detours.
+
+The second launch repaired as before and kept top-10's global routes::
+
+    eco: routed, before repair            setup -109.4 ps, hold -47.6 ps, TNS -40,632 ps
+    eco: after repair                     setup  -10.5 ps, hold -26.3 ps, TNS -66.3 ps
+    eco: global route (incremental)       setup  -57.4 ps, hold -103.5 ps, TNS -487.6 ps
+
+The repair put in 1,391 buffers on 1,180 nets for slew, resized 750 cells
+(142 up, 608 to another threshold voltage), and put in 7 hold buffers. Hold
+repair found 5,578 endpoints and stopped within its margin (RSZ-0064). With the
+ties that makes 4,783 new or resized cells, legalised with an average move of
+0.1 um and a largest move of 43.2 um. The incremental global route left the routes of
+about 76,700 nets as they were. Its estimate read no wire at all on three
+long bank pin nets that it had not routed again (``bank_ready_count1[2]``
+among them, 13.2 fF of wire on the same route in a session without the repair),
+so its -57.4 ps is optimistic on the kept nets.
+
+The detailed router then routed every signal net from those guides, and did
+not converge::
+
+    pass          1        2        3       4       5       6
+    top-10    85,454   34,989   32,754   8,170   4,325   2,623
+    top-10-eco2 106,804 51,788  49,018  26,694  22,213  20,135
+
+Its passes took 15 to 25 minutes each (top-10-eco's sixth took 3.5), and the
+run was stopped in its seventh pass, 117 minutes into detailed routing. The
+report after the sixth pass has 14,130 of its 20,135 violations in three
+20 um tiles at x 60 to 120 um, y 60 to 80 um, the patch south of the first
+two banks where top-10 had left 604 of its 706 (7,675 shorts, 7,177
+end-of-line keep-outs, mostly on M2 to M4). The incremental global route
+does not take routes apart to clear overflow as a full route does, and the
+repair's buffers went into the patch that was already the crowded one.
+
+What it shows: neither form of a new route after repair closes the top on
+this placement. A full new global route detours the bank pin and clock nets
+(top-10-eco), and keeping the old routes leaves the new nets in the crowded
+patch (top-10-eco2). The patch needs fewer cells or more room at placement:
+the crossbar's write muxes for banks 1 to 3 are placed there with the port
+queues (run top-10 to sign-off, above). The repair stage is kept for its
+record (``make top-eco``), but the top's GDS no longer goes through it.
+
+Run top-10-vt: threshold-voltage swaps on top-10's route
+--------------------------------------------------------
+
+A cell of ASAP7 and its other threshold-voltage versions have the same
+abstract apart from the implant layers: a script compared all 212 cells of
+the three LEF files and found no other difference. A swap between them
+therefore leaves every routed wire valid. The new stage ``make top-vt``
+(``flow/scripts/eco_vt.tcl``) extracts the routed top and swaps cells path by
+path. A cell on a failing setup path goes one step faster when its output has
+15 ps of hold slack. A cell on a failing hold path goes one step slower when
+its output has 40 ps of setup slack. Clock tree cells, clock gates, hold
+buffers and macros are left alone, and SLVT is capped at 20% of the cells.
+The stage then checks that the only changes are swaps within one cell's
+versions and that every net's wire is as it was, and stops with an error
+otherwise.
+
+The resizer's own swap move was tried first and could not be used. It
+crashed in the global router's callback until the router was started in its
+incremental mode. Then it took hold buffers (``HB4xp67``) for versions of
+``BUFx4``. Its parasitics update, or ending the incremental route, removed
+the wires of the swapped cells' nets, which the stage's check caught
+("routed wires changed"). The check was also run on a bad input: a copy of
+the stage that resizes one cell and removes one net's wire after the swaps
+stopped with both findings::
+
+    vt: the repair changed more than threshold voltages: {_063392_ resized from
+    AND3x1_ASAP7_75t_SL to AND3x4_ASAP7_75t_L} {routed wires changed}
+
+The first run of the stage extracted the parasitics in the same session as
+the swaps, and took its record of the wires after the extraction. Extraction
+drops the router's patches from the wires, as the finishing stage already
+notes, and the database that it wrote had 6,471,664 wire entries against
+14,962,595 in top-10's route. Its ``signoff run`` was stopped after drc,
+which failed 9 rules (33,937 V1 enclosure markers by M2, 5,164 M3 and 1,154
+M2 corner spacing markers, most of them in the crowded patch) and found 20
+wires of the database missing from the GDS. The stage now extracts in a
+session of its own and takes its record of the wires as soon as the routed
+database is read. Its timing figures were the same in both runs, since the
+extraction came before the swaps in both:
+
+On top-10's route, at twelve threads, in 13 minutes::
+
+    vt: routed, before the swaps     setup -108.3 ps, TNS -40,456.4 ps, hold -47.6 ps, SLVT 7.4%
+    setup passes 1 to 5: 1,332, 440, 308, 300, 299 failing endpoints; 1,265, 170, 46, 4, 0 swaps
+    hold passes 1 to 3: 1,575, 942, 869 failing endpoints; 470, 135, 0 swaps
+    vt: after the swaps              setup  -90.1 ps, TNS  -5,937.5 ps, hold -47.6 ps, SLVT 7.7%
+
+1,874 cells changed threshold voltage. Setup TNS fell by 85% and the failing
+setup endpoints from 1,332 to 299. The second run's final database (after
+finishing) has all 14,962,595 wire entries of top-10's route. It has not been
+through ``signoff run``: the session's time ran out, so its sign-off figures are
+not known. The top's pending rows still give top-10-eco's. The worst setup and hold slacks did not
+move. The stage swaps a cell only where the other check has room, and which
+condition held back the cells of the worst paths was not traced.

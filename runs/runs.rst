@@ -231,10 +231,32 @@ design, macros aside.
      - 65 (router), all against the grid; DRC passes, 2 LVS shorts
      - 85,858
      - 16,155
+   * - top-10-eco2
+     - top
+     - 23a9dd7 (RTL), top-10's routed database through the repair stage of 21ed781, top-10's global routes kept
+     - detailed routing, stopped in its seventh pass
+     - -10.5 in the stage before its new route; -57.4 on its global route
+     - -66.3 before the new route
+     - -26.3 before the new route
+     - 0
+     - 20,135 (router, after six passes), 14,130 in the patch south of the first two banks
+     - not finished
+     - not finished
+   * - top-10-vt
+     - top
+     - 23a9dd7 (RTL), top-10's routed database through ``make top-vt`` (threshold-voltage swaps only)
+     - GDS; ``signoff run`` not run on its final database
+     - -90.1 (the stage's own timing on extracted parasitics)
+     - -5,937.5 (the stage's own timing)
+     - -47.6 (the stage's own timing)
+     - 0
+     - top-10's route unchanged (706 router violations)
+     - 83,419
+     - not read
 
 Records: ``lane_paths.rst`` (top-2 to top-6 and the lane logic),
 ``floorplan_54.rst`` (bank-3 to bank-5 and top-6: the bank at its target
 utilisation and the top rearranged around it), ``closure.rst`` (bank-6 to
-bank-8 and top-7 to top-10-eco: clock trees, routing, repair after routing and
+bank-8 and top-7 to top-10-vt: clock trees, routing, repair after routing and
 sign-off), ``throughput.rst`` (the bench's
 throughput figure and its causes).

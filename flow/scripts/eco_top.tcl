@@ -1,6 +1,13 @@
 # Repair of the routed top on extracted parasitics: clock pins at the end of long leaf wires, ties, the test
 # mode net, slew, setup and hold, then a new global route of the changed nets and a new detailed route.
 #
+# This stage (make top-eco) is not on the way to the top's GDS, which takes threshold-voltage swaps only
+# (flow/scripts/eco_vt.tcl). Its first form, a new global route of every net (run top-10-eco), left 65
+# router violations but setup at -1,622.8 ps. This form (run top-10-eco2) keeps the global routes of the
+# nets it does not change, and its global route read -57.4 ps of setup and TNS -487.6 ps; but the detailed
+# router still had 20,135 violations after six passes, 14,130 of them in the patch at x 60 to 120 um,
+# y 60 to 80 um south of the first two banks, and it was stopped there. runs/closure.rst has both records.
+#
 # The top's route stage repairs on global-route parasitics and leaves hold alone (flow/scripts/route.tcl).
 # Extracted after detailed routing, run top-10 missed setup by 108 ps and hold by 48 ps at the slow and fast
 # corners, and 15 register clock pins read over the clock slew limit at the end of leaf wires of 50 to 60 um.

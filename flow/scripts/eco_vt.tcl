@@ -1,29 +1,51 @@
-# Setup and hold repair of the rerouted top by threshold-voltage swaps only, on the parasitics extracted from
-# its new route (flow/scripts/eco_top.tcl writes both).
+# Setup and hold repair of the routed top by threshold-voltage swaps only, on parasitics extracted from its
+# route.
 #
-# The repair stage before it repairs on the parasitics of the earlier route, and its new route then changes
-# them. A cell of ASAP7 and its other threshold-voltage versions have the same size and pins in their
-# abstracts, which differ only in the implant layers, so swapping between them leaves every routed wire in
-# place. No cell is added, moved, resized or rewired here, and the stage stops with an error if anything
-# but a swap changed.
+# A cell of ASAP7 and its other threshold-voltage versions have the same size and pins in their abstracts,
+# which differ only in the implant layers, so swapping between them leaves every routed wire in place. No
+# cell is added, moved, resized or rewired here, and the stage stops with an error if anything but a swap
+# changed. Repairs that add cells need a new route, and the two tries of such a stage at the top
+# (flow/scripts/eco_top.tcl, runs top-10-eco and top-10-eco2) either lost the timing on a new global route
+# or did not converge in detailed routing in the patch south of the first two banks.
 #
 # The resizer's own swap move could not be used: it took hold buffers for versions of BUFx4, and updating
 # its parasitics sent the swapped cells' nets to the global router, which removed their wires. The swaps
 # are therefore made here, path by path, each only where the other check keeps its room:
 # - setup: a cell on a failing setup path goes one step faster (RVT to LVT, LVT to SLVT) when its output
-#   has at least VT_HOLD_ROOM of hold slack, so that the faster cell cannot make a hold miss;
-# - hold: a cell on a failing hold path goes one step slower when its output has at least VT_SETUP_ROOM of
+#   has at least hold_room of hold slack, so that the faster cell cannot make a hold miss;
+# - hold: a cell on a failing hold path goes one step slower when its output has at least setup_room of
 #   setup slack.
 # Clock tree cells, clock gates, hold buffers and the macros are left alone, and SLVT stays under
-# VT_SLVT_SHARE of the cells.
+# slvt_share of the cells.
 source flow/scripts/load.tcl
 set ::clock_tree_built 1
 # as in the repair stage: on extracted parasitics the input hold margin is left out
 set ::env(INPUT_HOLD_MARGIN) 0
-load_database $level_dir/5_2_eco.odb
+load_database $level_dir/5_route.odb
 set block [ord::get_db_block]
+# Extraction drops the router's patches from the wires (flow/scripts/finish.tcl), so it runs in a session
+# of its own (VT_STEP=extract) and the swaps in another, which reads its parasitics. In the first run of
+# this stage both were in one session, and the written database had lost 57% of its wire entries, with
+# 33,937 V1 enclosure markers in sign-off's DRC.
+if {[info exists ::env(VT_STEP)] && $::env(VT_STEP) eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $level_dir/5_route.spef
+  exit
+}
+# the routed wires as read, to be found unchanged after the swaps
+proc vt_wires {} {
+  global block
+  set wires [dict create]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { dict set wires [$net getName] "[$wire length] [$wire count]" }
+  }
+  return $wires
+}
+set wires [vt_wires]
 foreach corner $corners {
-  read_spef -corner $corner $level_dir/5_2_eco.spef
+  read_spef -corner $corner $level_dir/5_route.spef
 }
 set hold_room 15.0
 set setup_room 40.0
@@ -63,18 +85,7 @@ set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-# the routed wires, to be found unchanged after the swaps
-proc vt_wires {} {
-  global block
-  set wires [dict create]
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { dict set wires [$net getName] "[$wire length] [$wire count]" }
-  }
-  return $wires
-}
-set wires [vt_wires]
-vt_report "rerouted, before the swaps"
+vt_report "routed, before the swaps"
 
 # cells that may be swapped: standard cells of a known threshold voltage, not on a clock net, not a clock
 # gate or a hold buffer

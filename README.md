@@ -126,6 +126,22 @@ capacitance), now listed. Flat timing, the shared drop and the scan shift
 were not run again on this database. `runs/closure.rst` has the record and
 what the next try of the stage should change.
 
+Runs top-10-eco2 and top-10-vt (`runs/closure.rst`) followed. The repair
+stage kept top-10's global routes and rerouted only the nets it changed,
+after giving every tie load its own tie cell and buffering the test mode
+net. Before the new route its own timing read setup -10.5 ps and hold
+-26.3 ps. But the detailed router did not converge in the crowded patch:
+20,135 violations after six passes, 14,130 of them in the patch. The run
+was stopped in its seventh pass. Neither form of that stage closes the top
+on this placement, so the top's GDS no longer goes through it. The new
+stage `make top-vt` swaps cells between threshold-voltage versions of
+identical abstract on top-10's extracted route, and checks that no wire
+changed. On top-10's route it took setup from -108.3 to -90.1 ps and TNS
+from -40,456 to -5,938 ps in its own timing. Hold stayed at -47.6 ps, and
+SLVT went to 7.7%. `make` now builds the top this way, but that database
+has not been through `signoff run`. The top's pending rows still give
+top-10-eco's sign-off figures.
+
 RTL freeze is declared: the RTL is frozen as of commit 1bfb365, and a later
 change needs a reason from a report, a review finding or a failing test.
 The outlines are given in the plan (`doc/plan.rst`, RTL freeze): bank die
@@ -151,7 +167,8 @@ simulation, and `signoff run --early` at both levels. Other targets:
 
 | target | what it does |
 |---|---|
-| `make` | both levels to GDS, each through its repair stage after routing, and the hand-off views (`make handoff`, in `build/handoff`) |
+| `make` | both levels to GDS, the bank through its repair stage after routing and the top through threshold-voltage swaps on its route (`make top-vt`), and the hand-off views (`make handoff`, in `build/handoff`) |
+| `make top-eco` | the top's repair stage with a new route, kept for its records (runs top-10-eco and top-10-eco2) and not on the way to the top's GDS |
 | `make signoff` | the above, `signoff run` at each level, and every own check below; it has not yet run to its end as one target |
 | `make flat-timing` | timing of the top with every bank copy flat, from both levels' sign-off runs |
 | `make ir-shared` | the bank's and the top's static drop added per rail, against 3% |
