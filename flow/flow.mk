@@ -207,7 +207,7 @@ STREAM = mkdir -p $(LEVEL_DIR)/objects && \
 # The top takes threshold-voltage swaps on its route's parasitics, which leave its wires in place.
 ECO_ODB = $(if $(filter $(FLOW_LEVEL),rqb_top),$(LEVEL_DIR)/5_3_vt.odb,\
   $(if $(filter $(FLOW_LEVEL),$(ECO_LEVELS)),$(LEVEL_DIR)/5_2_eco.odb,$(LEVEL_DIR)/5_route.odb))
-export FLOW_FINISH_ODB = $(ECO_ODB)
+export FLOW_FINISH_ODB = $(strip $(ECO_ODB))
 ECO_SCRIPT = $(if $(filter $(FLOW_LEVEL),rqb_top),eco_top.tcl,eco.tcl)
 ECO_SETTINGS = $(if $(filter $(FLOW_LEVEL),rqb_top),$(LEVEL_DIR)/eco.settings)
 level-eco:

@@ -50,6 +50,13 @@ export SCAN_STRIP = 10
 # placement
 # At 0.58 the top's setup at global route was -90.0 ps, and at 0.52 -13.0 ps (run top-9 and its side run).
 export PLACE_DENSITY = 0.52
+# A partial blockage (x1 y1 x2 y2 in um, then the density it allows in %) over the patch south of the first
+# two banks where every route up to top-10 left most of its violations (flow/scripts/floorplan_rqb_top.tcl).
+export PATCH_BLOCKAGE = 50 50 130 83 50
+# a tie cell beside each tie load (flow/scripts/global_place.tcl), and the test mode port buffered and its net
+# repaired for slew (flow/scripts/place.tcl)
+export TIE_SEPARATION = 0.5
+export TEST_MODE_PORT = scan_mode
 # the lane handshake's logic, gathered beside the ready ports
 export PORT_CONES = trv0_ray_ready trv1_ray_ready
 export MIN_ROUTING_LAYER = M2

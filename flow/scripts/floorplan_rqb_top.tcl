@@ -202,6 +202,21 @@ foreach bank {0 1 2} {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $halo -halo_width_y $halo
 
+# a lighter patch south of the first two banks
+# Every top route up to top-10 left most of its violations in one patch of the logic strip, south of the
+# first two banks, where the crossbar's write selection sits with the port queues (run top-10: 604 of 706).
+# A partial blockage there holds the placer to a share of its density, so that the patch keeps fewer pins
+# and local nets; the routing layers above it are not touched. It is made after the taps, which stay.
+if {[info exists ::env(PATCH_BLOCKAGE)] && $::env(PATCH_BLOCKAGE) ne ""} {
+  lassign $::env(PATCH_BLOCKAGE) x1 y1 x2 y2 max_density
+  set y2 [expr {min($y2, $channel_y1)}]
+  set patch [odb::dbBlockage_create $block [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] \
+    [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]]
+  $patch setMaxDensity $max_density
+  puts [format "floorplan: partial blockage x %.2f to %.2f, y %.2f to %.2f um at %.0f%%" $x1 $x2 $y1 $y2 \
+    $max_density]
+}
+
 source flow/scripts/pdn_rqb_top.tcl
 
 write_db $level_dir/2_floorplan.odb
