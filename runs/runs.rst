@@ -253,10 +253,21 @@ design, macros aside.
      - top-10's route unchanged (706 router violations)
      - 83,419
      - not read
+   * - top-11
+     - top
+     - 23a9dd7 (RTL), flow of ae54d4d: partial blockage south of the first two banks for global placement, a tie cell per load, the test mode net repaired at placement
+     - GDS through ``make top-vt``, and ``signoff run``
+     - -99.8 at sign-off (a scan input; functional -12.8)
+     - -215.3 at sign-off (7 endpoints)
+     - -7.1 at SS, -41.7 at FF (sign-off)
+     - 0
+     - 516 router violations, 376 in x 140 to 200 um, y 40 to 80 um
+     - 86,521
+     - 16,380.8
 
 Records: ``lane_paths.rst`` (top-2 to top-6 and the lane logic),
 ``floorplan_54.rst`` (bank-3 to bank-5 and top-6: the bank at its target
 utilisation and the top rearranged around it), ``closure.rst`` (bank-6 to
-bank-8 and top-7 to top-10-vt: clock trees, routing, repair after routing and
+bank-8 and top-7 to top-11: clock trees, routing, repair after routing and
 sign-off), ``throughput.rst`` (the bench's
 throughput figure and its causes).

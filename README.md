@@ -10,15 +10,16 @@ result through a reorder table to the quadrant that asked. The bank partition
 
 ![layout](doc/images/layout.png)
 
-The top as placed in run top-10: the four banks in one row along the north
+The top as placed in run top-11: the four banks in one row along the north
 edge, the logic strip and the table row below them, and the lane column on
-the east. The picture is made by `make images`.
+the east. The sparser box south of the first two banks is the patch that
+global placement held to half its density. The picture is made by
+`make images`.
 
 ![top routed](doc/images/top_final.png)
 
-The top as finished in run top-10-eco, with its signal routing; the banks
-show as their abstracts. The repair stage after routing routed every signal
-net again in 17 passes and left 65 violations, all against the power grid.
+The top as finished in run top-11, through its threshold-voltage swaps,
+with its signal routing; the banks show as their abstracts.
 
 ![bank layout](doc/images/bank_final.png)
 
@@ -51,14 +52,14 @@ protocol models (`doc/protocol_model.rst`) and the review table
 | bank DRC and LVS | clean | DRC 0 violations, LVS passes | `signoff run`, bank-8 |
 | bank static IR drop | at most 1% (the bank's share of 3%) | 0.64% (4.5 mV) at 28.4 mW | `signoff run`, bank-8 |
 | bank clock skew, slew | limits of the specification | port skew 61.6 ps (limit 50); 22 pins over the slew limit | `signoff run`, bank-8 |
-| top after its clock tree | setup and hold slack not negative | setup -48.1 ps, hold -48.5 ps with the flow's 25 ps input hold margin (estimated parasitics) | top-10 |
-| top after global routing | | setup -2.8 ps (top-9: -90.0 ps); hold -69.0 ps with the margin; no overflow | top-10 |
-| top detailed routing | no violations | 706 violations after the eleven passes of the route stage, 604 of them in one patch south of the first two banks (top-10); 65 after the repair stage's new route of 17 passes, all against VDD or VSS (top-10-eco) | top-10, top-10-eco |
-| top setup and hold, routed and extracted | not negative | top-10: setup -108.3 ps at SS (1,087 endpoints), hold -48.0 ps at SS, -47.6 ps at FF; top-10-eco: setup -1,622.8 ps at SS (3,380 endpoints), hold -146.5 ps at FF (7,825 endpoints) | `signoff run`, top-10 and top-10-eco |
-| top LVS, DRC | clean | top-10: 31 shorts, 4 DRC rules fail; top-10-eco: 2 shorts, DRC passes | `signoff run`, top-10 and top-10-eco |
-| top static IR drop | at most 2% | VDD 1.59%, VSS 1.74% (top-9: 7.1% and 10.3%) | `signoff run`, top-10 |
-| top equivalence with the synthesised netlist and with the RTL | proved | both pass | `signoff run`, top-10 |
-| flat timing, both levels | setup and hold not negative | func SS setup -134.1 ps (a top-to-bank input), hold -63.6 ps; func FF hold -51.9 ps (top-9: -482.5, -60.8, -51.6) | `make flat-timing`, top-10 and bank-8 |
+| top after its clock tree | setup and hold slack not negative | setup -67.8 ps, hold -44.8 ps with the flow's 25 ps input hold margin (estimated parasitics) | top-11 |
+| top after global routing | | setup -190.8 ps on one scan input, TNS -300.2 ps; hold -66.5 ps with the margin; no overflow | top-11 |
+| top detailed routing | no violations | 516 violations after the eleven passes of the route stage, 376 of them in x 140 to 200 um, y 40 to 80 um (top-10: 706, 604 in the patch south of the first two banks) | top-11, top-10 |
+| top setup and hold, routed and extracted | not negative | setup -99.8 ps at SS on 7 endpoints, the worst two scan inputs and the worst functional path -12.8 ps; hold -7.1 ps at SS, -41.7 ps at FF (1,266 endpoints) (top-10: setup -108.3 ps on 1,087 endpoints, hold -48.0 and -47.6 ps) | `signoff run`, top-11 |
+| top LVS, DRC | clean | 25 shorts, 3 DRC rules fail where the router left violations (top-10: 31 shorts, 4 rules) | `signoff run`, top-11 |
+| top static IR drop | at most 2% | VDD 1.59%, VSS 1.74% (top-9: 7.1% and 10.3%) | `signoff run`, top-10 and top-11 |
+| top equivalence with the synthesised netlist and with the RTL | proved | both pass | `signoff run`, top-10 and top-11 |
+| flat timing, both levels | setup and hold not negative | func SS setup -83.9 ps (a top-to-bank input), hold -19.3 ps; func FF hold -49.6 ps (top-10: -134.1, -63.6, -51.9) | `make flat-timing`, top-11 and bank-8 |
 
 ## Status
 
@@ -88,59 +89,47 @@ Open, each listed in `signoff/pending` with its figure:
 The top's tree is balanced by groups of sinks after the tree builder
 (`flow/scripts/balance.tcl`), and its scan chains are then stitched again
 leaf by leaf (`flow/scripts/scan_order.tcl`), which took the tree stage's
-hold buffers from 21,471 to 4,898 (runs top-8 and top-9). Run top-10 went to
-GDS and a full `signoff run` with a placement density of 0.52, the top's M8
-and M9 straps widened to 2 um at a 5.4 um pitch, bumps in five rows a rail
-that feed every strap under a pad, a 120 ps transition limit on the bank
-model's inputs, and input hold repaired 25 ps early in the flow
-(`runs/closure.rst`). Global routing left no overflow at -2.8 ps of setup,
-and detailed routing, stopped after eleven passes, left 706 violations, 604
-of them in one patch just south of the first two banks' write-port pins.
+hold buffers from 21,471 to 4,898 (runs top-8 and top-9). Runs top-9 and
+top-10 went to GDS and a full `signoff run`; top-10 brought the top's
+static drop under its limit (VDD 1.59%, VSS 1.74% against 2%) with a wider
+M8 and M9 mesh and bumps in five rows a rail. Every top route left most of
+its violations in one patch just south of the first two banks, where the
+first bank's read pins and the second bank's write pins meet (top-10: 604 of
+706). Two forms of a repair stage with a new route after routing
+(`make top-eco`, runs top-10-eco and top-10-eco2) did not close the top on
+that placement and are kept only for their records. The top's GDS goes
+through `make top-vt`, which swaps cells between threshold-voltage versions
+of identical abstract on the extracted route and checks that no wire
+changed. `runs/closure.rst` has each run.
 
-Top-10's `signoff run` passed lock, design, bench, coverage, mutants, gate
+Run top-11 (`runs/closure.rst`) rebuilt both levels from the committed flow;
+the bank came out as bank-8, to the picosecond at sign-off. The top's global
+placement was held to half its density over that patch by a partial
+blockage, each tie load got a tie cell of its own, and the test mode net was
+repaired at placement. Routing left 516 violations (top-10: 706), but the
+crowding moved east with the cells: 376 of them lie between the second
+bank's read pins and the third bank's write pins, x 140 to 200 um. Its
+`signoff run` passed lock, design, bench, coverage, mutants, gate
 simulation, structure, equivalence with both the synthesised netlist and
-the RTL, crossings, placement, macros, grid, IR drop (VDD 1.59%, VSS 1.74%
-against 2%), corners, parasitics, power, SDC, constraints and exceptions. It
-missed setup by 108.3 ps and hold by 48.0 ps at SS, had 31 LVS shorts, and
-failed routing and 4 DRC rules where the router left its violations.
-`make ir-shared` passes (VDD 2.22%, VSS 2.38% against 3%), and flat timing
-across both levels still fails (setup -134.1 ps at SS on the reorder table's
-free slot into the first bank, hold -63.6 ps). The scan shift on top-10's
-final netlists passes through all five chains of both levels.
-
-The top now has a repair stage after routing (`flow/scripts/eco_top.tcl`,
-`make top-eco`), run as top-10-eco on top-10's routed database. It buffers
-the long clock leaf wires and the test mode port, repairs slew, setup and
-hold on extracted parasitics (setup -10.0 ps and hold -25.6 ps with its
-margin, in its own timing), and routes every net again, holding back half
-of M2 and M3 in the tiles where top-10's router had left its violations.
-That route left 65 violations, all against the grid, and in sign-off DRC
-passes and LVS has 2 shorts. But the new global route took bank pin nets
-and the clock nets round the held tiles: setup fell to -1,622.8 ps and hold
-to -146.5 ps, and the port registers' clock arrivals spread to 108.1 ps from
-the mean. Its `signoff run` ends in SIGNOFF FAIL with 20 checks passing.
-drc reads FAIL only because its pending row no longer has anything under it,
-and the row is now removed; slack and electrical read FAIL because of three
-new misses (one output's setup, 40 outputs' hold at FF and one flop output's
-capacitance), now listed. Flat timing, the shared drop and the scan shift
-were not run again on this database. `runs/closure.rst` has the record and
-what the next try of the stage should change.
-
-Runs top-10-eco2 and top-10-vt (`runs/closure.rst`) followed. The repair
-stage kept top-10's global routes and rerouted only the nets it changed,
-after giving every tie load its own tie cell and buffering the test mode
-net. Before the new route its own timing read setup -10.5 ps and hold
--26.3 ps. But the detailed router did not converge in the crowded patch:
-20,135 violations after six passes, 14,130 of them in the patch. The run
-was stopped in its seventh pass. Neither form of that stage closes the top
-on this placement, so the top's GDS no longer goes through it. The new
-stage `make top-vt` swaps cells between threshold-voltage versions of
-identical abstract on top-10's extracted route, and checks that no wire
-changed. On top-10's route it took setup from -108.3 to -90.1 ps and TNS
-from -40,456 to -5,938 ps in its own timing. Hold stayed at -47.6 ps, and
-SLVT went to 7.7%. `make` now builds the top this way, but that database
-has not been through `signoff run`. The top's pending rows still give
-top-10-eco's sign-off figures.
+the RTL, crossings, placement, macros, grid, IR drop, corners, parasitics
+and power. Setup misses by 99.8 ps on 7 endpoints, the worst two being scan
+inputs that cross the die to the first flops of their chains; the worst
+functional path misses by 12.8 ps (top-10: -108.3 ps on 1,087 endpoints).
+Hold misses by 7.1 ps at SS and 41.7 ps at FF (1,266 endpoints, mostly the
+last bank's read data into the batch former). 201 pins exceed the slew
+limit at SS (top-10: 311), the worst on the test mode net. LVS has 25
+shorts and DRC fails 3 rules, all where the router left violations.
+Port skew is 50.6 ps at SS against 50 ps (15 registers; top-10: 56.7 ps),
+and no clock pin exceeds the clock slew limit (top-10: 15). The run ends in
+SIGNOFF FAIL with 20 checks passing: drc had no pending row, and slack,
+clocks and electrical each kept a row of top-10-eco with nothing under it
+any more. The pending rows now give top-11's figures. Flat timing across both
+levels still fails (setup -83.9 ps at SS on the reorder table's delivery
+into the first bank, hold -49.6 ps at FF on the last bank's read data);
+`make ir-shared` passes (VDD 2.22%, VSS 2.38% against 3%), and the scan
+shift on top-11's and bank-8's final netlists passes through every chain.
+The next top run needs room for the logic between each bank's read pins
+and the next bank's write pins, not only south of the first two banks.
 
 RTL freeze is declared: the RTL is frozen as of commit 1bfb365, and a later
 change needs a reason from a report, a review finding or a failing test.
@@ -178,6 +167,7 @@ simulation, and `signoff run --early` at both levels. Other targets:
 | `make reset-x` | the four-state reset simulation of the top in Icarus |
 | `make scan-shift` | a pattern through every scan chain of both placed levels |
 | `make images` | the pictures in `doc/images` from the last placement runs |
+| `GUIDE_ODB=build/rqb_top/5_1_grt.odb openroad -exit -no_init flow/scripts/guide_tiles.tcl` | the global-route guides per 10 um tile on M2 to M4 in the logic strip, and the cell area in the patch south of the first two banks (analysis only) |
 
 `BUILD_DIR` (default `build`) takes a run's results elsewhere, and
 `THREADS` pins the thread count, so that a run repeats exactly.
