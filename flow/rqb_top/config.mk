@@ -50,9 +50,11 @@ export SCAN_STRIP = 10
 # placement
 # At 0.58 the top's setup at global route was -90.0 ps, and at 0.52 -13.0 ps (run top-9 and its side run).
 export PLACE_DENSITY = 0.52
-# A partial blockage (x1 y1 x2 y2 in um, then the density it allows in %) over the patch south of the first
-# two banks where every route up to top-10 left most of its violations (flow/scripts/floorplan_rqb_top.tcl).
-export PATCH_BLOCKAGE = 50 50 130 83 50
+# Partial blockages (x1 y1 x2 y2 in um, then the density each allows in %) south of each boundary between two
+# banks, where one bank's read pins meet the next bank's write pins (flow/scripts/floorplan_rqb_top.tcl). Up to
+# top-10 most violations lay at the first boundary, and in top-11, with only that one held, at the second
+# (376 of 516); the third had 16 and is held less.
+export PATCH_BLOCKAGE = 50 50 130 83 50  144 50 224 83 50  237 50 317 83 60
 # a tie cell beside each tie load (flow/scripts/global_place.tcl), and the test mode port buffered and its net
 # repaired for slew (flow/scripts/place.tcl)
 export TIE_SEPARATION = 0.5

@@ -202,19 +202,26 @@ foreach bank {0 1 2} {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $halo -halo_width_y $halo
 
-# a lighter patch south of the first two banks
+# lighter patches south of the bank boundaries
 # Every top route up to top-10 left most of its violations in one patch of the logic strip, south of the
 # first two banks, where the crossbar's write selection sits with the port queues (run top-10: 604 of 706).
 # A partial blockage there holds the placer to a share of its density, so that the patch keeps fewer pins
-# and local nets; the routing layers above it are not touched. It is made after the taps, which stay.
+# and local nets; the routing layers above it are not touched. With that patch alone the crowding moved to
+# the next boundary, between the second bank's read pins and the third bank's write pins (run top-11: 376
+# of 516), so each boundary between two banks gets one. They are made after the taps, which stay.
+# PATCH_BLOCKAGE holds x1 y1 x2 y2 in um and the density allowed in %, five numbers a patch.
 if {[info exists ::env(PATCH_BLOCKAGE)] && $::env(PATCH_BLOCKAGE) ne ""} {
-  lassign $::env(PATCH_BLOCKAGE) x1 y1 x2 y2 max_density
-  set y2 [expr {min($y2, $channel_y1)}]
-  set patch [odb::dbBlockage_create $block [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] \
-    [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]]
-  $patch setMaxDensity $max_density
-  puts [format "floorplan: partial blockage x %.2f to %.2f, y %.2f to %.2f um at %.0f%%" $x1 $x2 $y1 $y2 \
-    $max_density]
+  if {[llength $::env(PATCH_BLOCKAGE)] % 5} {
+    error "floorplan: PATCH_BLOCKAGE needs five numbers a patch, has [llength $::env(PATCH_BLOCKAGE)]"
+  }
+  foreach {x1 y1 x2 y2 max_density} $::env(PATCH_BLOCKAGE) {
+    set y2 [expr {min($y2, $channel_y1)}]
+    set patch [odb::dbBlockage_create $block [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] \
+      [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]]
+    $patch setMaxDensity $max_density
+    puts [format "floorplan: partial blockage x %.2f to %.2f, y %.2f to %.2f um at %.0f%%" $x1 $x2 $y1 $y2 \
+      $max_density]
+  }
 }
 
 source flow/scripts/pdn_rqb_top.tcl

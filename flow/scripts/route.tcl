@@ -22,7 +22,15 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 # Slew and capacitance keep a margin: extracted after detailed routing, 222 pins of the bank exceeded the
 # 320 ps slew limit that they had met on global route parasitics.
+# The test mode net is freed from case analysis here too, as at placement: left under it, one of its
+# routed segments drove 19 clock gate and bank inputs at 0.787 ns of slew at sign-off (run top-11).
+if {[info exists ::env(TEST_MODE_PORT)]} {
+  unset_case_analysis [get_ports $::env(TEST_MODE_PORT)]
+}
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+if {[info exists ::env(TEST_MODE_PORT)]} {
+  set_case_analysis [expr {$::sdc_mode eq "func" ? 0 : 1}] [get_ports $::env(TEST_MODE_PORT)]
+}
 global_route -start_incremental
 # Repeaters on wires that cross a macro are put over it, beyond the legaliser's default reach.
 detailed_placement -max_displacement {1000 300}

@@ -4,6 +4,12 @@
 # and their shift paths took about 20,000 hold buffers at the top (run top-8). Each chain's own segment is
 # now ordered by the net that clocks each flop: the leaves follow one another by location, and the flops of
 # a leaf by nearest neighbour. A synchroniser pair stays together, and falling-edge flops still lead.
+#
+# The leaves follow a serpentine of vertical strips that starts at the die edge on the side of the chain's
+# scan input port, at the port's end of the first strip, and runs across the die away from it. Up to run
+# top-11 it ran along rows from the south-west corner, so that chains 0 and 1 began at the west port queues,
+# about 450 um from their scan inputs on the north edge near the east corner: -99.8 ps of setup at SS from
+# scan_in[0] to the first flop.
 source flow/scripts/netlist.tcl
 set block [ord::get_db_block]
 
@@ -68,6 +74,13 @@ foreach {clock index} $::env(SCAN_CHAINS) {
     set leaf [[[$first findITerm CLK] getNet] getName]
     dict lappend leaves $leaf $unit
   }
+  set port_box [$in_port getBBox]
+  set port_x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+  set port_y [ord::dbu_to_microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+  set die [$block getDieArea]
+  set port_east [expr {$port_x > [ord::dbu_to_microns [expr {([$die xMin] + [$die xMax]) / 2}]]}]
+  set port_north [expr {$port_y > [ord::dbu_to_microns [expr {([$die yMin] + [$die yMax]) / 2}]]}]
+  set last_strip [expr {int([ord::dbu_to_microns [$die xMax]] / $strip)}]
   set keyed {}
   dict for {leaf members} $leaves {
     set falling [string match SDFL* [[[lindex $members 0 0] getMaster] getName]]
@@ -80,9 +93,19 @@ foreach {clock index} $::env(SCAN_CHAINS) {
     }
     set x [expr {$sum_x / [llength $members]}]
     set y [expr {$sum_y / [llength $members]}]
-    set row [expr {int($y / $strip)}]
-    lappend keyed [list $falling $row [expr {$row % 2 ? -$x : $x}] $leaf]
+    # strips counted from the die edge on the port's side
+    set column [expr {int($x / $strip)}]
+    lappend keyed [list $falling [expr {$port_east ? $last_strip - $column : $column}] \
+      [expr {$port_north ? -$y : $y}] $leaf]
   }
+  # The direction alternates from strip to strip among the strips that hold leaves of the chain, so that the
+  # first of them runs away from the port: counted over all strips, chains 0 to 2 began at the south end of
+  # their first strip, 180 to 225 um from the port (a trial on top-12's first tree stage).
+  set steps [lsort -integer -unique [lmap entry $keyed {lindex $entry 1}]]
+  set keyed [lmap entry $keyed {
+    set rank [lsearch -exact -integer -sorted $steps [lindex $entry 1]]
+    lreplace $entry 1 2 $rank [expr {$rank % 2 ? -[lindex $entry 2] : [lindex $entry 2]}]
+  }]
   set ordered [lsort -integer -decreasing -index 0 [lsort -integer -index 1 [lsort -real -index 2 $keyed]]]
 
   # flops of a leaf by nearest neighbour, from where the previous leaf ended
