@@ -264,6 +264,17 @@ design, macros aside.
      - 516 router violations, 376 in x 140 to 200 um, y 40 to 80 um
      - 86,521
      - 16,380.8
+   * - top-12
+     - top
+     - 23a9dd7 (RTL), flow of 28d3094: partial blockages south of all three bank boundaries, scan chains ordered from their ports' side, test mode net repaired at the route stage
+     - GDS through ``make top-vt``, and ``signoff run``
+     - -227.6 at sign-off (a scan input; functional -36.2)
+     - -3,545 at sign-off (561 endpoints)
+     - -13.3 at SS, -37.7 at FF (sign-off)
+     - 0
+     - 121 router violations
+     - 86,551 (after global route)
+     - 16,373.8 (after global route)
 
 Records: ``lane_paths.rst`` (top-2 to top-6 and the lane logic),
 ``floorplan_54.rst`` (bank-3 to bank-5 and top-6: the bank at its target

@@ -10,15 +10,15 @@ result through a reorder table to the quadrant that asked. The bank partition
 
 ![layout](doc/images/layout.png)
 
-The top as placed in run top-11: the four banks in one row along the north
+The top as placed in run top-12: the four banks in one row along the north
 edge, the logic strip and the table row below them, and the lane column on
-the east. The sparser box south of the first two banks is the patch that
-global placement held to half its density. The picture is made by
+the east. The three sparser boxes south of the bank boundaries are the
+patches that global placement held to 50%, 50% and 60% of its density. The picture is made by
 `make images`.
 
 ![top routed](doc/images/top_final.png)
 
-The top as finished in run top-11, through its threshold-voltage swaps,
+The top as finished in run top-12, through its threshold-voltage swaps,
 with its signal routing; the banks show as their abstracts.
 
 ![bank layout](doc/images/bank_final.png)
@@ -54,9 +54,9 @@ protocol models (`doc/protocol_model.rst`) and the review table
 | bank clock skew, slew | limits of the specification | port skew 61.6 ps (limit 50); 22 pins over the slew limit | `signoff run`, bank-8 |
 | top after its clock tree | setup and hold slack not negative | setup -67.8 ps, hold -44.8 ps with the flow's 25 ps input hold margin (estimated parasitics) | top-11 |
 | top after global routing | | setup -190.8 ps on one scan input, TNS -300.2 ps; hold -66.5 ps with the margin; no overflow | top-11 |
-| top detailed routing | no violations | 516 violations after the eleven passes of the route stage, 376 of them in x 140 to 200 um, y 40 to 80 um (top-10: 706, 604 in the patch south of the first two banks) | top-11, top-10 |
+| top detailed routing | no violations | 121 violations after the eleven passes of the route stage, 44 in the lane column at x 380 to 400 um, y 120 to 140 um (top-11: 516, top-10: 706) | top-12, top-11, top-10 |
 | top setup and hold, routed and extracted | not negative | setup -99.8 ps at SS on 7 endpoints, the worst two scan inputs and the worst functional path -12.8 ps; hold -7.1 ps at SS, -41.7 ps at FF (1,266 endpoints) (top-10: setup -108.3 ps on 1,087 endpoints, hold -48.0 and -47.6 ps) | `signoff run`, top-11 |
-| top LVS, DRC | clean | 25 shorts, 3 DRC rules fail where the router left violations (top-10: 31 shorts, 4 rules) | `signoff run`, top-11 |
+| top LVS, DRC | clean | 7 shorts, 1 DRC rule fails where the router left violations (top-11: 25 shorts, 3 rules) | `signoff run`, top-12 |
 | top static IR drop | at most 2% | VDD 1.59%, VSS 1.74% (top-9: 7.1% and 10.3%) | `signoff run`, top-10 and top-11 |
 | top equivalence with the synthesised netlist and with the RTL | proved | both pass | `signoff run`, top-10 and top-11 |
 | flat timing, both levels | setup and hold not negative | func SS setup -83.9 ps (a top-to-bank input), hold -19.3 ps; func FF hold -49.6 ps (top-10: -134.1, -63.6, -51.9) | `make flat-timing`, top-11 and bank-8 |
@@ -130,6 +130,21 @@ into the first bank, hold -49.6 ps at FF on the last bank's read data);
 shift on top-11's and bank-8's final netlists passes through every chain.
 The next top run needs room for the logic between each bank's read pins
 and the next bank's write pins, not only south of the first two banks.
+
+Run top-12 (`runs/closure.rst`, flow of 28d3094) held all three bank
+boundaries light, ordered the scan chains from their scan input ports' side
+and repaired the test mode net's slew at the route stage. Routing left 121
+violations (top-11: 516), LVS 7 shorts (25), DRC fails one rule (3), and 101
+pins exceed the slew limit at SS (201). Hold misses by 37.7 ps at FF on 477
+endpoints (top-11: 41.7 ps, 1,266). Setup got worse: -227.6 ps at SS on
+scan_in[0] into chain 0's first flop, still 205 um from its port, and the
+worst functional path is -36.2 ps (561 endpoints in all; top-11: -12.8 ps),
+with placement density raised to 0.645 by the blockages. Its `signoff run`
+ends in SIGNOFF FAIL with 20 checks passing: the new misses (one output, 8
+clock pins over the clock slew limit at TT) had no pending row, and port
+skew no longer fails; signoff/pending now gives top-12's figures. Flat
+timing, the shared IR drop and the scan shift were not run on top-12; their
+figures above are top-11's.
 
 RTL freeze is declared: the RTL is frozen as of commit 1bfb365, and a later
 change needs a reason from a report, a review finding or a failing test.
