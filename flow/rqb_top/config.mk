@@ -53,14 +53,18 @@ export PLACE_DENSITY = 0.52
 # Partial blockages (x1 y1 x2 y2 in um, then the density each allows in %) south of each boundary between two
 # banks, where one bank's read pins meet the next bank's write pins (flow/scripts/floorplan_rqb_top.tcl). Up to
 # top-10 most violations lay at the first boundary, and in top-11, with only that one held, at the second
-# (376 of 516); the third had 16 and is held less.
-export PATCH_BLOCKAGE = 50 50 130 83 50  144 50 224 83 50  237 50 317 83 60
+# (376 of 516); the third had 16 and is held less. In top-12 the router's violations lay in the lane column
+# beside the ready ports (44 of 121), where the handshake's cones are gathered (flow/scripts/port_cones.tcl),
+# and at the south edge by the result ports near x 67 um (26), in the edge row at 76% to 86% of cell area
+# against about 65% around: a fourth patch over the cones' square and a fifth along that edge row.
+export PATCH_BLOCKAGE = 50 50 130 83 50  144 50 224 83 50  237 50 317 83 60  386 127 401.76 143 50  40 0 110 6 60
 # a tie cell beside each tie load (flow/scripts/global_place.tcl), and the test mode port buffered and its net
 # repaired for slew (flow/scripts/place.tcl)
 export TIE_SEPARATION = 0.5
 export TEST_MODE_PORT = scan_mode
-# the lane handshake's logic, gathered beside the ready ports
+# the lane handshake's logic, gathered beside the ready ports, at a quarter of the square's area
 export PORT_CONES = trv0_ray_ready trv1_ray_ready
+export PORT_CONE_DENSITY = 25
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7

@@ -209,13 +209,20 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 # and local nets; the routing layers above it are not touched. With that patch alone the crowding moved to
 # the next boundary, between the second bank's read pins and the third bank's write pins (run top-11: 376
 # of 516), so each boundary between two banks gets one. They are made after the taps, which stay.
-# PATCH_BLOCKAGE holds x1 y1 x2 y2 in um and the density allowed in %, five numbers a patch.
+# PATCH_BLOCKAGE holds x1 y1 x2 y2 in um and the density allowed in %, five numbers a patch. A patch under
+# the bank row ends at the strip's north edge; one east of the row, in the lane column, is taken as given.
+set row_east [expr {[lindex [dict get $places bank 3] 0] + $bank_width + $halo}]
 if {[info exists ::env(PATCH_BLOCKAGE)] && $::env(PATCH_BLOCKAGE) ne ""} {
   if {[llength $::env(PATCH_BLOCKAGE)] % 5} {
     error "floorplan: PATCH_BLOCKAGE needs five numbers a patch, has [llength $::env(PATCH_BLOCKAGE)]"
   }
   foreach {x1 y1 x2 y2 max_density} $::env(PATCH_BLOCKAGE) {
-    set y2 [expr {min($y2, $channel_y1)}]
+    if {$x1 < $row_east} {
+      set y2 [expr {min($y2, $channel_y1)}]
+    }
+    if {$y2 <= $y1 || $x2 <= $x1} {
+      error "floorplan: patch $x1 $y1 $x2 $y2 is empty"
+    }
     set patch [odb::dbBlockage_create $block [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] \
       [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]]
     $patch setMaxDensity $max_density

@@ -10,6 +10,12 @@
 # top-11 it ran along rows from the south-west corner, so that chains 0 and 1 began at the west port queues,
 # about 450 um from their scan inputs on the north edge near the east corner: -99.8 ps of setup at SS from
 # scan_in[0] to the first flop.
+#
+# Each chain of a clock domain with several chains then takes as its head the unit of the domain nearest its
+# scan input port, wherever it was cut: the domain is cut into chains along rows from the south, so that the
+# chains other than the northmost one have no flop near the ports. In run top-12, chain 0's first flop was
+# 205 um from scan_in[0], and its routed input wire took 565 ps, -227.6 ps of setup at SS. The hop from the
+# head to the rest of the chain is a flop-to-flop path with a whole cycle.
 source flow/scripts/netlist.tcl
 set block [ord::get_db_block]
 
@@ -32,6 +38,8 @@ proc scan_order_distance {a b} {
 
 set strip $::env(SCAN_STRIP)
 set moved 0
+# trace every chain's own segment first, so that heads can move between the chains of a domain
+set traced {}
 foreach {clock index} $::env(SCAN_CHAINS) {
   set in_port [$block findBTerm "scan_in\[$index\]"]
 
@@ -66,6 +74,47 @@ foreach {clock index} $::env(SCAN_CHAINS) {
       lappend units [list $flop]
     }
   }
+  dict set traced $index [dict create clock $clock head $head tail $tail units $units]
+}
+
+# heads: the unit nearest each chain's scan input among the rising-edge units of its domain not yet taken
+set heads {}
+foreach {clock index} $::env(SCAN_CHAINS) {
+  if {![dict exists $traced $index]} continue
+  set box [[$block findBTerm "scan_in\[$index\]"] getBBox]
+  set port [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  set best ""
+  set best_distance 1e12
+  dict for {other chain} $traced {
+    if {[dict get $chain clock] ne $clock} continue
+    set position 0
+    foreach unit [dict get $chain units] {
+      set first [lindex $unit 0]
+      if {![string match SDFL* [[$first getMaster] getName]]} {
+        set distance [scan_order_distance $port [center $first]]
+        if {$distance < $best_distance} {
+          set best [list $other $position]
+          set best_distance $distance
+        }
+      }
+      incr position
+    }
+  }
+  if {$best eq ""} continue
+  lassign $best other position
+  set units [dict get $traced $other units]
+  set unit [lindex $units $position]
+  dict set traced $other units [lreplace $units $position $position]
+  dict set heads $index $unit
+  puts [format "scan order: chain %d starts at %s, %.1f um from its scan input (was on chain %d)" $index \
+    [[lindex $unit 0] getName] $best_distance $other]
+}
+
+foreach {clock index} $::env(SCAN_CHAINS) {
+  if {![dict exists $traced $index]} continue
+  set in_port [$block findBTerm "scan_in\[$index\]"]
+  dict with traced $index {}
 
   # leaves, falling-edge ones first, then by location along a serpentine
   set leaves {}
@@ -112,6 +161,11 @@ foreach {clock index} $::env(SCAN_CHAINS) {
   set box [$in_port getBBox]
   set point [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
   set order {}
+  if {[dict exists $heads $index]} {
+    set unit [dict get $heads $index]
+    lappend order $unit
+    set point [center [lindex $unit end]]
+  }
   foreach entry $ordered {
     set left [dict get $leaves [lindex $entry 3]]
     while {[llength $left]} {
@@ -146,7 +200,8 @@ foreach {clock index} $::env(SCAN_CHAINS) {
     $tail disconnect
     $tail connect $net
   }
-  puts [format "scan order: chain %d, %d flops on %d leaves" $index [llength $flops] [dict size $leaves]]
+  puts [format "scan order: chain %d, %d flops on %d leaves" $index [llength [concat {*}$order]] \
+    [dict size $leaves]]
 }
 
 # buffers that fed only a scan input
