@@ -57,9 +57,9 @@ protocol models (`doc/protocol_model.rst`) and the review table
 | top detailed routing | no violations | 121 violations after the eleven passes of the route stage, 44 in the lane column at x 380 to 400 um, y 120 to 140 um (top-11: 516, top-10: 706) | top-12, top-11, top-10 |
 | top setup and hold, routed and extracted | not negative | setup -99.8 ps at SS on 7 endpoints, the worst two scan inputs and the worst functional path -12.8 ps; hold -7.1 ps at SS, -41.7 ps at FF (1,266 endpoints) (top-10: setup -108.3 ps on 1,087 endpoints, hold -48.0 and -47.6 ps) | `signoff run`, top-11 |
 | top LVS, DRC | clean | 7 shorts, 1 DRC rule fails where the router left violations (top-11: 25 shorts, 3 rules) | `signoff run`, top-12 |
-| top static IR drop | at most 2% | VDD 1.59%, VSS 1.74% (top-9: 7.1% and 10.3%) | `signoff run`, top-10 and top-11 |
+| top static IR drop | at most 2% | VDD 1.59%, VSS 1.74%; with the bank's, 2.222% and 2.380% against 3% (top-9: 7.1% and 10.3%) | `signoff run` and `make ir-shared`, top-12 |
 | top equivalence with the synthesised netlist and with the RTL | proved | both pass | `signoff run`, top-10 and top-11 |
-| flat timing, both levels | setup and hold not negative | func SS setup -83.9 ps (a top-to-bank input), hold -19.3 ps; func FF hold -49.6 ps (top-10: -134.1, -63.6, -51.9) | `make flat-timing`, top-11 and bank-8 |
+| flat timing, both levels | setup and hold not negative | func SS setup -206.1 ps (a scan input), -47.4 ps at the banks, hold -13.8 ps; func FF hold -37.7 ps (top-11: -83.9, -19.3, -49.6) | `make flat-timing`, top-12 and bank-8 |
 
 ## Status
 
@@ -142,9 +142,11 @@ worst functional path is -36.2 ps (561 endpoints in all; top-11: -12.8 ps),
 with placement density raised to 0.645 by the blockages. Its `signoff run`
 ends in SIGNOFF FAIL with 20 checks passing: the new misses (one output, 8
 clock pins over the clock slew limit at TT) had no pending row, and port
-skew no longer fails; signoff/pending now gives top-12's figures. Flat
-timing, the shared IR drop and the scan shift were not run on top-12; their
-figures above are top-11's.
+skew no longer fails; signoff/pending now gives top-12's figures. On
+top-12 and bank-8, flat timing fails (func SS setup -206.1 ps on the same
+scan input and -47.4 ps on the reorder table's delivery into the first bank,
+func FF hold -37.7 ps), `make ir-shared` passes (VDD 2.222%, VSS 2.380%
+against 3%) and the scan shift passes through every chain of both levels.
 
 RTL freeze is declared: the RTL is frozen as of commit 1bfb365, and a later
 change needs a reason from a report, a review finding or a failing test.
