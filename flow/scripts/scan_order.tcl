@@ -52,7 +52,16 @@ foreach {clock index} $::env(SCAN_CHAINS) {
     set sink [scan_order_next [[$flop findITerm QN] getNet]]
   }
   if {![llength $flops]} continue
-  set head [[[lindex $flops 0] findITerm SI] getNet]
+  # The chain starts again from its port's net, or from the output of the port's input buffer where that is
+  # the net's only load, and not from the first flop's scan input: placement buffered the wire from the port
+  # to the first flop of the chain as cut, and in the first tree stage of run top-13 the new head, 3.8 um
+  # from scan_in[0], was fed from the end of that wire, about 200 um south and back (-282.2 ps). The
+  # repeaters that then drive nothing are removed below.
+  set head [$in_port getNet]
+  set port_loads [lmap iterm [$head getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $port_loads] == 1 && [string match BUF* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+    set head [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
+  }
   if {[lindex $sink 0] eq "block"} {
     set tail [[lindex $sink 1] findITerm [lindex $sink 2]]
   } else {
