@@ -275,10 +275,21 @@ design, macros aside.
      - 121 router violations
      - 86,551 (after global route)
      - 16,373.8 (after global route)
+   * - top-13
+     - top
+     - 23a9dd7 (RTL), flow of 0ff9e38: scan chains headed at their ports, the lane cones spread under a fourth patch, a fifth patch along the south edge row
+     - GDS through ``make top-vt``, and ``signoff run``
+     - -31.9 at sign-off (the lane handshake, 5 endpoints)
+     - -45.6 at sign-off (5 endpoints)
+     - -47.7 at SS, -78.0 at FF (sign-off, 2,519 endpoints at FF)
+     - 0
+     - 50 router violations; DRC clean on the windows checked
+     - 86,070 (after global route)
+     - 16,318.3 (after global route)
 
 Records: ``lane_paths.rst`` (top-2 to top-6 and the lane logic),
 ``floorplan_54.rst`` (bank-3 to bank-5 and top-6: the bank at its target
 utilisation and the top rearranged around it), ``closure.rst`` (bank-6 to
-bank-8 and top-7 to top-11: clock trees, routing, repair after routing and
+bank-8 and top-7 to top-13: clock trees, routing, repair after routing and
 sign-off), ``throughput.rst`` (the bench's
 throughput figure and its causes).

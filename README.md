@@ -10,15 +10,17 @@ result through a reorder table to the quadrant that asked. The bank partition
 
 ![layout](doc/images/layout.png)
 
-The top as placed in run top-12: the four banks in one row along the north
+The top as placed in run top-13: the four banks in one row along the north
 edge, the logic strip and the table row below them, and the lane column on
 the east. The three sparser boxes south of the bank boundaries are the
-patches that global placement held to 50%, 50% and 60% of its density. The picture is made by
-`make images`.
+patches that global placement held to 50%, 50% and 60% of its density; the
+small square in the lane column holds the lane handshake's cones under a
+fourth patch, and a fifth holds the south edge row at the west. The picture
+is made by `make images`.
 
 ![top routed](doc/images/top_final.png)
 
-The top as finished in run top-12, through its threshold-voltage swaps,
+The top as finished in run top-13, through its threshold-voltage swaps,
 with its signal routing; the banks show as their abstracts.
 
 ![bank layout](doc/images/bank_final.png)
@@ -52,14 +54,14 @@ protocol models (`doc/protocol_model.rst`) and the review table
 | bank DRC and LVS | clean | DRC 0 violations, LVS passes | `signoff run`, bank-8 |
 | bank static IR drop | at most 1% (the bank's share of 3%) | 0.64% (4.5 mV) at 28.4 mW | `signoff run`, bank-8 |
 | bank clock skew, slew | limits of the specification | port skew 61.6 ps (limit 50); 22 pins over the slew limit | `signoff run`, bank-8 |
-| top after its clock tree | setup and hold slack not negative | setup -67.8 ps, hold -44.8 ps with the flow's 25 ps input hold margin (estimated parasitics) | top-11 |
-| top after global routing | | setup -190.8 ps on one scan input, TNS -300.2 ps; hold -66.5 ps with the margin; no overflow | top-11 |
-| top detailed routing | no violations | 121 violations after the eleven passes of the route stage, 44 in the lane column at x 380 to 400 um, y 120 to 140 um (top-11: 516, top-10: 706) | top-12, top-11, top-10 |
-| top setup and hold, routed and extracted | not negative | setup -99.8 ps at SS on 7 endpoints, the worst two scan inputs and the worst functional path -12.8 ps; hold -7.1 ps at SS, -41.7 ps at FF (1,266 endpoints) (top-10: setup -108.3 ps on 1,087 endpoints, hold -48.0 and -47.6 ps) | `signoff run`, top-11 |
-| top LVS, DRC | clean | 7 shorts, 1 DRC rule fails where the router left violations (top-11: 25 shorts, 3 rules) | `signoff run`, top-12 |
-| top static IR drop | at most 2% | VDD 1.59%, VSS 1.74%; with the bank's, 2.222% and 2.380% against 3% (top-9: 7.1% and 10.3%) | `signoff run` and `make ir-shared`, top-12 |
-| top equivalence with the synthesised netlist and with the RTL | proved | both pass | `signoff run`, top-10 and top-11 |
-| flat timing, both levels | setup and hold not negative | func SS setup -206.1 ps (a scan input), -47.4 ps at the banks, hold -13.8 ps; func FF hold -37.7 ps (top-11: -83.9, -19.3, -49.6) | `make flat-timing`, top-12 and bank-8 |
+| top after its clock tree | setup and hold slack not negative | setup -36.2 ps, hold -60.5 ps with the flow's 25 ps input hold margin (estimated parasitics) | top-13 |
+| top after global routing | | setup -36.0 ps on the quadrant inputs, TNS -6,459.4 ps; hold -88.9 ps with the margin; no overflow | top-13 |
+| top detailed routing | no violations | 50 violations after the eleven passes of the route stage (top-12: 121, top-11: 516, top-10: 706) | top-13, top-12, top-11, top-10 |
+| top setup and hold, routed and extracted | not negative | setup -31.9 ps at SS on 5 endpoints, TT and FF met; outputs -1.3 ps; hold -47.7 ps at SS, -78.0 ps at FF (2,519 endpoints) (top-12: setup -227.6 ps on 561 endpoints, hold -13.3 and -37.7 ps) | `signoff run`, top-13 |
+| top LVS, DRC | clean | 3 shorts; DRC clean on the 173 of 861 windows that the deck ran on (top-12: 7 shorts, 1 rule) | `signoff run`, top-13 |
+| top static IR drop | at most 2% | VDD 1.59%, VSS 1.74%; with the bank's, 2.222% and 2.380% against 3% (top-9: 7.1% and 10.3%) | `signoff run` and `make ir-shared`, top-12 and top-13 |
+| top equivalence with the synthesised netlist and with the RTL | proved | both pass | `signoff run`, top-10 to top-13 |
+| flat timing, both levels | setup and hold not negative | func SS setup -45.8 ps (the crossbar into the second bank), hold -68.7 ps; func FF hold -87.5 ps, setup met (top-12: -206.1 ps on a scan input, -13.8 and -37.7 ps) | `make flat-timing`, top-13 and bank-8 |
 
 ## Status
 
@@ -147,6 +149,29 @@ top-12 and bank-8, flat timing fails (func SS setup -206.1 ps on the same
 scan input and -47.4 ps on the reorder table's delivery into the first bank,
 func FF hold -37.7 ps), `make ir-shared` passes (VDD 2.222%, VSS 2.380%
 against 3%) and the scan shift passes through every chain of both levels.
+
+Run top-13 (`runs/closure.rst`, flow of 0ff9e38) gave each core-clock scan
+chain the flop nearest its scan input port as its head, fed from the port's
+input buffer, spread the lane handshake's cones under a fourth patch and
+held the south edge row under a fifth. Setup now misses by 31.9 ps at SS on
+5 endpoints of the lane handshake and the crossbar's write path (top-12:
+-227.6 ps on 561), and TT and FF meet it; the scan inputs no longer fail.
+Routing left 50 violations (121), LVS has 3 shorts (7), and DRC is clean
+on the windows the deck ran on. 79 pins exceed the slew limit at SS (101).
+Hold got worse: -47.7 ps at SS and -78.0 ps at FF on 2,519 endpoints
+(top-12: -13.3 and -37.7 ps, 477), mostly quadrant inputs into the port
+entries and the last bank's read data into the batch former; the tree
+stage's hold repair stopped at -60.5 ps (top-12: -11.8 ps). Port skew fails
+again (63.9 ps at SS against 50 ps, on the lane buffers' output registers)
+and 23 clock pins exceed the clock slew limit at TT. `signoff run` read
+SIGNOFF FAIL with 20 checks passing, because of the DRC row with nothing
+under it and the port skew miss with none; signoff/pending now gives
+top-13's figures.
+`make ir-shared` passes (VDD 2.222%, VSS 2.380% against 3%) and the scan
+shift passes through every chain of both levels on top-13.
+Flat timing across both levels still fails: func SS setup -45.8 ps on the
+crossbar's write slot into the second bank and hold -68.7 ps on a quadrant
+input, func FF hold -87.5 ps on the last bank's read data.
 
 RTL freeze is declared: the RTL is frozen as of commit 1bfb365, and a later
 change needs a reason from a report, a review finding or a failing test.
