@@ -168,7 +168,10 @@ SIGNOFF FAIL with 20 checks passing, because of the DRC row with nothing
 under it and the port skew miss with none; signoff/pending now gives
 top-13's figures.
 `make ir-shared` passes (VDD 2.222%, VSS 2.380% against 3%) and the scan
-shift passes through every chain of both levels on top-13.
+shift passes through every chain of both levels on top-13. Moving the heads
+left the top's core chain segments at 6,281, 6,281, 6,282 and 6,277 flops, a
+spread of five against the two that `make check-floorplan` holds them to;
+that check reads the placed database, before the heads move, and passed.
 Flat timing across both levels still fails: func SS setup -45.8 ps on the
 crossbar's write slot into the second bank and hold -68.7 ps on a quadrant
 input, func FF hold -87.5 ps on the last bank's read data.
