@@ -166,7 +166,8 @@ again (63.9 ps at SS against 50 ps, on the lane buffers' output registers)
 and 23 clock pins exceed the clock slew limit at TT. `signoff run` read
 SIGNOFF FAIL with 20 checks passing, because of the DRC row with nothing
 under it and the port skew miss with none; signoff/pending now gives
-top-13's figures.
+top-13's figures, and a second run on the same results reads SIGNOFF OPEN
+with 21 checks passing (DRC now passes), every miss under a pending row.
 `make ir-shared` passes (VDD 2.222%, VSS 2.380% against 3%) and the scan
 shift passes through every chain of both levels on top-13. Moving the heads
 left the top's core chain segments at 6,281, 6,281, 6,282 and 6,277 flops, a
