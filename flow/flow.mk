@@ -83,10 +83,17 @@ CTS_BALANCE_LEVELS = rqb_top
 ECO_LEVELS = rqb_bank
 # levels without hold repair on global-route parasitics
 ROUTE_HOLD_SKIP_LEVELS = rqb_top
+# levels whose route stage reads its constraints again on the global route's parasitics, so that the ports'
+# budgets count from the register that sign-off takes as nearest the mean clock arrival, and whose setup
+# repair there keeps every buffer (flow/scripts/route.tcl). The bank keeps the form that made bank-8.
+ROUTE_CONSTRAINTS_ON_GRT_LEVELS = rqb_top
+ROUTE_KEEP_BUFFERS_LEVELS = rqb_top
 
 ifdef FLOW_LEVEL
 export CTS_BALANCE = $(if $(filter $(FLOW_LEVEL),$(CTS_BALANCE_LEVELS)),1)
 export ROUTE_HOLD_REPAIR = $(if $(filter $(FLOW_LEVEL),$(ROUTE_HOLD_SKIP_LEVELS)),0,1)
+export ROUTE_CONSTRAINTS_ON_GRT = $(if $(filter $(FLOW_LEVEL),$(ROUTE_CONSTRAINTS_ON_GRT_LEVELS)),1,0)
+export ROUTE_SETUP_KEEP_BUFFERS = $(if $(filter $(FLOW_LEVEL),$(ROUTE_KEEP_BUFFERS_LEVELS)),1,0)
 FLOW_CONFIG ?= flow/$(FLOW_LEVEL)/config.mk
 include $(FLOW_CONFIG)
 export FLOW_LEVEL
@@ -185,7 +192,8 @@ level-cts:
 # level's configuration are written out, so that a change to them runs the stage again.
 level-route:
 	@mkdir -p $(LEVEL_DIR)
-	@printf '%s\n' 'ROUTE_HOLD_REPAIR = $(ROUTE_HOLD_REPAIR)' \
+	@printf '%s\n' 'ROUTE_HOLD_REPAIR = $(ROUTE_HOLD_REPAIR)' 'ROUTE_CONSTRAINTS_ON_GRT = $(ROUTE_CONSTRAINTS_ON_GRT)' \
+	  'ROUTE_SETUP_KEEP_BUFFERS = $(ROUTE_SETUP_KEEP_BUFFERS)' \
 	  'DETAILED_ROUTE_END_ITERATION = $(DETAILED_ROUTE_END_ITERATION)' > $(LEVEL_DIR)/route.settings
 	$(call stage,route,$(LEVEL_DIR)/4_cts.odb $(LEVEL_FILES) $(LEVEL_DIR)/route.settings flow/scripts/route.tcl \
 	  flow/scripts/stage_report.tcl,$(LEVEL_DIR)/5_route.odb,$(call run_openroad,route.tcl))

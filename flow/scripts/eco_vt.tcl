@@ -47,6 +47,10 @@ set wires [vt_wires]
 foreach corner $corners {
   read_spef -corner $corner $level_dir/5_route.spef
 }
+# The constraints are read again on the extracted parasitics, so that the ports' budgets count from the
+# register that sign-off takes as nearest the mean clock arrival (flow/scripts/route.tcl has the reason). In
+# run top-13 this stage read them at loading only.
+load_constraints
 set hold_room 15.0
 set setup_room 40.0
 set slvt_share 20.0

@@ -17,6 +17,18 @@ global_route -congestion_iterations 50 -verbose \
 
 # repair on global route parasitics
 estimate_parasitics -global_routing
+# The ports' budgets count from the register nearest the clock's mean arrival, which the constraints pick
+# when they are read (constraints/rqb_top.sdc). Read at loading, with no wire parasitics, they took a lane
+# register that top-13's extracted route clocks 54 ps after the mean arrival at the slow corner and 46 ps
+# after it at the fast one; sign-off, reading them on extracted parasitics, took a port entry register
+# within 17 ps of the mean. This stage saw the quadrant inputs fail setup by up to 113 ps, its setup repair,
+# working on them, removed 834 of the tree stage's 5,388 hold buffers, and sign-off found 2,156 hold misses on
+# those inputs. The levels that flow.mk names read their constraints again here, on the global route's
+# parasitics.
+if {$::env(ROUTE_CONSTRAINTS_ON_GRT) eq "1"} {
+  load_constraints
+  puts "route: constraints read again on the global route's parasitics"
+}
 puts "route: global route, before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -37,10 +49,20 @@ detailed_placement -max_displacement {1000 300}
 global_route -end_incremental -congestion_report_file [file normalize $level_dir/reports/route_congestion_design.rpt]
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+# The levels that flow.mk names keep every buffer through this setup repair, the tree stage's hold buffers
+# among them: in run top-14a, with the constraints read again above, it still removed 477 of them, and it
+# ended on a quadrant port entry with 6.3 ps of slack, short of its 10 ps margin.
+set setup_options {}
+if {$::env(ROUTE_SETUP_KEEP_BUFFERS) eq "1"} {
+  lappend setup_options -skip_buffer_removal
+}
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose {*}$setup_options
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 # At the top, hold repair on global-route parasitics met 4,945 endpoints (-48,945 ps in all), and after 230
-# rounds -32,881 ps were left with no round in the last two minutes (run top-9); it is left out there.
+# rounds -32,881 ps were left with no round in the last two minutes (run top-9); it is left out there. In run
+# top-14a it found 7,115 endpoints (-88.9 ps) and did not reach its tenth round in eight minutes: each hold
+# cell that it puts in has its nets routed again by the global router before the next, and the router's
+# pass over the whole grid is what takes the time.
 if {$::env(ROUTE_HOLD_REPAIR) eq "1"} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 60 -verbose
 }
