@@ -286,10 +286,21 @@ design, macros aside.
      - 50 router violations; DRC clean on the windows checked
      - 86,070 (after global route)
      - 16,318.3 (after global route)
+   * - top-14
+     - top
+     - 23a9dd7 (RTL), flow of 03c5701, from top-13's tree stage: constraints read again on the route's parasitics, setup repair on the global route keeping every buffer
+     - GDS through ``make top-vt``, and ``signoff run``
+     - -8.8 at sign-off (the lane handshake, 1 endpoint)
+     - -8.8 at sign-off (1 endpoint)
+     - -34.6 at SS, -77.6 at FF (sign-off, 670 endpoints at FF)
+     - 0
+     - 43 router violations; DRC clean on the windows checked
+     - 86,854 (after global route)
+     - 16,394.8 (after global route)
 
 Records: ``lane_paths.rst`` (top-2 to top-6 and the lane logic),
 ``floorplan_54.rst`` (bank-3 to bank-5 and top-6: the bank at its target
 utilisation and the top rearranged around it), ``closure.rst`` (bank-6 to
-bank-8 and top-7 to top-13: clock trees, routing, repair after routing and
+bank-8 and top-7 to top-14: clock trees, routing, repair after routing and
 sign-off), ``throughput.rst`` (the bench's
 throughput figure and its causes).

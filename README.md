@@ -20,7 +20,7 @@ is made by `make images`.
 
 ![top routed](doc/images/top_final.png)
 
-The top as finished in run top-13, through its threshold-voltage swaps,
+The top as finished in run top-14, through its threshold-voltage swaps,
 with its signal routing; the banks show as their abstracts.
 
 ![bank layout](doc/images/bank_final.png)
@@ -54,14 +54,14 @@ protocol models (`doc/protocol_model.rst`) and the review table
 | bank DRC and LVS | clean | DRC 0 violations, LVS passes | `signoff run`, bank-8 |
 | bank static IR drop | at most 1% (the bank's share of 3%) | 0.64% (4.5 mV) at 28.4 mW | `signoff run`, bank-8 |
 | bank clock skew, slew | limits of the specification | port skew 61.6 ps (limit 50); 22 pins over the slew limit | `signoff run`, bank-8 |
-| top after its clock tree | setup and hold slack not negative | setup -36.2 ps, hold -60.5 ps with the flow's 25 ps input hold margin (estimated parasitics) | top-13 |
-| top after global routing | | setup -36.0 ps on the quadrant inputs, TNS -6,459.4 ps; hold -88.9 ps with the margin; no overflow | top-13 |
-| top detailed routing | no violations | 50 violations after the eleven passes of the route stage (top-12: 121, top-11: 516, top-10: 706) | top-13, top-12, top-11, top-10 |
-| top setup and hold, routed and extracted | not negative | setup -31.9 ps at SS on 5 endpoints, TT and FF met; outputs -1.3 ps; hold -47.7 ps at SS, -78.0 ps at FF (2,519 endpoints) (top-12: setup -227.6 ps on 561 endpoints, hold -13.3 and -37.7 ps) | `signoff run`, top-13 |
-| top LVS, DRC | clean | 3 shorts; DRC clean on the 173 of 861 windows that the deck ran on (top-12: 7 shorts, 1 rule) | `signoff run`, top-13 |
-| top static IR drop | at most 2% | VDD 1.59%, VSS 1.74%; with the bank's, 2.222% and 2.380% against 3% (top-9: 7.1% and 10.3%) | `signoff run` and `make ir-shared`, top-12 and top-13 |
-| top equivalence with the synthesised netlist and with the RTL | proved | both pass | `signoff run`, top-10 to top-13 |
-| flat timing, both levels | setup and hold not negative | func SS setup -45.8 ps (the crossbar into the second bank), hold -68.7 ps; func FF hold -87.5 ps, setup met (top-12: -206.1 ps on a scan input, -13.8 and -37.7 ps) | `make flat-timing`, top-13 and bank-8 |
+| top after its clock tree | setup and hold slack not negative | setup -36.2 ps, hold -60.5 ps with the flow's 25 ps input hold margin (estimated parasitics) | top-13 (top-14 starts from its tree stage) |
+| top after global routing | | setup +6.3 ps, TNS 0 (top-13: -36.0 ps, TNS -6,459.4 ps); hold -88.9 ps with the margin; no overflow | top-14 |
+| top detailed routing | no violations | 43 violations after the eleven passes of the route stage (top-13: 50, top-12: 121, top-11: 516, top-10: 706) | top-14 to top-10 |
+| top setup and hold, routed and extracted | not negative | setup -8.8 ps at SS on 1 endpoint, TT and FF met; outputs met; hold -34.6 ps at SS (26 endpoints), -77.6 ps at FF (670) (top-13: setup -31.9 ps on 5, outputs -1.3 ps, hold -47.7 and -78.0 ps, 2,519 at FF) | `signoff run`, top-14 |
+| top LVS, DRC | clean | 2 shorts; DRC clean on the 173 of 861 windows that the deck ran on (top-13: 3 shorts; top-12: 7 shorts, 1 rule) | `signoff run`, top-14 |
+| top static IR drop | at most 2% | VDD 1.59%, VSS 1.74%; with the bank's, 2.222% and 2.380% against 3% (top-9: 7.1% and 10.3%) | `signoff run` and `make ir-shared`, top-12 to top-14 |
+| top equivalence with the synthesised netlist and with the RTL | proved | both pass | `signoff run`, top-10 to top-14 |
+| flat timing, both levels | setup and hold not negative | func SS setup -41.2 ps (the crossbar into the second bank), hold -53.9 ps; func FF hold -86.8 ps (the last bank's read data into the batch former), setup met (top-13: -45.8, -68.7 and -87.5 ps) | `make flat-timing`, top-14 and bank-8 |
 
 ## Status
 
@@ -176,6 +176,33 @@ that check reads the placed database, before the heads move, and passed.
 Flat timing across both levels still fails: func SS setup -45.8 ps on the
 crossbar's write slot into the second bank and hold -68.7 ps on a quadrant
 input, func FF hold -87.5 ps on the last bank's read data.
+
+Run top-14 (`runs/closure.rst`, flow of 03c5701) started again from top-13's
+tree stage. The constraints count the ports' budgets from the register
+nearest the mean clock arrival, which they pick when they are read; the
+flow had read them only at loading, with no wire parasitics, and took a
+lane register that the routed tree clocks about 50 ps after the mean, where
+sign-off takes a port entry register at the mean. The route stage had
+therefore seen the quadrant inputs fail setup, and its setup repair had
+removed 834 of the tree stage's hold buffers: most of top-13's hold misses
+were on those inputs.
+The top's route and threshold-voltage stages now read the constraints again
+on their parasitics, and the setup repair on the global route keeps every
+buffer. Setup now misses by 8.8 ps at SS on one lane handshake endpoint
+(top-13: -31.9 ps on 5), and the outputs meet their budget. Hold misses on
+670 endpoints at FF (top-13: 2,519), by 77.6 ps at worst: the banks' read
+data into the batch former's bus register (296) and quadrant inputs into
+the port entries (326, worst -34.3 ps). At SS 26 endpoints miss, by 34.6 ps
+at worst. Routing left 43 violations (50), LVS has 2 shorts (3), DRC is clean
+on the windows checked, and 70 pins exceed the slew limit at SS (79). Port
+skew still fails (62.4 ps at SS), and 24 clock pins exceed the clock slew
+limit at TT. Its `signoff run` read SIGNOFF FAIL with 21 checks passing,
+because the pending row of the output budget had nothing under it any
+more; signoff/pending now gives top-14's figures and that row is gone.
+`make ir-shared` and the scan shift pass; flat timing fails (func SS setup
+-41.2 ps, func FF hold -86.8 ps on the last bank's read data). A hold
+repair on the global route was tried first (run top-14a) and stopped: each
+hold cell it put in was routed again by the global router before the next.
 
 RTL freeze is declared: the RTL is frozen as of commit 1bfb365, and a later
 change needs a reason from a report, a review finding or a failing test.
