@@ -198,7 +198,9 @@ on the windows checked, and 70 pins exceed the slew limit at SS (79). Port
 skew still fails (62.4 ps at SS), and 24 clock pins exceed the clock slew
 limit at TT. Its `signoff run` read SIGNOFF FAIL with 21 checks passing,
 because the pending row of the output budget had nothing under it any
-more; signoff/pending now gives top-14's figures and that row is gone.
+more; signoff/pending now gives top-14's figures and that row is gone, and
+a second run on the same results reads SIGNOFF OPEN with 21 checks passing,
+every miss under a pending row.
 `make ir-shared` and the scan shift pass; flat timing fails (func SS setup
 -41.2 ps, func FF hold -86.8 ps on the last bank's read data). A hold
 repair on the global route was tried first (run top-14a) and stopped: each
