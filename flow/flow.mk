@@ -8,7 +8,8 @@ BUILD_DIR ?= build
 export BUILD_DIR
 
 .PHONY: bank-synth bank-floorplan bank-global-place bank-place bank-cts bank-route bank-eco bank-final bank-views
-.PHONY: top-synth top-floorplan top-global-place top-place top-cts top-route top-eco top-vt top-final ci-flow check-floorplan
+.PHONY: top-synth top-floorplan top-global-place top-place top-cts top-route top-eco top-vt top-hold top-hold-vt top-final
+.PHONY: ci-flow check-floorplan
 
 bank-synth:
 	@$(FLOW_MAKE) FLOW_LEVEL=rqb_bank level-synth
@@ -63,7 +64,15 @@ top-eco: top-route
 top-vt: top-route
 	@$(FLOW_MAKE) FLOW_LEVEL=rqb_top level-vt
 
-top-final: top-vt bank-final
+# hold repair by delay cells at the failing endpoints, with a new route (flow/scripts/eco_hold.tcl)
+top-hold: top-vt
+	@$(FLOW_MAKE) FLOW_LEVEL=rqb_top level-hold
+
+# threshold-voltage swaps again, on the hold stage's new route
+top-hold-vt: top-hold
+	@$(FLOW_MAKE) FLOW_LEVEL=rqb_top level-hold-vt
+
+top-final: top-hold-vt bank-final
 	@$(FLOW_MAKE) FLOW_LEVEL=rqb_top level-finish
 
 # the bank through global placement, held to its constraints, supplies and macro placement
@@ -77,9 +86,10 @@ check-floorplan:
 # levels whose clock tree is balanced by groups of sinks after the tree builder, and whose scan chains are then
 # stitched again leaf by leaf (flow/scripts/balance.tcl, flow/scripts/scan_order.tcl)
 CTS_BALANCE_LEVELS = rqb_top
-# levels repaired on extracted parasitics after routing (flow/scripts/eco.tcl). The top takes only
-# threshold-voltage swaps (flow/scripts/eco_vt.tcl); its repair stage with a new route
-# (flow/scripts/eco_top.tcl, make top-eco) is kept for its records but is not on the way to the top's GDS.
+# levels repaired on extracted parasitics after routing (flow/scripts/eco.tcl). The top takes
+# threshold-voltage swaps (flow/scripts/eco_vt.tcl) and then delay cells for hold with a new route
+# (flow/scripts/eco_hold.tcl); its repair stage with a new route of every net (flow/scripts/eco_top.tcl,
+# make top-eco) is kept for its records but is not on the way to the top's GDS.
 ECO_LEVELS = rqb_bank
 # levels without hold repair on global-route parasitics
 ROUTE_HOLD_SKIP_LEVELS = rqb_top
@@ -108,7 +118,9 @@ ECO_ROUTE_END_ITERATION = 16
 endif
 export ECO_ROUTE_END_ITERATION
 
-.PHONY: level-synth level-floorplan level-global-place level-place level-cts level-route level-eco level-vt level-finish level-views
+.PHONY: level-synth level-floorplan level-global-place level-place level-cts level-route level-eco level-vt level-hold
+.PHONY: level-hold-vt
+.PHONY: level-finish level-views
 .PHONY: level-ci level-check level-run
 
 LEVEL_DIR = $(BUILD_DIR)/$(FLOW_LEVEL)
@@ -212,8 +224,10 @@ STREAM = mkdir -p $(LEVEL_DIR)/objects && \
   -rd tech_file=$(LEVEL_DIR)/objects/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py
 
 # Repair on extracted parasitics, for the levels that take it; the others finish from the routed database.
-# The top takes threshold-voltage swaps on its route's parasitics, which leave its wires in place.
-ECO_ODB = $(if $(filter $(FLOW_LEVEL),rqb_top),$(LEVEL_DIR)/5_3_vt.odb,\
+# The top takes threshold-voltage swaps on its route's parasitics, which leave its wires in place, and then
+# delay cells for hold with a new route, and swaps again on that route.
+HOLD_VT_DIR = $(LEVEL_DIR)/hold_vt
+ECO_ODB = $(if $(filter $(FLOW_LEVEL),rqb_top),$(HOLD_VT_DIR)/5_3_vt.odb,\
   $(if $(filter $(FLOW_LEVEL),$(ECO_LEVELS)),$(LEVEL_DIR)/5_2_eco.odb,$(LEVEL_DIR)/5_route.odb))
 export FLOW_FINISH_ODB = $(strip $(ECO_ODB))
 ECO_SCRIPT = $(if $(filter $(FLOW_LEVEL),rqb_top),eco_top.tcl,eco.tcl)
@@ -227,6 +241,22 @@ level-eco:
 level-vt:
 	$(call stage,vt,$(LEVEL_DIR)/5_route.odb $(LEVEL_FILES) flow/scripts/eco_vt.tcl,\
 	  $(LEVEL_DIR)/5_3_vt.odb,VT_STEP=extract $(call run_openroad,eco_vt.tcl) && $(call run_openroad,eco_vt.tcl))
+
+# The vt stage's parasitics serve the hold stage too: its swaps leave every wire in place.
+level-hold:
+	$(call stage,hold,$(LEVEL_DIR)/5_3_vt.odb $(LEVEL_DIR)/5_route.spef $(LEVEL_FILES) flow/scripts/eco_hold.tcl,\
+	  $(LEVEL_DIR)/5_4_hold.odb,FLOW_HOLD_INPUT=$(LEVEL_DIR)/5_3_vt.odb FLOW_HOLD_SPEF=$(LEVEL_DIR)/5_route.spef \
+	  FLOW_HOLD_OUTPUT=$(LEVEL_DIR)/5_4_hold.odb $(call run_openroad,eco_hold.tcl))
+
+# The hold stage routes every net again, so the swaps made on the route before it are judged again: the vt
+# stage's script, unchanged, runs in a folder of its own whose routed database is the hold stage's. In run
+# top-15 the hold stage's new route read setup -19.8 ps on 27 endpoints at SS, where top-14's swaps had left
+# -8.8 ps on one, and hold -9.5 ps on 24 at FF.
+level-hold-vt:
+	$(call stage,hold_vt,$(LEVEL_DIR)/5_4_hold.odb $(LEVEL_FILES) flow/scripts/eco_vt.tcl,$(HOLD_VT_DIR)/5_3_vt.odb,\
+	  mkdir -p $(HOLD_VT_DIR) && ln -sfn ../5_4_hold.odb $(HOLD_VT_DIR)/5_route.odb && \
+	  FLOW_DIR=$(HOLD_VT_DIR) VT_STEP=extract $(call run_openroad,eco_vt.tcl) && \
+	  FLOW_DIR=$(HOLD_VT_DIR) $(call run_openroad,eco_vt.tcl))
 
 level-finish:
 	$(call stage,finish,$(ECO_ODB) $(LEVEL_FILES) flow/scripts/finish.tcl flow/scripts/stage_report.tcl \

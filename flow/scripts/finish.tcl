@@ -21,4 +21,10 @@ write_spef $level_dir/6_final.spef
 foreach corner $corners {
   read_spef -corner $corner $level_dir/6_final.spef
 }
+# The constraints are read again on the extracted parasitics, so that the ports' budgets count from the
+# register that sign-off takes as nearest the mean clock arrival (flow/scripts/route.tcl has the reason). Read
+# at loading only, run top-15's report gave the ports' paths about 50 ps too little (setup -57.2 ps, TNS
+# -75,602.6 ps, on the lane handshake inputs and the quadrant inputs), where a side session with them read
+# again gave -19.8 ps and -123.4 ps.
+load_constraints
 report_stage final
