@@ -297,10 +297,32 @@ design, macros aside.
      - 43 router violations; DRC clean on the windows checked
      - 86,854 (after global route)
      - 16,394.8 (after global route)
+   * - top-15a
+     - top
+     - 23a9dd7 (RTL), from top-14's vt stage: hold stage with only the changed nets' wires removed, then a second detailed route in the same session
+     - detailed route of the hold stage, set aside
+     - not timed
+     - not timed
+     - not timed
+     - not reported (incremental global route)
+     - 10,016 router violations after eleven passes
+     - not counted
+     - not counted
+   * - top-15
+     - top
+     - 23a9dd7 (RTL), from top-14's vt stage: hold stage (2,996 delay cells, new global routes of the changed nets, every net routed again in detail), then threshold-voltage swaps again
+     - GDS through ``make top-hold-vt``, and ``signoff run``
+     - -5.5 at sign-off (the lane handshake, 1 endpoint)
+     - -5.5 at sign-off (1 endpoint)
+     - met at SS and TT, -4.8 at FF (sign-off, 12 endpoints)
+     - not reported (incremental global route)
+     - 53 router violations; DRC clean on the windows checked
+     - 89,850 (finish stage)
+     - 16,592.6 (finish stage)
 
 Records: ``lane_paths.rst`` (top-2 to top-6 and the lane logic),
 ``floorplan_54.rst`` (bank-3 to bank-5 and top-6: the bank at its target
 utilisation and the top rearranged around it), ``closure.rst`` (bank-6 to
-bank-8 and top-7 to top-14: clock trees, routing, repair after routing and
+bank-8 and top-7 to top-15: clock trees, routing, repair after routing and
 sign-off), ``throughput.rst`` (the bench's
 throughput figure and its causes).

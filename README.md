@@ -20,8 +20,9 @@ is made by `make images`.
 
 ![top routed](doc/images/top_final.png)
 
-The top as finished in run top-14, through its threshold-voltage swaps,
-with its signal routing; the banks show as their abstracts.
+The top as finished in run top-15, through its hold stage's delay cells
+and new route and a second round of threshold-voltage swaps, with its
+signal routing; the banks show as their abstracts.
 
 ![bank layout](doc/images/bank_final.png)
 
@@ -56,12 +57,13 @@ protocol models (`doc/protocol_model.rst`) and the review table
 | bank clock skew, slew | limits of the specification | port skew 61.6 ps (limit 50); 22 pins over the slew limit | `signoff run`, bank-8 |
 | top after its clock tree | setup and hold slack not negative | setup -36.2 ps, hold -60.5 ps with the flow's 25 ps input hold margin (estimated parasitics) | top-13 (top-14 starts from its tree stage) |
 | top after global routing | | setup +6.3 ps, TNS 0 (top-13: -36.0 ps, TNS -6,459.4 ps); hold -88.9 ps with the margin; no overflow | top-14 |
-| top detailed routing | no violations | 43 violations after the eleven passes of the route stage (top-13: 50, top-12: 121, top-11: 516, top-10: 706) | top-14 to top-10 |
-| top setup and hold, routed and extracted | not negative | setup -8.8 ps at SS on 1 endpoint, TT and FF met; outputs met; hold -34.6 ps at SS (26 endpoints), -77.6 ps at FF (670) (top-13: setup -31.9 ps on 5, outputs -1.3 ps, hold -47.7 and -78.0 ps, 2,519 at FF) | `signoff run`, top-14 |
-| top LVS, DRC | clean | 2 shorts; DRC clean on the 173 of 861 windows that the deck ran on (top-13: 3 shorts; top-12: 7 shorts, 1 rule) | `signoff run`, top-14 |
-| top static IR drop | at most 2% | VDD 1.59%, VSS 1.74%; with the bank's, 2.222% and 2.380% against 3% (top-9: 7.1% and 10.3%) | `signoff run` and `make ir-shared`, top-12 to top-14 |
-| top equivalence with the synthesised netlist and with the RTL | proved | both pass | `signoff run`, top-10 to top-14 |
-| flat timing, both levels | setup and hold not negative | func SS setup -41.2 ps (the crossbar into the second bank), hold -53.9 ps; func FF hold -86.8 ps (the last bank's read data into the batch former), setup met (top-13: -45.8, -68.7 and -87.5 ps) | `make flat-timing`, top-14 and bank-8 |
+| top detailed routing | no violations | 53 violations after the eleven passes of the hold stage's new route (top-14: 43 after the route stage's, top-13: 50, top-12: 121, top-11: 516, top-10: 706) | top-15 to top-10 |
+| top setup and hold, routed and extracted | not negative | setup -5.5 ps at SS on 1 endpoint, TT and FF met; hold -4.8 ps at FF (12 endpoints), SS and TT met (top-14: setup -8.8 ps on 1, hold -34.6 ps at SS on 26 and -77.6 ps at FF on 670) | `signoff run`, top-15 |
+| top slew | limits of the specification | 227 pins over at SS, 137 at TT, 105 at FF, most at the hold stage's delay cells (top-14: 70, 16 and 23) | `signoff run`, top-15 |
+| top LVS, DRC | clean | 6 shorts; DRC clean on the 173 of 861 windows that the deck ran on (top-14: 2 shorts; top-13: 3) | `signoff run`, top-15 |
+| top static IR drop | at most 2% | VDD 1.59%, VSS 1.74%; with the bank's, 2.222% and 2.380% against 3% (top-9: 7.1% and 10.3%) | `signoff run` and `make ir-shared`, top-12 to top-15 |
+| top equivalence with the synthesised netlist and with the RTL | proved | both pass | `signoff run`, top-10 to top-15 |
+| flat timing, both levels | setup and hold not negative | func SS setup -46.1 ps (the crossbar into the second bank), hold -10.7 ps; func FF hold -19.9 ps (a quadrant input into a port entry), setup met (top-14: -41.2, -53.9 and -86.8 ps) | `make flat-timing`, top-15 and bank-8 |
 
 ## Status
 
@@ -206,6 +208,26 @@ every miss under a pending row.
 repair on the global route was tried first (run top-14a) and stopped: each
 hold cell it put in was routed again by the global router before the next.
 
+Run top-15 (`runs/closure.rst`) adds two stages after top-14's
+threshold-voltage swaps. The hold stage (`make top-hold`,
+`flow/scripts/eco_hold.tcl`) reads the extracted route, puts a delay cell
+in front of each failing endpoint's data pin where its setup slack leaves
+room, in rounds, legalises the cells with every other cell held, routes
+the changed nets again globally and every net again in detail; a second
+round of threshold-voltage swaps (`make top-hold-vt`) then runs on its
+route. The hold stage put in 2,996 cells (197.7 um2) and routing left 53
+violations (43). Hold now misses only at FF, by 4.8 ps on 12 endpoints
+(top-14: 670, by 77.6 ps), and setup by 5.5 ps at SS on one lane handshake
+endpoint. The slew misses tripled (227 pins at SS, most at the delay
+cells' inputs at the end of long nets that the hold stage routed again),
+and LVS has 6 shorts (2). Its `signoff run` reads SIGNOFF OPEN with 21
+checks passing, every miss under a pending row. `make scan-shift` and
+`make ir-shared` pass; flat timing fails (func SS setup -46.1 ps on the
+crossbar into the second bank, func FF hold -19.9 ps on a quadrant input;
+top-14: -41.2 and -86.8 ps).
+Two earlier forms of the hold stage, which kept the wires of the nets
+that they did not change, stopped in detailed routing (run top-15a).
+
 RTL freeze is declared: the RTL is frozen as of commit 1bfb365, and a later
 change needs a reason from a report, a review finding or a failing test.
 The outlines are given in the plan (`doc/plan.rst`, RTL freeze): bank die
@@ -231,7 +253,9 @@ simulation, and `signoff run --early` at both levels. Other targets:
 
 | target | what it does |
 |---|---|
-| `make` | both levels to GDS, the bank through its repair stage after routing and the top through threshold-voltage swaps on its route (`make top-vt`), and the hand-off views (`make handoff`, in `build/handoff`) |
+| `make` | both levels to GDS, the bank through its repair stage after routing and the top through threshold-voltage swaps on its route (`make top-vt`) and hold cells with a new route (`make top-hold`), and the hand-off views (`make handoff`, in `build/handoff`) |
+| `make top-hold` | the top's hold stage: delay cells at the failing endpoints on the extracted route, new global routes of the changed nets and a new detailed route (run top-15) |
+| `make top-hold-vt` | threshold-voltage swaps again, on the hold stage's route |
 | `make top-eco` | the top's repair stage with a new route, kept for its records (runs top-10-eco and top-10-eco2) and not on the way to the top's GDS |
 | `make signoff` | the above, `signoff run` at each level, and every own check below; it has not yet run to its end as one target |
 | `make flat-timing` | timing of the top with every bank copy flat, from both levels' sign-off runs |
