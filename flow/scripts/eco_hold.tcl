@@ -7,8 +7,9 @@
 # repair routes each new cell's nets with the global router before the next, on the global route and on
 # extracted parasitics alike, and did not end in reasonable time at the top (run top-14a and its side trial).
 # Here each failing endpoint gets a delay cell in front of its data pin, chosen by a table of the cells'
-# delays, in rounds that read the timing again; the cells are then legalised with every other cell held, the
-# changed nets get new global routes, and the detailed router routes every signal net again.
+# delays, in rounds that read the timing again; the cells are then legalised with every other cell held,
+# every net gets a new global route, slew and capacitance are repaired on it as in the route stage, and the
+# detailed router routes every signal net again.
 #
 # A cell goes in only where the endpoint's setup slack keeps setup_guard after it: at the slow corner a
 # delay cell takes about twice its delay at the fast one, so an endpoint whose window is too narrow for
@@ -30,11 +31,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-# The global router keeps its routes and marks each net that the cells below change.
-global_route -start_incremental
-
 # hold target and setup guard in ps, at the worst corner of each
-set hold_target 8.0
+# The target leaves room for what the new route takes back: in run top-15, with a target of 8 ps, the flow's
+# extraction of the new route read -9.5 ps at FF, and sign-off -4.8 ps after the second vt stage.
+set hold_target 15.0
 set setup_guard 12.0
 # slow-corner delay of a delay cell over its fast-corner delay (the cells' tables at 5 ps and 1.44 fF: 2.0 to 2.1)
 set slow_ratio 2.2
@@ -138,13 +138,17 @@ foreach inst $held {
 set_placement_padding -instances $new_cells -left 0 -right 0
 check_placement -verbose
 
-# Every signal net loses its wires and is routed again by the detailed router: the changed nets from new
-# global routes, the others from the global routes that the route stage gave them, which the global router
-# keeps in its incremental mode. In run top-15a only the changed nets lost their wires, and the detailed
-# router stopped on a pin without an access point on a net that kept its wires (DRT-1231, the scan enable of
-# u_batch_former.g_lane[0].bus_q[195], as in this stage's first run without the free sites); a second
-# detailed route in the same session then began from the first one's state, counted its 9,964 violations
-# from the start and ended with 10,016 after eleven passes, shorts on every layer.
+# Every signal net loses its wires and gets a new global route, then a new detailed route.
+# In run top-15a only the changed nets lost their wires, and the detailed router stopped on a pin without an
+# access point on a net that kept its wires (DRT-1231, the scan enable of u_batch_former.g_lane[0].bus_q[195],
+# as in this stage's first run without the free sites); a second detailed route in the same session then
+# began from the first one's state, counted its 9,964 violations from the start and ended with 10,016 after
+# eleven passes, shorts on every layer.
+# In run top-15 the changed nets got their global routes in the router's incremental mode, which keeps every
+# other route and its use of the grid: 236 of the 1,808 nets into the delay cells got routes that spread over
+# 20 um or more beyond their pins, the worst 188 um for pins 113 um apart (_000310_, from an OR2x2 into the
+# first delay cell of u_batch_former.g_lane[1].bus_q[101]), and 171 of the 227 slew misses at sign-off were
+# at those cells' inputs. Here the global router routes every net again, as in the route stage.
 set changed 0
 set destroyed 0
 foreach net [$block getNets] {
@@ -156,16 +160,76 @@ foreach net [$block getNets] {
   incr destroyed
 }
 puts "hold eco: $changed changed nets, wires of $destroyed nets removed"
-global_route -end_incremental -congestion_report_file [file normalize $level_dir/reports/hold_congestion.rpt]
+pin_access
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file [file normalize $level_dir/reports/hold_congestion.rpt]
 estimate_parasitics -global_routing
+
+# the delay cells' input nets: how far their global routes spread beyond their pins
+set spread 0
+set counted 0
+foreach name [dict keys $touched_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend pins $x $y
+  }
+  set guides [$net getGuides]
+  if {![llength $guides] || ![llength $pins]} continue
+  set xs {}; set ys {}
+  foreach {x y} $pins { lappend xs $x; lappend ys $y }
+  set pin_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set gxs {}; set gys {}
+  foreach guide $guides {
+    set box [$guide getBox]
+    lappend gxs [$box xMin] [$box xMax]
+    lappend gys [$box yMin] [$box yMax]
+  }
+  set guide_span [expr {[tcl::mathfunc::max {*}$gxs] - [tcl::mathfunc::min {*}$gxs] + [tcl::mathfunc::max {*}$gys] - [tcl::mathfunc::min {*}$gys]}]
+  incr counted
+  if {$guide_span > $pin_span + [ord::microns_to_dbu 20]} {
+    incr spread
+  }
+}
+puts "hold eco: $spread of $counted delay cell input nets spread 20 um or more beyond their pins"
+
+proc slew_report {title} {
+  puts "hold eco: $title: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count]\
+    capacitance violations on the global route"
+}
 puts "hold eco: global route"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+slew_report "before repair"
+
+# slew and capacitance repair on the global route, as in the route stage (flow/scripts/route.tcl has the
+# reasons for the margins and the test mode net)
+if {[info exists ::env(TEST_MODE_PORT)]} {
+  unset_case_analysis [get_ports $::env(TEST_MODE_PORT)]
+}
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+if {[info exists ::env(TEST_MODE_PORT)]} {
+  set_case_analysis [expr {$::sdc_mode eq "func" ? 0 : 1}] [get_ports $::env(TEST_MODE_PORT)]
+}
+global_route -start_incremental
+detailed_placement -max_displacement {1000 300}
+global_route -end_incremental -congestion_report_file [file normalize $level_dir/reports/hold_congestion_design.rpt]
+check_placement -verbose
+estimate_parasitics -global_routing
+puts "hold eco: global route after repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+slew_report "after repair"
 write_db $level_dir/5_4_hold_grt.odb
 
 file delete -force $level_dir/reports/hold_drc.rpt
+# More passes than the route stage's ten: in run top-15 the tenth pass left 53 violations, the last passes
+# taking about a minute each.
+set route_end_iteration 24
 detailed_route -output_drc [file normalize $level_dir/reports/hold_drc.rpt] -drc_report_iter_step 5 \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  -droute_end_iter $route_end_iteration -verbose 1
 set drc_count 0
 if {[file exists $level_dir/reports/hold_drc.rpt]} {
   set report [open $level_dir/reports/hold_drc.rpt]
