@@ -319,10 +319,21 @@ design, macros aside.
      - 53 router violations; DRC clean on the windows checked
      - 89,850 (finish stage)
      - 16,592.6 (finish stage)
+   * - top-16
+     - top
+     - 23a9dd7 (RTL), flow of 8a755cc, from top-14's vt stage: hold stage with a 15 ps target, a new global route of every net, slew repair on it and 25 detailed passes, then threshold-voltage swaps again
+     - GDS through ``make top-hold-vt``, and ``signoff run``
+     - -1.7 at sign-off (a quadrant input into a port entry, 2 endpoints)
+     - -2.0 at sign-off (2 endpoints)
+     - met at SS, -6.5 at TT, -16.9 at FF (sign-off, 20 endpoints at FF)
+     - 0
+     - 1 router violation; DRC clean on the windows checked
+     - 94,162 (finish stage)
+     - 16,858.5 (finish stage)
 
 Records: ``lane_paths.rst`` (top-2 to top-6 and the lane logic),
 ``floorplan_54.rst`` (bank-3 to bank-5 and top-6: the bank at its target
 utilisation and the top rearranged around it), ``closure.rst`` (bank-6 to
-bank-8 and top-7 to top-15: clock trees, routing, repair after routing and
+bank-8 and top-7 to top-16: clock trees, routing, repair after routing and
 sign-off), ``throughput.rst`` (the bench's
 throughput figure and its causes).

@@ -20,7 +20,7 @@ is made by `make images`.
 
 ![top routed](doc/images/top_final.png)
 
-The top as finished in run top-15, through its hold stage's delay cells
+The top as finished in run top-16, through its hold stage's delay cells
 and new route and a second round of threshold-voltage swaps, with its
 signal routing; the banks show as their abstracts.
 
@@ -57,13 +57,13 @@ protocol models (`doc/protocol_model.rst`) and the review table
 | bank clock skew, slew | limits of the specification | port skew 61.6 ps (limit 50); 22 pins over the slew limit | `signoff run`, bank-8 |
 | top after its clock tree | setup and hold slack not negative | setup -36.2 ps, hold -60.5 ps with the flow's 25 ps input hold margin (estimated parasitics) | top-13 (top-14 starts from its tree stage) |
 | top after global routing | | setup +6.3 ps, TNS 0 (top-13: -36.0 ps, TNS -6,459.4 ps); hold -88.9 ps with the margin; no overflow | top-14 |
-| top detailed routing | no violations | 53 violations after the eleven passes of the hold stage's new route (top-14: 43 after the route stage's, top-13: 50, top-12: 121, top-11: 516, top-10: 706) | top-15 to top-10 |
-| top setup and hold, routed and extracted | not negative | setup -5.5 ps at SS on 1 endpoint, TT and FF met; hold -4.8 ps at FF (12 endpoints), SS and TT met (top-14: setup -8.8 ps on 1, hold -34.6 ps at SS on 26 and -77.6 ps at FF on 670) | `signoff run`, top-15 |
-| top slew | limits of the specification | 227 pins over at SS, 137 at TT, 105 at FF, most at the hold stage's delay cells (top-14: 70, 16 and 23) | `signoff run`, top-15 |
-| top LVS, DRC | clean | 6 shorts; DRC clean on the 173 of 861 windows that the deck ran on (top-14: 2 shorts; top-13: 3) | `signoff run`, top-15 |
-| top static IR drop | at most 2% | VDD 1.59%, VSS 1.74%; with the bank's, 2.222% and 2.380% against 3% (top-9: 7.1% and 10.3%) | `signoff run` and `make ir-shared`, top-12 to top-15 |
-| top equivalence with the synthesised netlist and with the RTL | proved | both pass | `signoff run`, top-10 to top-15 |
-| flat timing, both levels | setup and hold not negative | func SS setup -46.1 ps (the crossbar into the second bank), hold -10.7 ps; func FF hold -19.9 ps (a quadrant input into a port entry), setup met (top-14: -41.2, -53.9 and -86.8 ps) | `make flat-timing`, top-15 and bank-8 |
+| top detailed routing | no violations | 1 violation after the 25 passes of the hold stage's new route (top-15: 53 after eleven passes, top-14: 43 after the route stage's, top-13: 50, top-12: 121, top-11: 516, top-10: 706) | top-16 to top-10 |
+| top setup and hold, routed and extracted | not negative | setup -1.7 ps at SS on 2 endpoints, TT and FF met; hold -16.9 ps at FF (20 endpoints) and -6.5 ps at TT (2), SS met (top-15: setup -5.5 ps on 1, hold -4.8 ps at FF on 12; top-14: setup -8.8 ps, hold -77.6 ps at FF on 670) | `signoff run`, top-16 |
+| top slew | limits of the specification | 32 pins over at SS, 6 at TT, 5 at FF (top-15: 227, 137 and 105, most at the hold stage's delay cells; top-14: 70, 16 and 23) | `signoff run`, top-16 |
+| top LVS, DRC | clean | 1 short; DRC clean on the 173 of 861 windows that the deck ran on (top-15: 6 shorts; top-14: 2; top-13: 3) | `signoff run`, top-16 |
+| top static IR drop | at most 2% | VDD 1.59%, VSS 1.74%; with the bank's, 2.222% and 2.380% against 3% (top-9: 7.1% and 10.3%) | `signoff run` and `make ir-shared`, top-12 to top-16 |
+| top equivalence with the synthesised netlist and with the RTL | proved | both pass | `signoff run`, top-10 to top-16 |
+| flat timing, both levels | setup and hold not negative | func SS setup -47.0 ps (the crossbar into the second bank), hold -12.1 ps; func FF hold -28.3 ps (a traversal input into the batch former's go register), setup met (top-15: -46.1, -10.7 and -19.9 ps) | `make flat-timing`, top-16 and bank-8 |
 
 ## Status
 
@@ -228,6 +228,26 @@ top-14: -41.2 and -86.8 ps).
 Two earlier forms of the hold stage, which kept the wires of the nets
 that they did not change, stopped in detailed routing (run top-15a).
 
+Run top-16 (`runs/closure.rst`, flow of 8a755cc) runs the hold stage again
+from top-14's swaps with four changes: every net gets a new global route
+after the delay cells (in top-15's incremental route, 236 of the 1,808
+nets into the cells spread 20 um or more beyond their pins, and the worst
+slew pin sat on one of them), the route stage's slew repair runs on that
+route, the hold target is 15 ps instead of 8, and the detailed route runs
+25 passes. It put in 7,262 cells; routing left 1 violation (53), the slew
+misses fell to 32 pins at SS (227), LVS has 1 short (6), and port skew is
+52.2 ps with 2 registers over (62.9 ps, 222). Setup misses by 1.7 ps on 2
+endpoints, and hold by 16.9 ps at FF on 20 endpoints and 6.5 ps at TT on
+2: `u_batch_former.go_q[0]` from a traversal input, whose data pin has no
+room for a cell, lane bus registers' scan inputs that the new route with
+its new clock wires moved, and quadrant port registers. `signoff run`
+reads SIGNOFF OPEN with 21 checks passing, every miss under a pending row;
+`make scan-shift` and `make ir-shared` pass; flat timing fails (func SS
+setup -47.0 ps, func FF hold -28.3 ps). Flat timing's worst setup path
+meets at the top with the bank's timing model, whose input setup
+constraints, scalars taken at ideal transitions, are about 60 ps short of
+the bank's own at the transitions that the top's nets give.
+
 RTL freeze is declared: the RTL is frozen as of commit 1bfb365, and a later
 change needs a reason from a report, a review finding or a failing test.
 The outlines are given in the plan (`doc/plan.rst`, RTL freeze): bank die
@@ -253,8 +273,8 @@ simulation, and `signoff run --early` at both levels. Other targets:
 
 | target | what it does |
 |---|---|
-| `make` | both levels to GDS, the bank through its repair stage after routing and the top through threshold-voltage swaps on its route (`make top-vt`) and hold cells with a new route (`make top-hold`), and the hand-off views (`make handoff`, in `build/handoff`) |
-| `make top-hold` | the top's hold stage: delay cells at the failing endpoints on the extracted route, new global routes of the changed nets and a new detailed route (run top-15) |
+| `make` | both levels to GDS, the bank through its repair stage after routing and the top through threshold-voltage swaps on its route (`make top-vt`), and hold cells with a new route (`make top-hold`), and the hand-off views (`make handoff`, in `build/handoff`) |
+| `make top-hold` | the top's hold stage: delay cells at the failing endpoints on the extracted route, a new global route of every net with slew repair on it, and a new detailed route (runs top-15 and top-16) |
 | `make top-hold-vt` | threshold-voltage swaps again, on the hold stage's route |
 | `make top-eco` | the top's repair stage with a new route, kept for its records (runs top-10-eco and top-10-eco2) and not on the way to the top's GDS |
 | `make signoff` | the above, `signoff run` at each level, and every own check below; it has not yet run to its end as one target |
