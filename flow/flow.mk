@@ -8,7 +8,7 @@ BUILD_DIR ?= build
 export BUILD_DIR
 
 .PHONY: bank-synth bank-floorplan bank-global-place bank-place bank-cts bank-route bank-eco bank-final bank-views
-.PHONY: top-synth top-floorplan top-global-place top-place top-cts top-route top-eco top-vt top-hold top-hold-vt top-final
+.PHONY: top-synth top-floorplan top-global-place top-place top-cts top-route top-eco top-vt top-hold top-hold-vt top-hold-routed top-hold-routed-vt top-final
 .PHONY: ci-flow check-floorplan
 
 bank-synth:
@@ -72,7 +72,15 @@ top-hold: top-vt
 top-hold-vt: top-hold
 	@$(FLOW_MAKE) FLOW_LEVEL=rqb_top level-hold-vt
 
-top-final: top-hold-vt bank-final
+# delay cells at the endpoints that are still failing on that route, or on their paths, with the clock wires
+# kept and the other nets routed again (flow/scripts/eco_hold_routed.tcl), and swaps again after it
+top-hold-routed: top-hold-vt
+	@$(FLOW_MAKE) FLOW_LEVEL=rqb_top level-hold-routed
+
+top-hold-routed-vt: top-hold-routed
+	@$(FLOW_MAKE) FLOW_LEVEL=rqb_top level-hold-routed-vt
+
+top-final: top-hold-routed-vt bank-final
 	@$(FLOW_MAKE) FLOW_LEVEL=rqb_top level-finish
 
 # the bank through global placement, held to its constraints, supplies and macro placement
@@ -119,7 +127,7 @@ endif
 export ECO_ROUTE_END_ITERATION
 
 .PHONY: level-synth level-floorplan level-global-place level-place level-cts level-route level-eco level-vt level-hold
-.PHONY: level-hold-vt
+.PHONY: level-hold-vt level-hold-routed level-hold-routed-vt
 .PHONY: level-finish level-views
 .PHONY: level-ci level-check level-run
 
@@ -225,9 +233,11 @@ STREAM = mkdir -p $(LEVEL_DIR)/objects && \
 
 # Repair on extracted parasitics, for the levels that take it; the others finish from the routed database.
 # The top takes threshold-voltage swaps on its route's parasitics, which leave its wires in place, and then
-# delay cells for hold with a new route, and swaps again on that route.
+# delay cells for hold with a new route, and swaps again on that route; then delay cells for the endpoints
+# still failing, with every wire but the clock wires routed again, and swaps again.
 HOLD_VT_DIR = $(LEVEL_DIR)/hold_vt
-ECO_ODB = $(if $(filter $(FLOW_LEVEL),rqb_top),$(HOLD_VT_DIR)/5_3_vt.odb,\
+HOLD_ROUTED_VT_DIR = $(LEVEL_DIR)/hold_routed_vt
+ECO_ODB = $(if $(filter $(FLOW_LEVEL),rqb_top),$(HOLD_ROUTED_VT_DIR)/5_3_vt.odb,\
   $(if $(filter $(FLOW_LEVEL),$(ECO_LEVELS)),$(LEVEL_DIR)/5_2_eco.odb,$(LEVEL_DIR)/5_route.odb))
 export FLOW_FINISH_ODB = $(strip $(ECO_ODB))
 ECO_SCRIPT = $(if $(filter $(FLOW_LEVEL),rqb_top),eco_top.tcl,eco.tcl)
@@ -257,6 +267,20 @@ level-hold-vt:
 	  mkdir -p $(HOLD_VT_DIR) && ln -sfn ../5_4_hold.odb $(HOLD_VT_DIR)/5_route.odb && \
 	  FLOW_DIR=$(HOLD_VT_DIR) VT_STEP=extract $(call run_openroad,eco_vt.tcl) && \
 	  FLOW_DIR=$(HOLD_VT_DIR) $(call run_openroad,eco_vt.tcl))
+
+# The second vt stage's parasitics serve the routed hold stage: its swaps leave every wire in place.
+level-hold-routed:
+	$(call stage,hold_routed,$(HOLD_VT_DIR)/5_3_vt.odb $(HOLD_VT_DIR)/5_route.spef $(LEVEL_FILES) \
+	  flow/scripts/eco_hold_routed.tcl,$(LEVEL_DIR)/5_5_hold_routed.odb,\
+	  FLOW_HOLD_INPUT=$(HOLD_VT_DIR)/5_3_vt.odb FLOW_HOLD_SPEF=$(HOLD_VT_DIR)/5_route.spef \
+	  FLOW_HOLD_OUTPUT=$(LEVEL_DIR)/5_5_hold_routed.odb $(call run_openroad,eco_hold_routed.tcl))
+
+level-hold-routed-vt:
+	$(call stage,hold_routed_vt,$(LEVEL_DIR)/5_5_hold_routed.odb $(LEVEL_FILES) flow/scripts/eco_vt.tcl,\
+	  $(HOLD_ROUTED_VT_DIR)/5_3_vt.odb,\
+	  mkdir -p $(HOLD_ROUTED_VT_DIR) && ln -sfn ../5_5_hold_routed.odb $(HOLD_ROUTED_VT_DIR)/5_route.odb && \
+	  FLOW_DIR=$(HOLD_ROUTED_VT_DIR) VT_STEP=extract $(call run_openroad,eco_vt.tcl) && \
+	  FLOW_DIR=$(HOLD_ROUTED_VT_DIR) $(call run_openroad,eco_vt.tcl))
 
 level-finish:
 	$(call stage,finish,$(ECO_ODB) $(LEVEL_FILES) flow/scripts/finish.tcl flow/scripts/stage_report.tcl \

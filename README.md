@@ -273,9 +273,11 @@ simulation, and `signoff run --early` at both levels. Other targets:
 
 | target | what it does |
 |---|---|
-| `make` | both levels to GDS, the bank through its repair stage after routing and the top through threshold-voltage swaps on its route (`make top-vt`), and hold cells with a new route (`make top-hold`), and the hand-off views (`make handoff`, in `build/handoff`) |
+| `make` | both levels to GDS, the bank through its repair stage after routing and the top through threshold-voltage swaps on its route (`make top-vt`), hold cells with a new route (`make top-hold`) and hold cells on that route with every wire but the clock wires routed again (`make top-hold-routed`), and the hand-off views (`make handoff`, in `build/handoff`) |
 | `make top-hold` | the top's hold stage: delay cells at the failing endpoints on the extracted route, a new global route of every net with slew repair on it, and a new detailed route (runs top-15 and top-16) |
 | `make top-hold-vt` | threshold-voltage swaps again, on the hold stage's route |
+| `make top-hold-routed` | delay cells at the endpoints still failing on that route, or on their paths, with the clock wires kept and every other net routed again in detail (run top-17) |
+| `make top-hold-routed-vt` | threshold-voltage swaps again, on that route |
 | `make top-eco` | the top's repair stage with a new route, kept for its records (runs top-10-eco and top-10-eco2) and not on the way to the top's GDS |
 | `make signoff` | the above, `signoff run` at each level, and every own check below; it has not yet run to its end as one target |
 | `make flat-timing` | timing of the top with every bank copy flat, from both levels' sign-off runs |
