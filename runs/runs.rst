@@ -330,10 +330,21 @@ design, macros aside.
      - 1 router violation; DRC clean on the windows checked
      - 94,162 (finish stage)
      - 16,858.5 (finish stage)
+   * - top-17
+     - top
+     - 23a9dd7 (RTL), flow of 14ffce8, from top-16's second vt stage: routed hold stage (327 delay cells at the failing endpoints or on their paths, clock wires kept, every other net routed again in detail), then threshold-voltage swaps again
+     - GDS through ``make top-hold-routed-vt``, and ``signoff run``
+     - -1.6 at sign-off (a quadrant input into a port entry, 2 endpoints)
+     - -2.2 at sign-off (2 endpoints)
+     - met at SS, TT and FF (sign-off)
+     - not reported (incremental global route)
+     - 1 router violation; DRC clean on the windows checked
+     - 94,489 (finish stage)
+     - 16,877.8 (finish stage)
 
 Records: ``lane_paths.rst`` (top-2 to top-6 and the lane logic),
 ``floorplan_54.rst`` (bank-3 to bank-5 and top-6: the bank at its target
 utilisation and the top rearranged around it), ``closure.rst`` (bank-6 to
-bank-8 and top-7 to top-16: clock trees, routing, repair after routing and
+bank-8 and top-7 to top-17: clock trees, routing, repair after routing and
 sign-off), ``throughput.rst`` (the bench's
 throughput figure and its causes).

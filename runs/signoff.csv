@@ -64,16 +64,16 @@ rqb_top,bench_sync_warps_latency_bank2,7
 rqb_top,bench_sync_warps_latency_bank3,7
 rqb_top,bench_sync_warps_latency_max,7
 rqb_top,bench_sync_warps_rays_per_kcycle,1931
-rqb_top,cell_area_um2,16858.5
+rqb_top,cell_area_um2,16877.8
 rqb_top,core_area_um2,80055.9
 rqb_top,die_area_um2,80705.5
 rqb_top,excepted_endpoints,620
 rqb_top,exceptions,10
-rqb_top,hold_slack_ns,-0.016909
+rqb_top,hold_slack_ns,0.000175
 rqb_top,max_delays_ns,1
 rqb_top,period_ns,1
-rqb_top,power_mw,261.752
-rqb_top,setup_slack_ns,-0.001746
+rqb_top,power_mw,261.671
+rqb_top,setup_slack_ns,-0.001559
 rqb_top,synth_cells,70190
 rqb_top,timed_endpoints,107115
-rqb_top,wire_length_um,1.30692e+06
+rqb_top,wire_length_um,1.30134e+06

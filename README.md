@@ -20,9 +20,10 @@ is made by `make images`.
 
 ![top routed](doc/images/top_final.png)
 
-The top as finished in run top-16, through its hold stage's delay cells
-and new route and a second round of threshold-voltage swaps, with its
-signal routing; the banks show as their abstracts.
+The top as finished in run top-17, through its hold stage's delay cells
+and new route, the routed hold stage's cells with every net but the
+clock nets routed again, and the threshold-voltage swaps after each, with
+its signal routing; the banks show as their abstracts.
 
 ![bank layout](doc/images/bank_final.png)
 
@@ -57,13 +58,13 @@ protocol models (`doc/protocol_model.rst`) and the review table
 | bank clock skew, slew | limits of the specification | port skew 61.6 ps (limit 50); 22 pins over the slew limit | `signoff run`, bank-8 |
 | top after its clock tree | setup and hold slack not negative | setup -36.2 ps, hold -60.5 ps with the flow's 25 ps input hold margin (estimated parasitics) | top-13 (top-14 starts from its tree stage) |
 | top after global routing | | setup +6.3 ps, TNS 0 (top-13: -36.0 ps, TNS -6,459.4 ps); hold -88.9 ps with the margin; no overflow | top-14 |
-| top detailed routing | no violations | 1 violation after the 25 passes of the hold stage's new route (top-15: 53 after eleven passes, top-14: 43 after the route stage's, top-13: 50, top-12: 121, top-11: 516, top-10: 706) | top-16 to top-10 |
-| top setup and hold, routed and extracted | not negative | setup -1.7 ps at SS on 2 endpoints, TT and FF met; hold -16.9 ps at FF (20 endpoints) and -6.5 ps at TT (2), SS met (top-15: setup -5.5 ps on 1, hold -4.8 ps at FF on 12; top-14: setup -8.8 ps, hold -77.6 ps at FF on 670) | `signoff run`, top-16 |
-| top slew | limits of the specification | 32 pins over at SS, 6 at TT, 5 at FF (top-15: 227, 137 and 105, most at the hold stage's delay cells; top-14: 70, 16 and 23) | `signoff run`, top-16 |
-| top LVS, DRC | clean | 1 short; DRC clean on the 173 of 861 windows that the deck ran on (top-15: 6 shorts; top-14: 2; top-13: 3) | `signoff run`, top-16 |
-| top static IR drop | at most 2% | VDD 1.59%, VSS 1.74%; with the bank's, 2.222% and 2.380% against 3% (top-9: 7.1% and 10.3%) | `signoff run` and `make ir-shared`, top-12 to top-16 |
-| top equivalence with the synthesised netlist and with the RTL | proved | both pass | `signoff run`, top-10 to top-16 |
-| flat timing, both levels | setup and hold not negative | func SS setup -47.0 ps (the crossbar into the second bank), hold -12.1 ps; func FF hold -28.3 ps (a traversal input into the batch former's go register), setup met (top-15: -46.1, -10.7 and -19.9 ps) | `make flat-timing`, top-16 and bank-8 |
+| top detailed routing | no violations | 1 violation after the 25 passes of the routed hold stage (top-16: 1 after the hold stage's 25 passes, top-15: 53 after eleven, top-14: 43 after the route stage's, top-13: 50, top-12: 121, top-11: 516, top-10: 706) | top-17 to top-10 |
+| top setup and hold, routed and extracted | not negative | setup -1.6 ps at SS on 2 endpoints, TT and FF met; hold met at SS, TT and FF (top-16: setup -1.7 ps on 2, hold -16.9 ps at FF on 20; top-15: -5.5 ps and -4.8 ps; top-14: -8.8 ps and -77.6 ps at FF on 670) | `signoff run`, top-17 |
+| top slew | limits of the specification | 17 pins over at SS, 2 at TT, 1 at FF (top-16: 32, 6 and 5; top-15: 227, 137 and 105, most at the hold stage's delay cells; top-14: 70, 16 and 23) | `signoff run`, top-17 |
+| top LVS, DRC | clean | LVS passes; DRC clean on the 173 of 861 windows that the deck ran on (top-16: 1 short; top-15: 6; top-14: 2; top-13: 3) | `signoff run`, top-17 |
+| top static IR drop | at most 2% | VDD 1.59%, VSS 1.74%; with the bank's, 2.222% and 2.380% against 3% (top-9: 7.1% and 10.3%) | `signoff run` and `make ir-shared`, top-12 to top-17 |
+| top equivalence with the synthesised netlist and with the RTL | proved | both pass | `signoff run`, top-10 to top-17 |
+| flat timing, both levels | setup and hold not negative | func SS setup -40.1 ps (the crossbar into the second bank), hold met; func FF hold -12.1 ps (a quadrant input into a port entry), setup met; shift hold -1.4 ps at SS and -19.1 ps at FF (top-16: -47.0, -12.1, -28.3, -26.0 and -42.7 ps) | `make flat-timing`, top-17 and bank-8 |
 
 ## Status
 
@@ -89,6 +90,10 @@ Open, each listed in `signoff/pending` with its figure:
   by 8.1 ps on one write port input. Its write port registers are clocked
   up to 61.6 ps from the mean of the port registers (limit 50), and 22 pins
   exceed the slew limit (run bank-8). `runs/closure.rst` has the record.
+- The top (run top-17) misses setup by 1.6 ps at SS on 2 quadrant input
+  paths into port entries; 17 pins exceed the slew limit at SS; routing
+  leaves one spacing fault on M3; port skew is 51.7 ps at TT and 52.2 ps at FF on 2 lane registers (limit 50, met at SS) and clock slew 88.7 ps at TT on 25 pins (limit 60).
+  Hold is met at every corner. Flat timing across both levels fails.
 
 The top's tree is balanced by groups of sinks after the tree builder
 (`flow/scripts/balance.tcl`), and its scan chains are then stitched again
@@ -248,6 +253,23 @@ meets at the top with the bank's timing model, whose input setup
 constraints, scalars taken at ideal transitions, are about 60 ps short of
 the bank's own at the transitions that the top's nets give.
 
+Run top-17 (`runs/closure.rst`, flow of 14ffce8) adds a routed hold stage
+after top-16's (`make top-hold-routed`, `flow/scripts/eco_hold_routed.tcl`):
+on the extracted route, each endpoint below 10 ps gets a delay cell at its
+data pin or, where that pin has no setup room, at the nearest input pin back
+along its hold path that has; the clock nets keep their wires and every
+other net is routed again in detail; the threshold-voltage stage runs once
+more after it. It put in 327 cells, none left without room, and routing
+left one spacing fault. Hold is now met at SS, TT and FF (top-16: -16.9 ps
+at FF on 20 endpoints); setup misses by 1.6 ps at SS on 2 quadrant input
+paths, 17 pins exceed the slew limit at SS (32), and LVS passes (1 short).
+`signoff run` reads SIGNOFF OPEN with 22 checks passing (open: size, routing, slack, clocks, electrical, levels and goals), every
+miss under a pending row; `make scan-shift` and `make ir-shared` pass;
+flat timing fails (func SS setup -40.1 ps, func FF hold -12.1 ps, shift FF
+hold -19.1 ps, on the crossbar into the second bank and on quadrant inputs).
+Two side runs of the stage that kept more wires stopped in detailed routing
+on a pin without an access point.
+
 RTL freeze is declared: the RTL is frozen as of commit 1bfb365, and a later
 change needs a reason from a report, a review finding or a failing test.
 The outlines are given in the plan (`doc/plan.rst`, RTL freeze): bank die
@@ -276,7 +298,7 @@ simulation, and `signoff run --early` at both levels. Other targets:
 | `make` | both levels to GDS, the bank through its repair stage after routing and the top through threshold-voltage swaps on its route (`make top-vt`), hold cells with a new route (`make top-hold`) and hold cells on that route with every wire but the clock wires routed again (`make top-hold-routed`), and the hand-off views (`make handoff`, in `build/handoff`) |
 | `make top-hold` | the top's hold stage: delay cells at the failing endpoints on the extracted route, a new global route of every net with slew repair on it, and a new detailed route (runs top-15 and top-16) |
 | `make top-hold-vt` | threshold-voltage swaps again, on the hold stage's route |
-| `make top-hold-routed` | delay cells at the endpoints still failing on that route, or on their paths, with the clock wires kept and every other net routed again in detail (run top-17) |
+| `make top-hold-routed` | delay cells at the endpoints still below 10 ps on that route, or on their paths, with the clock wires kept and every other net routed again in detail (run top-17) |
 | `make top-hold-routed-vt` | threshold-voltage swaps again, on that route |
 | `make top-eco` | the top's repair stage with a new route, kept for its records (runs top-10-eco and top-10-eco2) and not on the way to the top's GDS |
 | `make signoff` | the above, `signoff run` at each level, and every own check below; it has not yet run to its end as one target |
