@@ -275,12 +275,17 @@ level-hold-routed:
 	  FLOW_HOLD_INPUT=$(HOLD_VT_DIR)/5_3_vt.odb FLOW_HOLD_SPEF=$(HOLD_VT_DIR)/5_route.spef \
 	  FLOW_HOLD_OUTPUT=$(LEVEL_DIR)/5_5_hold_routed.odb $(call run_openroad,eco_hold_routed.tcl))
 
+# The last vt stage aims setup at a margin, repairs slew by swaps, and judges all three corners
+# (flow/scripts/eco_vt.tcl has the reasons). Its settings are written out, so that a change runs it again.
+HOLD_ROUTED_VT_SETTINGS = VT_SETUP_TARGET=5 VT_SLEW_REPAIR=1 VT_SETUP_DELAY_CELLS=1 FLOW_CORNERS='slow typical fast'
 level-hold-routed-vt:
-	$(call stage,hold_routed_vt,$(LEVEL_DIR)/5_5_hold_routed.odb $(LEVEL_FILES) flow/scripts/eco_vt.tcl,\
-	  $(HOLD_ROUTED_VT_DIR)/5_3_vt.odb,\
+	@mkdir -p $(LEVEL_DIR)
+	@printf '%s\n' "$(HOLD_ROUTED_VT_SETTINGS)" > $(LEVEL_DIR)/hold_routed_vt.settings
+	$(call stage,hold_routed_vt,$(LEVEL_DIR)/5_5_hold_routed.odb $(LEVEL_FILES) flow/scripts/eco_vt.tcl \
+	  $(LEVEL_DIR)/hold_routed_vt.settings,$(HOLD_ROUTED_VT_DIR)/5_3_vt.odb,\
 	  mkdir -p $(HOLD_ROUTED_VT_DIR) && ln -sfn ../5_5_hold_routed.odb $(HOLD_ROUTED_VT_DIR)/5_route.odb && \
 	  FLOW_DIR=$(HOLD_ROUTED_VT_DIR) VT_STEP=extract $(call run_openroad,eco_vt.tcl) && \
-	  FLOW_DIR=$(HOLD_ROUTED_VT_DIR) $(call run_openroad,eco_vt.tcl))
+	  FLOW_DIR=$(HOLD_ROUTED_VT_DIR) $(HOLD_ROUTED_VT_SETTINGS) $(call run_openroad,eco_vt.tcl))
 
 level-finish:
 	$(call stage,finish,$(ECO_ODB) $(LEVEL_FILES) flow/scripts/finish.tcl flow/scripts/stage_report.tcl \

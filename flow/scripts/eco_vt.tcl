@@ -17,6 +17,21 @@
 #   setup slack.
 # Clock tree cells, clock gates, hold buffers and the macros are left alone, and SLVT stays under
 # slvt_share of the cells.
+#
+# The last vt stage at the top (make top-hold-routed-vt) also takes two settings, which the earlier ones
+# leave at their defaults:
+# - VT_SETUP_TARGET (ps, default 0): the setup passes take every path below this slack, not only the failing
+#   ones. Run top-17's last vt stage read setup +0.8 ps at SS where sign-off read -1.6 ps on the same paths.
+# - VT_SLEW_REPAIR (default 0): before the setup passes, the driver of each pin over its slew limit at any
+#   loaded corner goes one step faster, a flip-flop too, while each of its pins keeps hold_room of hold
+#   slack. In run top-17, 12 of the 17 pins over the limit at SS had an RVT or LVT driver, mostly OR2x2
+#   gates ahead of delay cells, whose SLVT versions bring them under it in a side session on its route.
+# - VT_SETUP_DELAY_CELLS (default 0): the setup passes may take the hold stages' delay cells one step
+#   faster too, where their output keeps hold_room of hold slack. In run top-17 the two paths that sign-off
+#   failed, quadrant inputs into port entries, had only delay cells and SLVT buffers on them, with 62 ps of
+#   hold slack at FF. The flow reads them 2.3 ps better than sign-off: it takes the ports' reference
+#   register nearest the mean clock arrival at all loaded corners together, and sign-off at each corner
+#   alone (flow/scripts/route.tcl reads the constraints again for the same reason).
 source flow/scripts/load.tcl
 set ::clock_tree_built 1
 # as in the repair stage: on extracted parasitics the input hold margin is left out
@@ -56,6 +71,9 @@ set setup_room 40.0
 set slvt_share 20.0
 set passes 8
 set paths_per_pass 3000
+set setup_target [expr {[info exists ::env(VT_SETUP_TARGET)] ? $::env(VT_SETUP_TARGET) : 0}]
+set slew_repair [expr {[info exists ::env(VT_SLEW_REPAIR)] && $::env(VT_SLEW_REPAIR)}]
+set setup_delay_cells [expr {[info exists ::env(VT_SETUP_DELAY_CELLS)] && $::env(VT_SETUP_DELAY_CELLS)}]
 
 # A swap changes the cell's pins, which the global router is told of. Its net data is only loaded in its
 # incremental mode, and without it the first swap crashed the program. The incremental route is never
@@ -105,11 +123,11 @@ proc vt_step {inst faster} {
   if {$master eq "NULL"} { return "" }
   return $master
 }
-proc vt_swappable {inst} {
+proc vt_swappable {inst {delay_cells 0}} {
   set master [$inst getMaster]
   if {[$master isBlock]} { return 0 }
   set name [$master getName]
-  if {[string match HB* $name] || [string match ICG* $name]} { return 0 }
+  if {(!$delay_cells && [string match HB* $name]) || [string match ICG* $name]} { return 0 }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 0 }
@@ -117,13 +135,88 @@ proc vt_swappable {inst} {
   return 1
 }
 
+# The pins over their slew limit at each loaded corner, read from the timer's report: pin, limit, slew
+# and slack on each row. A row that does not parse stops the stage.
+proc vt_slew_pins {} {
+  global corners
+  set found [dict create]
+  foreach corner $corners {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -corner $corner
+    set text [sta::redirect_string_end]
+    foreach line [split $text "\n"] {
+      set line [string trim $line]
+      if {$line eq "" || $line eq "max slew" || [string match Pin* $line] || [regexp {^-+$} $line]} continue
+      if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \(VIOLATED\)$} $line all pin limit slew slack]} {
+        error "vt: slew report line not understood: $line"
+      }
+      if {![dict exists $found $pin] || $slack < [dict get $found $pin]} { dict set found $pin $slack }
+    }
+  }
+  return $found
+}
+proc vt_slew_report {title} {
+  set pins [vt_slew_pins]
+  puts "vt: $title: [dict size $pins] pins over their slew limit at [join $::corners {, }]"
+  dict for {pin slack} $pins { puts [format "vt:   %s %.1f ps" $pin $slack] }
+}
+
 lassign [vt_cells] cell_count slvt_count
 set swaps 0
+if {$slew_repair} {
+  vt_slew_report "before the slew swaps"
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set todo {}
+    set done [dict create]
+    dict for {name slack} [vt_slew_pins] {
+      # the violating pin's own cell where it is a driver, else the driver of its net
+      set pin [get_pins -quiet $name]
+      if {![llength $pin]} continue
+      if {[get_property $pin direction] ne "output"} {
+        set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      }
+      if {[llength $pin] != 1} continue
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      if {$inst eq "NULL" || [dict exists $done [$inst getName]]} continue
+      dict set done [$inst getName] 1
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match HB* [$master getName]] || [string match ICG* [$master getName]]} continue
+      # no clock tree cell: a cell that drives a clock net
+      set room 1
+      foreach cell_pin [get_pins -of_objects [get_cells -of_objects $pin]] {
+        set net [[sta::sta_to_db_pin $cell_pin] getNet]
+        if {$net eq "NULL"} continue
+        if {[$net getSigType] eq "CLOCK"} {
+          if {[get_property $cell_pin direction] eq "output"} { set room 0 }
+          continue
+        }
+        set slack [get_property $cell_pin slack_min]
+        if {[string is double -strict $slack] && $slack < $hold_room} { set room 0 }
+      }
+      if {!$room} continue
+      set faster [vt_step $inst 1]
+      if {$faster eq ""} continue
+      set to_slvt [string match *_SL [$faster getName]]
+      if {$to_slvt && 100.0 * ($slvt_count + 1) / $cell_count > $slvt_share} continue
+      incr slvt_count $to_slvt
+      lappend todo $inst $faster
+    }
+    foreach {inst master} $todo {
+      $inst swapMaster $master
+    }
+    set pass_swaps [expr {[llength $todo] / 2}]
+    incr swaps $pass_swaps
+    puts "vt: slew pass $pass: $pass_swaps cells swapped"
+    if {!$pass_swaps} break
+  }
+  vt_slew_report "after the slew swaps"
+}
 foreach {check faster room_property room} [list setup 1 slack_min $hold_room hold 0 slack_max $setup_room] {
   set path_delay [expr {$check eq "setup" ? "max" : "min"}]
   for {set pass 1} {$pass <= $passes} {incr pass} {
+    set target [expr {$check eq "setup" ? $setup_target : 0}]
     set ends [find_timing_paths -path_delay $path_delay -group_path_count $paths_per_pass -endpoint_path_count 1 \
-      -slack_max 0 -sort_by_slack]
+      -slack_max $target -sort_by_slack]
     if {![llength $ends]} break
     # The slacks are read before any swap of the pass, so that the timer is brought up to date once a pass.
     # The pins of every path are taken first: reading a pin's slack frees the timer's path objects.
@@ -140,7 +233,7 @@ foreach {check faster room_property room} [list setup 1 slack_min $hold_room hol
         set inst [[sta::sta_to_db_pin $pin] getInst]
         if {[dict exists $done [$inst getName]]} continue
         dict set done [$inst getName] 1
-        if {![vt_swappable $inst]} continue
+        if {![vt_swappable $inst [expr {$check eq "setup" && $setup_delay_cells}]]} continue
         set slack [get_property $pin $room_property]
         if {$slack eq "" || $slack < $room} continue
         set master [vt_step $inst $faster]
@@ -157,7 +250,7 @@ foreach {check faster room_property room} [list setup 1 slack_min $hold_room hol
     }
     set pass_swaps [expr {[llength $todo] / 2}]
     incr swaps $pass_swaps
-    puts "vt: $check pass $pass: [llength $ends] failing endpoints, $pass_swaps cells swapped"
+    puts "vt: $check pass $pass: [llength $ends] endpoints below $target ps, $pass_swaps cells swapped"
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
     if {!$pass_swaps} break
@@ -197,4 +290,5 @@ if {[llength $others]} {
 }
 puts "vt: $swapped cells swapped to another threshold voltage ($swaps swaps)"
 vt_report "after the swaps"
+if {$slew_repair} { vt_slew_report "after the swaps" }
 write_db $level_dir/5_3_vt.odb

@@ -103,6 +103,16 @@ read_sdc constraints/rqb_top.sdc
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
 
+# The ports' budgets count from the register nearest the mean clock arrival of the registers that the
+# session sees; here the banks' own registers are among them, where the top's sign-off sees each bank as
+# its timing model. The register taken is named, since it moves every input and output budget.
+if {![array exists ::clock_arrival::chosen]} {
+  fail "the constraints named no reference register for the ports' budgets"
+}
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  puts "flat $mode $corner: the budgets of [lindex [split $key ,] 0] count from [join [lrange [split $key ,] 1 end] ,]"
+}
+
 # The port budgets measure the clock tree, so the parasitics were read before the constraints. Loads that
 # the constraints set are timed only once the parasitics are read again.
 read_parasitics
