@@ -341,10 +341,21 @@ design, macros aside.
      - 1 router violation; DRC clean on the windows checked
      - 94,489 (finish stage)
      - 16,877.8 (finish stage)
+   * - top-18
+     - top
+     - 23a9dd7 (RTL), flow of 131ad59, from top-17's routed hold stage: the last threshold-voltage stage again, with setup aimed at +5 ps, delay cells among the cells that may go faster, and slew repair by swaps, at SS, TT and FF
+     - GDS through ``make top-hold-routed-vt``, and ``signoff run``
+     - +3.0 at sign-off
+     - 0
+     - met at SS, TT and FF (sign-off, +0.2 at FF)
+     - not reported (top-17's route)
+     - 1 router violation (top-17's route); DRC clean on the windows checked
+     - 94,489 (finish stage)
+     - 16,877.8 (finish stage)
 
 Records: ``lane_paths.rst`` (top-2 to top-6 and the lane logic),
 ``floorplan_54.rst`` (bank-3 to bank-5 and top-6: the bank at its target
 utilisation and the top rearranged around it), ``closure.rst`` (bank-6 to
-bank-8 and top-7 to top-17: clock trees, routing, repair after routing and
+bank-8 and top-7 to top-18: clock trees, routing, repair after routing and
 sign-off), ``throughput.rst`` (the bench's
 throughput figure and its causes).

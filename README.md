@@ -20,10 +20,12 @@ is made by `make images`.
 
 ![top routed](doc/images/top_final.png)
 
-The top as finished in run top-17, through its hold stage's delay cells
+The top as finished in run top-18, through its hold stage's delay cells
 and new route, the routed hold stage's cells with every net but the
-clock nets routed again, and the threshold-voltage swaps after each, with
-its signal routing; the banks show as their abstracts.
+clock nets routed again (run top-17), and the threshold-voltage swaps after
+each, with its signal routing; the banks show as their abstracts. Run
+top-18 changed only threshold voltages on top-17's route, so the picture
+is top-17's.
 
 ![bank layout](doc/images/bank_final.png)
 
@@ -58,13 +60,13 @@ protocol models (`doc/protocol_model.rst`) and the review table
 | bank clock skew, slew | limits of the specification | port skew 61.6 ps (limit 50); 22 pins over the slew limit | `signoff run`, bank-8 |
 | top after its clock tree | setup and hold slack not negative | setup -36.2 ps, hold -60.5 ps with the flow's 25 ps input hold margin (estimated parasitics) | top-13 (top-14 starts from its tree stage) |
 | top after global routing | | setup +6.3 ps, TNS 0 (top-13: -36.0 ps, TNS -6,459.4 ps); hold -88.9 ps with the margin; no overflow | top-14 |
-| top detailed routing | no violations | 1 violation after the 25 passes of the routed hold stage (top-16: 1 after the hold stage's 25 passes, top-15: 53 after eleven, top-14: 43 after the route stage's, top-13: 50, top-12: 121, top-11: 516, top-10: 706) | top-17 to top-10 |
-| top setup and hold, routed and extracted | not negative | setup -1.6 ps at SS on 2 endpoints, TT and FF met; hold met at SS, TT and FF (top-16: setup -1.7 ps on 2, hold -16.9 ps at FF on 20; top-15: -5.5 ps and -4.8 ps; top-14: -8.8 ps and -77.6 ps at FF on 670) | `signoff run`, top-17 |
-| top slew | limits of the specification | 17 pins over at SS, 2 at TT, 1 at FF (top-16: 32, 6 and 5; top-15: 227, 137 and 105, most at the hold stage's delay cells; top-14: 70, 16 and 23) | `signoff run`, top-17 |
-| top LVS, DRC | clean | LVS passes; DRC clean on the 173 of 861 windows that the deck ran on (top-16: 1 short; top-15: 6; top-14: 2; top-13: 3) | `signoff run`, top-17 |
-| top static IR drop | at most 2% | VDD 1.59%, VSS 1.74%; with the bank's, 2.222% and 2.380% against 3% (top-9: 7.1% and 10.3%) | `signoff run` and `make ir-shared`, top-12 to top-17 |
-| top equivalence with the synthesised netlist and with the RTL | proved | both pass | `signoff run`, top-10 to top-17 |
-| flat timing, both levels | setup and hold not negative | func SS setup -40.1 ps (the crossbar into the second bank), hold met; func FF hold -12.1 ps (a quadrant input into a port entry), setup met; shift hold -1.4 ps at SS and -19.1 ps at FF (top-16: -47.0, -12.1, -28.3, -26.0 and -42.7 ps) | `make flat-timing`, top-17 and bank-8 |
+| top detailed routing | no violations | 1 violation after the 25 passes of the routed hold stage (top-17 and top-18; top-16: 1 after the hold stage's 25 passes, top-15: 53 after eleven, top-14: 43 after the route stage's, top-13: 50, top-12: 121, top-11: 516, top-10: 706) | top-17 to top-10 |
+| top setup and hold, routed and extracted | not negative | setup +3.0 ps, hold +0.2 ps, met at SS, TT and FF in both modes (top-17: setup -1.6 ps at SS on 2 endpoints; top-16: setup -1.7 ps on 2, hold -16.9 ps at FF on 20; top-15: -5.5 ps and -4.8 ps; top-14: -8.8 ps and -77.6 ps at FF on 670) | `signoff run`, top-18 |
+| top slew | limits of the specification | 3 pins over at SS, 2 at TT, 1 at FF (top-17: 17, 2 and 1; top-16: 32, 6 and 5; top-15: 227, 137 and 105, most at the hold stage's delay cells; top-14: 70, 16 and 23) | `signoff run`, top-18 |
+| top LVS, DRC | clean | LVS passes; DRC clean on the 173 of 861 windows that the deck ran on (top-16: 1 short; top-15: 6; top-14: 2; top-13: 3) | `signoff run`, top-17 and top-18 |
+| top static IR drop | at most 2% | VDD 1.59%, VSS 1.74%; with the bank's, 2.222% and 2.380% against 3% (top-9: 7.1% and 10.3%) | `signoff run` and `make ir-shared`, top-12 to top-18 |
+| top equivalence with the synthesised netlist and with the RTL | proved | both pass | `signoff run`, top-10 to top-18 |
+| flat timing, both levels | setup and hold not negative | func SS setup -40.1 ps (the crossbar into the second bank), hold met; func FF hold -12.1 ps (a quadrant input into a port entry), setup met; shift hold -1.4 ps at SS and -19.1 ps at FF, the hold misses from the register that the budgets count from, which flat timing picks among the banks' registers too (top-17: the same; top-16: -47.0, -12.1, -28.3, -26.0 and -42.7 ps) | `make flat-timing`, top-18 and bank-8 |
 
 ## Status
 
@@ -90,10 +92,12 @@ Open, each listed in `signoff/pending` with its figure:
   by 8.1 ps on one write port input. Its write port registers are clocked
   up to 61.6 ps from the mean of the port registers (limit 50), and 22 pins
   exceed the slew limit (run bank-8). `runs/closure.rst` has the record.
-- The top (run top-17) misses setup by 1.6 ps at SS on 2 quadrant input
-  paths into port entries; 17 pins exceed the slew limit at SS; routing
-  leaves one spacing fault on M3; port skew is 51.7 ps at TT and 52.2 ps at FF on 2 lane registers (limit 50, met at SS) and clock slew 88.7 ps at TT on 25 pins (limit 60).
-  Hold is met at every corner. Flat timing across both levels fails.
+- The top (run top-18) meets setup and hold at every corner. 3 pins exceed
+  the slew limit at SS, each behind a long wire from a cell already at SLVT;
+  routing leaves one spacing fault on M3; port skew is 51.7 ps at TT and
+  52.2 ps at FF on 2 lane registers (limit 50, met at SS) and clock slew
+  88.7 ps at TT on 25 pins (limit 60). Flat timing across both levels
+  fails.
 
 The top's tree is balanced by groups of sinks after the tree builder
 (`flow/scripts/balance.tcl`), and its scan chains are then stitched again
@@ -270,6 +274,22 @@ hold -19.1 ps, on the crossbar into the second bank and on quadrant inputs).
 Two side runs of the stage that kept more wires stopped in detailed routing
 on a pin without an access point.
 
+Run top-18 (`runs/closure.rst`, flow of 131ad59) ran the last
+threshold-voltage stage again on top-17's route, now aiming setup at +5 ps
+in the flow's timing, letting the delay cells go faster where they keep
+15 ps of hold slack, and first taking the driver of each pin over its slew
+limit one step faster, at SS, TT and FF. Its 38 swaps took setup at
+sign-off from -1.6 ps to +3.0 ps and the pins over the slew limit at SS
+from 17 to 3; hold stays met (+0.2 ps). `signoff run` reads SIGNOFF OPEN
+with 23 checks passing (open: size, routing, clocks, electrical, levels and
+goals); `make scan-shift` and `make ir-shared` pass. Flat timing fails as
+on top-17; its quadrant input hold misses come from the register that the
+ports' budgets count from, which flat timing picks among the banks' own
+registers too, 12.2 ps (func FF) and 25.7 ps (shift FF) earlier than the
+top's sign-off's. The three slew pins and the spacing fault want a new
+route of a few nets; four side runs that kept the other wires stopped in
+detailed routing on pins without an access point.
+
 RTL freeze is declared: the RTL is frozen as of commit 1bfb365, and a later
 change needs a reason from a report, a review finding or a failing test.
 The outlines are given in the plan (`doc/plan.rst`, RTL freeze): bank die
@@ -299,7 +319,7 @@ simulation, and `signoff run --early` at both levels. Other targets:
 | `make top-hold` | the top's hold stage: delay cells at the failing endpoints on the extracted route, a new global route of every net with slew repair on it, and a new detailed route (runs top-15 and top-16) |
 | `make top-hold-vt` | threshold-voltage swaps again, on the hold stage's route |
 | `make top-hold-routed` | delay cells at the endpoints still below 10 ps on that route, or on their paths, with the clock wires kept and every other net routed again in detail (run top-17) |
-| `make top-hold-routed-vt` | threshold-voltage swaps again, on that route |
+| `make top-hold-routed-vt` | threshold-voltage swaps again, on that route, with setup aimed at +5 ps, delay cells among the cells that may go faster, and slew repair by swaps, at SS, TT and FF (run top-18) |
 | `make top-eco` | the top's repair stage with a new route, kept for its records (runs top-10-eco and top-10-eco2) and not on the way to the top's GDS |
 | `make signoff` | the above, `signoff run` at each level, and every own check below; it has not yet run to its end as one target |
 | `make flat-timing` | timing of the top with every bank copy flat, from both levels' sign-off runs |
