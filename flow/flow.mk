@@ -7,7 +7,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f flow/flow.mk
 BUILD_DIR ?= build
 export BUILD_DIR
 
-.PHONY: bank-synth bank-floorplan bank-global-place bank-place bank-cts bank-route bank-eco bank-final bank-views
+.PHONY: bank-synth bank-floorplan bank-global-place bank-place bank-cts bank-route bank-eco bank-eco-vt bank-final bank-views
 .PHONY: top-synth top-floorplan top-global-place top-place top-cts top-route top-eco top-vt top-hold top-hold-vt top-hold-routed top-hold-routed-vt top-final
 .PHONY: ci-flow check-floorplan
 
@@ -32,7 +32,10 @@ bank-route: bank-cts
 bank-eco: bank-route
 	@$(FLOW_MAKE) FLOW_LEVEL=rqb_bank level-eco
 
-bank-final: bank-eco
+bank-eco-vt: bank-eco
+	@$(FLOW_MAKE) FLOW_LEVEL=rqb_bank level-eco-vt
+
+bank-final: bank-eco-vt
 	@$(FLOW_MAKE) FLOW_LEVEL=rqb_bank level-finish
 
 bank-views: bank-final
@@ -127,7 +130,7 @@ endif
 export ECO_ROUTE_END_ITERATION
 
 .PHONY: level-synth level-floorplan level-global-place level-place level-cts level-route level-eco level-vt level-hold
-.PHONY: level-hold-vt level-hold-routed level-hold-routed-vt
+.PHONY: level-hold-vt level-hold-routed level-hold-routed-vt level-eco-vt
 .PHONY: level-finish level-views
 .PHONY: level-ci level-check level-run
 
@@ -237,8 +240,9 @@ STREAM = mkdir -p $(LEVEL_DIR)/objects && \
 # still failing, with every wire but the clock wires routed again, and swaps again.
 HOLD_VT_DIR = $(LEVEL_DIR)/hold_vt
 HOLD_ROUTED_VT_DIR = $(LEVEL_DIR)/hold_routed_vt
+ECO_VT_DIR = $(LEVEL_DIR)/eco_vt
 ECO_ODB = $(if $(filter $(FLOW_LEVEL),rqb_top),$(HOLD_ROUTED_VT_DIR)/5_3_vt.odb,\
-  $(if $(filter $(FLOW_LEVEL),$(ECO_LEVELS)),$(LEVEL_DIR)/5_2_eco.odb,$(LEVEL_DIR)/5_route.odb))
+  $(if $(filter $(FLOW_LEVEL),$(ECO_LEVELS)),$(ECO_VT_DIR)/5_3_vt.odb,$(LEVEL_DIR)/5_route.odb))
 export FLOW_FINISH_ODB = $(strip $(ECO_ODB))
 ECO_SCRIPT = $(if $(filter $(FLOW_LEVEL),rqb_top),eco_top.tcl,eco.tcl)
 ECO_SETTINGS = $(if $(filter $(FLOW_LEVEL),rqb_top),$(LEVEL_DIR)/eco.settings)
@@ -275,17 +279,28 @@ level-hold-routed:
 	  FLOW_HOLD_INPUT=$(HOLD_VT_DIR)/5_3_vt.odb FLOW_HOLD_SPEF=$(HOLD_VT_DIR)/5_route.spef \
 	  FLOW_HOLD_OUTPUT=$(LEVEL_DIR)/5_5_hold_routed.odb $(call run_openroad,eco_hold_routed.tcl))
 
-# The last vt stage aims setup at a margin, repairs slew by swaps, and judges all three corners
-# (flow/scripts/eco_vt.tcl has the reasons). Its settings are written out, so that a change runs it again.
-HOLD_ROUTED_VT_SETTINGS = VT_SETUP_TARGET=5 VT_SLEW_REPAIR=1 VT_SETUP_DELAY_CELLS=1 FLOW_CORNERS='slow typical fast'
+# The last vt stage of each level aims setup at a margin, repairs slew by swaps, and judges all three
+# corners (flow/scripts/eco_vt.tcl has the reasons). Its settings are written out, so that a change runs it
+# again.
+LAST_VT_SETTINGS = VT_SETUP_TARGET=5 VT_SLEW_REPAIR=1 VT_SETUP_DELAY_CELLS=1 FLOW_CORNERS='slow typical fast'
 level-hold-routed-vt:
 	@mkdir -p $(LEVEL_DIR)
-	@printf '%s\n' "$(HOLD_ROUTED_VT_SETTINGS)" > $(LEVEL_DIR)/hold_routed_vt.settings
+	@printf '%s\n' "$(LAST_VT_SETTINGS)" > $(LEVEL_DIR)/hold_routed_vt.settings
 	$(call stage,hold_routed_vt,$(LEVEL_DIR)/5_5_hold_routed.odb $(LEVEL_FILES) flow/scripts/eco_vt.tcl \
 	  $(LEVEL_DIR)/hold_routed_vt.settings,$(HOLD_ROUTED_VT_DIR)/5_3_vt.odb,\
 	  mkdir -p $(HOLD_ROUTED_VT_DIR) && ln -sfn ../5_5_hold_routed.odb $(HOLD_ROUTED_VT_DIR)/5_route.odb && \
 	  FLOW_DIR=$(HOLD_ROUTED_VT_DIR) VT_STEP=extract $(call run_openroad,eco_vt.tcl) && \
-	  FLOW_DIR=$(HOLD_ROUTED_VT_DIR) $(HOLD_ROUTED_VT_SETTINGS) $(call run_openroad,eco_vt.tcl))
+	  FLOW_DIR=$(HOLD_ROUTED_VT_DIR) $(LAST_VT_SETTINGS) $(call run_openroad,eco_vt.tcl))
+
+# The bank takes the same swaps on its repair stage's route (run bank-9).
+level-eco-vt:
+	@mkdir -p $(LEVEL_DIR)
+	@printf '%s\n' "$(LAST_VT_SETTINGS)" > $(LEVEL_DIR)/eco_vt.settings
+	$(call stage,eco_vt,$(LEVEL_DIR)/5_2_eco.odb $(LEVEL_FILES) flow/scripts/eco_vt.tcl \
+	  $(LEVEL_DIR)/eco_vt.settings,$(ECO_VT_DIR)/5_3_vt.odb,\
+	  mkdir -p $(ECO_VT_DIR) && ln -sfn ../5_2_eco.odb $(ECO_VT_DIR)/5_route.odb && \
+	  FLOW_DIR=$(ECO_VT_DIR) VT_STEP=extract $(call run_openroad,eco_vt.tcl) && \
+	  FLOW_DIR=$(ECO_VT_DIR) $(LAST_VT_SETTINGS) $(call run_openroad,eco_vt.tcl))
 
 level-finish:
 	$(call stage,finish,$(ECO_ODB) $(LEVEL_FILES) flow/scripts/finish.tcl flow/scripts/stage_report.tcl \

@@ -30,11 +30,11 @@ rqb_bank,core_area_um2,9956.36
 rqb_bank,die_area_um2,10175.2
 rqb_bank,excepted_endpoints,218
 rqb_bank,exceptions,10
-rqb_bank,hold_slack_ns,-0.008082
+rqb_bank,hold_slack_ns,0.000661
 rqb_bank,max_delays_ns,1
 rqb_bank,period_ns,1
-rqb_bank,power_mw,28.3811
-rqb_bank,setup_slack_ns,-0.004191
+rqb_bank,power_mw,28.3816
+rqb_bank,setup_slack_ns,0.02198
 rqb_bank,synth_cells,10803
 rqb_bank,timed_endpoints,12117
 rqb_bank,wire_length_um,166398
