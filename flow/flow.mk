@@ -292,15 +292,21 @@ level-hold-routed-vt:
 	  FLOW_DIR=$(HOLD_ROUTED_VT_DIR) VT_STEP=extract $(call run_openroad,eco_vt.tcl) && \
 	  FLOW_DIR=$(HOLD_ROUTED_VT_DIR) $(LAST_VT_SETTINGS) $(call run_openroad,eco_vt.tcl))
 
-# The bank takes the same swaps on its repair stage's route (run bank-9).
+# The bank takes the same swaps on its repair stage's route (run bank-9), and first takes the clock gate of
+# its write port registers and four of their leaf buffers, with the buffer that drives those, to faster
+# versions (run bank-10): the four leaves clocked their 68 registers about 45 ps after the gate's other ten.
+BANK_CLOCK_SWAPS = u_write.u_port_gate.u_icg:L clkbuf_1_0__f_u_write.port_clk:SL \
+  clkbuf_leaf_9_u_write.port_clk:SL clkbuf_leaf_10_u_write.port_clk:SL clkbuf_leaf_11_u_write.port_clk:SL \
+  clkbuf_leaf_12_u_write.port_clk:SL
+ECO_VT_SETTINGS = $(LAST_VT_SETTINGS) VT_CLOCK_SWAPS='$(BANK_CLOCK_SWAPS)'
 level-eco-vt:
 	@mkdir -p $(LEVEL_DIR)
-	@printf '%s\n' "$(LAST_VT_SETTINGS)" > $(LEVEL_DIR)/eco_vt.settings
+	@printf '%s\n' "$(ECO_VT_SETTINGS)" > $(LEVEL_DIR)/eco_vt.settings
 	$(call stage,eco_vt,$(LEVEL_DIR)/5_2_eco.odb $(LEVEL_FILES) flow/scripts/eco_vt.tcl \
 	  $(LEVEL_DIR)/eco_vt.settings,$(ECO_VT_DIR)/5_3_vt.odb,\
 	  mkdir -p $(ECO_VT_DIR) && ln -sfn ../5_2_eco.odb $(ECO_VT_DIR)/5_route.odb && \
 	  FLOW_DIR=$(ECO_VT_DIR) VT_STEP=extract $(call run_openroad,eco_vt.tcl) && \
-	  FLOW_DIR=$(ECO_VT_DIR) $(LAST_VT_SETTINGS) $(call run_openroad,eco_vt.tcl))
+	  FLOW_DIR=$(ECO_VT_DIR) $(ECO_VT_SETTINGS) $(call run_openroad,eco_vt.tcl))
 
 level-finish:
 	$(call stage,finish,$(ECO_ODB) $(LEVEL_FILES) flow/scripts/finish.tcl flow/scripts/stage_report.tcl \

@@ -32,6 +32,11 @@
 #   hold slack at FF. The flow reads them 2.3 ps better than sign-off: it takes the ports' reference
 #   register nearest the mean clock arrival at all loaded corners together, and sign-off at each corner
 #   alone (flow/scripts/route.tcl reads the constraints again for the same reason).
+# - VT_CLOCK_SWAPS (default empty): clock tree cells taken to a named threshold voltage before the passes,
+#   as words INSTANCE:R, INSTANCE:L or INSTANCE:SL. Each must be a clock gate or drive a clock net, and a
+#   name that is not found stops the stage. The passes that follow repair the setup and hold that the
+#   moved clock arrivals change. The bank names the cells that clock its write port registers late
+#   (runs/closure.rst, run bank-10).
 source flow/scripts/load.tcl
 set ::clock_tree_built 1
 # as in the repair stage: on extracted parasitics the input hold margin is left out
@@ -74,6 +79,7 @@ set paths_per_pass 3000
 set setup_target [expr {[info exists ::env(VT_SETUP_TARGET)] ? $::env(VT_SETUP_TARGET) : 0}]
 set slew_repair [expr {[info exists ::env(VT_SLEW_REPAIR)] && $::env(VT_SLEW_REPAIR)}]
 set setup_delay_cells [expr {[info exists ::env(VT_SETUP_DELAY_CELLS)] && $::env(VT_SETUP_DELAY_CELLS)}]
+set clock_swaps [expr {[info exists ::env(VT_CLOCK_SWAPS)] ? $::env(VT_CLOCK_SWAPS) : ""}]
 
 # A swap changes the cell's pins, which the global router is told of. Its net data is only loaded in its
 # incremental mode, and without it the first swap crashed the program. The incremental route is never
@@ -163,6 +169,29 @@ proc vt_slew_report {title} {
 
 lassign [vt_cells] cell_count slvt_count
 set swaps 0
+foreach word $clock_swaps {
+  if {![regexp {^(.+):(R|L|SL)$} $word all name vt]} { error "vt: clock swap not understood: $word" }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "vt: clock swap names no cell: $name" }
+  set clock_cell [string match ICG* [[$inst getMaster] getName]]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set clock_cell 1
+    }
+  }
+  if {!$clock_cell} { error "vt: clock swap names a cell that drives no clock net: $name" }
+  if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] all base was]} {
+    error "vt: clock swap names a cell of no known threshold voltage: $name"
+  }
+  set master [$db findMaster ${base}_ASAP7_75t_$vt]
+  if {$master eq "NULL"} { error "vt: no ${base}_ASAP7_75t_$vt for $name" }
+  if {$was eq $vt} continue
+  incr slvt_count [expr {($vt eq "SL") - ($was eq "SL")}]
+  $inst swapMaster $master
+  incr swaps
+  puts "vt: clock cell $name from $was to $vt"
+}
+if {[llength $clock_swaps]} { vt_report "after the clock swaps" }
 if {$slew_repair} {
   vt_slew_report "before the slew swaps"
   for {set pass 1} {$pass <= $passes} {incr pass} {
