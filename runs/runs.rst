@@ -187,6 +187,28 @@ design, macros aside.
      - 0 (router); DRC check passes
      - 14,355
      - 2,002
+   * - bank-9
+     - bank
+     - 23a9dd7 (RTL), flow of 11cadab, from bank-8's repair stage: threshold-voltage swaps with setup aimed at +5 ps and slew repair by swaps (``make bank-eco-vt``)
+     - GDS, ``signoff run`` (SIGNOFF OPEN, port skew 61.6 ps)
+     - +22.0
+     - 0
+     - +0.7 (FF)
+     - 0 (bank-8's route)
+     - 0 (router); DRC check passes
+     - 14,355
+     - 2,002
+   * - bank-10
+     - bank
+     - 23a9dd7 (RTL), flow of 228a4ff, from bank-8's repair stage: bank-9's swaps after the write port's clock gate and four of its leaf buffers with their driver went to faster versions
+     - GDS, ``signoff run``: SIGNOFF PASS
+     - +7.8
+     - 0
+     - +6.4 (FF)
+     - 0 (bank-8's route)
+     - 0 (router); DRC check passes
+     - 14,355
+     - 2,002
    * - top-8
      - top
      - 23a9dd7 (RTL), tree balanced by groups, on the views of bank-8
@@ -352,10 +374,21 @@ design, macros aside.
      - 1 router violation (top-17's route); DRC clean on the windows checked
      - 94,489 (finish stage)
      - 16,877.8 (finish stage)
+   * - top-19
+     - top
+     - 23a9dd7 (RTL), flow of 228a4ff: top-18's database finished again with bank-10's layout, on bank-10's views
+     - GDS through ``make top-hold-routed-vt``, and ``signoff run``
+     - +3.0 at sign-off
+     - 0
+     - met at SS, TT and FF (sign-off, +0.2 at FF)
+     - not reported (top-17's route)
+     - 1 router violation (top-17's route); DRC clean on the windows checked
+     - 94,489 (finish stage)
+     - 16,877.8 (finish stage)
 
 Records: ``lane_paths.rst`` (top-2 to top-6 and the lane logic),
 ``floorplan_54.rst`` (bank-3 to bank-5 and top-6: the bank at its target
 utilisation and the top rearranged around it), ``closure.rst`` (bank-6 to
-bank-8 and top-7 to top-18: clock trees, routing, repair after routing and
+bank-10 and top-7 to top-19: clock trees, routing, repair after routing and
 sign-off), ``throughput.rst`` (the bench's
 throughput figure and its causes).

@@ -30,11 +30,11 @@ rqb_bank,core_area_um2,9956.36
 rqb_bank,die_area_um2,10175.2
 rqb_bank,excepted_endpoints,218
 rqb_bank,exceptions,10
-rqb_bank,hold_slack_ns,0.000661
+rqb_bank,hold_slack_ns,0.006427
 rqb_bank,max_delays_ns,1
 rqb_bank,period_ns,1
-rqb_bank,power_mw,28.3816
-rqb_bank,setup_slack_ns,0.02198
+rqb_bank,power_mw,28.3957
+rqb_bank,setup_slack_ns,0.007751
 rqb_bank,synth_cells,10803
 rqb_bank,timed_endpoints,12117
 rqb_bank,wire_length_um,166398
@@ -72,7 +72,7 @@ rqb_top,exceptions,10
 rqb_top,hold_slack_ns,0.000175
 rqb_top,max_delays_ns,1
 rqb_top,period_ns,1
-rqb_top,power_mw,261.673
+rqb_top,power_mw,261.732
 rqb_top,setup_slack_ns,0.002972
 rqb_top,synth_cells,70190
 rqb_top,timed_endpoints,107115

@@ -29,7 +29,7 @@ is top-17's.
 
 ![bank layout](doc/images/bank_final.png)
 
-The bank as finished in run bank-8, with its signal routing: the four SRAMs
+The bank as finished in run bank-10 (bank-8's route with threshold-voltage swaps only), with its signal routing: the four SRAMs
 in two stacks facing the pin channel, and the ports on the south edge.
 
 The specification is in `doc/`: the design plan with its floorplan and
@@ -54,19 +54,21 @@ protocol models (`doc/protocol_model.rst`) and the review table
 | cells at synthesis | bank about 20,000 as placed, top about 17,000 (limits 40,000 and 34,000) | bank 10,807, top 70,210 (64,403 without buffers and ties) | top-4 synthesis |
 | mutants (26 of 30, 14 of 20 control) | | top 30/30 and 17/20; bank 30/30 and 20/20 | `signoff run --only mutants`, ccbf3ef; CI |
 | coverage | 90% of lines and branches | bank 99.3% and 98.6%, top 99.8% and 98.2% | `signoff run --only coverage`, ccbf3ef; CI |
-| core_clk at SS, bank routed and extracted | setup and hold slack not negative | setup -4.2 ps (2 endpoints), hold -8.1 ps (1 endpoint) | `signoff run`, bank-8, 1bfb365 |
-| bank DRC and LVS | clean | DRC 0 violations, LVS passes | `signoff run`, bank-8 |
-| bank static IR drop | at most 1% (the bank's share of 3%) | 0.64% (4.5 mV) at 28.4 mW | `signoff run`, bank-8 |
-| bank clock skew, slew | limits of the specification | port skew 61.6 ps (limit 50); 22 pins over the slew limit | `signoff run`, bank-8 |
+| bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passing | `signoff run`, bank-10, 228a4ff |
+| core_clk, bank routed and extracted | setup and hold slack not negative | setup +7.8 ps, hold +6.4 ps at SS, TT and FF (bank-9: +22.0 and +0.7 ps; bank-8: -4.2 ps on 2 endpoints and -8.1 ps on 1) | `signoff run`, bank-10 |
+| bank DRC and LVS | clean | DRC 0 violations, LVS passes | `signoff run`, bank-8 to bank-10 |
+| bank static IR drop | at most 1% (the bank's share of 3%) | 0.64% (4.5 mV) at 28.4 mW | `signoff run`, bank-8 to bank-10 |
+| bank clock skew, slew | limits of the specification | port skew 31.9, 35.7 and 39.6 ps at SS, TT and FF (limit 50; bank-8 and bank-9: 61.6 ps at SS); no pin over the slew limit (bank-8: 22), clock slew 41.3 ps | `signoff run`, bank-10 |
 | top after its clock tree | setup and hold slack not negative | setup -36.2 ps, hold -60.5 ps with the flow's 25 ps input hold margin (estimated parasitics) | top-13 (top-14 starts from its tree stage) |
 | top after global routing | | setup +6.3 ps, TNS 0 (top-13: -36.0 ps, TNS -6,459.4 ps); hold -88.9 ps with the margin; no overflow | top-14 |
 | top detailed routing | no violations | 1 violation after the 25 passes of the routed hold stage (top-17 and top-18; top-16: 1 after the hold stage's 25 passes, top-15: 53 after eleven, top-14: 43 after the route stage's, top-13: 50, top-12: 121, top-11: 516, top-10: 706) | top-17 to top-10 |
-| top setup and hold, routed and extracted | not negative | setup +3.0 ps, hold +0.2 ps, met at SS, TT and FF in both modes (top-17: setup -1.6 ps at SS on 2 endpoints; top-16: setup -1.7 ps on 2, hold -16.9 ps at FF on 20; top-15: -5.5 ps and -4.8 ps; top-14: -8.8 ps and -77.6 ps at FF on 670) | `signoff run`, top-18 |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 24 checks passing; open: size, routing, clocks, electrical and goals (top-18 with bank-8: 23, levels open) | `signoff run`, top-19 |
+| top setup and hold, routed and extracted | not negative | setup +3.0 ps, hold +0.2 ps, met at SS, TT and FF in both modes, on bank-8's and bank-10's views (top-17: setup -1.6 ps at SS on 2 endpoints; top-16: setup -1.7 ps on 2, hold -16.9 ps at FF on 20; top-15: -5.5 ps and -4.8 ps; top-14: -8.8 ps and -77.6 ps at FF on 670) | `signoff run`, top-18 and top-19 |
 | top slew | limits of the specification | 3 pins over at SS, 2 at TT, 1 at FF (top-17: 17, 2 and 1; top-16: 32, 6 and 5; top-15: 227, 137 and 105, most at the hold stage's delay cells; top-14: 70, 16 and 23) | `signoff run`, top-18 |
 | top LVS, DRC | clean | LVS passes; DRC clean on the 173 of 861 windows that the deck ran on (top-16: 1 short; top-15: 6; top-14: 2; top-13: 3) | `signoff run`, top-17 and top-18 |
-| top static IR drop | at most 2% | VDD 1.59%, VSS 1.74%; with the bank's, 2.222% and 2.380% against 3% (top-9: 7.1% and 10.3%) | `signoff run` and `make ir-shared`, top-12 to top-18 |
+| top static IR drop | at most 2% | VDD 1.59%, VSS 1.74%; with the bank's, 2.223% and 2.381% against 3% (top-9: 7.1% and 10.3%) | `signoff run` and `make ir-shared`, top-12 to top-19 |
 | top equivalence with the synthesised netlist and with the RTL | proved | both pass | `signoff run`, top-10 to top-18 |
-| flat timing, both levels | setup and hold not negative | func SS setup -40.1 ps (the crossbar into the second bank), hold met; func FF hold -12.1 ps (a quadrant input into a port entry), setup met; shift hold -1.4 ps at SS and -19.1 ps at FF, the hold misses from the register that the budgets count from, which flat timing picks among the banks' registers too (top-17: the same; top-16: -47.0, -12.1, -28.3, -26.0 and -42.7 ps) | `make flat-timing`, top-18 and bank-8 |
+| flat timing, both levels | setup and hold not negative | func SS setup -40.1 ps (the crossbar into the second bank), hold met; func FF hold -13.2 ps (a quadrant input into a port entry), setup met; shift hold -2.0 ps at SS and -19.1 ps at FF, the hold misses from the register that the budgets count from, which flat timing picks among the banks' registers too (top-18 and bank-8: -40.1, -12.1, -1.4 and -19.1 ps; top-16: -47.0, -12.1, -28.3, -26.0 and -42.7 ps) | `make flat-timing`, top-19 and bank-10 |
 
 ## Status
 
@@ -79,20 +81,17 @@ bank +204.7 ps), and early sign-off passes at both. The floorplans and how
 they were reached are in `doc/floorplan.rst` and `runs/floorplan_54.rst`.
 
 The bank is routed to GDS with a repair stage on its extracted parasitics
-after routing (run bank-8), and its full `signoff run` passes 24 checks,
-DRC, LVS, equivalence, crossings, IR drop, gate simulation and mutants among
-them. The design is not signed off.
+after routing (run bank-8) and threshold-voltage swaps on that route, its
+write port's clock gate and four of its leaf buffers among them (run
+bank-10), and its full `signoff run` reads SIGNOFF PASS with 27 checks
+passing: the bank is signed off. The top is not.
 
 Open, each listed in `signoff/pending` with its figure:
 - The workload gives 1,999 rays per 1,000 cycles, one short of the goal.
 - The top has 64,403 logic cells at synthesis. The specification's planned
   size allows 51,000. Its required registers alone come to about 25,000
   flops.
-- The bank misses setup by 4.2 ps on 2 write paths into the SRAMs and hold
-  by 8.1 ps on one write port input. Its write port registers are clocked
-  up to 61.6 ps from the mean of the port registers (limit 50), and 22 pins
-  exceed the slew limit (run bank-8). `runs/closure.rst` has the record.
-- The top (run top-18) meets setup and hold at every corner. 3 pins exceed
+- The top (runs top-18 and top-19) meets setup and hold at every corner. 3 pins exceed
   the slew limit at SS, each behind a long wire from a cell already at SLVT;
   routing leaves one spacing fault on M3; port skew is 51.7 ps at TT and
   52.2 ps at FF on 2 lane registers (limit 50, met at SS) and clock slew
@@ -290,6 +289,19 @@ top's sign-off's. The three slew pins and the spacing fault want a new
 route of a few nets; four side runs that kept the other wires stopped in
 detailed routing on pins without an access point.
 
+Runs bank-9 and bank-10 (`runs/closure.rst`) put the bank through the same
+last threshold-voltage stage (`make bank-eco-vt`) on bank-8's route. Bank-9
+met setup (+22.0 ps), hold (+0.7 ps) and slew, and left port skew at
+61.6 ps: the write port's registers on four of its clock gate's fourteen
+leaves, behind one heavily loaded buffer, were clocked about 45 ps after the
+others. Bank-10 first takes that gate to LVT and the buffer and the four
+leaves to SLVT (`VT_CLOCK_SWAPS`), and the passes then repair the write
+inputs' setup through their delay cells. Its `signoff run` reads SIGNOFF
+PASS with 27 checks passing: port skew 31.9 ps at SS, setup +7.8 ps, hold
++6.4 ps. Run top-19 is top-18's layout finished again with bank-10's
+layout and signed off on bank-10's views: SIGNOFF OPEN with 24 checks
+passing, levels now among them; its figures are top-18's.
+
 RTL freeze is declared: the RTL is frozen as of commit 1bfb365, and a later
 change needs a reason from a report, a review finding or a failing test.
 The outlines are given in the plan (`doc/plan.rst`, RTL freeze): bank die
@@ -315,11 +327,12 @@ simulation, and `signoff run --early` at both levels. Other targets:
 
 | target | what it does |
 |---|---|
-| `make` | both levels to GDS, the bank through its repair stage after routing and the top through threshold-voltage swaps on its route (`make top-vt`), hold cells with a new route (`make top-hold`) and hold cells on that route with every wire but the clock wires routed again (`make top-hold-routed`), and the hand-off views (`make handoff`, in `build/handoff`) |
+| `make` | both levels to GDS, the bank through its repair stage after routing and its threshold-voltage stage (`make bank-eco-vt`), and the top through threshold-voltage swaps on its route (`make top-vt`), hold cells with a new route (`make top-hold`) and hold cells on that route with every wire but the clock wires routed again (`make top-hold-routed`), and the hand-off views (`make handoff`, in `build/handoff`) |
 | `make top-hold` | the top's hold stage: delay cells at the failing endpoints on the extracted route, a new global route of every net with slew repair on it, and a new detailed route (runs top-15 and top-16) |
 | `make top-hold-vt` | threshold-voltage swaps again, on the hold stage's route |
 | `make top-hold-routed` | delay cells at the endpoints still below 10 ps on that route, or on their paths, with the clock wires kept and every other net routed again in detail (run top-17) |
 | `make top-hold-routed-vt` | threshold-voltage swaps again, on that route, with setup aimed at +5 ps, delay cells among the cells that may go faster, and slew repair by swaps, at SS, TT and FF (run top-18) |
+| `make bank-eco-vt` | the bank's threshold-voltage stage on its repair stage's route, with the clock swaps of its write port's tree first (run bank-10) |
 | `make top-eco` | the top's repair stage with a new route, kept for its records (runs top-10-eco and top-10-eco2) and not on the way to the top's GDS |
 | `make signoff` | the above, `signoff run` at each level, and every own check below; it has not yet run to its end as one target |
 | `make flat-timing` | timing of the top with every bank copy flat, from both levels' sign-off runs |
