@@ -283,14 +283,18 @@ level-hold-routed:
 # corners (flow/scripts/eco_vt.tcl has the reasons). Its settings are written out, so that a change runs it
 # again.
 LAST_VT_SETTINGS = VT_SETUP_TARGET=5 VT_SLEW_REPAIR=1 VT_SETUP_DELAY_CELLS=1 FLOW_CORNERS='slow typical fast'
+# At the top, the leaf buffer of two lane output registers that run top-18 clocked 51.7 ps (TT) and 52.2 ps
+# (FF) after the mean of the port registers goes to SLVT, 6.7 ps earlier at TT in a side session (run top-20).
+TOP_CLOCK_SWAPS = clkbuf_leaf_13_u_batch_former.g_lane[1].out_gated_clk:SL
+HOLD_ROUTED_VT_SETTINGS = $(LAST_VT_SETTINGS) VT_CLOCK_SWAPS='$(TOP_CLOCK_SWAPS)'
 level-hold-routed-vt:
 	@mkdir -p $(LEVEL_DIR)
-	@printf '%s\n' "$(LAST_VT_SETTINGS)" > $(LEVEL_DIR)/hold_routed_vt.settings
+	@printf '%s\n' "$(HOLD_ROUTED_VT_SETTINGS)" > $(LEVEL_DIR)/hold_routed_vt.settings
 	$(call stage,hold_routed_vt,$(LEVEL_DIR)/5_5_hold_routed.odb $(LEVEL_FILES) flow/scripts/eco_vt.tcl \
 	  $(LEVEL_DIR)/hold_routed_vt.settings,$(HOLD_ROUTED_VT_DIR)/5_3_vt.odb,\
 	  mkdir -p $(HOLD_ROUTED_VT_DIR) && ln -sfn ../5_5_hold_routed.odb $(HOLD_ROUTED_VT_DIR)/5_route.odb && \
 	  FLOW_DIR=$(HOLD_ROUTED_VT_DIR) VT_STEP=extract $(call run_openroad,eco_vt.tcl) && \
-	  FLOW_DIR=$(HOLD_ROUTED_VT_DIR) $(LAST_VT_SETTINGS) $(call run_openroad,eco_vt.tcl))
+	  FLOW_DIR=$(HOLD_ROUTED_VT_DIR) $(HOLD_ROUTED_VT_SETTINGS) $(call run_openroad,eco_vt.tcl))
 
 # The bank takes the same swaps on its repair stage's route (run bank-9), and first takes the clock gate of
 # its write port registers and four of their leaf buffers, with the buffer that drives those, to faster

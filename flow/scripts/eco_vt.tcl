@@ -36,7 +36,7 @@
 #   as words INSTANCE:R, INSTANCE:L or INSTANCE:SL. Each must be a clock gate or drive a clock net, and a
 #   name that is not found stops the stage. The passes that follow repair the setup and hold that the
 #   moved clock arrivals change. The bank names the cells that clock its write port registers late
-#   (runs/closure.rst, run bank-10).
+#   (runs/closure.rst, run bank-10), the top the leaf buffer of two late lane registers (run top-20).
 source flow/scripts/load.tcl
 set ::clock_tree_built 1
 # as in the repair stage: on extracted parasitics the input hold margin is left out
@@ -169,10 +169,32 @@ proc vt_slew_report {title} {
 
 lassign [vt_cells] cell_count slvt_count
 set swaps 0
+# A pass plans its swaps first and makes them together; SLVT stays under slvt_share of the cells.
+proc vt_plan {inst master} {
+  global todo slvt_count cell_count slvt_share
+  set to_slvt [string match *_SL [$master getName]]
+  if {$to_slvt && 100.0 * ($slvt_count + 1) / $cell_count > $slvt_share} return
+  set from_slvt [string match *_SL [[$inst getMaster] getName]]
+  incr slvt_count [expr {$to_slvt - $from_slvt}]
+  lappend todo $inst $master
+}
+proc vt_apply {} {
+  global todo swaps
+  foreach {inst master} $todo {
+    $inst swapMaster $master
+  }
+  set count [expr {[llength $todo] / 2}]
+  incr swaps $count
+  set todo {}
+  return $count
+}
+set todo {}
 foreach word $clock_swaps {
   if {![regexp {^(.+):(R|L|SL)$} $word all name vt]} { error "vt: clock swap not understood: $word" }
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} { error "vt: clock swap names no cell: $name" }
+  # named as the timer names it, with plain brackets
+  set cell [get_cells -quiet $name]
+  if {[llength $cell] != 1} { error "vt: clock swap names no cell: $name" }
+  set inst [sta::sta_to_db_inst $cell]
   set clock_cell [string match ICG* [[$inst getMaster] getName]]
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
@@ -195,7 +217,6 @@ if {[llength $clock_swaps]} { vt_report "after the clock swaps" }
 if {$slew_repair} {
   vt_slew_report "before the slew swaps"
   for {set pass 1} {$pass <= $passes} {incr pass} {
-    set todo {}
     set done [dict create]
     dict for {name slack} [vt_slew_pins] {
       # the violating pin's own cell where it is a driver, else the driver of its net
@@ -224,17 +245,9 @@ if {$slew_repair} {
       }
       if {!$room} continue
       set faster [vt_step $inst 1]
-      if {$faster eq ""} continue
-      set to_slvt [string match *_SL [$faster getName]]
-      if {$to_slvt && 100.0 * ($slvt_count + 1) / $cell_count > $slvt_share} continue
-      incr slvt_count $to_slvt
-      lappend todo $inst $faster
+      if {$faster ne ""} { vt_plan $inst $faster }
     }
-    foreach {inst master} $todo {
-      $inst swapMaster $master
-    }
-    set pass_swaps [expr {[llength $todo] / 2}]
-    incr swaps $pass_swaps
+    set pass_swaps [vt_apply]
     puts "vt: slew pass $pass: $pass_swaps cells swapped"
     if {!$pass_swaps} break
   }
@@ -254,7 +267,6 @@ foreach {check faster room_property room} [list setup 1 slack_min $hold_room hol
       lappend path_pins [[$end path] pins]
     }
     set done [dict create]
-    set todo {}
     foreach pins $path_pins {
       foreach pin $pins {
         # driver pins of cells only: a port's pin has no instance part in its name
@@ -266,19 +278,10 @@ foreach {check faster room_property room} [list setup 1 slack_min $hold_room hol
         set slack [get_property $pin $room_property]
         if {$slack eq "" || $slack < $room} continue
         set master [vt_step $inst $faster]
-        if {$master eq ""} continue
-        set to_slvt [string match *_SL [$master getName]]
-        if {$to_slvt && 100.0 * ($slvt_count + 1) / $cell_count > $slvt_share} continue
-        set from_slvt [string match *_SL [[$inst getMaster] getName]]
-        incr slvt_count [expr {$to_slvt - $from_slvt}]
-        lappend todo $inst $master
+        if {$master ne ""} { vt_plan $inst $master }
       }
     }
-    foreach {inst master} $todo {
-      $inst swapMaster $master
-    }
-    set pass_swaps [expr {[llength $todo] / 2}]
-    incr swaps $pass_swaps
+    set pass_swaps [vt_apply]
     puts "vt: $check pass $pass: [llength $ends] endpoints below $target ps, $pass_swaps cells swapped"
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
