@@ -385,10 +385,21 @@ design, macros aside.
      - 1 router violation (top-17's route); DRC clean on the windows checked
      - 94,489 (finish stage)
      - 16,877.8 (finish stage)
+   * - top-20
+     - top
+     - 23a9dd7 (RTL), flow of 0e73d91, from top-17's routed hold stage: the last vt stage with one lane leaf buffer to SLVT first, on bank-10's views
+     - GDS through ``make top-hold-routed-vt``, and ``signoff run``
+     - +1.4 at sign-off
+     - 0
+     - met at SS, TT and FF (sign-off, +0.2 at FF)
+     - not reported (top-17's route)
+     - 1 router violation (top-17's route); DRC clean on the windows checked
+     - 94,489 (finish stage)
+     - 16,877.8 (finish stage)
 
 Records: ``lane_paths.rst`` (top-2 to top-6 and the lane logic),
 ``floorplan_54.rst`` (bank-3 to bank-5 and top-6: the bank at its target
 utilisation and the top rearranged around it), ``closure.rst`` (bank-6 to
-bank-10 and top-7 to top-19: clock trees, routing, repair after routing and
+bank-10 and top-7 to top-20: clock trees, routing, repair after routing and
 sign-off), ``throughput.rst`` (the bench's
 throughput figure and its causes).

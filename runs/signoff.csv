@@ -72,8 +72,8 @@ rqb_top,exceptions,10
 rqb_top,hold_slack_ns,0.000175
 rqb_top,max_delays_ns,1
 rqb_top,period_ns,1
-rqb_top,power_mw,261.732
-rqb_top,setup_slack_ns,0.002972
+rqb_top,power_mw,261.738
+rqb_top,setup_slack_ns,0.001396
 rqb_top,synth_cells,70190
 rqb_top,timed_endpoints,107115
 rqb_top,wire_length_um,1.30134e+06

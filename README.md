@@ -20,12 +20,12 @@ is made by `make images`.
 
 ![top routed](doc/images/top_final.png)
 
-The top as finished in run top-18, through its hold stage's delay cells
+The top as finished in run top-20, through its hold stage's delay cells
 and new route, the routed hold stage's cells with every net but the
 clock nets routed again (run top-17), and the threshold-voltage swaps after
-each, with its signal routing; the banks show as their abstracts. Run
-top-18 changed only threshold voltages on top-17's route, so the picture
-is top-17's.
+each, with its signal routing; the banks show as their abstracts. Runs
+top-18 to top-20 changed only threshold voltages on top-17's route, so the
+picture is top-17's.
 
 ![bank layout](doc/images/bank_final.png)
 
@@ -62,8 +62,9 @@ protocol models (`doc/protocol_model.rst`) and the review table
 | top after its clock tree | setup and hold slack not negative | setup -36.2 ps, hold -60.5 ps with the flow's 25 ps input hold margin (estimated parasitics) | top-13 (top-14 starts from its tree stage) |
 | top after global routing | | setup +6.3 ps, TNS 0 (top-13: -36.0 ps, TNS -6,459.4 ps); hold -88.9 ps with the margin; no overflow | top-14 |
 | top detailed routing | no violations | 1 violation after the 25 passes of the routed hold stage (top-17 and top-18; top-16: 1 after the hold stage's 25 passes, top-15: 53 after eleven, top-14: 43 after the route stage's, top-13: 50, top-12: 121, top-11: 516, top-10: 706) | top-17 to top-10 |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 24 checks passing; open: size, routing, clocks, electrical and goals (top-18 with bank-8: 23, levels open) | `signoff run`, top-19 |
-| top setup and hold, routed and extracted | not negative | setup +3.0 ps, hold +0.2 ps, met at SS, TT and FF in both modes, on bank-8's and bank-10's views (top-17: setup -1.6 ps at SS on 2 endpoints; top-16: setup -1.7 ps on 2, hold -16.9 ps at FF on 20; top-15: -5.5 ps and -4.8 ps; top-14: -8.8 ps and -77.6 ps at FF on 670) | `signoff run`, top-18 and top-19 |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 24 checks passing; open: size, routing, clocks (clock slew only), electrical and goals (top-19: the same with port skew open too; top-18 with bank-8: 23, levels open) | `signoff run`, top-20 |
+| top port skew | at most 50 ps | 40.1, 45.5 and 48.6 ps at SS, TT and FF (top-19: 49.6, 51.7 and 52.2 ps) | `signoff run`, top-20 |
+| top setup and hold, routed and extracted | not negative | setup +1.4 ps, hold +0.2 ps, met at SS, TT and FF in both modes (top-18 and top-19: +3.0 and +0.2 ps; top-17: setup -1.6 ps at SS on 2 endpoints; top-16: setup -1.7 ps on 2, hold -16.9 ps at FF on 20; top-15: -5.5 ps and -4.8 ps; top-14: -8.8 ps and -77.6 ps at FF on 670) | `signoff run`, top-20 |
 | top slew | limits of the specification | 3 pins over at SS, 2 at TT, 1 at FF (top-17: 17, 2 and 1; top-16: 32, 6 and 5; top-15: 227, 137 and 105, most at the hold stage's delay cells; top-14: 70, 16 and 23) | `signoff run`, top-18 |
 | top LVS, DRC | clean | LVS passes; DRC clean on the 173 of 861 windows that the deck ran on (top-16: 1 short; top-15: 6; top-14: 2; top-13: 3) | `signoff run`, top-17 and top-18 |
 | top static IR drop | at most 2% | VDD 1.59%, VSS 1.74%; with the bank's, 2.223% and 2.381% against 3% (top-9: 7.1% and 10.3%) | `signoff run` and `make ir-shared`, top-12 to top-19 |
@@ -91,12 +92,11 @@ Open, each listed in `signoff/pending` with its figure:
 - The top has 64,403 logic cells at synthesis. The specification's planned
   size allows 51,000. Its required registers alone come to about 25,000
   flops.
-- The top (runs top-18 and top-19) meets setup and hold at every corner. 3 pins exceed
-  the slew limit at SS, each behind a long wire from a cell already at SLVT;
-  routing leaves one spacing fault on M3; port skew is 51.7 ps at TT and
-  52.2 ps at FF on 2 lane registers (limit 50, met at SS) and clock slew
-  88.7 ps at TT on 25 pins (limit 60). Flat timing across both levels
-  fails.
+- The top (run top-20) meets setup, hold and port skew at every corner. 3
+  pins exceed the slew limit at SS, each behind a long wire from a cell
+  already at SLVT; routing leaves one spacing fault on M3; clock slew is
+  88.7 ps at TT on 25 pins (limit 60), in the wire of one reorder queue
+  leaf. Flat timing across both levels fails.
 
 The top's tree is balanced by groups of sinks after the tree builder
 (`flow/scripts/balance.tcl`), and its scan chains are then stitched again
@@ -300,7 +300,11 @@ inputs' setup through their delay cells. Its `signoff run` reads SIGNOFF
 PASS with 27 checks passing: port skew 31.9 ps at SS, setup +7.8 ps, hold
 +6.4 ps. Run top-19 is top-18's layout finished again with bank-10's
 layout and signed off on bank-10's views: SIGNOFF OPEN with 24 checks
-passing, levels now among them; its figures are top-18's.
+passing, levels now among them; its figures are top-18's. Run top-20 takes
+the leaf buffer of two late lane output registers to SLVT in the top's last
+vt stage: port skew is now met (48.6 ps at FF against 52.2), setup +1.4 ps,
+and the top's sign-off reads SIGNOFF OPEN with 24 checks passing, clocks
+open on clock slew alone.
 
 RTL freeze is declared: the RTL is frozen as of commit 1bfb365, and a later
 change needs a reason from a report, a review finding or a failing test.
