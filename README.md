@@ -69,7 +69,7 @@ protocol models (`doc/protocol_model.rst`) and the review table
 | top LVS, DRC | clean | LVS passes; DRC clean on the 173 of 861 windows that the deck ran on (top-16: 1 short; top-15: 6; top-14: 2; top-13: 3) | `signoff run`, top-17 and top-18 |
 | top static IR drop | at most 2% | VDD 1.59%, VSS 1.74%; with the bank's, 2.223% and 2.381% against 3% (top-9: 7.1% and 10.3%) | `signoff run` and `make ir-shared`, top-12 to top-19 |
 | top equivalence with the synthesised netlist and with the RTL | proved | both pass | `signoff run`, top-10 to top-18 |
-| flat timing, both levels | setup and hold not negative | func SS setup -40.1 ps (the crossbar into the second bank), hold met; func FF hold -13.2 ps (a quadrant input into a port entry), setup met; shift hold -2.0 ps at SS and -19.1 ps at FF, the hold misses from the register that the budgets count from, which flat timing picks among the banks' registers too (top-18 and bank-8: -40.1, -12.1, -1.4 and -19.1 ps; top-16: -47.0, -12.1, -28.3, -26.0 and -42.7 ps) | `make flat-timing`, top-19 and bank-10 |
+| flat timing, both levels | setup and hold not negative | func SS setup -40.1 ps (the crossbar into the second bank), hold met; func FF hold -13.2 ps (a quadrant input into a port entry), setup met; shift hold -2.0 ps at SS and -19.1 ps at FF, the hold misses from the register that the budgets count from, which flat timing picks among the banks' registers too (top-18 and bank-8: -40.1, -12.1, -1.4 and -19.1 ps; top-16: -47.0, -12.1, -28.3, -26.0 and -42.7 ps) | `make flat-timing`, top-19 and top-20, each with bank-10 |
 
 ## Status
 
