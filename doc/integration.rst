@@ -39,9 +39,16 @@ Hand-off views
    * - parasitics
      - ``rqb_bank.spef``
      - ``rqb_top.spef``
-   * - constraints of each mode, with the clocks propagated
-     - ``rqb_bank_func.sdc``, ``rqb_bank_shift.sdc``
-     - ``rqb_top_func.sdc``, ``rqb_top_shift.sdc``
+   * - constraints of each mode and corner, with the clocks propagated
+     - ``rqb_bank_<mode>_<corner>.sdc``
+     - ``rqb_top_<mode>_<corner>.sdc``
+
+The constraints count every port budget from the register nearest the mean
+clock arrival, which they pick as they are read. ``make handoff-sdc`` reads
+them as the level's sign-off does, one session a mode and corner (``func``
+and ``shift``; ``SS``, ``TT`` and ``FF``) on the parasitics that sign-off
+extracted, writes each file, and fails where a written reference register
+differs from the one that sign-off named for that clock.
 
 The bank's port budgets are in the floorplan note. The timing model gives
 each input's setup and hold as a single value, found at an ideal transition,
@@ -63,10 +70,16 @@ bank's 10% derate, which the top's constraints do not carry. Each mode is
 timed at the slow and the fast corner, each in a session of its own, because
 one session with both corners mixes their clock latencies.
 
+In shift mode ``scan_mode`` holds every clock gate's test enable at 1, and
+OpenSTA then passes no rising edge through the gate. Each session in that
+mode leaves the gates' test enables undecided, so that the registers behind
+them are timed on the clock through the open gate.
+
 A session fails on negative setup or hold slack, on a missing file, on
 parasitics of another design, on a bank copy that is not linked to the bank's
-netlist, and on any loaded net that the parasitics leave unannotated in whole
-or in part. It prints setup and hold WNS and TNS and the worst path across
+netlist, on any loaded net that the parasitics leave unannotated in whole
+or in part, and on any endpoint that is neither timed for setup nor held
+constant in the mode. It prints setup and hold WNS and TNS and the worst path across
 each copy's boundary, and writes its reports to ``build/flat``.
 
 Note that in the flat session the port budgets of the top's constraints count

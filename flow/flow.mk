@@ -122,10 +122,12 @@ export FLOW_LEVEL
 # The top's detailed routing stops after ten passes, fewer than its configuration gives. Beside the bank pin
 # fields it converged too slowly to end within a working day (run top-8), and a route with violations left
 # still goes on to finishing and sign-off, where they are counted.
+# The repair stage routes every net again from its own global route, with more passes.
 ifeq ($(FLOW_LEVEL),rqb_top)
 DETAILED_ROUTE_END_ITERATION = 10
-# The repair stage routes every net again from its own global route, with more passes.
 ECO_ROUTE_END_ITERATION = 16
+else
+ECO_ROUTE_END_ITERATION = 64
 endif
 export ECO_ROUTE_END_ITERATION
 
@@ -245,10 +247,10 @@ ECO_ODB = $(if $(filter $(FLOW_LEVEL),rqb_top),$(HOLD_ROUTED_VT_DIR)/5_3_vt.odb,
   $(if $(filter $(FLOW_LEVEL),$(ECO_LEVELS)),$(ECO_VT_DIR)/5_3_vt.odb,$(LEVEL_DIR)/5_route.odb))
 export FLOW_FINISH_ODB = $(strip $(ECO_ODB))
 ECO_SCRIPT = $(if $(filter $(FLOW_LEVEL),rqb_top),eco_top.tcl,eco.tcl)
-ECO_SETTINGS = $(if $(filter $(FLOW_LEVEL),rqb_top),$(LEVEL_DIR)/eco.settings)
+ECO_SETTINGS = $(LEVEL_DIR)/eco.settings
 level-eco:
 	@mkdir -p $(LEVEL_DIR)
-	@$(if $(ECO_SETTINGS),printf '%s\n' 'ECO_ROUTE_END_ITERATION = $(ECO_ROUTE_END_ITERATION)' > $(ECO_SETTINGS))
+	@printf '%s\n' 'ECO_ROUTE_END_ITERATION = $(ECO_ROUTE_END_ITERATION)' > $(ECO_SETTINGS)
 	$(call stage,eco,$(LEVEL_DIR)/5_route.odb $(LEVEL_FILES) flow/scripts/$(ECO_SCRIPT) $(ECO_SETTINGS),\
 	  $(LEVEL_DIR)/5_2_eco.odb,$(call run_openroad,$(ECO_SCRIPT)))
 
@@ -361,7 +363,27 @@ handoff: bank-views top-final
 	cp $(BUILD_DIR)/rqb_bank/views/rqb_bank.lef $(BUILD_DIR)/rqb_bank/views/rqb_bank_*.lib $(HANDOFF_DIR)/
 	for level in rqb_bank rqb_top; do \
 	  for kind in gds v spef odb; do cp $(BUILD_DIR)/$$level/6_final.$$kind $(HANDOFF_DIR)/$$level.$$kind || exit 1; done; \
-	  HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) $(MAKE) --no-print-directory -f flow/flow.mk FLOW_LEVEL=$$level level-run \
-	    SCRIPT=flow/scripts/handoff_sdc.tcl > $(HANDOFF_DIR)/$$level.sdc.log 2>&1 || { tail -5 $(HANDOFF_DIR)/$$level.sdc.log; exit 1; }; \
 	done
 	@ls $(HANDOFF_DIR)
+
+# hand-off constraints of each level, mode and corner, read on the parasitics of the level's sign-off run
+# and checked against the reference registers that it used
+HANDOFF_SIGNOFF_DIR ?= $(BUILD_DIR)/signoff
+.PHONY: handoff-sdc
+handoff-sdc:
+	@mkdir -p $(HANDOFF_DIR)
+	@failed=0; \
+	for level in rqb_bank rqb_top; do \
+	  for mode in func shift; do \
+	    for corner in SS TT FF; do \
+	      log=$(HANDOFF_DIR)/$${level}_$${mode}_$$corner.sdc.log; \
+	      HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	        HANDOFF_SIGNOFF_RUN=$(abspath $(HANDOFF_SIGNOFF_DIR))/$$level \
+	        $(MAKE) --no-print-directory -f flow/flow.mk FLOW_LEVEL=$$level NUM_CORES=1 level-run \
+	        SCRIPT=flow/scripts/handoff_sdc.tcl > $$log 2>&1; code=$$?; \
+	      grep -E '^(handoff|fail:)' $$log; \
+	      if [ $$code -ne 0 ]; then failed=1; grep -q '^fail:' $$log || { tail -n 5 $$log; echo "fail: handoff $$level $$mode $$corner: stopped ($$code)"; }; fi; \
+	    done; \
+	  done; \
+	done; \
+	exit $$failed

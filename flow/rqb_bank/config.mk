@@ -60,7 +60,9 @@ export HOLD_SLACK_MARGIN = 10
 # most of their capacity. With the platform's 0.25 on every layer, global routing overflowed at the
 # channel mouths.
 export ROUTE_LAYER_ADJUSTMENTS = M2 0.15 M3 0.1 M4 0.15 M5 0.1 M6 0.15
-export DETAILED_ROUTE_END_ITERATION = 64
+# The repair stage routes every signal net again, so this route only needs to settle. Past 30 passes the
+# router kept two spacing faults at a supply strap and each pass took about 8 minutes (run bank-11).
+export DETAILED_ROUTE_END_ITERATION = 30
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 

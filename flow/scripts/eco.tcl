@@ -105,7 +105,7 @@ global_route -congestion_iterations 50 -verbose \
 
 file delete -force $level_dir/reports/eco_drc.rpt
 detailed_route -output_drc [file normalize $level_dir/reports/eco_drc.rpt] -drc_report_iter_step 5 \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
 set drc_count 0
 if {[file exists $level_dir/reports/eco_drc.rpt]} {
   set report [open $level_dir/reports/eco_drc.rpt]

@@ -94,6 +94,26 @@ proc read_parasitics {} {
 }
 read_parasitics
 
+# A clock gate whose test enable is held at 1 is open, but OpenSTA then passes no rising edge through it,
+# since the condition of a falling arc disables the default one. While shifting, each gate's test enable
+# is left undecided, so that the registers behind the gates are timed on a clock through the open gate.
+# This comes before the constraints, whose reference register for the ports' budgets is then picked
+# among the gated registers too.
+set undecided {}
+if {$mode eq "shift"} {
+  set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
+  if {![llength $gates]} {
+    fail "no clock gate found"
+  }
+  suppress_msg 1521
+  foreach gate $gates {
+    set enable [get_pins [get_full_name $gate]/SE]
+    set_logic_dc $enable
+    dict set undecided [get_full_name $enable] 1
+  }
+  puts "flat $mode $corner: [llength $gates] clock gates timed as open"
+}
+
 # constraints of the top in this mode
 set sdc_mode $mode
 set clock_tree_built $::env(FLAT_CLOCK_TREE)
@@ -151,6 +171,25 @@ if {$unannotated > $unannotated_max} {
   fail "$annotation_line, over $unannotated_max (list in $file)"
 }
 puts "flat $mode $corner: $annotation_line"
+
+# every endpoint timed
+# An endpoint that is not held constant in this mode and has no setup check is untimed, for instance a
+# register whose clock stops at a gate. A test enable left undecided above has no arrival of its own.
+set untimed {}
+foreach pin [sta::endpoints] {
+  if {[sta::pin_sim_logic_value $pin] in {0 1} || [dict exists $undecided [get_full_name $pin]]} continue
+  if {[get_property $pin slack_max] eq "INF"} {
+    lappend untimed [get_full_name $pin]
+  }
+}
+if {[llength $untimed]} {
+  set file $reports/${mode}_$corner.untimed.rpt
+  set channel [open $file w]
+  puts $channel [join [lsort $untimed] \n]
+  close $channel
+  fail "[llength $untimed] endpoints untimed, such as [lrange [lsort $untimed] 0 2] (list in $file)"
+}
+puts "flat $mode $corner: [llength [sta::endpoints]] endpoints, all timed or held constant"
 
 # slack of the whole design
 proc figure {command pattern} {
