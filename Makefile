@@ -16,11 +16,12 @@ lock:
 	signoff lock
 
 # continuous integration: the function checks of both levels, the bank through global placement with
-# its checks and on to legal placement for the floorplan check, the four-state reset simulation, and early
-# sign-off of both levels; the parts run side by side
+# its checks and on to legal placement for the floorplan check, the four-state reset simulation, the ring
+# reset tearing simulation, and early sign-off of both levels; the parts run side by side
 ci:
 	$(MAKE) --no-print-directory -j 3 ci-function-top ci-function-bank ci-place
 	$(MAKE) --no-print-directory reset-x
+	$(MAKE) --no-print-directory ring-reset-tear
 	$(MAKE) --no-print-directory -j 2 ci-early-bank ci-early-top
 
 ci-function-top:
@@ -66,8 +67,10 @@ signoff: handoff
 	signoff run signoff/rqb_top.toml -j $(THREADS) -D build=$(BUILD_DIR) --out $(BUILD_DIR)/signoff/rqb_top || failed=1; \
 	$(MAKE) --no-print-directory check-floorplan || failed=1; \
 	$(MAKE) --no-print-directory reset-x || failed=1; \
+	$(MAKE) --no-print-directory ring-reset-tear || failed=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_BANK_ODB=$(BUILD_DIR)/rqb_bank/6_final.odb \
 	  SCAN_TOP_ODB=$(BUILD_DIR)/rqb_top/6_final.odb || failed=1; \
 	$(MAKE) --no-print-directory flat-timing || failed=1; \
 	$(MAKE) --no-print-directory ir-shared || failed=1; \
+	$(MAKE) --no-print-directory handoff-sdc || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "signoff: some parts failed, see above"; exit 1; fi

@@ -34,8 +34,8 @@ if {$sdc_mode eq "func"} {
 } else {
   # shift mode: test mode opens the clock gates and bypasses the reset synchroniser
   set_case_analysis 1 [get_ports scan_mode]
-  # The ring reset is held released while shifting. The bypass would otherwise join it to the outputs
-  # that it gates, against the bound of one core period kept for the functional mode.
+  # The ring reset is held released while shifting. The bypass would otherwise join it to the node's ring
+  # reset register, against the bound of one core period kept for the functional mode.
   set_case_analysis 1 [get_ports ring_rst_n]
 }
 # The flow leaves scan_en free and untimed (sdc_test_free), so that its net is buffered and shift paths
@@ -92,7 +92,9 @@ set_output_delay {*}$ring_clock -min 0 $ring_outputs
 
 # asynchronous ring reset
 # ring_rst_n is taken at any time by its reset synchroniser, so it keeps a bound of one core period and no
-# hold check. Its input delay only names a clock for check_setup; the bound is the maximum delay.
+# hold check. Its input delay only names a clock for check_setup; the bound is the maximum delay. Past the
+# synchroniser the assertion reaches only the node's ring reset register, which takes it as a synchroniser's
+# first stage, and every other register of the node takes it one edge later on a timed path.
 set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
 set_max_delay 1000 -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]

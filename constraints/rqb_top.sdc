@@ -109,6 +109,10 @@ set_output_delay {*}$ring_clock -min 0 $ring_outputs
 # asynchronous resets
 # Both resets are synchronised in the top and taken at any time, so each keeps a bound of one core period
 # and no hold check. Their input delays only name a clock for check_setup; the bound is the maximum delay.
+# Past the synchronisers the assertion reaches only the gates of the transfer outputs, csr_in_ready and
+# csr_out_valid, and the first register of each reset chain (the first core reset stages and the ring reset
+# register of each node), which takes it as a synchroniser's first stage does. Every other register takes
+# the resets one edge later on a timed path.
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
 set_max_delay 1000 -from [get_ports {core_rst_n ring_rst_n}]

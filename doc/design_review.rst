@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work, against the requirements alone, by
 working concrete cases through it. A second review of the plan added the
 cases S1 to S6, and a review of the changed floorplan (the bank at 54% and
-the banks in one row) added R14 to R18. Each finding below has its failing case, its severity, the
+the banks in one row) added R14 to R18. F1 to F6 are faults found in the
+design after both levels had been laid out. Each finding below has its failing case, its severity, the
 fix or the reason for none, and the test or run that covers it. Bench runs
 are named by their ``+test`` argument. The status column says what the last
 run of that test showed, and where nothing has run yet it says so.
@@ -240,12 +241,76 @@ run of that test showed, and where nothing has run yet it says so.
      - Corrected in the plan and the floorplan note.
      - review of the documents
      - corrected
+   * - F1
+     - Quadrant 0 alone sends one-ray warps, each query one cycle after
+       its credit. Steering picked one warp start every two cycles for all
+       quadrants, and the warp's first ray could request its bank two
+       cycles after its head was seen, so 327 queries were taken in 1,000
+       cycles, and four quadrants got 125 each.
+     - serious
+     - The bank is chosen in the cycle of the first ray, and two quadrants
+       hold a turn to start a warp in each cycle (the plan, Slot protocol).
+     - bench ``sync_warps``, warp start rates
+     - 1,000 a quadrant alone for warps of 1, 5 and 32 rays, 2,000 for two
+       and four quadrants
+   * - F2
+     - A core reset pulse of 0.5 to 0.9 ns, with at most one rising edge of
+       ``core_clk`` in it, let credits, rays and results of the traffic
+       before it out in the second cycle after the release, since the
+       outputs opened with the synchroniser before the registers behind
+       them were cleared.
+     - serious
+     - The transfer outputs are gated by the synchroniser and all three
+       reset stages of the top.
+     - bench ``core_reset``, short pulses
+     - passes
+   * - F3
+     - A core reset of 2 to 3 ns, 2 to 13 cycles after cycle 0 of the one
+       before, could pass the register ring node's ring side unseen, and
+       ``csr_in_ready`` rose during it.
+     - serious
+     - The core side flips a toggle in each reset and opens only once the
+       ring side has echoed it.
+     - bench ``core_reset``, core reset twice
+     - passes
+   * - F4
+     - A ring reset asserted at the ``ring_clk`` edge that starts a
+       register access could raise the request with part of the address,
+       data and write bit of the access before.
+     - serious
+     - One register of the node takes the asynchronous assertion, and the
+       node's other flops and its links take the reset from it one edge
+       later, on timed paths.
+     - ``make ring-reset-tear``
+     - passes; fails on the node before the fix
+   * - F5
+     - The hand-off constraints were read with no parasitics, so the ports'
+       budgets counted from another register than sign-off's, one clocked
+       tens of picoseconds away.
+     - moderate
+     - ``make handoff-sdc`` reads them on sign-off's parasitics, one
+       session a mode and corner, and compares each reference register with
+       sign-off's.
+     - ``make handoff-sdc``
+     - see the README
+   * - F6
+     - Flat timing in shift mode left every register behind a clock gate
+       untimed, since OpenSTA passes no edge through a gate whose test
+       enable is held at 1, and still reported a figure.
+     - moderate
+     - The shift sessions leave the gates' test enables undecided, and
+       every session fails on an endpoint that is neither timed nor held
+       constant.
+     - ``make flat-timing``
+     - see the README
 
 Surviving mutants
 -----------------
 
-The mutant runs leave these survivors at the top, each shown to change no
-output. The bank's runs kill all of their mutants. The three earlier
+The mutant runs leave these survivors at the top. All but the last are
+shown to change no output, and the last changes only the time that a
+register ring reply takes, which no rule bounds. The bank's runs kill all
+of their mutants. The three earlier
 survivors that needed a test (the ring head compare at address 60, the
 bypass of the ring reset synchroniser, and ``u_bank3``'s written compare at
 address 20) are killed by new steps of the ``wrap``, ``ring_reset`` and
@@ -270,3 +335,17 @@ address 20) are killed by new steps of the ``wrap``, ``ring_reset`` and
      - top
      - changes no output: bank 0's node leaves ring reset one edge early,
        while the top's node upstream is still in reset
+   * - ``u_crossbar.follow_next``, the compare ``follow != lead`` stuck
+       at 1
+     - top
+     - changes no output: after reset the lead and follow turns are never
+       on the same quadrant, since they reset apart and each update puts
+       the follow turn on another quadrant than the next lead
+   * - ``u_bank1.u_csr_node.core_running`` stuck at 1
+     - top
+     - not killed: during a core reset longer than the echo loop the
+       node's toggle keeps flipping, so after the reset bank 1's node can
+       wait up to two more round trips before it opens. At the top's ports
+       only a later register ring reply shows it, and the specification
+       bounds the opening only at the bank's own ``csr_in_ready``, which
+       the top's bench does not see

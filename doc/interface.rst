@@ -24,10 +24,12 @@ Clocks and resets
    * - ``core_rst_n``
      - Core reset, asserted low. Assertion is asynchronous. Release is
        synchronised once, in the top, and reaches the top's logic and every
-       bank in the same ``core_clk`` cycle.
+       bank in the same ``core_clk`` cycle. A pulse of any width is a full
+       reset.
    * - ``ring_rst_n``
      - Register ring reset, asserted low, asynchronous assertion,
-       release synchronised to ``ring_clk`` at each level.
+       release synchronised to ``ring_clk`` at each level. A pulse of any
+       width is a full reset.
 
 Cycle 0 is the first ``core_clk`` cycle in which the core logic is out of
 reset. It begins at most 6 cycles after ``core_rst_n`` rises. The top and all
@@ -197,6 +199,7 @@ Quadrant link
 
 Each quadrant has an ingress queue of 8 entries. A query may be sent only
 against a credit that the quadrant holds, and each query uses up one credit.
+A credit can be used from the cycle in which it is sent.
 Every credit names the queue entry that it grants in ``q<n>_credit_slot``.
 The queue fills and drains in entry order, so the quadrant can ignore the
 number or use it to check its count.
@@ -248,10 +251,12 @@ shares its cycle with another ray of its own batch. At full load a batch is norm
 split 16 and 16 between the lanes, and 17 and 15 where it holds a pair that
 was read as one ray.
 
-To keep these rules while one lane stalls, ``trv<l>_ray_valid`` of a ray with
-the last bit, and of the first ray of the next batch, depends on the other
-lane's ``trv<l>_ray_ready`` in the same cycle. It can then fall without a
-transfer. Traversal must not make ``trv<l>_ray_ready`` depend on either
+To keep these rules while one lane stalls, ``trv<l>_ray_valid`` depends on
+the other lane's ``trv<l>_ray_ready`` in the same cycle for three rays: a ray
+with the last bit, the first ray of the next batch, and a ray whose batch's
+first ray is still waiting on the other lane. The third is first offered only
+in a cycle in which that first ray transfers, and once offered it stays
+offered. Only the first two can fall without a transfer. Traversal must not make ``trv<l>_ray_ready`` depend on either
 lane's ``trv<l>_ray_valid``. Every other ray, once offered, stays offered
 with unchanged data until it transfers.
 
@@ -370,12 +375,14 @@ Top registers (hop 0)
      - 512
      - cycles that an open pair waits before a pad is sent into it, 1 to
        65535. A write of 0 is taken as 1
+       and reads back as 1
    * - 0x03
      - ``BATCH_IDLE``
      - RW
      - 16
      - cycles without a readable ray of the batch's kind before the batch
        closes early, 1 to 65535. A write of 0 is taken as 1
+       and reads back as 1
    * - 0x04
      - ``STRAY_COUNT``
      - RC
@@ -418,7 +425,7 @@ Top registers (hop 0)
      - 0
      - no function
 
-RC registers clear to 0 on any write. A count that meets a clearing write in
+RC registers clear to 0 on any write. A read leaves them unchanged. A count that meets a clearing write in
 the same cycle starts again from 0 and takes the event, so it reads 1.
 
 Bank registers (hop 1 to 4)
@@ -493,9 +500,10 @@ the core reset then clears it anyway.
 
 ``ring_rst_n`` alone. It clears every node's flit registers and packet
 counter and loses the packets in flight. A handshake that a node had already
-raised toward ``core_clk`` completes. The register is written exactly once
-with the data held, or read and the value discarded, and no packet carries
-the outcome. While the reset is asserted, ``csr_in_ready`` and
+raised toward ``core_clk`` completes, and so can one that the node raises
+in the ``ring_clk`` cycle in which the reset is asserted. The register is
+written exactly once with the data held, or read and the value discarded,
+and no packet carries the outcome. While the reset is asserted, ``csr_in_ready`` and
 ``csr_out_valid`` are low. After it, a node accepts a new packet within 4
 ``ring_clk`` cycles, and
 performs it once the earlier handshake has completed. The core logic and all
@@ -504,10 +512,12 @@ traffic are not affected.
 Ports whose logic is in reset take no transfer. ``csr_in_ready`` is low while
 either domain behind the top's node is in reset. It falls within 3
 ``ring_clk`` cycles of the assertion of either reset, and rises again within
-4 ``ring_clk`` cycles of the release of ``ring_rst_n``, or of cycle 0 after a
-core reset. Only a packet that a node performs is cancelled by a core reset.
-It leaves with hop count 0, and packets that the node only forwards pass
-unchanged.
+4 ``ring_clk`` cycles of the release of ``ring_rst_n``, and within 5 of
+cycle 0 after a core reset, or within 6 when that reset was asserted less
+than 20 ns after the one before. Only a packet that a node performs is
+cancelled by a core reset. It leaves with hop count 0, and packets that the
+node only forwards pass unchanged. A packet whose access was already
+performed may leave as performed.
 
 Where requests meet
 -------------------
@@ -605,7 +615,12 @@ on the edge that faces the crossbar.
    * - ``csr_in_*``, ``csr_out_*``
      -
      -
-     - register ring, as at the top
+     - register ring, as at the top. The bank's node keeps the same bounds
+       on ``csr_in_ready``, counted from the cycle in which ``core_rst_n``
+       is low and from the bank's cycle 0, the cycle after the first in
+       which ``core_rst_n`` is high. ``csr_in_ready`` and ``csr_out_valid``
+       fall at the first ``ring_clk`` edge after ``ring_rst_n`` falls,
+       not with it
    * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
      - in, in, in, out
      - 1, 1, 5, 5
@@ -638,9 +653,9 @@ two banks of a pair are at least two cycles apart, so their read ports can
 be ORed onto one bus.
 
 Ready counts. ``ready_count<k>`` is 2 for a full pair and 1 for a pair whose
-odd slot is a pad, in the cycle after its macro write. That is 2 or 3 cycles
-after the cycle in which ``wr_valid`` brought the odd slot, depending on the
-phase. A read request in an even cycle is ignored. The batch former keeps
+odd slot is a pad, in the cycle after its macro write. That is 2 cycles after the cycle in
+which ``wr_valid`` brought the odd slot when that cycle is even, and 3 when
+it is odd. A read request in an even cycle is ignored. The batch former keeps
 each ring's pair sizes in that order. A request for two rays is sent only
 when the ring's read pointer stands on an even slot of a full pair. A request
 for one ray reads the slot at the read pointer. The read pointer moves by

@@ -121,10 +121,19 @@ Slot protocol
    ``credit_valid`` pulse. A bank in reset sends no credit, so nothing is
    sent to it.
 2. At a warp's first ray the crossbar gives the warp a bank, which it keeps
-   to the warp's last ray. The choice uses each bank's free slots less 32 for
-   every warp still open on it, takes the smaller of the two kinds' figures,
-   and keeps both bank pairs supplied with each kind. Warps that start in one
-   cycle are given banks one after another in a rotating quadrant order.
+   to the warp's last ray. A bank's figure is the smaller of its two kinds'
+   free slots less the slots reserved for the warps given it, 32 for each
+   open warp less the rays that it has staged. A warp takes the candidate
+   bank with the largest figure, the lower bank on a tie, and its candidates,
+   which keep both bank pairs supplied with each kind, are the pair with more
+   than 32 more free slots of its first ray's kind than the other pair, else
+   the only pair without an open warp of that kind, else the pair that the
+   other kind is not held to by these two tests, else all four banks. In each
+   cycle two quadrants, the lead and the follow quadrant, hold a turn to
+   start a warp and send its first ray in that cycle, the follow quadrant's
+   warp taking the next best bank as if a lead warp of its kind had taken the
+   best one. A start without a turn waits, and the turns pass in rotating
+   quadrant order to quadrants whose warp is ending or whose start waits.
 3. Each bank takes at most one ray a cycle. The crossbar assigns slot
    ``tail``, sets the slot's outstanding bit, writes the return address into
    both lane copies of the table, and sends the ray to the bank. The credit

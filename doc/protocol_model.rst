@@ -158,6 +158,11 @@ rays would not finish within the limit.
      - first ray on ``rd_*`` in c+3, second in c+4
      - c+3, c+4
 
+The model writes an odd slot or pad one cycle later than the bank, which
+writes it straight from its write register when c+1 is odd. The model's
+``ready_count`` therefore follows the odd slot by 3 or 4 cycles, and the
+bank's by 2 or 3.
+
 The model checks that the head never passes an address with a live bit
 set or with a ray that the top has not freed, that a credit never exceeds
 the ring, that every written ray is read exactly once and carries its own

@@ -25,6 +25,8 @@ module rqb_crossbar #(
 
   localparam int FREE   = $clog2(SLOTS + 1);
   localparam int FIGURE = FREE + 2;
+  localparam int GAP    = FIGURE + 2;
+  localparam int STEPS  = FIGURE - 4;
   localparam int WARP_RAYS = 32;
   localparam int PAIR_MARGIN = 32;
 
@@ -53,6 +55,7 @@ module rqb_crossbar #(
 
   // open warps per quadrant
   // A closed warp has no bank bit set.
+  logic [3:0]      warp_open;
   logic [3:0]      warp_bank   [4];
   logic [7:0]      warp_id     [4];
   logic [5:0]      warp_left   [4];
@@ -76,25 +79,35 @@ module rqb_crossbar #(
   logic [1:0]      ring_write  [4];
 
   // steering
-  logic [3:0]      needs_bank;
-  logic            steer_valid;
-  logic [3:0]      steer_quadrant;
-  logic            steer_kind;
-  logic [7:0]      steer_warp;
-  logic [3:0]      steer_eligible;
-  logic [3:0]      steer_pick;
+  logic [3:0]      starts;
+  logic [3:0]      admitted;
+  logic [3:0]      ray_fits;
+  logic [3:0]      lead;
+  logic [3:0]      follow;
+  logic [3:0]      lead_turn;
+  logic [3:0]      follow_turn;
+  logic [3:0]      open_next;
+  logic [3:0]      choice      [2][2];
+  logic            kinds_shared;
+  logic [3:0]      route       [4][2];
+  logic [3:0]      chosen      [4];
+  logic [3:0]      twice;
+  logic [3:0]      once;
+  logic [1:0]      chosen_count [4];
+  logic [1:0]      counted_last [4];
   logic [FREE-1:0] min_free    [4];
   logic [7:0]      reserved_sum [4];
   logic [7:0]      reserved    [4];
-  logic [1:0]      supply_now  [2];
+  logic signed [FIGURE-1:0] base [4];
+  logic signed [STEPS-1:0] steps [4][4];
+  logic [6:0]      at_least    [4][4];
   logic [1:0]      supplied    [2];
   logic [FREE:0]   pair_free   [2][2];
   logic [1:0]      pair_spare  [2];
-  logic            decided;
-  logic [3:0]      decided_bank;
-  logic signed [FIGURE-1:0] figure [4];
-  logic [3:0]      candidate;
-  logic [3:0]      chosen;
+  logic [1:0]      kind_pairs  [2];
+  logic [3:0]      all_next    [2];
+  logic [3:0]      pair_next   [2][2];
+  logic [3:0]      choice_next [2][2];
 
   // bank credit input register
   always_ff @(posedge core_clk) begin
@@ -112,12 +125,14 @@ module rqb_crossbar #(
   always_comb begin
     for (int q = 0; q < 4; q++) begin
       warp_match[q]      = (head_warp[q] == warp_id[q]);
-      write_kind[q][0]   = warp_match[q] && !head_kind[q];
-      write_kind[q][1]   = warp_match[q] && head_kind[q];
+      ray_fits[q]        = warp_match[q] || !warp_open[q];
+      write_kind[q][0]   = ray_fits[q] && !head_kind[q];
+      write_kind[q][1]   = ray_fits[q] && head_kind[q];
     end
     for (int b = 0; b < 4; b++) begin
       for (int q = 0; q < 4; q++) begin
-        request[b][q] = head_valid[q] && warp_bank[q][b] && ray_room[b][head_kind[q]];
+        request[b][q] = head_valid[q] && (head_kind[q] ? ray_room[b][1] && route[q][1][b]
+                                                       : ray_room[b][0] && route[q][0][b]);
       end
     end
   end
@@ -135,11 +150,11 @@ module rqb_crossbar #(
   end
 
   // The warp id check stays off the request path. A head whose warp changed without a last ray loses its
-  // grant here and waits for steering, which costs its bank one cycle.
+  // grant here and starts its warp from a later cycle, which costs its bank one cycle.
   always_comb begin
     head_pop = '0;
     for (int b = 0; b < 4; b++) begin
-      head_pop = head_pop | (grant[b] & warp_match);
+      head_pop = head_pop | (grant[b] & ray_fits);
       ray_kind[b] = |(grant[b] & head_kind);
       for (int k = 0; k < 2; k++) begin
         ring_write[b][k] = (pad_go[b] && (pad_kind[b] == 1'(k))) || (|(grant[b] & {write_kind[3][k],
@@ -302,42 +317,105 @@ module rqb_crossbar #(
     assign assign_raddr[b*24 +: 24]      = wr_raddr;
   end
 
-  // steering, first stage: one quadrant whose head starts a warp, in rotating order
+  // steering, in the cycle of the first ray
+  // A head without an open warp starts one. Two quadrants hold a turn to start: the lead takes entry 0 of
+  // its kind's list and the follow quadrant entry 1, which ranks as if the lead's warp were already there.
+  // Both send their first ray in the cycle of their start. A start without a turn waits until it has one.
+  // The bank that a head of each kind requests is kept in route, so that a request reads a register as
+  // it does for an open warp.
   always_comb begin
-    logic [3:0] masked;
+    logic [1:0] first_on;
+    logic [1:0] second_on;
     for (int q = 0; q < 4; q++) begin
-      needs_bank[q] = head_valid[q] && ((warp_bank[q] == '0) || !warp_match[q]);
+      starts[q]   = head_valid[q] && !warp_open[q];
+      admitted[q] = head_valid[q] && (lead_turn[q] || follow_turn[q]);
+      chosen[q]   = !admitted[q] ? 4'b0000 : choice[head_kind[q]][follow_turn[q]];
     end
-    masked     = needs_bank & steer_eligible;
-    steer_pick = ((masked & ~below(masked[2:0])) | (needs_bank & ~below(needs_bank[2:0]) & {4{masked == '0}}))
-                 & {4{!steer_valid}};
-  end
 
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      steer_valid    <= 1'b0;
-      steer_eligible <= '1;
-    end else begin
-      steer_valid <= steer_pick != '0;
-      if (steer_pick != '0) begin
-        steer_eligible <= below(steer_pick[2:0]);
+    // choices per bank
+    // With shared lists both kinds use list 0, so that no entry is counted twice.
+    for (int k = 0; k < 2; k++) begin
+      first_on[k]  = 1'b0;
+      second_on[k] = 1'b0;
+      for (int q = 0; q < 4; q++) begin
+        if (admitted[q] && (kinds_shared ? (k == 0) : (head_kind[q] == 1'(k)))) begin
+          first_on[k]  = first_on[k] || lead_turn[q];
+          second_on[k] = second_on[k] || follow_turn[q];
+        end
       end
     end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (!steer_valid) begin
-      steer_quadrant <= steer_pick;
-      steer_kind     <= |(steer_pick & head_kind);
-      steer_warp     <= (steer_pick[0] ? head_warp[0] : 8'd0) | (steer_pick[1] ? head_warp[1] : 8'd0)
-                        | (steer_pick[2] ? head_warp[2] : 8'd0) | (steer_pick[3] ? head_warp[3] : 8'd0);
+    for (int b = 0; b < 4; b++) begin
+      logic [1:0] taken;
+      taken[0] = (first_on[0] && choice[0][0][b]) || (first_on[1] && choice[1][0][b]);
+      taken[1] = (second_on[0] && choice[0][1][b]) || (second_on[1] && choice[1][1][b]);
+      twice[b]        = taken[0] && taken[1];
+      once[b]         = taken[0] != taken[1];
+      chosen_count[b] = {twice[b], once[b]};
     end
   end
 
-  // steering figures, two register stages
-  // Each bank's figure is its smaller free count less the slots still reserved by warps open on it. A
-  // choice shows in the figures two cycles late, so the second stage subtracts the last choice itself.
-  // Choices come at most every other cycle, so none is missed or counted twice.
+  // lead and follow quadrants, and open warps next cycle
+  // The lead passes to the first quadrant after it that is likely to start a warp in the next cycle: its
+  // head ends its warp, or its start had to wait. The follow quadrant is the next likely one after
+  // the new lead. Without a likely quadrant a turn stays where it is. A turn on an open warp is not used.
+  logic [3:0] lead_next;
+  logic [3:0] follow_next;
+
+  always_comb begin
+    logic [3:0] likely;
+    logic [3:0] probe;
+    logic [1:0] found;
+    for (int q = 0; q < 4; q++) begin
+      if (admitted[q]) begin
+        open_next[q] = !(head_pop[q] && head_last[q]);
+      end else begin
+        open_next[q] = warp_open[q] && !(head_valid[q] && !warp_match[q]) && !(head_pop[q] && head_last[q]);
+      end
+      likely[q] = (starts[q] && !admitted[q])
+                  || (head_valid[q] && head_last[q] && (warp_open[q] || lead[q] || follow[q]));
+    end
+
+    // one scan from the quadrant after the lead finds the first and the second likely quadrant
+    lead_next   = lead;
+    follow_next = (follow != lead) ? follow : {lead[2:0], lead[3]};
+    found       = '0;
+    probe       = lead;
+    for (int step = 0; step < 4; step++) begin
+      probe = {probe[2:0], probe[3]};
+      if ((probe & likely) != '0) begin
+        if (found == 2'd0) begin
+          lead_next = probe;
+        end else if (found == 2'd1) begin
+          follow_next = probe;
+        end
+        found = (found == 2'd2) ? found : found + 1'b1;
+      end
+    end
+    if (found == 2'd1 && follow_next == lead_next) begin
+      follow_next = {lead_next[2:0], lead_next[3]};
+    end
+  end
+
+  // A turn counts as lead_turn or follow_turn only while the quadrant has no open warp.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      lead        <= 4'b0001;
+      follow      <= 4'b0010;
+      lead_turn   <= 4'b0001;
+      follow_turn <= 4'b0010;
+    end else begin
+      lead        <= lead_next;
+      follow      <= follow_next;
+      lead_turn   <= lead_next & ~open_next;
+      follow_turn <= follow_next & ~open_next;
+    end
+  end
+
+  // steering figures
+  // A bank's figure is its smaller free count less the slots still reserved by warps open on it, less 32
+  // for each choice not yet in those. Only the gaps between figures are kept, in whole steps of 32:
+  // steps[c][b] is floor((figure[c] - figure[b]) / 32) for c below b, with every choice up to the last
+  // cycle. A choice moves a figure by a whole step, so it moves the gap exactly.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       reserved_sum[b] = '0;
@@ -347,11 +425,121 @@ module rqb_crossbar #(
     end
     for (int p = 0; p < 2; p++) begin
       for (int k = 0; k < 2; k++) begin
-        supply_now[p][k] = 1'b0;
+        supplied[p][k] = 1'b0;
         for (int q = 0; q < 4; q++) begin
-          supply_now[p][k] = supply_now[p][k]
-                             || ((warp_bank[q][2*p] || warp_bank[q][2*p+1]) && warp_kinds[q][k]);
+          supplied[p][k] = supplied[p][k]
+                           || ((warp_bank[q][2*p] || warp_bank[q][2*p+1]) && warp_kinds[q][k])
+                           || ((chosen[q][2*p] || chosen[q][2*p+1]) && (head_kind[q] == 1'(k)));
         end
+        pair_spare[p][k] = pair_free[p][k] > pair_free[1-p][k] + (FREE+1)'(PAIR_MARGIN);
+      end
+    end
+  end
+
+  // gap thresholds
+  // at_least[c][b][i] is figure[c] - figure[b] >= 32 (i - 3). The choices of this cycle only select among
+  // these bits.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      base[b] = FIGURE'(min_free[b]) - FIGURE'(reserved[b]) - FIGURE'(32 * int'(counted_last[b]));
+    end
+    for (int c = 0; c < 4; c++) begin
+      for (int b = 0; b < 4; b++) begin
+        for (int i = 0; i < 7; i++) begin
+          at_least[c][b][i] = steps[c][b] >= STEPS'(i - 3);
+        end
+      end
+    end
+  end
+
+  // choices for the next cycle
+  // The choices of this cycle, at most two a bank, move the gap between two banks by -2 to 2 steps.
+  // near[c][b][e] is figure[c] - figure[b] >= 32 (e - 1) once they are taken off, for c below b.
+  logic [2:0] near [4][4];
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      for (int b = 0; b < 4; b++) begin
+        logic [4:0] shift;
+        logic none_c;
+        logic none_b;
+        none_c   = !once[c] && !twice[c];
+        none_b   = !once[b] && !twice[b];
+        shift[4] = twice[c] && none_b;
+        shift[3] = (once[c] && none_b) || (twice[c] && once[b]);
+        shift[1] = (once[b] && none_c) || (twice[b] && once[c]);
+        shift[0] = twice[b] && none_c;
+        shift[2] = !(shift[4] || shift[3] || shift[1] || shift[0]);
+        for (int e = 0; e < 3; e++) begin
+          near[c][b][e] = 1'b0;
+          for (int d = 0; d < 5; d++) begin
+            near[c][b][e] = near[c][b][e] || (shift[d] && at_least[c][b][d + e]);
+          end
+        end
+      end
+    end
+  end
+
+  // A bank's next choices have its figure less 32 for each of its choices so far, and 32 more for the
+  // second. beats[j][c] tells whether bank c's first next choice beats bank b's (j+1)-th, by a larger
+  // figure or an equal one in a lower bank, and later[j][c] the same for c's second next choice, which
+  // can only beat where the first does. A choice is first when nothing beats it, and second when exactly
+  // one other does. The pair lists rank the same way within a pair.
+  function automatic logic single(input logic [3:0] bits);
+    return (bits == 4'b0001) || (bits == 4'b0010) || (bits == 4'b0100) || (bits == 4'b1000);
+  endfunction
+
+  always_comb begin
+    logic [1:0] bound [2];
+    for (int b = 0; b < 4; b++) begin
+      logic [3:0] beats [2];
+      logic [3:0] later [2];
+      for (int j = 0; j < 2; j++) begin
+        beats[j] = '0;
+        later[j] = '0;
+        for (int c = 0; c < 4; c++) begin
+          if (c < b) begin
+            beats[j][c] = near[c][b][1 - j];
+            later[j][c] = near[c][b][2 - j];
+          end else if (c > b) begin
+            beats[j][c] = !near[b][c][1 + j];
+            later[j][c] = !near[b][c][j];
+          end
+        end
+      end
+      all_next[0][b]             = beats[0] == '0;
+      all_next[1][b]             = (single(beats[0]) && (later[0] == '0)) || (beats[1] == '0);
+      pair_next[b / 2][0][b]     = !beats[0][b ^ 1];
+      pair_next[b / 2][1][b]     = (beats[0][b ^ 1] && !later[0][b ^ 1]) || !beats[1][b ^ 1];
+      pair_next[1 - b / 2][0][b] = 1'b0;
+      pair_next[1 - b / 2][1][b] = 1'b0;
+    end
+
+    // candidate pairs per kind
+    // The pair with more free slots of the kind by more than the margin, else the only pair without an open
+    // warp of the kind. A kind with neither takes the pair that the other kind does not, or all four banks.
+    // The two kinds' lists are then the same or apart, so entry 1 never misses the lead's warp.
+    for (int k = 0; k < 2; k++) begin
+      logic [1:0] lacking;
+      lacking = ~{supplied[1][k], supplied[0][k]};
+      if (pair_spare[0][k]) begin
+        bound[k] = 2'b01;
+      end else if (pair_spare[1][k]) begin
+        bound[k] = 2'b10;
+      end else if (lacking == 2'b01 || lacking == 2'b10) begin
+        bound[k] = lacking;
+      end else begin
+        bound[k] = 2'b00;
+      end
+    end
+    for (int k = 0; k < 2; k++) begin
+      kind_pairs[k] = (bound[k] != '0) ? bound[k] : ((bound[1-k] != '0) ? ~bound[1-k] : 2'b11);
+      for (int m = 0; m < 2; m++) begin
+        case (kind_pairs[k])
+          2'b01:   choice_next[k][m] = pair_next[0][m];
+          2'b10:   choice_next[k][m] = pair_next[1][m];
+          default: choice_next[k][m] = all_next[m];
+        endcase
       end
     end
   end
@@ -359,103 +547,104 @@ module rqb_crossbar #(
   always_ff @(posedge core_clk) begin
     for (int b = 0; b < 4; b++) begin
       if (!rst_n) begin
-        reserved[b] <= '0;
-        min_free[b] <= '0;
-        figure[b]   <= '0;
+        reserved[b]     <= '0;
+        min_free[b]     <= '0;
+        counted_last[b] <= '0;
       end else begin
-        reserved[b] <= reserved_sum[b];
-        min_free[b] <= (free_slots[b][1] < free_slots[b][0]) ? free_slots[b][1] : free_slots[b][0];
-        figure[b]   <= FIGURE'(min_free[b]) - FIGURE'(reserved[b])
-                       - ((decided && decided_bank[b]) ? FIGURE'(WARP_RAYS) : FIGURE'(0));
+        reserved[b]     <= reserved_sum[b];
+        min_free[b]     <= (free_slots[b][1] < free_slots[b][0]) ? free_slots[b][1] : free_slots[b][0];
+        counted_last[b] <= chosen_count[b];
       end
-    end
-    for (int p = 0; p < 2; p++) begin
-      if (!rst_n) begin
-        supplied[p]     <= '0;
-        pair_free[p][0] <= '0;
-        pair_free[p][1] <= '0;
-        pair_spare[p]   <= '0;
-      end else begin
-        supplied[p] <= supply_now[p];
-        for (int k = 0; k < 2; k++) begin
-          pair_free[p][k]  <= (FREE+1)'(free_slots[2*p][k]) + (FREE+1)'(free_slots[2*p+1][k]);
-          pair_spare[p][k] <= (pair_free[p][k] > pair_free[1-p][k] + (FREE+1)'(PAIR_MARGIN));
+      for (int c = 0; c < 4; c++) begin
+        if (!rst_n) begin
+          steps[c][b] <= '0;
+        end else begin
+          steps[c][b] <= STEPS'((GAP'(base[c]) - GAP'(base[b])) >>> 5)
+                         - STEPS'(int'(chosen_count[c]) - int'(chosen_count[b]));
         end
       end
     end
-  end
-
-  // steering, second stage: the bank for the registered quadrant
-  // Pairs are chosen first so that both keep a supply of each kind. The pair with more free slots of the
-  // first ray's kind, by more than a margin, is taken. Otherwise a pair without an open warp of that kind
-  // is taken. Within the candidates the largest figure wins, the lower bank on a tie.
-  always_comb begin
-    logic [1:0] lacking;
     for (int p = 0; p < 2; p++) begin
-      lacking[p] = !supplied[p][steer_kind];
-    end
-    if (pair_spare[0][steer_kind]) begin
-      candidate = 4'b0011;
-    end else if (pair_spare[1][steer_kind]) begin
-      candidate = 4'b1100;
-    end else if (lacking[0] && !lacking[1]) begin
-      candidate = 4'b0011;
-    end else if (lacking[1] && !lacking[0]) begin
-      candidate = 4'b1100;
-    end else begin
-      candidate = 4'b1111;
-    end
-    for (int i = 0; i < 4; i++) begin
-      chosen[i] = candidate[i];
-      for (int j = 0; j < 4; j++) begin
-        if (j < i) begin
-          chosen[i] = chosen[i] && (!candidate[j] || (figure[i] > figure[j]));
-        end else if (j > i) begin
-          chosen[i] = chosen[i] && (!candidate[j] || (figure[i] >= figure[j]));
+      for (int k = 0; k < 2; k++) begin
+        if (!rst_n) begin
+          pair_free[p][k] <= '0;
+        end else begin
+          pair_free[p][k] <= (FREE+1)'(free_slots[2*p][k]) + (FREE+1)'(free_slots[2*p+1][k]);
         end
       end
     end
-  end
-
-  always_ff @(posedge core_clk) begin
+    for (int k = 0; k < 2; k++) begin
+      for (int m = 0; m < 2; m++) begin
+        if (!rst_n) begin
+          choice[k][m] <= 4'(1 << m);
+        end else begin
+          choice[k][m] <= choice_next[k][m];
+        end
+      end
+    end
     if (!rst_n) begin
-      decided      <= 1'b0;
-      decided_bank <= '0;
+      kinds_shared <= 1'b1;
     end else begin
-      decided      <= steer_valid;
-      decided_bank <= chosen;
+      kinds_shared <= kind_pairs[0] == kind_pairs[1];
     end
   end
 
   // open warps
-  always_ff @(posedge core_clk) begin
+  // A start keeps its bank whether or not its first ray is taken in that cycle.
+  logic [3:0] bank_next [4];
+
+  always_comb begin
     for (int q = 0; q < 4; q++) begin
-      if (!rst_n) begin
-        warp_bank[q]  <= '0;
-        warp_left[q]  <= '0;
-        warp_kinds[q] <= '0;
-      end else if (steer_valid && steer_quadrant[q]) begin
-        warp_bank[q]  <= chosen;
-        warp_left[q]  <= 6'(WARP_RAYS);
-        warp_kinds[q] <= steer_kind ? 2'b10 : 2'b01;
-      end else if (steer_pick[q]) begin
-        warp_bank[q] <= '0;
-      end else if (head_pop[q]) begin
-        if (head_last[q]) begin
-          warp_bank[q] <= '0;
-        end
-        if (warp_left[q] != '0) begin
-          warp_left[q] <= warp_left[q] - 1'b1;
-        end
-        warp_kinds[q][head_kind[q]] <= 1'b1;
+      if (!open_next[q]) begin
+        bank_next[q] = '0;
+      end else if (admitted[q]) begin
+        bank_next[q] = chosen[q];
+      end else begin
+        bank_next[q] = warp_bank[q];
       end
     end
   end
 
   always_ff @(posedge core_clk) begin
     for (int q = 0; q < 4; q++) begin
-      if (steer_valid && steer_quadrant[q]) begin
-        warp_id[q] <= steer_warp;
+      for (int k = 0; k < 2; k++) begin
+        if (!rst_n) begin
+          route[q][k] <= (q < 2) ? 4'(1 << q) : 4'b0000;
+        end else begin
+          route[q][k] <= bank_next[q] | ({4{lead_next[q] && !open_next[q]}} & choice_next[k][0])
+                         | ({4{follow_next[q] && !open_next[q]}} & choice_next[k][1]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int q = 0; q < 4; q++) begin
+      if (!rst_n) begin
+        warp_open[q]  <= 1'b0;
+        warp_bank[q]  <= '0;
+        warp_left[q]  <= '0;
+        warp_kinds[q] <= '0;
+      end else begin
+        warp_open[q] <= open_next[q];
+        warp_bank[q] <= bank_next[q];
+        if (admitted[q]) begin
+          warp_left[q]  <= 6'(WARP_RAYS) - 6'(head_pop[q]);
+          warp_kinds[q] <= head_kind[q] ? 2'b10 : 2'b01;
+        end else if (head_pop[q]) begin
+          if (warp_left[q] != '0) begin
+            warp_left[q] <= warp_left[q] - 1'b1;
+          end
+          warp_kinds[q][head_kind[q]] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int q = 0; q < 4; q++) begin
+      if (admitted[q]) begin
+        warp_id[q] <= head_warp[q];
       end
     end
   end

@@ -35,11 +35,19 @@ module rqb_csr_node (
   logic [7:0]  req_addr;
   logic [15:0] req_wdata;
   logic        ack_ring;
+  logic        ring_up;
   logic        core_up;
-  logic        down_ack;
+  logic        reset_toggle_ring;
+  logic        reset_echo;
 
   logic        req_core;
-  logic        down_ack_core;
+  logic        reset_toggle;
+  logic        reset_echo_core;
+  logic        ring_up_core;
+  logic        core_running;
+  logic        flip_owed;
+  logic        echoed;
+  logic        flip;
   logic        core_ready;
   logic        ack;
   logic        ack_error;
@@ -51,18 +59,25 @@ module rqb_csr_node (
   logic        local_access;
   logic        start;
 
+  // Only this register takes the asynchronous assertion of the ring reset, as a synchroniser's first
+  // stage does. The other flops and both ports follow it one edge later on timed paths, so a reset that
+  // falls at an edge cannot tear a request or a flit. The top gates its own ring ports with the pin.
+  always_ff @(posedge ring_clk) begin
+    ring_up <= ring_rst_n;
+  end
+
   // ring side
   assign take_flit    = in_valid && in_ready;
   assign local_access = !header[14] && (header[12:10] == 3'd0);
-  assign start        = ring_rst_n && (state == HOLD) && local_access && !cancel && !owned
+  assign start        = ring_up && (state == HOLD) && local_access && !cancel && !owned
                         && core_up && !req && !ack_ring;
 
-  assign in_ready  = ring_rst_n && core_up && ((state == EXPECT_HEADER) || (state == EXPECT_DATA));
-  assign out_valid = ring_rst_n && ((state == SEND_HEADER) || (state == SEND_DATA));
+  assign in_ready  = ring_up && core_up && ((state == EXPECT_HEADER) || (state == EXPECT_DATA));
+  assign out_valid = ring_up && ((state == SEND_HEADER) || (state == SEND_DATA));
   assign out_data  = (state == SEND_DATA) ? payload : header;
 
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
+    if (!ring_up) begin
       state   <= EXPECT_HEADER;
       header  <= 16'd0;
       payload <= 16'd0;
@@ -126,7 +141,7 @@ module rqb_csr_node (
 
   // core reset seen while the packet is held
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
+    if (!ring_up) begin
       cancel <= 1'b0;
     end else if (state == EXPECT_HEADER) begin
       cancel <= 1'b0;
@@ -138,7 +153,7 @@ module rqb_csr_node (
   // The request stays up through a ring reset until the core side answers, so a raised access completes once.
   // It is dropped unanswered only when both domains are in reset, which also clears it at power-up.
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n && !core_up) begin
+    if (!ring_up && !core_up) begin
       req <= 1'b0;
     end else if (start) begin
       req <= 1'b1;
@@ -155,9 +170,16 @@ module rqb_csr_node (
     end
   end
 
+  // core reset echo
   always_ff @(posedge ring_clk) begin
-    down_ack <= !core_up;
+    reset_echo <= reset_toggle_ring;
   end
+
+  rqb_sync u_toggle_sync (
+    .clk (ring_clk),
+    .d   (reset_toggle),
+    .q   (reset_toggle_ring)
+  );
 
   rqb_sync u_ack_sync (
     .clk (ring_clk),
@@ -178,18 +200,46 @@ module rqb_csr_node (
     .q   (req_core)
   );
 
-  rqb_sync u_down_ack_sync (
+  rqb_sync u_echo_sync (
     .clk (core_clk),
-    .d   (down_ack),
-    .q   (down_ack_core)
+    .d   (reset_echo),
+    .q   (reset_echo_core)
   );
 
-  // After a core reset the core side stays closed until the ring side has seen it down, so a short
-  // reset is never missed in the ring domain.
+  rqb_sync u_ring_up_sync (
+    .clk (core_clk),
+    .d   (ring_up),
+    .q   (ring_up_core)
+  );
+
+  // The first cycle of each core reset flips the toggle, or owes the flip while the ring side has not yet
+  // echoed the last one, and core_ready rises only once the flipped value has come back. The ring side has
+  // then sampled the toggle after core_ready fell, so it has seen the reset, however short or close to the
+  // one before. While the ring side is in reset too it loses nothing by missing a core reset, so the toggle
+  // is held at 0 and no flip is owed, which also sets both at power-up.
+  assign echoed = reset_echo_core == reset_toggle;
+  assign flip   = echoed && (flip_owed || (!core_rst_n && core_running));
+
+  always_ff @(posedge core_clk) begin
+    core_running <= core_rst_n;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n && !ring_up_core) begin
+      reset_toggle <= 1'b0;
+      flip_owed    <= 1'b0;
+    end else if (flip) begin
+      reset_toggle <= !reset_toggle;
+      flip_owed    <= 1'b0;
+    end else if (!core_rst_n && core_running) begin
+      flip_owed    <= 1'b1;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       core_ready <= 1'b0;
-    end else if (down_ack_core) begin
+    end else if (echoed && !flip_owed) begin
       core_ready <= 1'b1;
     end
   end

@@ -97,6 +97,12 @@ module rqb_top #(
 
   assign rst_n = top_reset_stage[2];
 
+  // A short pulse on the pin lets core_rst_sync_n rise again before rst_n has cleared the registers behind the
+  // transfer outputs, so every stage of the core reset holds them low, from the pin's assertion to cycle 0.
+  logic transfer_enable;
+
+  assign transfer_enable = core_rst_sync_n && (&top_reset_stage);
+
   // quadrant ports
   logic [3:0]       query_valid;
   logic [289:0]     query_data [4];
@@ -129,12 +135,11 @@ module rqb_top #(
     );
   end
 
-  // Outputs that carry a transfer are held low from the asynchronous assertion of the core reset, before
-  // the synchronous reset reaches the registers behind them.
-  assign q0_credit_valid = credit_valid[0] && core_rst_sync_n;
-  assign q1_credit_valid = credit_valid[1] && core_rst_sync_n;
-  assign q2_credit_valid = credit_valid[2] && core_rst_sync_n;
-  assign q3_credit_valid = credit_valid[3] && core_rst_sync_n;
+  // outputs that carry a transfer
+  assign q0_credit_valid = credit_valid[0] && transfer_enable;
+  assign q1_credit_valid = credit_valid[1] && transfer_enable;
+  assign q2_credit_valid = credit_valid[2] && transfer_enable;
+  assign q3_credit_valid = credit_valid[3] && transfer_enable;
   assign q0_credit_slot  = credit_slot[0];
   assign q1_credit_slot  = credit_slot[1];
   assign q2_credit_slot  = credit_slot[2];
@@ -227,8 +232,8 @@ module rqb_top #(
   );
 
   assign trv_ray_ready  = {trv1_ray_ready, trv0_ray_ready};
-  assign trv0_ray_valid = trv_ray_valid[0] && core_rst_sync_n;
-  assign trv1_ray_valid = trv_ray_valid[1] && core_rst_sync_n;
+  assign trv0_ray_valid = trv_ray_valid[0] && transfer_enable;
+  assign trv1_ray_valid = trv_ray_valid[1] && transfer_enable;
   assign trv0_ray_data  = trv_ray_data[0 +: RAY_WIDTH];
   assign trv1_ray_data  = trv_ray_data[RAY_WIDTH +: RAY_WIDTH];
 
@@ -267,13 +272,13 @@ module rqb_top #(
     .scan_mode        (scan_mode)
   );
 
-  assign trv0_result_ready = trv_result_ready[0] && core_rst_sync_n;
-  assign trv1_result_ready = trv_result_ready[1] && core_rst_sync_n;
+  assign trv0_result_ready = trv_result_ready[0] && transfer_enable;
+  assign trv1_result_ready = trv_result_ready[1] && transfer_enable;
 
-  assign q0_result_valid = result_valid[0] && core_rst_sync_n;
-  assign q1_result_valid = result_valid[1] && core_rst_sync_n;
-  assign q2_result_valid = result_valid[2] && core_rst_sync_n;
-  assign q3_result_valid = result_valid[3] && core_rst_sync_n;
+  assign q0_result_valid = result_valid[0] && transfer_enable;
+  assign q1_result_valid = result_valid[1] && transfer_enable;
+  assign q2_result_valid = result_valid[2] && transfer_enable;
+  assign q3_result_valid = result_valid[3] && transfer_enable;
   assign q0_result_data  = result_data[0*152 +: 152];
   assign q1_result_data  = result_data[1*152 +: 152];
   assign q2_result_data  = result_data[2*152 +: 152];
@@ -312,6 +317,7 @@ module rqb_top #(
   logic [4:0]  ring_valid;
   logic [4:0]  ring_ready;
   logic [15:0] ring_data [5];
+  logic        node_in_ready;
 
   rqb_csr_node u_csr_node (
     .ring_clk   (ring_clk),
@@ -319,7 +325,7 @@ module rqb_top #(
     .core_clk   (core_clk),
     .core_rst_n (rst_n),
     .in_valid   (csr_in_valid),
-    .in_ready   (csr_in_ready),
+    .in_ready   (node_in_ready),
     .in_data    (csr_in_data),
     .out_valid  (ring_valid[0]),
     .out_ready  (ring_ready[0]),
@@ -331,7 +337,10 @@ module rqb_top #(
     .reg_rdata  (reg_rdata)
   );
 
-  assign csr_out_valid = ring_valid[4];
+  // The ring ports fall with the asynchronous assertion of the ring reset. The nodes take it one edge
+  // later, so the links between them are gated on ring_clk alone and no node samples a fall of the pin.
+  assign csr_in_ready  = node_in_ready && ring_rst_sync_n;
+  assign csr_out_valid = ring_valid[4] && ring_rst_sync_n;
   assign csr_out_data  = ring_data[4];
   assign ring_ready[4] = csr_out_ready;
 

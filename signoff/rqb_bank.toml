@@ -72,12 +72,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by the flow after synthesis; the RTL ties the scan outputs low"
 
-# register ring node: the request and answer handshake crosses through two-flop synchronisers, and the
-# address, data and answer are held stable while it is up
+# register ring node: the request and answer handshake, the core reset toggle and the registered ring reset
+# cross through two-flop synchronisers, and the address, data and answer are held stable while the handshake is up
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_csr_node.ack", "u_csr_node.core_ready", "u_csr_node.down_ack", "u_csr_node.req"]
-reason = "register ring handshake between ring_clk and core_clk, through two-flop synchronisers"
+from = ["u_csr_node.ack", "u_csr_node.core_ready", "u_csr_node.req", "u_csr_node.reset_toggle", "u_csr_node.reset_echo", "u_csr_node.ring_up"]
+reason = "register ring handshake, core reset toggle and its echo between ring_clk and core_clk, and the registered ring reset into core_clk, each through a two-flop synchroniser"
 
 [[crossing]]
 scheme = "reset"

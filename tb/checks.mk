@@ -5,7 +5,7 @@ ASAP7_VERILOG ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MEMORY_MODELS = tb/models/fakeram7_64x256.sv tb/models/fakeregfile_128x64.sv
 OPENROAD ?= openroad
 
-.PHONY: reset-x scan-shift
+.PHONY: reset-x ring-reset-tear scan-shift
 
 # four-state reset simulation of the top in Icarus, on the RTL of design.json or on RESET_X_RTL
 RESET_X_RTL ?= $(shell jq -r '.files[]' design.json)
@@ -21,6 +21,21 @@ reset-x:
 	fi; \
 	timeout 600 vvp -n $(RESET_X_DIR)/reset_x.vvp 2>&1 | tee $(RESET_X_DIR)/reset_x.log | grep '^reset-x\|^RESET-X'; \
 	grep -qx 'RESET-X PASS' $(RESET_X_DIR)/reset_x.log && ! grep -q 'RESET-X FAIL' $(RESET_X_DIR)/reset_x.log
+
+# ring reset at the edge that starts a register access, in two copies of the node whose flops the reset reaches
+# on either side of that edge, on the node in rtl/ or on RING_TEAR_RTL
+RING_TEAR_RTL ?= rtl/rqb_sync.sv rtl/rqb_csr_node.sv
+RING_TEAR_DIR ?= $(CHECK_DIR)/ring_reset_tear
+
+ring-reset-tear:
+	@mkdir -p $(RING_TEAR_DIR)
+	@set -o pipefail; \
+	if ! iverilog -g2012 -s rqb_ring_reset_tear_tb -o $(RING_TEAR_DIR)/ring_reset_tear.vvp tb/ring_reset_tear_tb.sv $(RING_TEAR_RTL) \
+	  > $(RING_TEAR_DIR)/compile.log 2>&1; then \
+	  grep -v 'sorry: ' $(RING_TEAR_DIR)/compile.log | tail -n 20; echo "ring-reset-tear: compile failed"; exit 1; \
+	fi; \
+	timeout 600 vvp -n $(RING_TEAR_DIR)/ring_reset_tear.vvp 2>&1 | tee $(RING_TEAR_DIR)/ring_reset_tear.log | grep '^ring-reset-tear\|^RING-RESET-TEAR'; \
+	grep -qx 'RING-RESET-TEAR PASS' $(RING_TEAR_DIR)/ring_reset_tear.log && ! grep -q 'RING-RESET-TEAR FAIL' $(RING_TEAR_DIR)/ring_reset_tear.log
 
 # scan shift through every chain of both levels, on netlists written from the placed databases unless given
 SCAN_BANK_ODB ?= $(BUILD_DIR)/rqb_bank/3_place.odb

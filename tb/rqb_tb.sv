@@ -57,7 +57,7 @@ module rqb_tb;
   logic ring_clk = 1'b0;
   logic core_rst_n = 1'b0;
   logic ring_rst_n = 1'b0;
-  logic core_rst_at_edge = 1'b0;
+  logic core_rst_fell = 1'b0;
   logic ring_rst_at_edge = 1'b0;
 
   logic [3:0] query_valid = '0;
@@ -134,9 +134,6 @@ module rqb_tb;
     .scan_in(5'b0),
     .scan_out(scan_out)
   );
-
-  always @(posedge core_clk)
-    core_rst_at_edge = core_rst_n;
 
   // core domain state
   event cycle_done;
@@ -234,11 +231,27 @@ module rqb_tb;
   bit out_second;
   logic [15:0] out_header;
   int out_ready_pct = 100;
-  int cancel_ticket = -1;
+  bit cancel_tickets [int];
+
+  // requests whose data flit the ring took, oldest first, more than one only while csr_pipeline is set
+  bit csr_pipeline;
+  csr_request_t flight_requests [$];
+  int flight_tickets [$];
   event csr_data_taken;
   int core_reset_ring_edges;
   int ring_release_edges = -1;
   bit ring_waiting_since_release;
+
+  // csr_in_ready after each core reset, judged once its cycle 0 is known
+  typedef struct {
+    real asserted;
+    real cycle0;
+    int edges;
+    bit fell;
+    real high_edge;
+    int high_count;
+  } ready_watch_t;
+  ready_watch_t ready_watch [$];
 
   bit cancel_done;
   bit first_done;
@@ -248,6 +261,8 @@ module rqb_tb;
   logic [15:0] cancel_data;
   bit cancel_write;
   csr_reply_t cancel_reply;
+  bit behind_done;
+  csr_reply_t behind_reply;
 
   // figures
   longint snap_cycle;
@@ -330,7 +345,7 @@ module rqb_tb;
     ring_clk = 1'b0;
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
-    core_rst_at_edge = 1'b0;
+    core_rst_fell = 1'b0;
     ring_rst_at_edge = 1'b0;
     query_valid = '0;
     ray_ready = '0;
@@ -419,15 +434,21 @@ module rqb_tb;
     out_second = 0;
     out_header = '0;
     out_ready_pct = 100;
-    cancel_ticket = -1;
+    cancel_tickets.delete();
+    csr_pipeline = 0;
+    flight_requests.delete();
+    flight_tickets.delete();
     core_reset_ring_edges = 0;
     ring_release_edges = -1;
     ring_waiting_since_release = 0;
+    ready_watch.delete();
     cancel_done = 0;
     first_done = 0;
     first_value = '0;
     cancel_write = 0;
     cancel_reply = '{default: 0};
+    behind_done = 0;
+    behind_reply = '{default: 0};
     cancel_hop = 0;
     cancel_address = '0;
     cancel_data = '0;
@@ -494,16 +515,21 @@ module rqb_tb;
   endtask
 
   task automatic core_cycle();
-    if (!core_rst_n) begin
+    if (!core_rst_n || core_rst_fell) begin
+      // an assertion in this very time step may not have reached the design yet, so the next sample judges it
+      bit settled = phase == RESET || core_rst_fell;
+      core_rst_fell = 1'b0;
       if (phase != RESET) begin
         phase = RESET;
         if (host_state != HOST_IDLE)
-          cancel_ticket = host_ticket;
+          cancel_tickets[host_ticket] = 1;
+        foreach (flight_tickets[k])
+          cancel_tickets[flight_tickets[k]] = 1;
         rqb_ref_pkg::core_reset();
         partners_reset();
       end
-      if (!core_rst_at_edge && (resets > 1 || cycle_count > 8))
-        check_quiet("while core_rst_n is asserted");
+      if (settled && (resets > 1 || cycle_count > 8))
+        check_quiet("after the assertion of core_rst_n");
       drive_junk();
       return;
     end
@@ -520,14 +546,28 @@ module rqb_tb;
     end
 
     if (phase == WAKING) begin
+      bit initial_credit = 1'b1;
       check_quiet_outputs("between the release of core_rst_n and cycle 1");
       if (trv_result_ready != 2'b00 && ready_early < 0)
         ready_early = cycle_count;
+
+      // cycle 1 brings entry 0 to every quadrant, so any other credit before it is left from before the reset
       for (int n = 0; n < 4; n++)
-        if (credit_valid[n])
-          credit(n, int'(credit_slot[n]));
+        if (!credit_valid[n] || credit_slot[n] != 3'd0)
+          initial_credit = 1'b0;
+      for (int n = 0; n < 4; n++)
+        if (credit_valid[n]) begin
+          if (initial_credit)
+            credit(n, int'(credit_slot[n]));
+          else
+            fail($sformatf("quadrant %0d: credit for entry %0d after the assertion of core_rst_n, ahead of the initial credits",
+                           n, credit_slot[n]));
+        end
       if (first_credit >= 0) begin
         phase = RUNNING;
+        foreach (ready_watch[k])
+          if (ready_watch[k].cycle0 < 0.0)
+            ready_watch[k].cycle0 = $realtime - period_ns * 1.55;
         if (ready_early >= 0 && ready_early < cycle0)
           fail($sformatf("trv_result_ready high %0d cycles before cycle 0", cycle0 - ready_early));
         $display("rqb_tb: cycle 0 is %0d cycles after the release of core_rst_n", cycle0 - release_cycle);
@@ -845,6 +885,50 @@ module rqb_tb;
     end
   endtask
 
+  // a pulse can fall between two samples of the core domain
+  always @(negedge core_rst_n) begin
+    ready_watch_t reset;
+    core_rst_fell = 1'b1;
+    reset.asserted = $realtime;
+    reset.cycle0 = -1.0;
+    reset.edges = 0;
+    reset.fell = 1'b0;
+    reset.high_edge = -1.0;
+    reset.high_count = 0;
+    if (cycle_count > 8)
+      ready_watch.push_back(reset);
+  end
+
+  // The level that a ring_clk edge sets holds until the next edge. It must be low after one of the first three
+  // edges that follow the assertion of core_rst_n, however short the reset, and after every later edge before
+  // cycle 0. Until the third edge the node may still show the state from before the assertion.
+  always @(posedge ring_clk) begin
+    real edge_time;
+    ready_watch_t judged;
+    edge_time = $realtime;
+    #(0.1);
+    for (int k = 0; k < ready_watch.size(); k++) begin
+      if (ready_watch[k].asserted >= edge_time)
+        continue;
+      ready_watch[k].edges++;
+      if (!csr_in_ready && ready_watch[k].edges <= 3)
+        ready_watch[k].fell = 1'b1;
+      if (csr_in_ready && ready_watch[k].edges >= 3 && ready_watch[k].high_edge < 0.0) begin
+        ready_watch[k].high_edge = edge_time;
+        ready_watch[k].high_count = ready_watch[k].edges;
+      end
+    end
+    while (ready_watch.size() > 0 && ready_watch[0].edges >= 3 && ready_watch[0].cycle0 >= 0.0 && edge_time >= ready_watch[0].cycle0) begin
+      judged = ready_watch.pop_front();
+      if (!judged.fell)
+        fail($sformatf("csr_in_ready high after each of the first three ring_clk edges that followed the assertion of core_rst_n at %0.3f ns (cycle 0 at %0.3f ns)",
+                       judged.asserted, judged.cycle0));
+      else if (judged.high_edge >= 0.0 && judged.high_edge < judged.cycle0)
+        fail($sformatf("csr_in_ready high after ring_clk edge %0d that followed the assertion of core_rst_n at %0.3f ns, before cycle 0 at %0.3f ns",
+                       judged.high_count, judged.asserted, judged.cycle0));
+    end
+  end
+
   always @(posedge ring_clk) begin
     ring_rst_at_edge = ring_rst_n;
     if (!core_rst_n)
@@ -854,15 +938,19 @@ module rqb_tb;
   end
 
   task automatic host_abort();
-    if (host_state != HOST_IDLE) begin
-      csr_reply_t r;
-      r.header = '0;
-      r.data = '0;
-      r.lost = 1;
-      csr_replies[host_ticket] = r;
+    csr_reply_t r;
+    r.header = '0;
+    r.data = '0;
+    r.lost = 1;
+    if (host_state == HOST_HEADER || host_state == HOST_DATA)
+      flight_tickets.push_back(host_ticket);
+    foreach (flight_tickets[k]) begin
+      csr_replies[flight_tickets[k]] = r;
       csr_done++;
-      host_state = HOST_IDLE;
     end
+    flight_requests.delete();
+    flight_tickets.delete();
+    host_state = HOST_IDLE;
     out_second = 0;
   endtask
 
@@ -920,8 +1008,11 @@ module rqb_tb;
         end
         host_state = HOST_DATA;
       end else begin
-        host_state = HOST_REPLY;
-        host_wait = 0;
+        flight_requests.push_back(host_request);
+        flight_tickets.push_back(host_ticket);
+        if (flight_tickets.size() == 1)
+          host_wait = 0;
+        host_state = csr_pipeline ? HOST_IDLE : HOST_REPLY;
         -> csr_data_taken;
       end
     end
@@ -932,53 +1023,56 @@ module rqb_tb;
         out_second = 1;
       end else begin
         out_second = 0;
-        if (host_state != HOST_REPLY) begin
+        if (flight_tickets.size() == 0) begin
           fail($sformatf("register ring: packet %04x %04x left the ring with no request in flight", out_header, csr_out_data));
         end else begin
           csr_reply_t r;
-          check_reply(out_header, csr_out_data);
+          int ticket = flight_tickets.pop_front();
+          check_reply(flight_requests.pop_front(), ticket, out_header, csr_out_data);
           r.header = out_header;
           r.data = csr_out_data;
           r.lost = 0;
-          csr_replies[host_ticket] = r;
+          csr_replies[ticket] = r;
           csr_done++;
-          host_state = HOST_IDLE;
+          host_wait = 0;
+          if (host_state == HOST_REPLY)
+            host_state = HOST_IDLE;
         end
       end
     end
 
-    if (host_state == HOST_REPLY && core_rst_n) begin
+    if (flight_tickets.size() > 0 && core_rst_n) begin
       host_wait++;
       if (host_wait > 400) begin
         fail($sformatf("register ring: no reply to %s of hop %0d address %02x within 400 ring cycles",
-                       host_request.write ? "write" : "read", host_request.hop, host_request.address));
+                       flight_requests[0].write ? "write" : "read", flight_requests[0].hop, flight_requests[0].address));
         host_abort();
       end
     end
   endtask
 
-  task automatic check_reply(logic [15:0] header, logic [15:0] data);
-    string what = $sformatf("register ring: %s of hop %0d address %02x", host_request.write ? "write" : "read",
-                            host_request.hop, host_request.address);
-    if (header[15] != host_request.write || header[7:0] != host_request.address || header[9:8] != host_request.reserved)
+  task automatic check_reply(csr_request_t request, int ticket, logic [15:0] header, logic [15:0] data);
+    string what = $sformatf("register ring: %s of hop %0d address %02x", request.write ? "write" : "read",
+                            request.hop, request.address);
+    if (header[15] != request.write || header[7:0] != request.address || header[9:8] != request.reserved)
       fail($sformatf("%s came back with header %04x", what, header));
     if (header[13]) begin
-      if (cancel_ticket != host_ticket)
+      if (!cancel_tickets.exists(ticket))
         fail($sformatf("%s came back with error set, and no core reset met it", what));
       if (!header[14])
         fail($sformatf("%s came back with error set and done clear", what));
-      if (!host_request.write && data != 16'h0000)
+      if (!request.write && data != 16'h0000)
         fail($sformatf("%s was cancelled and carries data %04x", what, data));
-    end else if (host_request.hop <= 4) begin
+    end else if (request.hop <= 4) begin
       if (!header[14] || header[12:10] != 3'd0)
         fail($sformatf("%s came back with header %04x, expected done set and hop count 0", what, header));
-      if (host_request.write && data != host_request.data)
-        fail($sformatf("%s came back with data %04x, sent %04x", what, data, host_request.data));
+      if (request.write && data != request.data)
+        fail($sformatf("%s came back with data %04x, sent %04x", what, data, request.data));
     end else begin
-      if (header[14] || header[12:10] != 3'(host_request.hop - 5))
-        fail($sformatf("%s came back with header %04x, expected done clear and hop count %0d", what, header, host_request.hop - 5));
-      if (data != host_request.data)
-        fail($sformatf("%s came back with data %04x, sent %04x", what, data, host_request.data));
+      if (header[14] || header[12:10] != 3'(request.hop - 5))
+        fail($sformatf("%s came back with header %04x, expected done clear and hop count %0d", what, header, request.hop - 5));
+      if (data != request.data)
+        fail($sformatf("%s came back with data %04x, sent %04x", what, data, request.data));
     end
   endtask
 
@@ -1621,10 +1715,165 @@ module rqb_tb;
       gen_kind[n] = KIND_RANDOM;
   endtask
 
+  // Core reset pulses of 0.5 to 0.9 core_clk periods in traffic, from any point of a cycle, so that a pulse holds
+  // one rising edge of core_clk or none.
+  task automatic short_core_resets(int pulses);
+    int across = 0;
+    lat_min = 5;
+    lat_max = 20;
+    lanes_ready(READY_ALWAYS, READY_ALWAYS);
+    traffic(100, 1, 32, KIND_RANDOM, DEST_RANDOM);
+    for (int i = 0; i < pulses; i++) begin
+      real offset;
+      real width;
+      wait_cycles(range(60, 200));
+      offset = period_ns * real'(range(0, 999)) / 1000.0;
+      width = period_ns * (0.5 + 0.4 * real'(range(0, 100)) / 100.0);
+
+      // cycle_done comes 0.05 of a period after a falling edge, so rising edges follow 0.45 and 1.45 periods later
+      if ((offset < period_ns * 0.45 && offset + width > period_ns * 0.45) || offset + width > period_ns * 1.45)
+        across++;
+      #(offset);
+      core_rst_n = 1'b0;
+      #(width);
+      core_rst_n = 1'b1;
+
+      // a pulse between two samples is taken by the next one
+      @(cycle_done);
+      wait_running();
+      for (int n = 0; n < 4; n++)
+        if (first_send[n] != first_credit + 1)
+          fail($sformatf("bench: quadrant %0d sent its first query in cycle %0d, not in the cycle after the first credit",
+                         n, first_send[n] - cycle0));
+    end
+    $display("rqb_tb: %0d core reset pulses of 0.5 to 0.9 cycles in traffic, %0d of them across a rising edge of core_clk", pulses, across);
+    if (across == 0 || across == pulses)
+      fail("bench: the short core reset pulses do not include both pulses with a rising edge and pulses without one");
+    wait_cycles(300);
+    drain(3000);
+    check_counters();
+  endtask
+
+  // A core reset of 8 to 16 cycles and, 2 to 13 cycles after its cycle 0, a second one of 2.1 to 2.9 cycles, with
+  // the register ring idle and ring_clk at varied periods and phases. Every third first reset cuts a read that the
+  // top's node holds.
+  task automatic core_reset_twice(int trials);
+    int cut = 0;
+    traffic_on = 0;
+    for (int i = 0; i < trials; i++) begin
+      bit held = i % 3 == 0;
+      ring_period_ns = 4.85 + 0.3 * real'(range(0, 100)) / 100.0;
+      if (held) begin
+        cancel_done = 0;
+        fork
+          begin
+            csr_access(1'b0, 0, ID, 16'h0000, 2'b00, cancel_reply);
+            cancel_done = 1;
+          end
+        join_none
+        @(csr_data_taken);
+        #(period_ns * 0.3);
+      end else begin
+        wait_cycles(range(1, 8));
+        #(period_ns * real'(range(0, 999)) / 1000.0);
+      end
+      core_rst_n = 1'b0;
+      #(period_ns * (8.0 + 8.0 * real'(range(0, 100)) / 100.0));
+      core_rst_n = 1'b1;
+
+      // the first credit comes in cycle 1
+      while (phase != RUNNING)
+        @(cycle_done);
+      wait_cycles(range(1, 12));
+      #(period_ns * real'(range(0, 999)) / 1000.0);
+      core_rst_n = 1'b0;
+      #(period_ns * (2.1 + 0.8 * real'(range(0, 100)) / 100.0));
+      core_rst_n = 1'b1;
+      wait_running();
+
+      if (held) begin
+        while (!cancel_done)
+          @(posedge ring_clk);
+        cut++;
+        if (cancel_reply.lost || cancel_reply.header[14:13] != 2'b11 || cancel_reply.data != 16'h0000)
+          fail($sformatf("read of ID held by the top's node at a core reset came back with header %04x and data %04x, expected done and error set and data 0",
+                         cancel_reply.header, cancel_reply.data));
+      end
+    end
+    ring_period_ns = 5.0;
+    $display("rqb_tb: %0d pairs of core resets with the second 2.1 to 2.9 cycles long, %0d of them cutting a held read", trials, cut);
+    csr_expect(0, ID, TOP_ID, "ID after two core resets");
+    csr_expect(4, ID, BANK_ID, "ID of hop 4 after two core resets");
+  endtask
+
+  // Two core resets of 2.1 to 2.9 cycles, the second 1 to 3 cycles after the cycle 0 of the first, before the
+  // register ring can have answered the first. Every node must open again, so a read of hop 4, which passes the
+  // node of every bank, comes back.
+  task automatic close_core_resets(int trials);
+    traffic_on = 0;
+    for (int i = 0; i < trials; i++) begin
+      wait_cycles(range(1, 8));
+      #(period_ns * real'(range(0, 999)) / 1000.0);
+      core_rst_n = 1'b0;
+      #(period_ns * (2.1 + 0.8 * real'(range(0, 100)) / 100.0));
+      core_rst_n = 1'b1;
+      while (phase != RUNNING)
+        @(cycle_done);
+      wait_cycles(range(0, 2));
+      #(period_ns * real'(range(0, 999)) / 1000.0);
+      core_rst_n = 1'b0;
+      #(period_ns * (2.1 + 0.8 * real'(range(0, 100)) / 100.0));
+      core_rst_n = 1'b1;
+      wait_running();
+      csr_expect(4, ID, BANK_ID, "ID of hop 4 after two close core resets");
+    end
+  endtask
+
+  // A read of hop 4 that waits in the node of u_bank2 behind a read that u_bank3 cannot send while csr_out_ready is
+  // low, when a core reset is asserted. The first read leaves during the reset. u_bank2 only forwards the second,
+  // so it must come back performed after the reset.
+  task automatic forwarded_across_core_reset();
+    traffic_on = 0;
+    out_ready_pct = 0;
+    csr_pipeline = 1;
+    cancel_done = 0;
+    behind_done = 0;
+    fork
+      begin
+        csr_access(1'b0, 4, ID, 16'h0000, 2'b00, cancel_reply);
+        cancel_done = 1;
+      end
+    join_none
+    @(csr_data_taken);
+    fork
+      begin
+        csr_access(1'b0, 4, ID, 16'h0000, 2'b00, behind_reply);
+        behind_done = 1;
+      end
+    join_none
+    @(csr_data_taken);
+    repeat (40) @(posedge ring_clk);
+    if (cancel_done || behind_done)
+      fail("bench: a read of hop 4 left the ring while csr_out_ready was low");
+
+    assert_core();
+    wait_cycles(60);
+    out_ready_pct = 100;
+    wait_cycles(100);
+    release_core();
+    while (!cancel_done || !behind_done)
+      @(posedge ring_clk);
+    csr_pipeline = 0;
+    if (behind_reply.lost || behind_reply.header[14:13] != 2'b10 || behind_reply.data != BANK_ID)
+      fail($sformatf("read of hop 4 held by u_bank2 across a core reset came back with header %04x and data %04x, expected done set, error clear and data %04x",
+                     behind_reply.header, behind_reply.data, BANK_ID));
+    wait_running();
+  endtask
+
   task automatic test_core_reset();
     csr_reply_t r;
     logic [15:0] value;
-    limit_cycles = 40000;
+    limit_cycles = 90000;
     lat_min = 50;
     lat_max = 150;
     lanes_ready(READY_ALWAYS, READY_ALWAYS);
@@ -1679,6 +1928,49 @@ module rqb_tb;
     wait_cycles(800);
     drain(3000);
     check_counters();
+
+    core_reset_twice(200);
+    close_core_resets(6);
+    forwarded_across_core_reset();
+    short_core_resets(16);
+  endtask
+
+  // Quadrants first to first+count-1 send warps of one size and kind, each query in the cycle after the credit that
+  // it uses. Every quadrant must be taken at one query a cycle, up to the two rays a cycle that the batcher sustains,
+  // less one query for each quadrant at the ends of the window.
+  task automatic warp_start_rate(int first, int count, int size, int kind);
+    string name = kind == KIND_ONE ? "shadow" : "closest-hit";
+    int taken [4];
+    int total = 0;
+    int least = 1000 * (count < 2 ? count : 2) - count;
+    lat_min = 16;
+    lat_max = 16;
+    for (int n = 0; n < 4; n++) begin
+      gen_rate[n] = (n - first + 4) % 4 < count ? 100 : 0;
+      gen_warp_min[n] = size;
+      gen_warp_max[n] = size;
+      gen_kind[n] = kind;
+      gen_dest[n] = DEST_RANDOM;
+      gen_lone_pct[n] = 0;
+      gen_gap_min[n] = 0;
+      gen_gap_max[n] = 0;
+      gen_open_pct[n] = 0;
+    end
+    traffic_on = 1;
+    wait_cycles(200);
+    for (int n = 0; n < 4; n++)
+      taken[n] = taken_ids[n].size();
+    wait_cycles(1000);
+    for (int n = 0; n < 4; n++) begin
+      taken[n] = taken_ids[n].size() - taken[n];
+      total += taken[n];
+    end
+    $display("rqb_tb: %0d quadrants from quadrant %0d with %0d-ray warps of %s rays: %0d, %0d, %0d and %0d queries taken in 1000 cycles",
+             count, first, size, name, taken[0], taken[1], taken[2], taken[3]);
+    if (total < least)
+      fail($sformatf("%0d quadrants with %0d-ray warps, each query sent in the cycle after its credit: %0d queries taken in 1000 cycles, expected at least %0d",
+                     count, size, total, least));
+    drain(2000);
   endtask
 
   task automatic test_sync_warps();
@@ -1709,6 +2001,18 @@ module rqb_tb;
     end
     $display("rqb_tb: %0d of %0d sets of four simultaneous warps took four different banks", distinct, sync_groups.size() / 4);
     read_latencies("sync_warps_latency", 1'b1, worst);
+    check_counters();
+
+    // warp starts at full rate
+    gen_sync = 0;
+    warp_start_rate(0, 1, 32, KIND_ONE);
+    warp_start_rate(0, 1, 5, KIND_ONE);
+    warp_start_rate(0, 2, 32, KIND_ONE);
+    warp_start_rate(0, 4, 1, KIND_ONE);
+
+    // lone rays of each kind from each quadrant
+    for (int n = 0; n < 8; n++)
+      warp_start_rate(n / 2, 1, 1, n % 2 == 0 ? KIND_ZERO : KIND_ONE);
     check_counters();
   endtask
 
@@ -1988,6 +2292,31 @@ module rqb_tb;
     check_counters();
   endtask
 
+  // Three batches in turn from an empty batcher: a closest-hit warp of four rays, which takes bank 0 on equal
+  // figures, a lone shadow ray that starts a warp and leaves it open in bank pair 0, and a shadow warp from another
+  // quadrant, which the open warp sends to pair 1. Early pads are off for the first warp, so that it stays two full
+  // pairs and one batch, and on for the lone ray. With stall set, lane 0 holds the first two batches until the
+  // third waits on lane 1.
+  task automatic lone_between_lanes(bit stall);
+    int id;
+    if (stall)
+      lanes_ready(READY_LOW, READY_ALWAYS);
+    csr_write(0, CONTROL, 16'h0000);
+    for (int k = 0; k < 4; k++)
+      send_query(0, 0, k == 0, k == 3, id);
+    wait_cycles(40);
+    csr_write(0, CONTROL, 16'h0001);
+    wait_cycles(40);
+    send_query(1, 1, 1'b1, 1'b0, id);
+    wait_cycles(60);
+    send_query(2, 1, 1'b1, 1'b0, id);
+    send_query(2, 1, 1'b0, 1'b1, id);
+    wait_cycles(60);
+    lanes_ready(READY_ALWAYS, READY_ALWAYS);
+    send_query(1, 1, 1'b0, 1'b1, id);
+    drain(2000);
+  endtask
+
   task automatic test_short_batches();
     int mark;
     int behind = 0;
@@ -1996,10 +2325,14 @@ module rqb_tb;
     lat_max = 150;
     lanes_ready(READY_ALWAYS, READY_ALWAYS);
     start();
-
-    // short batches behind a stalled lane 0
     mark = batches.size();
     set_batch_idle(4);
+
+    // a one-ray batch on lane 0 between batches on different lanes, with the lanes ready and behind a stalled lane 0
+    lone_between_lanes(1'b0);
+    lone_between_lanes(1'b1);
+
+    // short batches behind a stalled lane 0
     odd_traffic();
     for (int n = 0; n < 4; n++) begin
       gen_lone_pct[n] = 60;
