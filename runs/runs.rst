@@ -396,10 +396,32 @@ design, macros aside.
      - 1 router violation (top-17's route); DRC clean on the windows checked
      - 94,489 (finish stage)
      - 16,877.8 (finish stage)
+   * - bank-11
+     - bank
+     - repaired RTL (register ring node), flow of this record's commit, route at 30 passes
+     - repair stage after routing: stopped with 7 router violations after 30 passes
+     - not reached
+     - not reached
+     - not reached
+     - not reported
+     - 7 (router), M3 spacing to the supply via stacks
+     - not reached
+     - not reached
+   * - top-21
+     - top
+     - repaired RTL (crossbar steering, output gating, register ring node)
+     - synthesis
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 71,580
+     - 16,607.2 with the bank abstracts unknown
 
 Records: ``lane_paths.rst`` (top-2 to top-6 and the lane logic),
 ``floorplan_54.rst`` (bank-3 to bank-5 and top-6: the bank at its target
 utilisation and the top rearranged around it), ``closure.rst`` (bank-6 to
-bank-10 and top-7 to top-20: clock trees, routing, repair after routing and
+bank-11 and top-7 to top-21: clock trees, routing, repair after routing and
 sign-off), ``throughput.rst`` (the bench's
 throughput figure and its causes).

@@ -42,8 +42,9 @@ protocol models (`doc/protocol_model.rst`) and the review table
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sustained throughput | at least 2,000 rays per 1,000 cycles | 1,999 (workload); 1,995 alternating kinds; 1,931 four warps at once | testbench, e8c5002 |
-| read latency, every bank | at most 8 cycles | 6, 6, 7, 7 (banks 0 to 3) | testbench workload, e8c5002 |
+| sustained throughput | at least 2,000 rays per 1,000 cycles | 1,986 (workload); 1,991 alternating kinds; 1,976 four warps at once (before the repairs: 1,999, 1,995, 1,931) | testbench, repaired RTL |
+| queries taken at warp starts | one a cycle from a quadrant, two rays a cycle in all | one quadrant alone: 1,000 per 1,000 cycles for warps of 1, 5 and 32 rays; two quadrants of 32-ray warps and four of one-ray warps: 2,000 (before the repairs: 327, 710, 940, 1,880 and 500) | testbench `sync_warps`, repaired RTL |
+| read latency, every bank | at most 8 cycles | 6, 6, 7, 7 (banks 0 to 3) | testbench workload, repaired RTL |
 | core_clk at SS, bank placed | within about 5% of 1.0 ns | WNS +204.7 ps, TNS 0 | bank-5, cf8385d |
 | core_clk at SS, top placed | within about 5% of 1.0 ns | WNS -4.0 ps, TNS -12.0 ps | top-6, cf8385d |
 | bank starting utilisation | 54% | 53.9% | bank-5, cf8385d |
@@ -51,10 +52,10 @@ protocol models (`doc/protocol_model.rst`) and the review table
 | top outline | 2:1 | 401.76 x 200.88 um; bank 87.64 x 116.10 um | top-6, bank-5 |
 | channel between partitions | at most 12 um | 5.4 um | top-6 |
 | SLVT share | at most 25% | bank 13.2%, top 7.6% | bank-5, top-6 |
-| cells at synthesis | bank about 20,000 as placed, top about 17,000 (limits 40,000 and 34,000) | bank 10,807, top 70,210 (64,403 without buffers and ties) | top-4 synthesis |
-| mutants (26 of 30, 14 of 20 control) | | top 30/30 and 17/20; bank 30/30 and 20/20 | `signoff run --only mutants`, ccbf3ef; CI |
-| coverage | 90% of lines and branches | bank 99.3% and 98.6%, top 99.8% and 98.2% | `signoff run --only coverage`, ccbf3ef; CI |
-| bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passing | `signoff run`, bank-10, 228a4ff |
+| cells at synthesis | bank about 20,000 as placed, top about 17,000 (limits 40,000 and 34,000) | bank 10,807, top 71,580 (65,750 without buffers and ties; top-4, before the repairs: 70,210 and 64,403) | top-21 synthesis, repaired RTL |
+| mutants (26 of 30, 14 of 20 control) | | top 29/30 and 16/20 (two of the control survivors proved equivalent); bank 30/30 and 20/20 | `signoff run --only mutants`, repaired RTL; CI |
+| coverage | 90% of lines and branches | bank 99.3% and 98.7%, top 99.8% and 98.4% | `signoff run --only coverage`, repaired RTL; CI |
+| bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passing, on the RTL before the repairs; the repaired RTL's layout (bank-11) stopped at its repair stage with 7 router violations | `signoff run`, bank-10, 228a4ff |
 | core_clk, bank routed and extracted | setup and hold slack not negative | setup +7.8 ps, hold +6.4 ps at SS, TT and FF (bank-9: +22.0 and +0.7 ps; bank-8: -4.2 ps on 2 endpoints and -8.1 ps on 1) | `signoff run`, bank-10 |
 | bank DRC and LVS | clean | DRC 0 violations, LVS passes | `signoff run`, bank-8 to bank-10 |
 | bank static IR drop | at most 1% (the bank's share of 3%) | 0.64% (4.5 mV) at 28.4 mW | `signoff run`, bank-8 to bank-10 |
@@ -74,29 +75,53 @@ protocol models (`doc/protocol_model.rst`) and the review table
 ## Status
 
 Closed: the full-size RTL (`SLOTS` = 128, four banks of four 64x256 and sixteen
-128x64 macros) passes all twelve testbench runs, with mutants, in CI. Both
-Murphi models pass (`make model`). Both levels are placed on their
-floorplans with scan chains stitched, at their target utilisations, with
-placed timing at the slow corner within 5% of the period (top WNS -4.0 ps,
-bank +204.7 ps), and early sign-off passes at both. The floorplans and how
-they were reached are in `doc/floorplan.rst` and `runs/floorplan_54.rst`.
+128x64 macros) passes all twelve testbench runs, with mutants and coverage,
+in CI. Both Murphi models pass (`make model`). Both levels are placed on
+their floorplans with scan chains stitched, at their target utilisations,
+and early sign-off passes at both. The floorplans and how they were reached
+are in `doc/floorplan.rst` and `runs/floorplan_54.rst`.
 
-The bank is routed to GDS with a repair stage on its extracted parasitics
-after routing (run bank-8) and threshold-voltage swaps on that route, its
-write port's clock gate and four of its leaf buffers among them (run
-bank-10), and its full `signoff run` reads SIGNOFF PASS with 27 checks
-passing: the bank is signed off. The top is not.
+The RTL was repaired after both levels had been laid out (review findings F1
+to F4 in `doc/design_review.rst`): the crossbar now takes a quadrant's
+queries at one a cycle for any warp size and gives two warps a bank in each
+cycle, the transfer outputs stay closed from a core reset's assertion to
+cycle 0 however short the pulse, the register ring node sees every core
+reset through a toggle that its ring side echoes, and only one register of
+each node takes the ring reset's asynchronous assertion. The hand-off
+constraints are now read on sign-off's parasitics and checked against its
+reference registers (`make handoff-sdc`, F5), and flat timing times the
+registers behind clock gates in shift mode and fails on an untimed endpoint
+(F6).
+
+The layout of the repaired RTL is not finished. Run bank-11 rebuilt the bank
+from the committed flow through routing; its repair stage after routing left
+7 router violations after 30 passes, M3 spacing faults to the supply via
+stacks in the pin channel beside the write port, and stopped there. A second run of that stage, with the 64 passes that
+bank-8's repair stage had, was started on the same route. The top
+has been synthesised on the repaired RTL and not laid out. The layout
+figures below, of bank-8 to bank-10 and top-17 to top-20, are of the RTL of
+23a9dd7, before the repairs. On that RTL the bank's full `signoff run` read
+SIGNOFF PASS with 27 checks passing (bank-10); the top was not signed off.
+`make handoff-sdc` and the new checks of `make flat-timing` have not yet
+run on a layout.
 
 Open, each listed in `signoff/pending` with its figure:
-- The workload gives 1,999 rays per 1,000 cycles, one short of the goal.
-- The top has 64,403 logic cells at synthesis. The specification's planned
-  size allows 51,000. Its required registers alone come to about 25,000
-  flops.
-- The top (run top-20) meets setup, hold and port skew at every corner. 3
-  pins exceed the slew limit at SS, each behind a long wire from a cell
-  already at SLVT; routing leaves one spacing fault on M3; clock slew is
-  88.7 ps at TT on 25 pins (limit 60), in the wire of one reorder queue
-  leaf. Flat timing across both levels fails.
+- The workload gives 1,986 rays per 1,000 cycles on the repaired RTL (1,999
+  before the repairs), short of the goal of 2,000.
+- The top has 65,750 logic cells at synthesis of the repaired RTL (64,403
+  before). The specification's planned size allows 51,000. Its required
+  registers alone come to about 25,000 flops.
+- On the RTL before the repairs, the top (run top-20) met setup, hold and
+  port skew at every corner. 3 pins exceeded the slew limit at SS, each
+  behind a long wire from a cell already at SLVT; routing left one spacing
+  fault on M3; clock slew was 88.7 ps at TT on 25 pins (limit 60), in the
+  wire of one reorder queue leaf. Flat timing across both levels failed.
+- Neither level is laid out on the repaired RTL.
+- Quadrant 0 alone, sending one-ray warps of random kind, is taken at 976
+  to 982 queries per 1,000 cycles on the repaired RTL, since a pad goes
+  ahead of a ray into the same bank, as the interface allows. The bench
+  checks the warp start rate with one kind at a time. Three or four
+  quadrants that start warps in the same cycle share the two turns.
 
 The top's tree is balanced by groups of sinks after the tree builder
 (`flow/scripts/balance.tcl`), and its scan chains are then stitched again
@@ -327,7 +352,8 @@ The test command, which CI runs from an empty checkout, is:
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both
 levels, the bank's flow through global placement with its constraint, supply
 and macro checks, the floorplan check on the placed bank, the four-state reset
-simulation, and `signoff run --early` at both levels. Other targets:
+simulation, the ring reset tearing simulation, and `signoff run --early` at
+both levels. Other targets:
 
 | target | what it does |
 |---|---|
@@ -345,6 +371,8 @@ simulation, and `signoff run --early` at both levels. Other targets:
 | `make model` | the two Murphi models (outside CI, about 6 minutes) |
 | `make check-floorplan` | the floorplan, scan and SLVT check of both placed levels |
 | `make reset-x` | the four-state reset simulation of the top in Icarus |
+| `make ring-reset-tear` | two copies of the register ring node in Icarus, with the ring reset reaching their flops on either side of the edge that starts an access, mixed flop by flop |
+| `make handoff-sdc` | the hand-off constraints of each level, mode and corner, read on the parasitics of the level's sign-off run, checked against the reference registers that sign-off used |
 | `make scan-shift` | a pattern through every scan chain of both placed levels |
 | `make images` | the pictures in `doc/images` from the last placement runs |
 | `GUIDE_ODB=build/rqb_top/5_1_grt.odb openroad -exit -no_init flow/scripts/guide_tiles.tcl` | the global-route guides per 10 um tile on M2 to M4 in the logic strip, and the cell area in the patch south of the first two banks (analysis only) |
