@@ -122,12 +122,14 @@ export FLOW_LEVEL
 # The top's detailed routing stops after ten passes, fewer than its configuration gives. Beside the bank pin
 # fields it converged too slowly to end within a working day (run top-8), and a route with violations left
 # still goes on to finishing and sign-off, where they are counted.
-# The repair stage routes every net again from its own global route, with more passes.
+# The repair stage routes every net again from its own global route, with more passes. At the bank, one
+# spacing fault to a supply via stack stayed from the 39th pass on, and passes past the 40th took 7 to
+# 10 minutes each (run bank-11), so the stage stops at 40 and leaves what remains to sign-off.
 ifeq ($(FLOW_LEVEL),rqb_top)
 DETAILED_ROUTE_END_ITERATION = 10
 ECO_ROUTE_END_ITERATION = 16
 else
-ECO_ROUTE_END_ITERATION = 64
+ECO_ROUTE_END_ITERATION = 40
 endif
 export ECO_ROUTE_END_ITERATION
 

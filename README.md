@@ -96,8 +96,10 @@ registers behind clock gates in shift mode and fails on an untimed endpoint
 The layout of the repaired RTL is not finished. Run bank-11 rebuilt the bank
 from the committed flow through routing; its repair stage after routing left
 7 router violations after 30 passes, M3 spacing faults to the supply via
-stacks in the pin channel beside the write port, and stopped there. A second run of that stage, with the 64 passes that
-bank-8's repair stage had, was started on the same route. The top
+stacks in the pin channel beside the write port, and stopped there. A second run with the 64 passes that bank-8's repair stage
+had reached one violation at the 39th pass and kept it. The stage now stops
+at 40 passes and leaves what remains to sign-off, and was started again on
+the same route. The top
 has been synthesised on the repaired RTL and not laid out. The layout
 figures below, of bank-8 to bank-10 and top-17 to top-20, are of the RTL of
 23a9dd7, before the repairs. On that RTL the bank's full `signoff run` read
