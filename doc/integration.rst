@@ -48,7 +48,12 @@ clock arrival, which they pick as they are read. ``make handoff-sdc`` reads
 them as the level's sign-off does, one session a mode and corner (``func``
 and ``shift``; ``SS``, ``TT`` and ``FF``) on the parasitics that sign-off
 extracted, writes each file, and fails where a written reference register
-differs from the one that sign-off named for that clock.
+differs from the one that sign-off named for that clock. In shift mode the
+clock gates' test enables are held at 1, and sign-off times the registers
+behind them; the session therefore leaves each test enable undecided before
+the constraints are read, and the shift files carry a ``set_logic_dc`` on
+each clock gate's test enable, so that another OpenSTA session times those
+registers too.
 
 The bank's port budgets are in the floorplan note. The timing model gives
 each input's setup and hold as a single value, found at an ideal transition,

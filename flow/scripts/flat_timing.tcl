@@ -94,24 +94,18 @@ proc read_parasitics {} {
 }
 read_parasitics
 
-# A clock gate whose test enable is held at 1 is open, but OpenSTA then passes no rising edge through it,
-# since the condition of a falling arc disables the default one. While shifting, each gate's test enable
-# is left undecided, so that the registers behind the gates are timed on a clock through the open gate.
-# This comes before the constraints, whose reference register for the ports' budgets is then picked
-# among the gated registers too.
+# While shifting, every clock gate's test enable is left undecided before the constraints are read
+# (flow/scripts/shift_gates.tcl has the reason).
+source flow/scripts/shift_gates.tcl
 set undecided {}
 if {$mode eq "shift"} {
-  set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
-  if {![llength $gates]} {
-    fail "no clock gate found"
+  if {[catch {leave_gate_enables_undecided} enables]} {
+    fail $enables
   }
-  suppress_msg 1521
-  foreach gate $gates {
-    set enable [get_pins [get_full_name $gate]/SE]
-    set_logic_dc $enable
-    dict set undecided [get_full_name $enable] 1
+  foreach enable $enables {
+    dict set undecided $enable 1
   }
-  puts "flat $mode $corner: [llength $gates] clock gates timed as open"
+  puts "flat $mode $corner: [llength $enables] clock gates timed as open"
 }
 
 # constraints of the top in this mode

@@ -26,6 +26,17 @@ foreach file [list $spef $signed] {
 
 read_db $level_dir/6_final.odb
 read_spef $spef
+# While shifting, sign-off times the registers behind the clock gates, whose test enables are held open;
+# here each test enable is left undecided before the constraints are read (flow/scripts/shift_gates.tcl),
+# so that the reference registers are picked among the same registers. The written constraints keep
+# the set_logic_dc lines that this gives.
+if {$mode eq "shift"} {
+  source flow/scripts/shift_gates.tcl
+  if {[catch {leave_gate_enables_undecided} enables]} {
+    fail $enables
+  }
+  puts "handoff $level $mode $tag: [llength $enables] clock gates timed as open"
+}
 set ::sdc_mode $mode
 set ::sdc_test_free 0
 set ::clock_tree_built 1
@@ -41,7 +52,9 @@ proc references {file} {
   set found {}
   foreach line [split $text \n] {
     if {![regexp {^set_(input|output)_delay } $line]} continue
-    if {![regexp {\-reference_pin\s+\[get_pins\s+\{?([^\]\}]+?)\}?\]} $line -> pin]} continue
+    # a braced name holds brackets of its own: the whole name inside the braces, else up to the bracket
+    if {![regexp {\-reference_pin\s+\[get_pins\s+(?:\{([^\}]+)\}|([^\]\s]+))\]} $line -> braced bare]} continue
+    set pin [expr {$braced ne "" ? $braced : $bare}]
     if {![regexp {\-clock\s+\[get_clocks\s+\{?([^\]\}\s]+)\}?\]} $line -> clock]} {
       fail "no clock on a delay with a reference register in $file: $line"
     }
@@ -58,8 +71,8 @@ foreach clock [lsort -unique [concat [dict keys $ours] [dict keys $theirs]]] {
   set mine [expr {[dict exists $ours $clock] ? [lsort [dict keys [dict get $ours $clock]]] : {}}]
   set sign [expr {[dict exists $theirs $clock] ? [lsort [dict keys [dict get $theirs $clock]]] : {}}]
   if {$mine ne $sign} {
-    fail "$clock counts from {$mine} in $written and from {$sign} in sign-off's $signed"
+    fail "$clock counts from [join $mine ", "] in $written and from [join $sign ", "] in sign-off's $signed"
   }
-  puts "handoff $level $mode $tag: $clock counts from $mine, as in sign-off"
+  puts "handoff $level $mode $tag: $clock counts from [join $mine ", "], as in sign-off"
 }
 puts "handoff: $written"
