@@ -289,10 +289,14 @@ run of that test showed, and where nothing has run yet it says so.
        tens of picoseconds away.
      - moderate
      - ``make handoff-sdc`` reads them on sign-off's parasitics, one
-       session a mode and corner, and compares each reference register with
-       sign-off's.
+       session a mode and corner, with the clock gates' test enables left
+       undecided in shift mode as sign-off times the gated registers, and
+       compares each whole reference register name with sign-off's.
      - ``make handoff-sdc``
-     - see the README
+     - bank (run bank-11 and its sign-off run): all six sessions name
+       sign-off's registers, and a copy of sign-off's constraints with one
+       register index changed fails; the top's half has not run on the
+       repaired RTL's layout
    * - F6
      - Flat timing in shift mode left every register behind a clock gate
        untimed, since OpenSTA passes no edge through a gate whose test

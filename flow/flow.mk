@@ -7,7 +7,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f flow/flow.mk
 BUILD_DIR ?= build
 export BUILD_DIR
 
-.PHONY: bank-synth bank-floorplan bank-global-place bank-place bank-cts bank-route bank-eco bank-eco-vt bank-final bank-views
+.PHONY: bank-synth bank-floorplan bank-global-place bank-place bank-cts bank-route bank-eco bank-eco-vt bank-hold-routed bank-hold-routed-vt bank-final bank-views
 .PHONY: top-synth top-floorplan top-global-place top-place top-cts top-route top-eco top-vt top-hold top-hold-vt top-hold-routed top-hold-routed-vt top-final
 .PHONY: ci-flow check-floorplan
 
@@ -35,7 +35,14 @@ bank-eco: bank-route
 bank-eco-vt: bank-eco
 	@$(FLOW_MAKE) FLOW_LEVEL=rqb_bank level-eco-vt
 
-bank-final: bank-eco-vt
+bank-hold-routed: bank-eco-vt
+	@$(FLOW_MAKE) FLOW_LEVEL=rqb_bank level-bank-hold-routed
+
+# threshold-voltage swaps again, on the routed hold stage's new route
+bank-hold-routed-vt: bank-hold-routed
+	@$(FLOW_MAKE) FLOW_LEVEL=rqb_bank level-hold-routed-vt
+
+bank-final: bank-hold-routed-vt
 	@$(FLOW_MAKE) FLOW_LEVEL=rqb_bank level-finish
 
 bank-views: bank-final
@@ -134,7 +141,7 @@ endif
 export ECO_ROUTE_END_ITERATION
 
 .PHONY: level-synth level-floorplan level-global-place level-place level-cts level-route level-eco level-vt level-hold
-.PHONY: level-hold-vt level-hold-routed level-hold-routed-vt level-eco-vt
+.PHONY: level-hold-vt level-hold-routed level-hold-routed-vt level-eco-vt level-bank-hold-routed
 .PHONY: level-finish level-views
 .PHONY: level-ci level-check level-run
 
@@ -245,8 +252,7 @@ STREAM = mkdir -p $(LEVEL_DIR)/objects && \
 HOLD_VT_DIR = $(LEVEL_DIR)/hold_vt
 HOLD_ROUTED_VT_DIR = $(LEVEL_DIR)/hold_routed_vt
 ECO_VT_DIR = $(LEVEL_DIR)/eco_vt
-ECO_ODB = $(if $(filter $(FLOW_LEVEL),rqb_top),$(HOLD_ROUTED_VT_DIR)/5_3_vt.odb,\
-  $(if $(filter $(FLOW_LEVEL),$(ECO_LEVELS)),$(ECO_VT_DIR)/5_3_vt.odb,$(LEVEL_DIR)/5_route.odb))
+ECO_ODB = $(if $(filter $(FLOW_LEVEL),rqb_top $(ECO_LEVELS)),$(HOLD_ROUTED_VT_DIR)/5_3_vt.odb,$(LEVEL_DIR)/5_route.odb)
 export FLOW_FINISH_ODB = $(strip $(ECO_ODB))
 ECO_SCRIPT = $(if $(filter $(FLOW_LEVEL),rqb_top),eco_top.tcl,eco.tcl)
 ECO_SETTINGS = $(LEVEL_DIR)/eco.settings
@@ -290,7 +296,8 @@ LAST_VT_SETTINGS = VT_SETUP_TARGET=5 VT_SLEW_REPAIR=1 VT_SETUP_DELAY_CELLS=1 FLO
 # At the top, the leaf buffer of two lane output registers that run top-18 clocked 51.7 ps (TT) and 52.2 ps
 # (FF) after the mean of the port registers goes to SLVT, 6.7 ps earlier at TT in a side session (run top-20).
 TOP_CLOCK_SWAPS = clkbuf_leaf_13_u_batch_former.g_lane[1].out_gated_clk:SL
-HOLD_ROUTED_VT_SETTINGS = $(LAST_VT_SETTINGS) VT_CLOCK_SWAPS='$(TOP_CLOCK_SWAPS)'
+# The bank's clock swaps are made in its first vt stage (below), so its last one takes none.
+HOLD_ROUTED_VT_SETTINGS = $(LAST_VT_SETTINGS) $(if $(filter $(FLOW_LEVEL),rqb_top),VT_CLOCK_SWAPS='$(TOP_CLOCK_SWAPS)')
 level-hold-routed-vt:
 	@mkdir -p $(LEVEL_DIR)
 	@printf '%s\n' "$(HOLD_ROUTED_VT_SETTINGS)" > $(LEVEL_DIR)/hold_routed_vt.settings
@@ -315,6 +322,24 @@ level-eco-vt:
 	  mkdir -p $(ECO_VT_DIR) && ln -sfn ../5_2_eco.odb $(ECO_VT_DIR)/5_route.odb && \
 	  FLOW_DIR=$(ECO_VT_DIR) VT_STEP=extract $(call run_openroad,eco_vt.tcl) && \
 	  FLOW_DIR=$(ECO_VT_DIR) $(ECO_VT_SETTINGS) $(call run_openroad,eco_vt.tcl))
+
+# After its vt stage the bank takes the routed hold stage's script as an ECO of its routed database
+# (settings in flow/scripts/eco_hold_routed.tcl): slew repair and a buffer on each long net still over the
+# limit, delay cells within 5 ps, cells within 10 um of a new one free to move, and every net but the clock
+# nets routed again.
+# Run bank-11's repair stage left 1 endpoint at -21.3 ps at FF and 9 pins over the slew limit at SS. The
+# stage's new route moves hold again (run bank-12: -12.9 ps at SS on one scan input), so the bank then takes
+# the last vt stage, as the top does (level-hold-routed-vt).
+BANK_HOLD_ROUTED_SETTINGS = FLOW_CORNERS='slow typical fast' HOLD_ROUTED_SLEW=1 \
+  HOLD_ROUTED_REACH=10 HOLD_ROUTED_PADDING=0 HOLD_ROUTED_TARGET=5 HOLD_ROUTED_END_ITERATION=$(ECO_ROUTE_END_ITERATION)
+level-bank-hold-routed:
+	@mkdir -p $(LEVEL_DIR)
+	@printf '%s\n' "$(BANK_HOLD_ROUTED_SETTINGS)" > $(LEVEL_DIR)/hold_routed.settings
+	$(call stage,hold_routed,$(ECO_VT_DIR)/5_3_vt.odb $(ECO_VT_DIR)/5_route.spef $(LEVEL_FILES) \
+	  flow/scripts/eco_hold_routed.tcl $(LEVEL_DIR)/hold_routed.settings,$(LEVEL_DIR)/5_5_hold_routed.odb,\
+	  FLOW_HOLD_INPUT=$(ECO_VT_DIR)/5_3_vt.odb FLOW_HOLD_SPEF=$(ECO_VT_DIR)/5_route.spef \
+	  FLOW_HOLD_OUTPUT=$(LEVEL_DIR)/5_5_hold_routed.odb \
+	  $(BANK_HOLD_ROUTED_SETTINGS) $(call run_openroad,eco_hold_routed.tcl))
 
 level-finish:
 	$(call stage,finish,$(ECO_ODB) $(LEVEL_FILES) flow/scripts/finish.tcl flow/scripts/stage_report.tcl \

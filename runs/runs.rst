@@ -398,15 +398,26 @@ design, macros aside.
      - 16,877.8 (finish stage)
    * - bank-11
      - bank
-     - repaired RTL (register ring node), flow of this record's commit, route at 30 passes
-     - repair stage after routing: stopped with 7 router violations after 30 passes
-     - not reached
-     - not reached
-     - not reached
+     - repaired RTL (register ring node), flow of 0bcde19: route at 30 passes, repair stage at 40
+     - GDS and views; ``signoff run`` (SIGNOFF FAIL, 23 passing)
+     - met at sign-off
+     - 0
+     - -21.3 ps at FF (sign-off, 1 endpoint: an SRAM address pin), -0.2 ps at SS
      - not reported
-     - 7 (router), M3 spacing to the supply via stacks
-     - not reached
-     - not reached
+     - 1 router violation (M3 spacing to a supply via stack); DRC clean on the windows checked
+     - not counted
+     - not counted
+   * - bank-12
+     - bank
+     - repaired RTL, from bank-11's vt stage: routed hold stage (slew repair, 11 delay cells, every net but the clock nets routed again at 40 passes), then a last vt stage
+     - GDS and views; ``signoff run`` (SIGNOFF FAIL, 23 passing)
+     - +19.1 at sign-off
+     - 0
+     - -12.9 ps at SS, -5.3 at TT, -1.8 at FF (sign-off, 1 scan input)
+     - not reported
+     - 7 router violations (M3 at the supply via stacks, 2 of them shorts, also in LVS); DRC clean on the windows checked
+     - not counted
+     - not counted
    * - top-21
      - top
      - repaired RTL (crossbar steering, output gating, register ring node)
@@ -418,6 +429,17 @@ design, macros aside.
      - not run
      - 71,580
      - 16,607.2 with the bank abstracts unknown
+   * - top-22
+     - top
+     - repaired RTL, committed flow on bank-11's views
+     - global route and six passes of detailed routing, then stopped for the bank's runs
+     - -18.7 at global route (-35.3 after the tree)
+     - -64.5 at global route
+     - -69.5 ps with the flow's margin (global route)
+     - not reported
+     - 426 router violations after the sixth pass
+     - 86,734 (global route)
+     - 16,122.5 (global route)
 
 Records: ``lane_paths.rst`` (top-2 to top-6 and the lane logic),
 ``floorplan_54.rst`` (bank-3 to bank-5 and top-6: the bank at its target

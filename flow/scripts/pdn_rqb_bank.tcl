@@ -34,3 +34,66 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -cells fakeram7_64x256
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
+
+# M2 to M5 via stacks over the macro channel
+# The wires of the macro pins leave the channel southward on M3, and each M2 to M5 stack takes an M3 track
+# with pads that its neighbours' wires must keep clear of. Every route of run bank-11 left its last
+# violations there, M3 spacing faults to the stacks of the strap pair at x 38.7 um (and one at 44.1 um),
+# and passes past the 30th took 7 to 10 minutes. On every other strap pair in the channel, counted from the
+# west where the west column's pins are, only every fourth stack of each net stays; the pairs between
+# keep all of theirs, so each channel rail still meets a stack within 5.4 um.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+set west_x [tcl::mathfunc::min {*}[lmap box $macro_boxes {$box xMin}]]
+set channel_x1 [tcl::mathfunc::max {*}[lmap box $macro_boxes {expr {[$box xMin] == $west_x ? [$box xMax] : 0}}]]
+set channel_x2 [tcl::mathfunc::max {*}[lmap box $macro_boxes {$box xMin}]]
+set channel_y1 [tcl::mathfunc::min {*}[lmap box $macro_boxes {$box yMin}]]
+set channel_y2 [tcl::mathfunc::max {*}[lmap box $macro_boxes {$box yMax}]]
+if {$channel_x2 <= $channel_x1} {
+  error "pdn: no channel between the macro columns"
+}
+foreach name {VDD VSS} {
+  set stacks [dict create]
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set via [$box getTechVia]
+      if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+      }
+      if {[[$via getBottomLayer] getName] ni {M2 M3 M4}} continue
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$x < $channel_x1 || $x > $channel_x2 || $y < $channel_y1 || $y > $channel_y2} continue
+      dict lappend stacks $x [list $y $box]
+    }
+  }
+  set columns [lsort -integer [dict keys $stacks]]
+  if {[llength $columns] < 2} {
+    error "pdn: $name has [llength $columns] strap columns in the macro channel"
+  }
+  set removed 0
+  foreach column $columns index [lsearch -all $columns *] {
+    if {$index % 2} continue
+    set ys [lsort -integer -unique [lmap item [dict get $stacks $column] {lindex $item 0}]]
+    set kept [dict create]
+    foreach y $ys i [lsearch -all $ys *] {
+      if {$i % 4 == 0} {
+        dict set kept $y 1
+      }
+    }
+    foreach item [dict get $stacks $column] {
+      lassign $item y box
+      if {![dict exists $kept $y]} {
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+  }
+  puts [format "pdn: %s, %d vias of M2 to M5 stacks removed on %d of %d strap columns over the macro channel" \
+    $name $removed [expr {([llength $columns] + 1) / 2}] [llength $columns]]
+}
