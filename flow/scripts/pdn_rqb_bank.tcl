@@ -60,12 +60,14 @@ foreach name {VDD VSS} {
   set stacks [dict create]
   foreach swire [[$block findNet $name] getSWires] {
     foreach box [$swire getWires] {
-      if {![$box isVia]} continue
-      set via [$box getTechVia]
-      if {$via eq "NULL"} {
-        set via [$box getBlockVia]
-      }
-      if {[[$via getBottomLayer] getName] ni {M2 M3 M4}} continue
+      # the stack's vias and the M3 and M4 pads between them
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        if {[[$via getBottomLayer] getName] ni {M2 M3 M4}} continue
+      } elseif {[[$box getTechLayer] getName] ni {M3 M4}} continue
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
       if {$x < $channel_x1 || $x > $channel_x2 || $y < $channel_y1 || $y > $channel_y2} continue
@@ -94,6 +96,6 @@ foreach name {VDD VSS} {
       }
     }
   }
-  puts [format "pdn: %s, %d vias of M2 to M5 stacks removed on %d of %d strap columns over the macro channel" \
+  puts [format "pdn: %s, %d vias and pads of M2 to M5 stacks removed on %d of %d strap columns over the macro channel" \
     $name $removed [expr {([llength $columns] + 1) / 2}] [llength $columns]]
 }
