@@ -418,6 +418,28 @@ design, macros aside.
      - 7 router violations (M3 at the supply via stacks, 2 of them shorts, also in LVS); DRC clean on the windows checked
      - not counted
      - not counted
+   * - bank-13
+     - bank
+     - repaired RTL, flow of 07f6e94: every other strap pair over the macro channel with every fourth M2 to M5 stack
+     - GDS and views; ``signoff run`` stopped after the function checks (grid failed: the stacks' M3 pads floated)
+     - met at sign-off
+     - 0
+     - met at sign-off
+     - not reported
+     - 0 router violations at every stage; DRC clean on the windows checked
+     - not counted
+     - not counted
+   * - bank-14
+     - bank
+     - repaired RTL, flow of b65acf4: the thinned stacks' pads removed too
+     - GDS and views; ``signoff run --record`` (SIGNOFF FAIL, 24 passing; failed: IR drop, clock slew)
+     - +7.9 at sign-off
+     - 0
+     - +7.7 ps at sign-off, met at SS, TT and FF
+     - not reported
+     - 0 router violations; DRC clean on the windows checked; LVS passes
+     - 10,812 (synthesis)
+     - 2,008.2 (sign-off)
    * - top-21
      - top
      - repaired RTL (crossbar steering, output gating, register ring node)
@@ -440,10 +462,21 @@ design, macros aside.
      - 426 router violations after the sixth pass
      - 86,734 (global route)
      - 16,122.5 (global route)
+   * - top-23
+     - top
+     - repaired RTL, committed flow on bank-12's views, from top-22's placement (its floorplan came out the same)
+     - global route and eight passes of detailed routing, then stopped for the top on bank-14's views
+     - -6.5 at global route
+     - -6.5 at global route (1 endpoint)
+     - -85.3 ps with the flow's margin (global route)
+     - not reported
+     - 95 router violations after the eighth pass
+     - 86,379 (global route)
+     - 16,096.2 (global route)
 
 Records: ``lane_paths.rst`` (top-2 to top-6 and the lane logic),
 ``floorplan_54.rst`` (bank-3 to bank-5 and top-6: the bank at its target
 utilisation and the top rearranged around it), ``closure.rst`` (bank-6 to
-bank-11 and top-7 to top-21: clock trees, routing, repair after routing and
+bank-14 and top-7 to top-23: clock trees, routing, repair after routing and
 sign-off), ``throughput.rst`` (the bench's
 throughput figure and its causes).
