@@ -135,7 +135,9 @@ The bank's grid runs M1 and M2 rails, M5 straps every 5.4 um and M6 strap
 pairs every 10.8 um outside the top's bands, with its supply pins on M6. Over
 the macro channel, where the macro pins' wires run south on M3, every other
 M5 strap pair, counted from the west, keeps only every fourth of its M2 to M5
-stacks, so that each channel rail still meets a stack within 5.4 um. The
+stacks, so that each channel rail still meets a stack within 5.4 um; the
+rails within 12 um of the channel's north and south ends, where the write
+and read ports' registers draw their current, keep all of theirs. The
 top's grid runs M1 and M2 rails and M7 straps every 5.4 um, and M8 and M9
 strap pairs of 2 um, the kit's widest, at the same 5.4 um pitch. It joins the
 banks from M7 to their M6 pins and the table macros from M7 to their M4

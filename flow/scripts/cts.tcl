@@ -58,6 +58,45 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $moved tree buffers moved off the macros"
 
+# registers on a branch of the tree
+# The tree builder can hang a register on a net that also drives the tree's next buffers: one buffer
+# short of its neighbours, at the end of that net's long wire. In run bank-14, u_write.port_slot[5] on
+# clknet_2_0_0_core_clk_regs had 74.4 ps of clock slew at TT against 60 ps. Each such register gets a
+# buffer of the tree's kind of its own, at its clock pin.
+set given 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set buffers 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master getName] eq $buffer} {
+      incr buffers
+    } elseif {![$master isBlock] && ![string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend registers $iterm
+    }
+  }
+  if {!$buffers} continue
+  foreach iterm $registers {
+    set name "[string map {\\ {}} [[$iterm getInst] getName]]/CLK"
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      error "cts: no pin $name"
+    }
+    lassign [$iterm getAvgXY] found x y
+    set inserted [insert_buffer -buffer_cell $buffer -load_pins [list $pin] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clkbuf_branch_$given -net_name clknet_branch_$given]
+    # insert_buffer appends a number to the names given
+    set inst [sta::sta_to_db_inst $inserted]
+    [[$inst findITerm Y] getNet] setSigType CLOCK
+    puts "cts: $name on branch net [$net getName] gets [$inst getName]"
+    incr given
+  }
+}
+puts "cts: $given registers on a branch of the tree given a buffer"
+
 # port budgets against the built tree
 set ::clock_tree_built 1
 load_constraints

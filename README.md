@@ -102,7 +102,7 @@ Layout of the repaired RTL:
   against 1%; VSS 0.981%), and one clock pin is over the clock slew limit at
   TT (74.4 ps against 60 ps); both are listed in `signoff/pending` with their
   causes.
-- How the bank gets there: its grid keeps only every fourth M2 to M5 stack
+- How the bank got there: its grid kept only every fourth M2 to M5 stack
   on every other strap pair over the macro channel, where every earlier
   route of the repaired RTL left its last violations (bank-11: 1 after the
   repair stage's 40 passes; bank-12: 7). After routing, the repair stage
@@ -137,7 +137,13 @@ Open, each listed in `signoff/pending` with its figure:
   the thinned stacks over the macro channel leave the write port registers'
   rails at its north end fed from farther away; one clock pin at 74.4 ps
   against 60 ps at TT, a register that the tree stage hung on a branch net
-  of the tree instead of a leaf.
+  of the tree instead of a leaf. The flow at this commit spares the stacks
+  within 12 um of the channel's ends and gives each register on a branch
+  of the tree a buffer of its own; the bank has not been laid out again
+  with it. The checks made so far: sign-off's IR drop on bank-14's database
+  with the stacks put back below y 30 um and above y 100 um read 0.789%
+  (VDD) and 0.770% (VSS), and the tree stage on bank-14's placement gives
+  the one such register, `u_write.port_slot[5]`, its buffer.
 - The top's routing, slew, clock slew and flat timing rows give the figures
   of top-20, on the RTL before the repairs: 3 pins over the slew limit at
   SS behind long wires from cells already at SLVT, one M3 spacing fault,
