@@ -296,8 +296,11 @@ LAST_VT_SETTINGS = VT_SETUP_TARGET=5 VT_SLEW_REPAIR=1 VT_SETUP_DELAY_CELLS=1 FLO
 # At the top, the leaf buffer of two lane output registers that run top-18 clocked 51.7 ps (TT) and 52.2 ps
 # (FF) after the mean of the port registers goes to SLVT, 6.7 ps earlier at TT in a side session (run top-20).
 TOP_CLOCK_SWAPS = clkbuf_leaf_13_u_batch_former.g_lane[1].out_gated_clk:SL
-# The bank's clock swaps are made in its first vt stage (below), so its last one takes none.
-HOLD_ROUTED_VT_SETTINGS = $(LAST_VT_SETTINGS) $(if $(filter $(FLOW_LEVEL),rqb_top),VT_CLOCK_SWAPS='$(TOP_CLOCK_SWAPS)')
+# The bank's clock swaps are made in its first vt stage (below), so its last one takes none. The last vt
+# stage may also take a flip-flop that launches a hold miss one step slower: after the routed hold stage
+# no route follows to move the slacks again, and a miss between two adjacent flip-flops has no other cell
+# to swap (run bank-15).
+HOLD_ROUTED_VT_SETTINGS = $(LAST_VT_SETTINGS) VT_HOLD_REGISTERS=1 $(if $(filter $(FLOW_LEVEL),rqb_top),VT_CLOCK_SWAPS='$(TOP_CLOCK_SWAPS)')
 level-hold-routed-vt:
 	@mkdir -p $(LEVEL_DIR)
 	@printf '%s\n' "$(HOLD_ROUTED_VT_SETTINGS)" > $(LEVEL_DIR)/hold_routed_vt.settings

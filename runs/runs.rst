@@ -440,6 +440,50 @@ design, macros aside.
      - 0 router violations; DRC clean on the windows checked; LVS passes
      - 10,812 (synthesis)
      - 2,008.2 (sign-off)
+   * - bank-15
+     - bank
+     - repaired RTL, flow of 3042356: every stack kept within 12 um of the macro channel's ends, a buffer of its own for each register on a branch of the tree
+     - GDS and views; ``signoff run`` (SIGNOFF FAIL, 23 passing; failed: slack, and IR drop and clocks on their unused pending rows)
+     - +33.6 at sign-off
+     - 0
+     - -2.7 ps at SS (2 endpoints), -0.8 ps at FF (1 endpoint), all scan inputs fed straight from a flip-flop
+     - not reported
+     - 0 router violations; DRC clean on the windows checked; LVS passes
+     - 10,812 (synthesis)
+     - not recorded
+   * - bank-16
+     - bank
+     - repaired RTL, the flow of bank-15 with the last vt stage free to take a launching flip-flop one step slower
+     - GDS and views; ``signoff run --record`` (SIGNOFF PASS, 27 passing)
+     - +33.6 at sign-off
+     - 0
+     - +6.2 ps at sign-off, met at SS, TT and FF
+     - not reported
+     - 0 router violations; DRC clean on the windows checked; LVS passes
+     - 10,812 (synthesis)
+     - 1,989.1 (sign-off)
+   * - top-24
+     - top
+     - repaired RTL, committed flow on bank-14's views, from top-22's placement
+     - tree stage, then stopped in global routing for the bank's next views
+     - -36.5 after the tree
+     - not reported
+     - -49.4 ps with the flow's margin (tree stage)
+     - not reported
+     - not routed
+     - not counted
+     - not counted
+   * - top-25
+     - top
+     - repaired RTL, committed flow on bank-15's views, from top-22's placement
+     - tree stage, cut by the end of a session
+     - not reached
+     - not reached
+     - not reached
+     - not reported
+     - not routed
+     - not counted
+     - not counted
    * - top-21
      - top
      - repaired RTL (crossbar steering, output gating, register ring node)
@@ -477,6 +521,6 @@ design, macros aside.
 Records: ``lane_paths.rst`` (top-2 to top-6 and the lane logic),
 ``floorplan_54.rst`` (bank-3 to bank-5 and top-6: the bank at its target
 utilisation and the top rearranged around it), ``closure.rst`` (bank-6 to
-bank-14 and top-7 to top-23: clock trees, routing, repair after routing and
+bank-16 and top-7 to top-23: clock trees, routing, repair after routing and
 sign-off), ``throughput.rst`` (the bench's
 throughput figure and its causes).

@@ -37,6 +37,12 @@
 #   name that is not found stops the stage. The passes that follow repair the setup and hold that the
 #   moved clock arrivals change. The bank names the cells that clock its write port registers late
 #   (runs/closure.rst, run bank-10), the top the leaf buffer of two late lane registers (run top-20).
+# - VT_HOLD_REGISTERS (default 0): the hold passes may take the flip-flop that launches a failing hold path
+#   one step slower too, where each of its outputs and data inputs keeps setup_room of setup slack and each
+#   data input keeps hold_room of hold slack (a slower flip-flop may need a longer hold time). Its clock pin
+#   is a clock tree sink, not a driver, so the tree is left as it is. In run bank-15 three scan-input paths
+#   missed hold by up to 2.7 ps at SS with no cell between the two flip-flops, so no other cell could be
+#   swapped; taking the launching LVT flip-flop to RVT gave one of them 18 ps on the same parasitics.
 source flow/scripts/load.tcl
 set ::clock_tree_built 1
 # as in the repair stage: on extracted parasitics the input hold margin is left out
@@ -80,6 +86,7 @@ set setup_target [expr {[info exists ::env(VT_SETUP_TARGET)] ? $::env(VT_SETUP_T
 set slew_repair [expr {[info exists ::env(VT_SLEW_REPAIR)] && $::env(VT_SLEW_REPAIR)}]
 set setup_delay_cells [expr {[info exists ::env(VT_SETUP_DELAY_CELLS)] && $::env(VT_SETUP_DELAY_CELLS)}]
 set clock_swaps [expr {[info exists ::env(VT_CLOCK_SWAPS)] ? $::env(VT_CLOCK_SWAPS) : ""}]
+set hold_registers [expr {[info exists ::env(VT_HOLD_REGISTERS)] && $::env(VT_HOLD_REGISTERS)}]
 
 # A swap changes the cell's pins, which the global router is told of. Its net data is only loaded in its
 # incremental mode, and without it the first swap crashed the program. The incremental route is never
@@ -139,6 +146,31 @@ proc vt_swappable {inst {delay_cells 0}} {
     if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 0 }
   }
   return 1
+}
+# a flip-flop: a sequential standard cell whose only clock net pins are inputs, and whose other pins keep
+# the rooms given (setup on outputs and data inputs, hold on data inputs)
+proc vt_register_room {cell setup_room hold_room} {
+  set inst [sta::sta_to_db_inst $cell]
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} { return 0 }
+  set clocked 0
+  foreach pin [get_pins -of_objects $cell] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set direction [get_property $pin direction]
+    if {[$net getSigType] eq "CLOCK"} {
+      if {$direction ne "input"} { return 0 }
+      set clocked 1
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if {[string is double -strict $setup] && $setup < $setup_room} { return 0 }
+    if {$direction eq "input"} {
+      set hold [get_property $pin slack_min]
+      if {[string is double -strict $hold] && $hold < $hold_room} { return 0 }
+    }
+  }
+  return $clocked
 }
 
 # The pins over their slew limit at each loaded corner, read from the timer's report: pin, limit, slew
@@ -274,6 +306,11 @@ foreach {check faster room_property room} [list setup 1 slack_min $hold_room hol
         set inst [[sta::sta_to_db_pin $pin] getInst]
         if {[dict exists $done [$inst getName]]} continue
         dict set done [$inst getName] 1
+        if {$check eq "hold" && $hold_registers && [vt_register_room [get_cells -of_objects $pin] $setup_room $hold_room]} {
+          set master [vt_step $inst 0]
+          if {$master ne ""} { vt_plan $inst $master }
+          continue
+        }
         if {![vt_swappable $inst [expr {$check eq "setup" && $setup_delay_cells}]]} continue
         set slack [get_property $pin $room_property]
         if {$slack eq "" || $slack < $room} continue
