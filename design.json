@@ -60,14 +60,14 @@
       "+test=tail",
       "+test=one_quadrant",
       "+test=core_reset",
-      "+test=sync_warps",
-      "+test=one_bank",
-      "+test=odd_warps",
+      "+test=sync_warps+one_bank",
+      "+test=odd_warps+alternating",
       "+test=ring_reset",
       "+test=lane_stall",
       "+test=wrap",
-      "+test=alternating",
-      "+test=short_batches +seed=1"
+      "+test=short_batches +seed=1",
+      "+test=full_rate",
+      "+test=lone_warps"
     ]
   },
   "spec": "doc/interface.rst",

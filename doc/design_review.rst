@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work, against the requirements alone, by
 working concrete cases through it. A second review of the plan added the
 cases S1 to S6, and a review of the changed floorplan (the bank at 54% and
-the banks in one row) added R14 to R18. F1 to F6 are faults found in the
+the banks in one row) added R14 to R18. F1 to F9 are faults found in the
 design after both levels had been laid out. Each finding below has its failing case, its severity, the
 fix or the reason for none, and the test or run that covers it. Bench runs
 are named by their ``+test`` argument. The status column says what the last
@@ -307,6 +307,43 @@ run of that test showed, and where nothing has run yet it says so.
        constant.
      - ``make flat-timing``
      - see the README
+   * - F7
+     - Quadrant 0 alone sending one-ray warps of random kind was taken at
+       976 to 985 queries per 1,000 cycles, two such quadrants at 905 to
+       932, two with 32-ray warps at 822 to 1,000, and quadrant 0 with
+       32-ray warps of random kind per ray at 979 to 990. A pad went ahead
+       of a ray into its bank, and two warps that streamed at the same time
+       could be given one bank, which takes one ray a cycle.
+     - serious
+     - A pad waits for a cycle in which its bank takes no ray. Banks that
+       another warp streams into or a pad waits for, and banks without
+       room of the warp's kind, rank behind every other bank, and two warps
+       that start together take different banks (the plan, Slot protocol).
+     - bench ``full_rate``
+     - at least 999 in every case; as low as 908 on the crossbar before
+       the fix
+   * - F8
+     - A warp that started alone was ranked as if another warp had just
+       taken the best bank, so it took the second best, and the sixteenth
+       of sixteen lone 32-ray warps took a bank without a free slot of its
+       kind while another had 32, and its quadrant was never served again.
+     - serious
+     - The follow quadrant's warp takes the second bank only when the
+       lead's warp starts in the same cycle with the same first choice.
+     - bench ``lone_warps``
+     - passes; on the crossbar before the fix, 12 of 16 warps took another
+       bank than the rule gives and quadrant 3 had no query taken for
+       1,500 cycles
+   * - F9
+     - After two core resets less than 20 ns apart, ``csr_in_ready`` rose
+       at the 7th ``ring_clk`` edge after cycle 0, while the interface
+       gave 6.
+     - minor
+     - The interface now gives the bound of the node's toggle handshake
+       for the worst clock phases and reset spacing: 8 edges after cycle 0
+       when the reset came less than 40 ns after the one before, else 5.
+     - derivation in the interface, Resets
+     - corrected; nothing is lost, since the ring link is valid/ready
 
 Surviving mutants
 -----------------

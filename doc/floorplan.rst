@@ -62,7 +62,7 @@ The register ring, clocks, resets and scan are on the north edge over the lane
 column. With the outline held at 2:1, the free area grows with the height
 alone, and the height is the one that leaves the top's cells at 48%.
 
-.. list-table:: Top sizing, run top-6
+.. list-table:: Top sizing
    :header-rows: 1
 
    * - item
@@ -70,15 +70,14 @@ alone, and the height is the one that leaves the top's cells at 48%.
    * - top cells at first synthesis
      - 94,112 cells, 18,471 um2 with 16 table macros (run top-1)
    * - top cells after the area changes
-     - 13,881 um2 of standard cells at floorplan
+     - 14,050 um2 of standard cells at floorplan (run top-27)
    * - free area at 48%
-     - 28,919 um2
+     - 29,270 um2
    * - outline as built
-     - 401.760 x 200.880 um, free core 29,069 um2 (47.8%), 50.8% after
-       placement
+     - 402.300 x 201.150 um, free core 29,274 um2 (48.0%)
    * - arrangement
      - banks of 87.6 x 116.1 um in one row, 5.4 um plain channels, a logic
-       strip 81.7 um tall, a lane column 33.9 um wide
+       strip 81.9 um tall, a lane column 34.5 um wide
 
 The lane handshake's logic, the forward cone of both ready ports with the
 registers and clock gates that end it, is moved beside the ready pins after

@@ -262,11 +262,12 @@ with unchanged data until it transfers.
 
 Pads. A ray waits in its ring until the other slot of its address is
 filled. If no ray of its kind comes for that address, a pad fills it after
-``PAD_TIMEOUT`` cycles. With ``CONTROL`` bit 0 set, the pad comes at once
+``PAD_TIMEOUT`` cycles. With ``CONTROL`` bit 0 set, the pad is due at once
 while a lane holds fewer than 4 rays and either the open batch of that kind
 has at most one readable ray, or no batch is open and no ray of either kind
 is readable. At full load one pad of a kind is also sent when its rings hold
-an odd number of one-ray pairs.
+an odd number of one-ray pairs. A due pad waits for a cycle in which its bank
+takes no ray.
 
 Read latency. Every ray is offered on its lane within 8 cycles of the read
 request that named it, measured from the edge that loads the request
@@ -512,9 +513,12 @@ traffic are not affected.
 Ports whose logic is in reset take no transfer. ``csr_in_ready`` is low while
 either domain behind the top's node is in reset. It falls within 3
 ``ring_clk`` cycles of the assertion of either reset, and rises again within
-4 ``ring_clk`` cycles of the release of ``ring_rst_n``, and within 5 of
-cycle 0 after a core reset, or within 6 when that reset was asserted less
-than 20 ns after the one before. Only a packet that a node performs is
+4 ``ring_clk`` cycles of the release of ``ring_rst_n``. After a core reset it
+rises again within 5 ``ring_clk`` cycles of cycle 0, or within 8 when that
+reset was asserted less than 40 ns after the one before. The node opens only
+after its ring side has acknowledged the core reset, and a core reset that
+arrives while the one before is still being acknowledged waits for that
+acknowledgement and then for its own. Only a packet that a node performs is
 cancelled by a core reset. It leaves with hop count 0, and packets that the
 node only forwards pass unchanged. A packet whose access was already
 performed may leave as performed.
@@ -528,13 +532,17 @@ Where requests meet
    * - meeting
      - outcome
    * - two quadrants whose warps start in one cycle
-     - choices are made one after another in a rotating quadrant order, each
-       seeing the reservations of those before it
+     - the two quadrants that hold a turn take different banks, the second
+       ranked after the first's reservation
+   * - a warp that starts while another streams
+     - it takes a bank that no other warp streams into and no pad waits for,
+       while a candidate with room is left
    * - several quadrants with rays for one bank in one cycle
      - one ray a cycle is staged in the bank, in rotating order among the
        quadrants with a ray for it. The order is otherwise free
    * - a ray and a pad for one bank in one cycle
-     - the pad goes first, since it completes a pair that is already open
+     - the ray goes first. The pad goes in the next cycle without a ray for
+       that bank, unless a ray of its kind has completed the pair
    * - a ray for a bank with no free slot of its kind
      - it waits at the head of its queue, and the quadrant's later rays wait
        behind it
@@ -616,11 +624,13 @@ on the edge that faces the crossbar.
      -
      -
      - register ring, as at the top. The bank's node keeps the same bounds
-       on ``csr_in_ready``, counted from the cycle in which ``core_rst_n``
-       is low and from the bank's cycle 0, the cycle after the first in
-       which ``core_rst_n`` is high. ``csr_in_ready`` and ``csr_out_valid``
-       fall at the first ``ring_clk`` edge after ``ring_rst_n`` falls,
-       not with it
+       on ``csr_in_ready``, counted from the first cycle in which
+       ``core_rst_n`` is low and from the bank's cycle 0, the cycle after
+       the first in which ``core_rst_n`` is high. After a core reset it
+       rises again within 5 ``ring_clk`` cycles of that cycle 0, or within
+       8 when ``core_rst_n`` fell less than 40 cycles after it last fell.
+       ``csr_in_ready`` and ``csr_out_valid`` fall at the first
+       ``ring_clk`` edge after ``ring_rst_n`` falls, not with it
    * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
      - in, in, in, out
      - 1, 1, 5, 5

@@ -123,32 +123,44 @@ Slot protocol
 2. At a warp's first ray the crossbar gives the warp a bank, which it keeps
    to the warp's last ray. A bank's figure is the smaller of its two kinds'
    free slots less the slots reserved for the warps given it, 32 for each
-   open warp less the rays that it has staged. A warp takes the candidate
-   bank with the largest figure, the lower bank on a tie, and its candidates,
-   which keep both bank pairs supplied with each kind, are the pair with more
-   than 32 more free slots of its first ray's kind than the other pair, else
-   the only pair without an open warp of that kind, else the pair that the
-   other kind is not held to by these two tests, else all four banks. In each
-   cycle two quadrants, the lead and the follow quadrant, hold a turn to
-   start a warp and send its first ray in that cycle, the follow quadrant's
-   warp taking the next best bank as if a lead warp of its kind had taken the
-   best one. A start without a turn waits, and the turns pass in rotating
+   open warp less the rays that it has staged. A bank is busy while another
+   warp goes on streaming into it or a pad waits for it. A warp's candidate
+   banks rank first by being free, that is neither busy nor without a figure
+   above zero, then by figure, the lower bank first on a tie. Its
+   candidates, which keep both bank pairs supplied with each kind, are the
+   pair with more than 32 more free slots of its first ray's kind than the
+   other pair, else the only pair without an open warp of that kind, else
+   the pair that the other kind is not held to by these two tests, else all
+   four banks. In each cycle two quadrants, the lead and the follow quadrant,
+   hold a turn to start a warp and send its first ray in that cycle. A warp
+   that starts alone takes the first candidate. When the lead's and the
+   follow quadrant's warps start together on the same candidates, the lead's
+   takes the first and the follow quadrant's the second, so two warps that
+   start together never share a bank, and a warp never joins another that
+   streams while a free candidate is left. A quadrant that sends one query a
+   cycle is then taken at one a cycle, and two such quadrants at two rays a
+   cycle in all, for any warp size and mix of kinds while the banks have
+   room. A start without a turn waits, and the turns pass in rotating
    quadrant order to quadrants whose warp is ending or whose start waits.
 3. Each bank takes at most one ray a cycle. The crossbar assigns slot
    ``tail``, sets the slot's outstanding bit, writes the return address into
    both lane copies of the table, and sends the ray to the bank. The credit
    to the quadrant names the ingress queue entry that the ray left.
 4. Slots of a ring are assigned in pairs. An open pair whose second half has
-   not come within ``PAD_TIMEOUT`` cycles is completed by a pad. The pad is
-   sent at once when the batch former reports that the open batch of that
-   kind can take no other ray and a lane would idle. The batch former also
-   asks for one pad of a kind whose rings hold an odd number of one-ray pairs
-   at full load, since a full batch reads an even number of them. Each cycle
-   of a request pads one open pair, in the lowest bank that has one. A pad is
-   never read and counts as freed. ``PAD_TIMEOUT`` defaults to 512 cycles:
-   at full load every pad costs a lane cycle, the longest wait for a partner
-   seen in the workload was 369 cycles, and the early pad frees a lone ray at
-   once whenever a lane would idle, so the timeout is only a backstop.
+   not come within ``PAD_TIMEOUT`` cycles is completed by a pad. A pad is
+   also due at once when the batch former reports that the open batch of
+   that kind can take no other ray and a lane would idle. The batch former
+   also asks for one pad of a kind whose rings hold an odd number of one-ray
+   pairs at full load, since a full batch reads an even number of them. Each
+   cycle of a request pads one open pair, in the lowest bank that has one. A
+   pad goes from the cycle after it falls due, in the first cycle in which
+   its bank takes no ray, kind 0 first when both kinds' pads are due, so it
+   never holds a ray back. A ray of its own kind that comes first completes
+   the pair instead. A pad is never read and counts as freed.
+   ``PAD_TIMEOUT`` defaults to 512 cycles: at full load every pad costs a
+   lane cycle, the longest wait for a partner seen in the workload was 369
+   cycles, and the early pad frees a lone ray at once whenever a lane would
+   idle, so the timeout is only a backstop.
 5. The batch former keeps each ring's pair sizes in write order, from the
    ready counts. A read request names one or two rays. A two-ray request is
    sent only at the even slot of a full pair, and the bank's read pointer
@@ -277,7 +289,7 @@ outlines below are those of the floorplans, and the core is the die less a
      - 86.562 x 115.020
      - 9,956.4
    * - ``rqb_top``
-     - 401.760 x 200.880
-     - 80,705.5
-     - 400.680 x 199.800
-     - 80,055.9
+     - 402.300 x 201.150
+     - 80,922.6
+     - 401.220 x 200.070
+     - 80,272.1

@@ -67,12 +67,15 @@ module rqb_crossbar #(
   logic [1:0]      room_used   [4];
   logic [3:0]      pad_go;
   logic [3:0]      pad_kind;
+  logic [3:0]      pad_write;
+  logic [3:0]      pad_kept;
   logic [1:0]      ray_room    [4];
 
   // arbitration
   logic [1:0]      write_kind  [4];
-  logic [3:0]      request     [4];
+  logic [3:0]      request     [2][4];
   logic [3:0]      grant       [4];
+  logic            pairing;
   logic [3:0]      eligible    [4];
   logic [3:0]      warp_match;
   logic [3:0]      ray_kind;
@@ -86,27 +89,27 @@ module rqb_crossbar #(
   logic [3:0]      follow;
   logic [3:0]      lead_turn;
   logic [3:0]      follow_turn;
+  logic [3:0]      paired;
   logic [3:0]      open_next;
   logic [3:0]      choice      [2][2];
-  logic            kinds_shared;
-  logic [3:0]      route       [4][2];
+  logic            lists_clash;
+  logic [3:0]      route_alone  [4][2];
+  logic [3:0]      route_paired [4][2];
   logic [3:0]      chosen      [4];
-  logic [3:0]      twice;
-  logic [3:0]      once;
-  logic [1:0]      chosen_count [4];
-  logic [1:0]      counted_last [4];
+  logic [3:0]      chosen_once;
+  logic [3:0]      counted_last;
   logic [FREE-1:0] min_free    [4];
   logic [7:0]      reserved_sum [4];
   logic [7:0]      reserved    [4];
   logic signed [FIGURE-1:0] base [4];
   logic signed [STEPS-1:0] steps [4][4];
-  logic [6:0]      at_least    [4][4];
+  logic [2:0]      at_least    [4][4];
+  logic [3:0]      busy;
+  logic [3:0]      bank_free   [2];
   logic [1:0]      supplied    [2];
   logic [FREE:0]   pair_free   [2][2];
   logic [1:0]      pair_spare  [2];
   logic [1:0]      kind_pairs  [2];
-  logic [3:0]      all_next    [2];
-  logic [3:0]      pair_next   [2][2];
   logic [3:0]      choice_next [2][2];
 
   // bank credit input register
@@ -121,18 +124,29 @@ module rqb_crossbar #(
   end
 
   // requests and rotating grant per bank
-  // Pads and free slots are decided a cycle ahead, so a request only reads registered room per bank.
+  // Free slots are decided a cycle ahead, so a request only reads registered room per bank. The follow
+  // quadrant's start is paired when the lead's warp starts in the same cycle with the same first choice.
+  // Requests and grants are formed for both cases from registered routes, which differ only for the
+  // follow quadrant, and the pairing selects the grants last, off the request path.
   always_comb begin
     for (int q = 0; q < 4; q++) begin
+      paired[q] = 1'b0;
+      for (int p = 0; p < 4; p++) begin
+        paired[q] = paired[q] || (lead_turn[p] && head_valid[p] && (lists_clash || head_kind[p] == head_kind[q]));
+      end
+      paired[q] = paired[q] && follow_turn[q];
       warp_match[q]      = (head_warp[q] == warp_id[q]);
       ray_fits[q]        = warp_match[q] || !warp_open[q];
       write_kind[q][0]   = ray_fits[q] && !head_kind[q];
       write_kind[q][1]   = ray_fits[q] && head_kind[q];
     end
+    pairing = paired != '0;
     for (int b = 0; b < 4; b++) begin
       for (int q = 0; q < 4; q++) begin
-        request[b][q] = head_valid[q] && (head_kind[q] ? ray_room[b][1] && route[q][1][b]
-                                                       : ray_room[b][0] && route[q][0][b]);
+        request[0][b][q] = head_valid[q] && (head_kind[q] ? ray_room[b][1] && route_alone[q][1][b]
+                                                          : ray_room[b][0] && route_alone[q][0][b]);
+        request[1][b][q] = head_valid[q] && (head_kind[q] ? ray_room[b][1] && route_paired[q][1][b]
+                                                          : ray_room[b][0] && route_paired[q][0][b]);
       end
     end
   end
@@ -143,21 +157,30 @@ module rqb_crossbar #(
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      logic [3:0] masked;
-      masked   = request[b] & eligible[b];
-      grant[b] = (masked & ~below(masked[2:0])) | (request[b] & ~below(request[b][2:0]) & {4{masked == '0}});
+      logic [3:0] masked [2];
+      logic [3:0] granted [2];
+      for (int m = 0; m < 2; m++) begin
+        masked[m]  = request[m][b] & eligible[b];
+        granted[m] = (masked[m] & ~below(masked[m][2:0]))
+                     | (request[m][b] & ~below(request[m][b][2:0]) & {4{masked[m] == '0}});
+      end
+      grant[b] = pairing ? granted[1] : granted[0];
     end
   end
 
   // The warp id check stays off the request path. A head whose warp changed without a last ray loses its
   // grant here and starts its warp from a later cycle, which costs its bank one cycle.
+  // A pad goes only in a cycle in which its bank takes no ray. A pad held back by a ray of the other kind
+  // is kept for the next cycle, and one held back by a ray of its own kind is no longer needed.
   always_comb begin
     head_pop = '0;
     for (int b = 0; b < 4; b++) begin
-      head_pop = head_pop | (grant[b] & ray_fits);
-      ray_kind[b] = |(grant[b] & head_kind);
+      head_pop     = head_pop | (grant[b] & ray_fits);
+      ray_kind[b]  = |(grant[b] & head_kind);
+      pad_write[b] = pad_go[b] && ((grant[b] & ray_fits) == '0);
+      pad_kept[b]  = pad_go[b] && ((grant[b] & ray_fits) != '0) && (ray_kind[b] != pad_kind[b]);
       for (int k = 0; k < 2; k++) begin
-        ring_write[b][k] = (pad_go[b] && (pad_kind[b] == 1'(k))) || (|(grant[b] & {write_kind[3][k],
+        ring_write[b][k] = (pad_write[b] && (pad_kind[b] == 1'(k))) || (|(grant[b] & {write_kind[3][k],
                            write_kind[2][k], write_kind[1][k], write_kind[0][k]}));
       end
     end
@@ -214,8 +237,8 @@ module rqb_crossbar #(
   end
 
   // pads and room for the next cycle
-  // A pad goes ahead of any ray for its bank, and kind 0 ahead of kind 1 when both are due. The outcome is
-  // prepared for each of the three write cases, so the late write only selects it.
+  // Kind 0 goes ahead of kind 1 when both pads are due. The outcome is prepared for each of the three write
+  // cases, so the late write only selects it.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       for (int k = 0; k < 2; k++) begin
@@ -233,17 +256,17 @@ module rqb_crossbar #(
         pad_kind[b] <= 1'b0;
         ray_room[b] <= '0;
       end else if (ring_write[b][0]) begin
-        pad_go[b]   <= pad_ready[b][1];
+        pad_go[b]   <= pad_ready[b][1] || (pad_kept[b] && pad_kind[b]);
         pad_kind[b] <= 1'b1;
-        ray_room[b] <= {room_idle[b][1], room_used[b][0]} & {2{!pad_ready[b][1]}};
+        ray_room[b] <= {room_idle[b][1], room_used[b][0]};
       end else if (ring_write[b][1]) begin
-        pad_go[b]   <= pad_ready[b][0];
+        pad_go[b]   <= pad_ready[b][0] || (pad_kept[b] && !pad_kind[b]);
         pad_kind[b] <= 1'b0;
-        ray_room[b] <= {room_used[b][1], room_idle[b][0]} & {2{!pad_ready[b][0]}};
+        ray_room[b] <= {room_used[b][1], room_idle[b][0]};
       end else begin
         pad_go[b]   <= pad_ready[b][0] || pad_ready[b][1];
         pad_kind[b] <= !pad_ready[b][0];
-        ray_room[b] <= room_idle[b] & {2{!(pad_ready[b][0] || pad_ready[b][1])}};
+        ray_room[b] <= room_idle[b];
       end
     end
   end
@@ -288,9 +311,9 @@ module rqb_crossbar #(
         wr_slot  <= '0;
       end else begin
         wr_valid <= ring_write[b][0] || ring_write[b][1];
-        wr_pad   <= pad_go[b];
-        wr_kind  <= pad_go[b] ? pad_kind[b] : ray_kind[b];
-        wr_slot  <= (pad_go[b] ? pad_kind[b] : ray_kind[b]) ? tail[b][1] : tail[b][0];
+        wr_pad   <= pad_write[b];
+        wr_kind  <= pad_write[b] ? pad_kind[b] : ray_kind[b];
+        wr_slot  <= (pad_write[b] ? pad_kind[b] : ray_kind[b]) ? tail[b][1] : tail[b][0];
       end
     end
 
@@ -319,45 +342,44 @@ module rqb_crossbar #(
 
   // steering, in the cycle of the first ray
   // A head without an open warp starts one. Two quadrants hold a turn to start: the lead takes entry 0 of
-  // its kind's list and the follow quadrant entry 1, which ranks as if the lead's warp were already there.
+  // its kind's list, and the follow quadrant entry 1 when it is paired with the lead's start, else entry 0.
   // Both send their first ray in the cycle of their start. A start without a turn waits until it has one.
   // The bank that a head of each kind requests is kept in route, so that a request reads a register as
   // it does for an open warp.
   always_comb begin
-    logic [1:0] first_on;
-    logic [1:0] second_on;
     for (int q = 0; q < 4; q++) begin
       starts[q]   = head_valid[q] && !warp_open[q];
       admitted[q] = head_valid[q] && (lead_turn[q] || follow_turn[q]);
-      chosen[q]   = !admitted[q] ? 4'b0000 : choice[head_kind[q]][follow_turn[q]];
+      chosen[q]   = !admitted[q] ? 4'b0000 : choice[head_kind[q]][paired[q]];
     end
 
     // choices per bank
-    // With shared lists both kinds use list 0, so that no entry is counted twice.
-    for (int k = 0; k < 2; k++) begin
-      first_on[k]  = 1'b0;
-      second_on[k] = 1'b0;
+    // Two starts in one cycle never take the same bank, so a bank has at most one choice a cycle.
+    for (int b = 0; b < 4; b++) begin
+      chosen_once[b] = 1'b0;
       for (int q = 0; q < 4; q++) begin
-        if (admitted[q] && (kinds_shared ? (k == 0) : (head_kind[q] == 1'(k)))) begin
-          first_on[k]  = first_on[k] || lead_turn[q];
-          second_on[k] = second_on[k] || follow_turn[q];
-        end
+        chosen_once[b] = chosen_once[b] || chosen[q][b];
       end
     end
+
+    // banks busy next cycle
+    // A bank is busy while a warp that goes on streams into it or a pad waits for it. A warp whose head is
+    // its last ray, or starts another warp, is taken as ending.
     for (int b = 0; b < 4; b++) begin
-      logic [1:0] taken;
-      taken[0] = (first_on[0] && choice[0][0][b]) || (first_on[1] && choice[1][0][b]);
-      taken[1] = (second_on[0] && choice[0][1][b]) || (second_on[1] && choice[1][1][b]);
-      twice[b]        = taken[0] && taken[1];
-      once[b]         = taken[0] != taken[1];
-      chosen_count[b] = {twice[b], once[b]};
+      busy[b] = pad_go[b];
+      for (int q = 0; q < 4; q++) begin
+        busy[b] = busy[b] || (warp_bank[q][b] && !(head_valid[q] && (head_last[q] || !warp_match[q])))
+                          || (chosen[q][b] && !head_last[q]);
+      end
     end
   end
 
   // lead and follow quadrants, and open warps next cycle
   // The lead passes to the first quadrant after it that is likely to start a warp in the next cycle: its
   // head ends its warp, or its start had to wait. The follow quadrant is the next likely one after
-  // the new lead. Without a likely quadrant a turn stays where it is. A turn on an open warp is not used.
+  // the new lead. Without a likely quadrant a turn stays where it is, and when the follow quadrant is the
+  // only likely one, the two swap, so that an idle quadrant never takes a turn from one that has just
+  // started. A turn on an open warp is not used.
   logic [3:0] lead_next;
   logic [3:0] follow_next;
 
@@ -392,7 +414,7 @@ module rqb_crossbar #(
       end
     end
     if (found == 2'd1 && follow_next == lead_next) begin
-      follow_next = {lead_next[2:0], lead_next[3]};
+      follow_next = lead;
     end
   end
 
@@ -436,89 +458,58 @@ module rqb_crossbar #(
     end
   end
 
-  // gap thresholds
-  // at_least[c][b][i] is figure[c] - figure[b] >= 32 (i - 3). The choices of this cycle only select among
-  // these bits.
+  // gap thresholds and free banks
+  // at_least[c][b][i] is figure[c] - figure[b] >= 32 (i - 1). The choices of this cycle only select among
+  // these bits. A bank is free for a kind when it is not busy and its ring of that kind has room for a ray
+  // after this cycle's write.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      base[b] = FIGURE'(min_free[b]) - FIGURE'(reserved[b]) - FIGURE'(32 * int'(counted_last[b]));
+      base[b] = FIGURE'(min_free[b]) - FIGURE'(reserved[b]) - (counted_last[b] ? FIGURE'(32) : FIGURE'(0));
+      for (int k = 0; k < 2; k++) begin
+        bank_free[k][b] = !busy[b] && (free_slots[b][k] > FREE'(1));
+      end
     end
     for (int c = 0; c < 4; c++) begin
       for (int b = 0; b < 4; b++) begin
-        for (int i = 0; i < 7; i++) begin
-          at_least[c][b][i] = steps[c][b] >= STEPS'(i - 3);
+        for (int i = 0; i < 3; i++) begin
+          at_least[c][b][i] = steps[c][b] >= STEPS'(i - 1);
         end
       end
     end
   end
 
   // choices for the next cycle
-  // The choices of this cycle, at most two a bank, move the gap between two banks by -2 to 2 steps.
-  // near[c][b][e] is figure[c] - figure[b] >= 32 (e - 1) once they are taken off, for c below b.
-  logic [2:0] near [4][4];
+  // The choices of this cycle move the gap between two banks by -1 to 1 step. near[c][b] is
+  // figure[c] >= figure[b] once they are taken off, for c below b.
+  logic near [4][4];
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       for (int b = 0; b < 4; b++) begin
-        logic [4:0] shift;
-        logic none_c;
-        logic none_b;
-        none_c   = !once[c] && !twice[c];
-        none_b   = !once[b] && !twice[b];
-        shift[4] = twice[c] && none_b;
-        shift[3] = (once[c] && none_b) || (twice[c] && once[b]);
-        shift[1] = (once[b] && none_c) || (twice[b] && once[c]);
-        shift[0] = twice[b] && none_c;
-        shift[2] = !(shift[4] || shift[3] || shift[1] || shift[0]);
-        for (int e = 0; e < 3; e++) begin
-          near[c][b][e] = 1'b0;
-          for (int d = 0; d < 5; d++) begin
-            near[c][b][e] = near[c][b][e] || (shift[d] && at_least[c][b][d + e]);
-          end
+        if (chosen_once[c] && !chosen_once[b]) begin
+          near[c][b] = at_least[c][b][2];
+        end else if (chosen_once[b] && !chosen_once[c]) begin
+          near[c][b] = at_least[c][b][0];
+        end else begin
+          near[c][b] = at_least[c][b][1];
         end
       end
     end
   end
 
-  // A bank's next choices have its figure less 32 for each of its choices so far, and 32 more for the
-  // second. beats[j][c] tells whether bank c's first next choice beats bank b's (j+1)-th, by a larger
-  // figure or an equal one in a lower bank, and later[j][c] the same for c's second next choice, which
-  // can only beat where the first does. A choice is first when nothing beats it, and second when exactly
-  // one other does. The pair lists rank the same way within a pair.
+  // A kind's banks rank by being free first, then by being candidates, then by figure, and the lower bank
+  // first on a tie. beats[c] tells whether bank c ranks ahead of bank b. The first choice has no bank ahead
+  // of it, and the second exactly one.
   function automatic logic single(input logic [3:0] bits);
     return (bits == 4'b0001) || (bits == 4'b0010) || (bits == 4'b0100) || (bits == 4'b1000);
   endfunction
 
   always_comb begin
     logic [1:0] bound [2];
-    for (int b = 0; b < 4; b++) begin
-      logic [3:0] beats [2];
-      logic [3:0] later [2];
-      for (int j = 0; j < 2; j++) begin
-        beats[j] = '0;
-        later[j] = '0;
-        for (int c = 0; c < 4; c++) begin
-          if (c < b) begin
-            beats[j][c] = near[c][b][1 - j];
-            later[j][c] = near[c][b][2 - j];
-          end else if (c > b) begin
-            beats[j][c] = !near[b][c][1 + j];
-            later[j][c] = !near[b][c][j];
-          end
-        end
-      end
-      all_next[0][b]             = beats[0] == '0;
-      all_next[1][b]             = (single(beats[0]) && (later[0] == '0)) || (beats[1] == '0);
-      pair_next[b / 2][0][b]     = !beats[0][b ^ 1];
-      pair_next[b / 2][1][b]     = (beats[0][b ^ 1] && !later[0][b ^ 1]) || !beats[1][b ^ 1];
-      pair_next[1 - b / 2][0][b] = 1'b0;
-      pair_next[1 - b / 2][1][b] = 1'b0;
-    end
 
     // candidate pairs per kind
     // The pair with more free slots of the kind by more than the margin, else the only pair without an open
     // warp of the kind. A kind with neither takes the pair that the other kind does not, or all four banks.
-    // The two kinds' lists are then the same or apart, so entry 1 never misses the lead's warp.
     for (int k = 0; k < 2; k++) begin
       logic [1:0] lacking;
       lacking = ~{supplied[1][k], supplied[0][k]};
@@ -534,12 +525,22 @@ module rqb_crossbar #(
     end
     for (int k = 0; k < 2; k++) begin
       kind_pairs[k] = (bound[k] != '0) ? bound[k] : ((bound[1-k] != '0) ? ~bound[1-k] : 2'b11);
-      for (int m = 0; m < 2; m++) begin
-        case (kind_pairs[k])
-          2'b01:   choice_next[k][m] = pair_next[0][m];
-          2'b10:   choice_next[k][m] = pair_next[1][m];
-          default: choice_next[k][m] = all_next[m];
-        endcase
+      for (int b = 0; b < 4; b++) begin
+        logic [3:0] beats;
+        beats = '0;
+        for (int c = 0; c < 4; c++) begin
+          if (c != b) begin
+            logic candidate_c;
+            logic candidate_b;
+            candidate_c = kind_pairs[k][c / 2];
+            candidate_b = kind_pairs[k][b / 2];
+            beats[c] = (bank_free[k][c] && !bank_free[k][b])
+                       || ((bank_free[k][c] == bank_free[k][b]) && ((candidate_c && !candidate_b)
+                           || ((candidate_c == candidate_b) && ((c < b) ? near[c][b] : !near[b][c]))));
+          end
+        end
+        choice_next[k][0][b] = beats == '0;
+        choice_next[k][1][b] = single(beats);
       end
     end
   end
@@ -553,14 +554,14 @@ module rqb_crossbar #(
       end else begin
         reserved[b]     <= reserved_sum[b];
         min_free[b]     <= (free_slots[b][1] < free_slots[b][0]) ? free_slots[b][1] : free_slots[b][0];
-        counted_last[b] <= chosen_count[b];
+        counted_last[b] <= chosen_once[b];
       end
       for (int c = 0; c < 4; c++) begin
         if (!rst_n) begin
           steps[c][b] <= '0;
         end else begin
           steps[c][b] <= STEPS'((GAP'(base[c]) - GAP'(base[b])) >>> 5)
-                         - STEPS'(int'(chosen_count[c]) - int'(chosen_count[b]));
+                         - STEPS'(int'(chosen_once[c]) - int'(chosen_once[b]));
         end
       end
     end
@@ -583,9 +584,9 @@ module rqb_crossbar #(
       end
     end
     if (!rst_n) begin
-      kinds_shared <= 1'b1;
+      lists_clash <= 1'b1;
     end else begin
-      kinds_shared <= kind_pairs[0] == kind_pairs[1];
+      lists_clash <= choice_next[0][0] == choice_next[1][0];
     end
   end
 
@@ -609,10 +610,13 @@ module rqb_crossbar #(
     for (int q = 0; q < 4; q++) begin
       for (int k = 0; k < 2; k++) begin
         if (!rst_n) begin
-          route[q][k] <= (q < 2) ? 4'(1 << q) : 4'b0000;
+          route_alone[q][k]  <= (q < 2) ? 4'b0001 : 4'b0000;
+          route_paired[q][k] <= (q < 2) ? 4'(1 << q) : 4'b0000;
         end else begin
-          route[q][k] <= bank_next[q] | ({4{lead_next[q] && !open_next[q]}} & choice_next[k][0])
-                         | ({4{follow_next[q] && !open_next[q]}} & choice_next[k][1]);
+          route_alone[q][k]  <= bank_next[q] | ({4{(lead_next[q] || follow_next[q]) && !open_next[q]}}
+                                                & choice_next[k][0]);
+          route_paired[q][k] <= bank_next[q] | ({4{lead_next[q] && !open_next[q]}} & choice_next[k][0])
+                                | ({4{follow_next[q] && !open_next[q]}} & choice_next[k][1]);
         end
       end
     end

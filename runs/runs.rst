@@ -517,10 +517,32 @@ design, macros aside.
      - 95 router violations after the eighth pass
      - 86,379 (global route)
      - 16,096.2 (global route)
+   * - top-26
+     - top
+     - crossbar steering repaired again (pads wait for a cycle without a ray, streaming warps keep banks of their own, a lone warp takes the best bank), before its grants were formed for both pairings; flow of fc94577 on bank-16's views
+     - global route and part of the first detailed pass, then stopped for top-27
+     - -25.9 at global route (-44.8 after the tree)
+     - -96.4 at global route
+     - -73.9 ps with the flow's margin (global route)
+     - not reported
+     - not routed
+     - 86,556 (global route)
+     - 16,133.0 (global route)
+   * - top-27
+     - top
+     - RTL of this commit (top-26's steering with the grants formed for both pairings and selected last), flow of fc94577 on bank-16's views
+     - started from synthesis
+     - not reached
+     - not reached
+     - not reached
+     - not reported
+     - not routed
+     - not counted
+     - not counted
 
 Records: ``lane_paths.rst`` (top-2 to top-6 and the lane logic),
 ``floorplan_54.rst`` (bank-3 to bank-5 and top-6: the bank at its target
 utilisation and the top rearranged around it), ``closure.rst`` (bank-6 to
-bank-16 and top-7 to top-23: clock trees, routing, repair after routing and
+bank-16 and top-7 to top-26: clock trees, routing, repair after routing and
 sign-off), ``throughput.rst`` (the bench's
 throughput figure and its causes).

@@ -622,6 +622,80 @@ package rqb_ref_pkg;
     end
   endfunction
 
+  // Pads from the timeout alone, judged by the slots that the rays took. A ray leaves its queue for its bank in the
+  // cycle before its credit, so the credit cycles give each bank's writes. A pair opened in cycle c is due from c + PAD_TIMEOUT + 1,
+  // and its pad takes the first cycle after that without a ray, kind 0 ahead of kind 1, unless a ray of its kind
+  // comes first. Every ring must be on an even slot at the start, as after a drain.
+  function automatic void check_pads(longint from, longint to, int timeout, output int behind);
+    int writes [BANKS][longint];
+    int checked = 0;
+    behind = 0;
+    foreach (queries[id])
+      if (queries[id].credited >= from && queries[id].credited <= to && queries[id].state != LOST) begin
+        int bank;
+        if (queries[id].tag < 0) begin
+          fail($sformatf("bench: pad check before %s left its ring", query_text(id)));
+          return;
+        end
+        bank = (queries[id].tag >> 8) & 3;
+        if (writes[bank].exists(queries[id].credited))
+          fail($sformatf("u_bank%0d took %s and %s in one cycle", bank, query_text(id), query_text(writes[bank][queries[id].credited])));
+        writes[bank][queries[id].credited] = id;
+      end
+
+    for (int b = 0; b < BANKS; b++) begin
+      longint first;
+      longint last;
+      int tail [2];
+      bit open [2];
+      longint due [2];
+      int previous;
+      int earlier;
+      if (!writes[b].first(first) || !writes[b].last(last))
+        continue;
+      for (int k = 0; k < 2; k++) begin
+        tail[k] = -1;
+        open[k] = 0;
+        due[k] = 0;
+      end
+      previous = -1;
+      earlier = -1;
+      for (longint c = first; c <= last; c++) begin
+        int written = -1;
+        if (writes[b].exists(c)) begin
+          int id = writes[b][c];
+          int kind = (queries[id].tag >> 7) & 1;
+          int index = queries[id].tag & 127;
+          int expected = tail[kind] < 0 ? index - index % 2 : tail[kind];
+          checked++;
+          if (index != expected)
+            fail($sformatf("u_bank%0d: %s took %s, expected index %0d from the pads due with PAD_TIMEOUT %0d",
+                           b, query_text(id), tag_text(queries[id].tag), expected, timeout));
+          // a kind 0 pair opened right after a kind 0 pad that followed a kind 1 write
+          if (kind == 0 && index % 2 == 0 && previous == 2 && earlier == 1)
+            behind++;
+          tail[kind] = (index + 1) % SLOTS;
+          open[kind] = index % 2 == 0;
+          due[kind] = c + (timeout < 1 ? 1 : timeout) + 1;
+          written = kind;
+        end else begin
+          for (int k = 0; k < 2; k++)
+            if (written < 0 && open[k] && due[k] <= c) begin
+              tail[k] = (tail[k] + 1) % SLOTS;
+              open[k] = 0;
+              written = k + 2;
+            end
+          if (written == 3)
+            written = 1;
+        end
+        earlier = previous;
+        previous = written;
+      end
+    end
+    $display("rqb_tb: pad check with PAD_TIMEOUT %0d over %0d rays, %0d kind 0 pairs opened behind a kind 0 pad that followed a kind 1 write",
+             timeout, checked, behind);
+  endfunction
+
   // ring status after a drain: the head has passed every written address
   function automatic int next_address(int ring);
     if (ring_last[ring] < 0)

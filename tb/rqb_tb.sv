@@ -52,6 +52,7 @@ module rqb_tb;
   real ring_phase_ns = 2.75;
   string test = "workload";
   longint limit_cycles = 200000;
+  longint test_start;
 
   logic core_clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -182,6 +183,11 @@ module rqb_tb;
   longint first_send [4];
   int sync_groups [$];
 
+  // a credit is used credit_delay cycles after it arrives, 1 being the cycle after
+  int credit_delay;
+  longint credit_cycles [4][$];
+  longint credits_back [4];
+
   // traversal partner
   int ready_mode [2];
   int ready_pct [2];
@@ -203,6 +209,10 @@ module rqb_tb;
   bit dup_pending [2];
   logic [139:0] dup_data [2];
   int stray_tags [$];
+  bit hold_shadow;
+  logic [139:0] held [RINGS][$];
+  bit note_results;
+  longint result_cycle [int];
 
   // register ring host
   typedef struct {
@@ -291,15 +301,20 @@ module rqb_tb;
   // top-level flow
   initial begin : main
     int seed_value;
+    string names [$];
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test));
-    seed_value = 1;
+
+    // a run of several tests names them joined by +, and each after the first starts from a core reset
+    names.push_back("");
     for (int i = 0; i < test.len(); i++)
-      seed_value = seed_value * 31 + int'(test[i]);
+      if (test[i] == "+")
+        names.push_back("");
+      else
+        names[names.size() - 1] = {names[names.size() - 1], test.substr(i, i)};
+    seed_value = name_seed(names[0]);
     void'($value$plusargs("seed=%d", seed_value));
-    rqb_ref_pkg::seed = 32'h9e37_79b9 ^ seed_value;
-    if (rqb_ref_pkg::seed == 0)
-      rqb_ref_pkg::seed = 1;
+    reseed(seed_value);
     ring_phase_ns = 2.0 * period_ns + period_ns * (0.62 + 0.26 * real'(range(0, 100)) / 100.0);
     init_bench();
     $display("rqb_tb: test %s, seed %0d, core period %0.3f ns, ring period %0.3f ns", test, seed_value, period_ns, ring_period_ns);
@@ -320,23 +335,52 @@ module rqb_tb;
       watchdog();
     join_none
 
-    case (test)
-      "workload": test_workload();
-      "tail": test_tail();
-      "one_quadrant": test_one_quadrant();
-      "core_reset": test_core_reset();
-      "sync_warps": test_sync_warps();
-      "one_bank": test_one_bank();
-      "odd_warps": test_odd_warps();
-      "ring_reset": test_ring_reset();
-      "lane_stall": test_lane_stall();
-      "wrap": test_wrap();
-      "alternating": test_alternating();
-      "short_batches": test_short_batches();
-      default: fail($sformatf("unknown test %s", test));
-    endcase
+    foreach (names[k]) begin
+      if (k > 0)
+        next_test(names[k]);
+      case (names[k])
+        "workload": test_workload();
+        "tail": test_tail();
+        "one_quadrant": test_one_quadrant();
+        "core_reset": test_core_reset();
+        "sync_warps": test_sync_warps();
+        "one_bank": test_one_bank();
+        "odd_warps": test_odd_warps();
+        "ring_reset": test_ring_reset();
+        "lane_stall": test_lane_stall();
+        "wrap": test_wrap();
+        "alternating": test_alternating();
+        "short_batches": test_short_batches();
+        "full_rate": test_full_rate();
+        "lone_warps": test_lone_warps();
+        default: fail($sformatf("unknown test %s", names[k]));
+      endcase
+    end
     finish_run();
   end
+
+  function automatic int name_seed(string name);
+    int value = 1;
+    for (int i = 0; i < name.len(); i++)
+      value = value * 31 + int'(name[i]);
+    return value;
+  endfunction
+
+  function automatic void reseed(int value);
+    rqb_ref_pkg::seed = 32'h9e37_79b9 ^ value;
+    if (rqb_ref_pkg::seed == 0)
+      rqb_ref_pkg::seed = 1;
+  endfunction
+
+  // the next test of a run: the core reset is released by its own start
+  task automatic next_test(string name);
+    wait_cycles(20);
+    assert_core();
+    partners_default();
+    reseed(name_seed(name));
+    test_start = cycle_count;
+    $display("rqb_tb: test %s from a core reset in cycle %0d", name, cycle_count);
+  endtask
 
   // every variable set here, since gate-level runs start the bench's variables at random
   task automatic init_bench();
@@ -354,30 +398,19 @@ module rqb_tb;
     csr_in_data = '0;
     csr_out_ready = 1'b0;
     limit_cycles = 200000;
+    test_start = 0;
     cycle_count = 0;
     phase = -1;
     release_cycle = 0;
     ready_early = -1;
     wake_reported = 0;
     initial_checked = 0;
-    gen_sync = 0;
-    traffic_on = 0;
     warp_count = 0;
     overruns_sent = 0;
     sync_groups.delete();
     directed_ids.delete();
     for (int n = 0; n < 4; n++) begin
       query_data[n] = '0;
-      gen_rate[n] = 0;
-      gen_warp_min[n] = 32;
-      gen_warp_max[n] = 32;
-      gen_lone_pct[n] = 0;
-      gen_kind[n] = KIND_RANDOM;
-      gen_dest[n] = DEST_RANDOM;
-      gen_dest_value[n] = 0;
-      gen_gap_min[n] = 0;
-      gen_gap_max[n] = 0;
-      gen_open_pct[n] = 0;
       plan[n].delete();
       directed[n].delete();
       directed_last[n] = -1;
@@ -396,10 +429,10 @@ module rqb_tb;
       first_send[n] = -1;
       credit_starved[n] = 0;
       snap_credit_starved[n] = 0;
+      credit_cycles[n].delete();
+      credits_back[n] = 0;
     end
     for (int l = 0; l < 2; l++) begin
-      ready_mode[l] = READY_ALWAYS;
-      ready_pct[l] = 100;
       trv_result_data[l] = '0;
       lane_queue[l].delete();
       offer_valid[l] = 0;
@@ -409,19 +442,10 @@ module rqb_tb;
       snap_starved[l][0] = 0;
       snap_starved[l][1] = 0;
     end
-    lat_min = 100;
-    lat_max = 200;
-    result_lane_mode = 0;
-    result_pool = 0;
     pool.delete();
-    dup_same_pct = 0;
-    dup_next_pct = 0;
-    burst_until = -1;
-    hold_mask = 0;
-    hold_from = 0;
-    hold_cycles = 0;
     due.delete();
     stray_tags.delete();
+    result_cycle.delete();
     csr_requests.delete();
     csr_replies.delete();
     csr_tickets = 0;
@@ -433,9 +457,7 @@ module rqb_tb;
     host_wait = 0;
     out_second = 0;
     out_header = '0;
-    out_ready_pct = 100;
     cancel_tickets.delete();
-    csr_pipeline = 0;
     flight_requests.delete();
     flight_tickets.delete();
     core_reset_ring_edges = 0;
@@ -461,13 +483,53 @@ module rqb_tb;
     strays_sent = 0;
     shadow_wait = 0;
     shadow_starved = 0;
+    partners_default();
+  endtask
+
+  // partner settings that a test may change
+  task automatic partners_default();
+    gen_sync = 0;
+    traffic_on = 0;
+    for (int n = 0; n < 4; n++) begin
+      gen_rate[n] = 0;
+      gen_warp_min[n] = 32;
+      gen_warp_max[n] = 32;
+      gen_lone_pct[n] = 0;
+      gen_kind[n] = KIND_RANDOM;
+      gen_dest[n] = DEST_RANDOM;
+      gen_dest_value[n] = 0;
+      gen_gap_min[n] = 0;
+      gen_gap_max[n] = 0;
+      gen_open_pct[n] = 0;
+    end
+    for (int l = 0; l < 2; l++) begin
+      ready_mode[l] = READY_ALWAYS;
+      ready_pct[l] = 100;
+    end
+    credit_delay = 1;
+    lat_min = 100;
+    lat_max = 200;
+    result_lane_mode = 0;
+    result_pool = 0;
+    dup_same_pct = 0;
+    dup_next_pct = 0;
+    burst_until = -1;
+    hold_mask = 0;
+    hold_from = 0;
+    hold_cycles = 0;
+    hold_shadow = 0;
+    for (int r = 0; r < RINGS; r++)
+      held[r].delete();
+    note_results = 0;
+    out_ready_pct = 100;
+    csr_pipeline = 0;
   endtask
 
   task automatic watchdog();
     forever begin
       @(cycle_done);
-      if (cycle_count > limit_cycles) begin
-        fail($sformatf("watchdog: the run passed %0d cycles", limit_cycles));
+      if (cycle_count - test_start > limit_cycles) begin
+        fail($sformatf("watchdog: test passed %0d cycles", limit_cycles));
         finish_run();
       end
       if (errors > 200)
@@ -558,7 +620,7 @@ module rqb_tb;
       for (int n = 0; n < 4; n++)
         if (credit_valid[n]) begin
           if (initial_credit)
-            credit(n, int'(credit_slot[n]));
+            take_credit(n, int'(credit_slot[n]));
           else
             fail($sformatf("quadrant %0d: credit for entry %0d after the assertion of core_rst_n, ahead of the initial credits",
                            n, credit_slot[n]));
@@ -591,7 +653,7 @@ module rqb_tb;
 
     for (int n = 0; n < 4; n++)
       if (credit_valid[n])
-        credit(n, int'(credit_slot[n]));
+        take_credit(n, int'(credit_slot[n]));
 
     if (!initial_checked && cycle_count >= first_credit + QUEUE_ENTRIES) begin
       initial_checked = 1;
@@ -651,6 +713,8 @@ module rqb_tb;
     end
     due.delete();
     pool.delete();
+    for (int r = 0; r < RINGS; r++)
+      held[r].delete();
     for (int l = 0; l < 2; l++) begin
       lane_queue[l].delete();
       offer_valid[l] = 0;
@@ -662,6 +726,23 @@ module rqb_tb;
   endtask
 
   // quadrants
+  function automatic void take_credit(int n, int slot);
+    credit(n, slot);
+    credits_back[n]++;
+    credit_cycles[n].push_back(cycle_count);
+    if (credit_cycles[n].size() > QUEUE_ENTRIES)
+      void'(credit_cycles[n].pop_front());
+  endfunction
+
+  // a credit counts from credit_delay cycles after its arrival, and this cycle's credits arrive after the queries
+  function automatic bit may_send(int n);
+    int recent = 0;
+    foreach (credit_cycles[n][k])
+      if (credit_cycles[n][k] > cycle_count - credit_delay)
+        recent++;
+    return credits_held[n] > recent;
+  endfunction
+
   function automatic logic [289:0] make_query(int n, int kind, int dest, int warp_id, bit last);
     logic [289:0] q;
     logic [31:0] address = random32();
@@ -734,12 +815,12 @@ module rqb_tb;
   task automatic drive_queries();
     bit sync_go = gen_sync && traffic_on;
     for (int n = 0; n < 4; n++)
-      if (warp_left[n] != 0 || gap_left[n] != 0 || credits_held[n] == 0 || plan[n].size() != 0 || gen_rate[n] == 0)
+      if (warp_left[n] != 0 || gap_left[n] != 0 || !may_send(n) || plan[n].size() != 0 || gen_rate[n] == 0)
         sync_go = 0;
 
     for (int n = 0; n < 4; n++) begin
       query_valid[n] = 1'b0;
-      if (credits_held[n] == 0 && traffic_on && gen_rate[n] == 100 && gap_left[n] == 0)
+      if (!may_send(n) && traffic_on && gen_rate[n] == 100 && gap_left[n] == 0)
         credit_starved[n]++;
       if (overrun_request[n] && credits_held[n] == 0) begin
         // a lone warp of its own, so that the dropped query cannot join a warp
@@ -750,21 +831,21 @@ module rqb_tb;
         query_data[n] = make_query(n, int'(random32() & 1), n, (warp_id_now[n] + 128) % 256, 1'b1);
         query_sent(n, query_data[n], 1'b0, warp_count);
       end else if (directed[n].size() > 0) begin
-        if (credits_held[n] > 0)
+        if (may_send(n))
           send_directed(n);
       end else if (warp_left[n] > 0) begin
-        if (credits_held[n] > 0 && chance(gen_rate[n] == 0 ? 100 : gen_rate[n]))
+        if (may_send(n) && chance(gen_rate[n] == 0 ? 100 : gen_rate[n]))
           send_ray(n);
       end else if (gap_left[n] > 0) begin
         gap_left[n]--;
       end else if (plan[n].size() > 0) begin
-        if (credits_held[n] > 0) begin
+        if (may_send(n)) begin
           warp_plan_t p = plan[n].pop_front();
           start_warp(n, p.size, p.kind < 0 ? KIND_RANDOM : (p.kind == 0 ? KIND_ZERO : KIND_ONE),
                      p.dest < 0 ? DEST_RANDOM : DEST_FIXED, p.dest, 1'b0);
           send_ray(n);
         end
-      end else if (traffic_on && gen_rate[n] > 0 && credits_held[n] > 0) begin
+      end else if (traffic_on && gen_rate[n] > 0 && may_send(n)) begin
         if (gen_sync ? sync_go : chance(gen_rate[n])) begin
           int size = chance(gen_lone_pct[n]) ? 1 : range(gen_warp_min[n], gen_warp_max[n]);
           start_warp(n, size, gen_kind[n], gen_dest[n], gen_dest_value[n], chance(gen_open_pct[n]));
@@ -786,6 +867,10 @@ module rqb_tb;
     result = {hit_of(queries[id].data[255:0]), tag[9:0]};
     if (burst_until > cycle_count && when < burst_until)
       when = burst_until;
+    if (hold_shadow && ((tag >> 7) & 1) == 1) begin
+      held[ring].push_back(result);
+      return;
+    end
     if (hold_mask[ring] && cycle_count >= hold_from) begin
       hold_mask[ring] = 1'b0;
       when = cycle_count + hold_cycles;
@@ -864,7 +949,11 @@ module rqb_tb;
 
     for (int l = 0; l < 2; l++) begin
       if (offer_valid[l] && trv_result_ready[l]) begin
+        int tag = int'(offer_data[l][9:0]);
+        int owner = tag_owner.exists(tag) ? tag_owner[tag] : -1;
         bit genuine = result_taken(l, offer_data[l]);
+        if (genuine && note_results)
+          result_cycle[owner] = cycle_count;
         offer_valid[l] = 0;
         if (genuine && dup_next_pct > 0 && chance(dup_next_pct)) begin
           dup_pending[l] = 1;
@@ -1516,10 +1605,13 @@ module rqb_tb;
     int last_step = 1;
     int paired = 0;
     int padded = 0;
+    int behind;
+    longint from;
     csr_write(0, CONTROL, 16'h0000);
     csr_write(0, PAD_TIMEOUT, 16'd24);
     lat_min = 10;
     lat_max = 20;
+    from = cycle_count;
     for (int gap = 16; gap <= 32; gap++) begin
       send_query(gap % 4, gap % 2, 1'b1, 1'b0, first);
       wait_cycles(gap - 1);
@@ -1542,6 +1634,7 @@ module rqb_tb;
       end
       last_step = step;
     end
+    check_pads(from, cycle_count, 24, behind);
     $display("rqb_tb: pad timeout against the second ray: %0d paired, %0d after a pad", paired, padded);
     if (paired == 0 || padded == 0)
       fail("bench: the second ray did not cross the pad timeout");
@@ -1572,6 +1665,35 @@ module rqb_tb;
         fail($sformatf("ray %0d after a padded pair took %s, the pair's even slot %s", k, tag_text(queries[id[k]].tag),
                        tag_text(queries[id[0]].tag)));
     set_batch_idle(16);
+  endtask
+
+  // kind 1 rays up to and past the cycle in which a kind 0 pad falls due, one cycle without a ray, then a kind 0 ray
+  task automatic pads_behind_rays();
+    int id;
+    int behind;
+    longint from;
+    csr_write(0, CONTROL, 16'h0000);
+    csr_write(0, PAD_TIMEOUT, 16'd3);
+    lat_min = 10;
+    lat_max = 20;
+    wait_cycles(8);
+    from = cycle_count;
+    for (int rays = 1; rays <= 6; rays++) begin
+      send_query(rays % 4, 1, 1'b1, 1'b0, id);
+      wait_cycles(12);
+      send_query(rays % 4, 0, 1'b0, 1'b0, id);
+      repeat (rays)
+        send_query(rays % 4, 1, 1'b0, 1'b0, id);
+      wait_cycles(1);
+      send_query(rays % 4, 0, 1'b0, 1'b1, id);
+      wait_cycles(12);
+    end
+    drain(2000);
+    check_pads(from, cycle_count, 3, behind);
+    if (behind == 0)
+      fail("bench: no kind 0 pair opened right after a kind 0 pad that followed a kind 1 write");
+    csr_write(0, CONTROL, 16'h0001);
+    csr_write(0, PAD_TIMEOUT, 16'd32);
   endtask
 
   // runs
@@ -1648,6 +1770,7 @@ module rqb_tb;
     head_stops();
     pad_meets_ray();
     padded_then_full();
+    pads_behind_rays();
     check_counters();
     ring_walk(3, 1, 20);
   endtask
@@ -2016,6 +2139,314 @@ module rqb_tb;
     check_counters();
   endtask
 
+  // quadrants 0 to count-1 at full rate, each query delay cycles after the credit that it uses
+  task automatic rate_setup(int count, int size, int kind, int delay);
+    credit_delay = delay;
+    lat_min = 16;
+    lat_max = 16;
+    result_pool = 1;
+    lanes_ready(READY_ALWAYS, READY_ALWAYS);
+    for (int n = 0; n < 4; n++) begin
+      gen_rate[n] = n < count ? 100 : 0;
+      gen_warp_min[n] = size;
+      gen_warp_max[n] = size;
+      gen_kind[n] = kind;
+      gen_dest[n] = DEST_RANDOM;
+      gen_lone_pct[n] = 0;
+      gen_gap_min[n] = 0;
+      gen_gap_max[n] = 0;
+      gen_open_pct[n] = 0;
+    end
+    traffic_on = 1;
+  endtask
+
+  // queries taken from quadrants 0 to count-1 over the next 1000 cycles, counted by the credits returned
+  task automatic rate_window(int count, string what, inout int least);
+    longint from [4];
+    int sent [4];
+    int taken [4];
+    string text = "";
+    for (int n = 0; n < count; n++) begin
+      from[n] = credits_back[n];
+      sent[n] = taken_ids[n].size();
+    end
+    wait_cycles(1000);
+    for (int n = 0; n < count; n++) begin
+      taken[n] = int'(credits_back[n] - from[n]);
+      sent[n] = taken_ids[n].size() - sent[n];
+      text = {text, $sformatf(" %0d (%0d sent)", taken[n], sent[n])};
+      if (taken[n] < least)
+        least = taken[n];
+    end
+    $display("rqb_tb: %s, queries taken in 1000 cycles by quadrant:%s", what, text);
+    for (int n = 0; n < count; n++)
+      if (taken[n] < 999)
+        fail($sformatf("%s: quadrant %0d had %0d queries taken in 1000 cycles, expected at least 999", what, n, taken[n]));
+  endtask
+
+  // each case from the core reset, counted over cycles 300 to 1300
+  task automatic full_rate_case(int count, int size, int kind, int delay, inout int least);
+    string quadrants = count == 1 ? "quadrant 0" : "quadrants 0 and 1";
+    string kinds = kind == KIND_WARP ? "a random kind per warp" : "a random kind per ray";
+    string what = $sformatf("%s, %0d-ray warps of %s, credit delay %0d", quadrants, size, kinds, delay);
+    assert_core();
+    wait_cycles(20);
+    rate_setup(count, size, kind, delay);
+    release_core();
+    wait_running();
+    while (cycle_count < cycle0 + 300)
+      @(cycle_done);
+    rate_window(count, what, least);
+    drain(3000);
+  endtask
+
+  // Free slots of each bank's kind 0 ring in cycles from to to, as the model sees them: a slot is held from the
+  // credit of its query to the cycle in which its result is taken.
+  function automatic void kind_zero_room(longint since, longint from, longint to, ref int room [4], ref longint low [4]);
+    int change [4][longint];
+    foreach (queries[id]) begin
+      int tag = queries[id].tag;
+      if (queries[id].sent >= since && tag >= 0 && ((tag >> 7) & 1) == 0) begin
+        int bank = (tag >> 8) & 3;
+        longint held_from = queries[id].credited > from ? queries[id].credited : from;
+        longint held_to = result_cycle.exists(id) ? result_cycle[id] : to + 1;
+        if (held_from <= to && held_to > held_from) begin
+          change[bank][held_from] = change[bank].exists(held_from) ? change[bank][held_from] + 1 : 1;
+          change[bank][held_to] = change[bank].exists(held_to) ? change[bank][held_to] - 1 : -1;
+        end
+      end
+    end
+    for (int b = 0; b < 4; b++) begin
+      int held = 0;
+      room[b] = SLOTS;
+      low[b] = from;
+      for (longint t = from; t <= to; t++) begin
+        if (change[b].exists(t))
+          held += change[b][t];
+        if (SLOTS - held < room[b]) begin
+          room[b] = SLOTS - held;
+          low[b] = t;
+        end
+      end
+    end
+  endfunction
+
+  // Four quadrants send 32-ray warps for fill cycles, twice what the lanes carry, so that rays of both kinds wait in
+  // the rings: kind 0 from quadrants 0 and 2, kind 1 from quadrants 1 and 3. Then quadrants 2 and 3 stop, and
+  // quadrants 0 and 1 send one-ray warps of kind 0. The window opens once every query of quadrants 2 and 3 has left
+  // its queue, and it counts only while each kind 0 ring keeps room.
+  task automatic part_full_case(int fill, int delay, inout int least);
+    string what = $sformatf("part-full rings, quadrants 0 and 1, one-ray warps of kind 0, credit delay %0d", delay);
+    bit busy = 1;
+    longint since;
+    longint switched;
+    longint from;
+    longint to;
+    longint low [4];
+    int room [4];
+
+    // the model counts a slot free a few cycles before the batcher does, so a warp of room is kept
+    int margin = 32;
+
+    assert_core();
+    wait_cycles(20);
+    rate_setup(4, 32, KIND_ZERO, delay);
+    gen_kind[1] = KIND_ONE;
+    gen_kind[3] = KIND_ONE;
+    note_results = 1;
+    result_cycle.delete();
+    since = cycle_count;
+    release_core();
+    wait_running();
+    wait_cycles(fill);
+    switched = cycle_count;
+    for (int n = 0; n < 4; n++) begin
+      gen_rate[n] = n < 2 ? 100 : 0;
+      gen_warp_min[n] = 1;
+      gen_warp_max[n] = 1;
+      gen_kind[n] = KIND_ZERO;
+    end
+
+    // warps already started run to their end, and quadrants 2 and 3 get every credit back
+    while (busy) begin
+      @(cycle_done);
+      busy = 0;
+      for (int n = 0; n < 4; n++)
+        if (warp_left[n] != 0 || (n >= 2 && credits_held[n] != QUEUE_ENTRIES))
+          busy = 1;
+    end
+    $display("rqb_tb: after %0d cycles of four quadrants and %0d of two, %0d queries taken and not yet on a lane", fill,
+             cycle_count - switched, total_taken - total_rays);
+    from = cycle_count + 1;
+    rate_window(2, what, least);
+    to = cycle_count;
+    $display("rqb_tb: %0d queries taken and not yet on a lane at the end of the 1000 cycles", total_taken - total_rays);
+    drain(3000);
+
+    kind_zero_room(since, from, to, room, low);
+    $display("rqb_tb: %s, fewest free kind 0 slots by bank: %0d, %0d, %0d and %0d", what, room[0], room[1], room[2], room[3]);
+    for (int b = 0; b < 4; b++)
+      if (room[b] < margin)
+        fail($sformatf("%s: not measured, since bank %0d fell to %0d free kind 0 slots in cycle %0d of the window, fewer than %0d",
+                       what, b, room[b], low[b] - from + 1, margin));
+    note_results = 0;
+    result_cycle.delete();
+  endtask
+
+  task automatic test_full_rate();
+    int least = 1000;
+    int delays [3] = '{1, 3, 6};
+    limit_cycles = 80000;
+    start();
+    foreach (delays[k]) begin
+      full_rate_case(1, 1, KIND_RANDOM, delays[k], least);
+      full_rate_case(2, 1, KIND_RANDOM, delays[k], least);
+      full_rate_case(2, 32, KIND_WARP, delays[k], least);
+      full_rate_case(1, 32, KIND_RANDOM, delays[k], least);
+    end
+    full_rate_case(1, 1, KIND_RANDOM, 2, least);
+    full_rate_case(2, 1, KIND_RANDOM, 4, least);
+    full_rate_case(2, 32, KIND_WARP, 5, least);
+    full_rate_case(1, 32, KIND_RANDOM, 2, least);
+    foreach (delays[k])
+      part_full_case(75, delays[k], least);
+    $display("FIGURE full_rate_least_per_kcycle %0d", least);
+  endtask
+
+  function automatic void release_ring(int ring);
+    foreach (held[ring][k])
+      due[cycle_count + 1].push_back(held[ring][k]);
+    held[ring].delete();
+  endfunction
+
+  // Sixteen warps of 32 shadow rays, one every 60 cycles from quadrants 0 to 3 in turn, while traversal keeps every
+  // shadow result, so that each warp starts alone and leaves its bank's shadow ring 32 slots fuller. The shadow
+  // results of u_bank3 then come back, and every quadrant sends closest-hit warps without pause.
+  task automatic test_lone_warps();
+    int warp_ids [16];
+    longint started [16];
+    longint seen [4];
+    longint last [4];
+    longint gap [4];
+    longint taken [4];
+    longint widest = 0;
+    longint staged = -1;
+    bit [63:0] used [4];
+    limit_cycles = 20000;
+    lat_min = 16;
+    lat_max = 16;
+    lanes_ready(READY_ALWAYS, READY_ALWAYS);
+    hold_shadow = 1;
+    start();
+    while (cycle_count < cycle0 + 100)
+      @(cycle_done);
+
+    for (int w = 0; w < 16; w++) begin
+      warp_plan_t p;
+      int n = w % 4;
+      p.size = 32;
+      p.kind = 1;
+      p.dest = n;
+      if (w > 0)
+        while (cycle_count < started[w - 1] + 59)
+          @(cycle_done);
+      plan[n].push_back(p);
+      while (plan[n].size() != 0)
+        @(cycle_done);
+      started[w] = cycle_count;
+      warp_ids[w] = warp_instance_now[n];
+    end
+
+    // shadow results of u_bank3
+    while (cycle_count < started[15] + 60)
+      @(cycle_done);
+    release_ring(3 * 2 + 1);
+    wait_cycles(300);
+
+    // closest-hit warps from every quadrant, with the longest wait for a query to be taken
+    traffic(100, 32, 32, KIND_ZERO, DEST_RANDOM);
+    for (int n = 0; n < 4; n++) begin
+      seen[n] = credits_back[n];
+      last[n] = cycle_count;
+      gap[n] = 0;
+      taken[n] = 0;
+    end
+    repeat (1500) begin
+      @(cycle_done);
+      for (int n = 0; n < 4; n++) begin
+        if (credits_back[n] != seen[n]) begin
+          taken[n] += credits_back[n] - seen[n];
+          seen[n] = credits_back[n];
+          last[n] = cycle_count;
+        end
+        if (cycle_count - last[n] > gap[n])
+          gap[n] = cycle_count - last[n];
+      end
+    end
+    $display("rqb_tb: closest-hit warps from every quadrant for 1500 cycles: %0d, %0d, %0d and %0d queries taken, longest waits %0d, %0d, %0d and %0d cycles",
+             taken[0], taken[1], taken[2], taken[3], gap[0], gap[1], gap[2], gap[3]);
+    for (int n = 0; n < 4; n++) begin
+      if (gap[n] > widest)
+        widest = gap[n];
+      if (gap[n] > 300)
+        fail($sformatf("quadrant %0d went %0d cycles without a query taken while every quadrant sent closest-hit warps",
+                       n, gap[n]));
+    end
+    $display("FIGURE lone_warps_wait_max %0d", widest);
+
+    traffic_on = 0;
+    hold_shadow = 0;
+    for (int r = 0; r < RINGS; r++)
+      release_ring(r);
+    drain(4000);
+
+    // Each warp's bank against the rule, from the shadow ring addresses that the warps before it hold. Closest-hit
+    // rings are empty, so a bank's figure is its shadow ring's free slots. A warp is alone when the credits of every
+    // earlier ray came back before its start, since a credit follows its query's move to the bank.
+    for (int b = 0; b < 4; b++)
+      used[b] = '0;
+    for (int w = 0; w < 16; w++) begin
+      int free [4];
+      int pair [2];
+      int candidates;
+      int best = -1;
+      int bank = warp_bank.exists(warp_ids[w]) ? warp_bank[warp_ids[w]] : -1;
+      bit [63:0] own = '0;
+      bit alone = staged < started[w];
+      string note = alone ? "" : ", not alone";
+      for (int b = 0; b < 4; b++)
+        free[b] = SLOTS - 2 * $countones(used[b]);
+      pair[0] = free[0] + free[1];
+      pair[1] = free[2] + free[3];
+      if (pair[0] - pair[1] > 32)
+        candidates = 4'b0011;
+      else if (pair[1] - pair[0] > 32)
+        candidates = 4'b1100;
+      else
+        candidates = 4'b1111;
+      for (int b = 0; b < 4; b++)
+        if (candidates[b] && (best < 0 || free[b] > free[best]))
+          best = b;
+      foreach (queries[id])
+        if (queries[id].warp == warp_ids[w] && queries[id].tag >= 0 && bank >= 0) begin
+          own[(queries[id].tag & 127) / 2] = 1'b1;
+          used[bank][(queries[id].tag & 127) / 2] = 1'b1;
+          if (queries[id].credited > staged)
+            staged = queries[id].credited;
+        end
+      $display("rqb_tb: lone warp %0d from quadrant %0d took bank %0d, shadow slots free %0d, %0d, %0d and %0d, candidates %b, best bank %0d, %0d ring addresses%s",
+               w, w % 4, bank, free[0], free[1], free[2], free[3], candidates[3:0], best, $countones(own), note);
+      if (bank < 0)
+        fail($sformatf("lone warp %0d from quadrant %0d reached no lane", w, w % 4));
+      else if (alone && bank != best)
+        fail($sformatf("lone warp %0d from quadrant %0d took bank %0d with %0d free shadow slots, the best candidate is bank %0d with %0d",
+                       w, w % 4, bank, free[bank], best, free[best]));
+      else if (!alone)
+        fail($sformatf("lone warp %0d from quadrant %0d started before every ray of the warps before it had moved to its bank",
+                       w, w % 4));
+    end
+  endtask
+
   task automatic test_one_bank();
     int worst;
     warp_plan_t p;
@@ -2080,6 +2511,8 @@ module rqb_tb;
   endtask
 
   task automatic test_odd_warps();
+    int behind;
+    longint from;
     limit_cycles = 40000;
     lat_min = 20;
     lat_max = 120;
@@ -2092,9 +2525,11 @@ module rqb_tb;
     csr_write(0, CONTROL, 16'h0000);
     csr_write(0, PAD_TIMEOUT, 16'd3);
     set_batch_idle(4);
+    from = cycle_count;
     odd_traffic();
     wait_cycles(2000);
     drain(3000);
+    check_pads(from, cycle_count, 3, behind);
 
     csr_write(0, CONTROL, 16'h0001);
     csr_write(0, PAD_TIMEOUT, 16'd60);
@@ -2273,7 +2708,7 @@ module rqb_tb;
       for (int n = 0; n < 4; n++)
         if (credit_valid[n] || credits_held[n] != 0)
           quiet_since = cycle_count;
-      if (cycle_count > limit_cycles - 10000) begin
+      if (cycle_count - test_start > limit_cycles - 10000) begin
         fail("the batcher kept taking queries with both lanes stalled");
         break;
       end
@@ -2404,12 +2839,15 @@ module rqb_tb;
     int id;
     int steps [4];
     int fewest;
+    int behind;
+    longint from;
     logic [15:0] ring0;
     logic [15:0] ring1;
     csr_write(0, CONTROL, 16'h0000);
     csr_write(0, PAD_TIMEOUT, 16'd2);
     lat_min = 10;
     lat_max = 30;
+    from = cycle_count;
     for (int b = 0; b < 4; b++)
       steps[b] = 0;
     for (int w = 0; w < warps; w++)
@@ -2421,6 +2859,7 @@ module rqb_tb;
         wait_cycles(4);
       end
     drain(2000);
+    check_pads(from, cycle_count, 2, behind);
     foreach (directed_ids[k])
       if (queries[directed_ids[k]].data[256] && queries[directed_ids[k]].tag >= 0)
         steps[(queries[directed_ids[k]].tag >> 8) & 3]++;

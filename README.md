@@ -42,26 +42,26 @@ protocol models (`doc/protocol_model.rst`) and the review table
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sustained throughput | at least 2,000 rays per 1,000 cycles | 1,986 (workload); 1,991 alternating kinds; 1,976 four warps at once (before the repairs: 1,999, 1,995, 1,931) | testbench, repaired RTL |
-| queries taken at warp starts | one a cycle from a quadrant, two rays a cycle in all | one quadrant alone: 1,000 per 1,000 cycles for warps of 1, 5 and 32 rays; two quadrants of 32-ray warps and four of one-ray warps: 2,000 (before the repairs: 327, 710, 940, 1,880 and 500) | testbench `sync_warps`, repaired RTL |
+| sustained throughput | at least 2,000 rays per 1,000 cycles | 1,984 (workload; seeds 2 to 4: 1,993 to 1,999); 1,993 alternating kinds; 1,978 four warps at once (before the steering repair: 1,986, 1,991, 1,976; before the first repairs: 1,999, 1,995, 1,931) | testbench, RTL of this commit |
+| queries taken at warp starts | one a cycle from a quadrant, two rays a cycle in all | at least 999 per quadrant per 1,000 cycles, one or two quadrants, warps of 1 or 32 rays, kinds at random per ray or per warp, queries 1 to 6 cycles after their credits, and after rings left part full (before the steering repair: 908 to 1,000); one quadrant alone 1,000 for warps of 1, 5 and 32 rays of one kind, four quadrants of one-ray warps 2,000 in all (before the first repairs: 327, 710, 940 and 500) | testbench `full_rate` and `sync_warps`, RTL of this commit |
 | read latency, every bank | at most 8 cycles | 6, 6, 7, 7 (banks 0 to 3) | testbench workload, repaired RTL |
 | core_clk at SS, bank placed | within about 5% of 1.0 ns | WNS +204.7 ps, TNS 0 | bank-5, cf8385d |
 | core_clk at SS, top placed | within about 5% of 1.0 ns | WNS -4.0 ps, TNS -12.0 ps | top-6, cf8385d |
 | bank starting utilisation | 54% | 53.9% | bank-5, cf8385d |
 | top starting utilisation of free area | 48% | 47.8% | top-6, cf8385d |
-| top outline | 2:1 | 401.76 x 200.88 um; bank 87.64 x 116.10 um | top-6, bank-5 |
+| top outline | 2:1 | 402.30 x 201.15 um (top-6: 401.76 x 200.88 um); bank 87.64 x 116.10 um | top-22 to top-26, bank-5 |
 | channel between partitions | at most 12 um | 5.4 um | top-6 |
 | SLVT share | at most 25% | bank 13.2%, top 7.6% | bank-5, top-6 |
-| cells at synthesis | bank about 20,000 as placed, top about 17,000 (limits 40,000 and 34,000) | bank 10,807, top 71,580 (65,750 without buffers and ties; top-4, before the repairs: 70,210 and 64,403) | top-21 synthesis, repaired RTL |
+| cells at synthesis | bank about 20,000 as placed, top about 17,000 (limits 40,000 and 34,000) | bank 10,807, top 71,657 (65,821 without buffers and ties; top-21: 71,580 and 65,750; top-4, before the repairs: 70,210 and 64,403) | top-27 synthesis, RTL of this commit |
 | mutants (26 of 30, 14 of 20 control) | | top 29/30 and 16/20 (two of the control survivors proved equivalent); bank 30/30 and 20/20 | `signoff run --only mutants`, repaired RTL; CI |
 | coverage | 90% of lines and branches | bank 99.3% and 98.7%, top 99.8% and 98.4% | `signoff run --only coverage`, repaired RTL; CI |
-| bank sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 checks passing; failed: IR drop and clock slew, both in `signoff/pending` (bank-10, RTL of 23a9dd7: SIGNOFF PASS, 27 passing) | `signoff run --record`, bank-14, b65acf4 |
-| core_clk, bank routed and extracted | setup and hold slack not negative | setup +7.9 ps, hold +7.7 ps, met at SS, TT and FF (bank-12: hold -12.9 ps at SS on one scan input; bank-11: -21.3 ps at FF on an SRAM address pin) | `signoff run`, bank-14 |
-| bank DRC and LVS | clean | no router violation, DRC clean on the windows checked, LVS passes (bank-12: 7 router violations and an LVS short; bank-11: 1 router violation) | `signoff run`, bank-14 |
-| bank static IR drop | at most 1% (the bank's share of 3%) | VDD 1.156% (8.09 mV), VSS 0.981%, at 28.3 mW (bank-11 with every stack: 0.632% and 0.536%) | `signoff run`, bank-14 |
-| bank clock skew, slew | limits of the specification | port skew 22.7, 20.8 and 22.9 ps at SS, TT and FF (limit 50); no pin over the slew limit (bank-11: 9 at SS); clock slew 74.4 ps at TT on one pin (limit 60) | `signoff run`, bank-14 |
-| top after its clock tree | setup and hold slack not negative | setup -35.3 ps (TNS -6,740 ps), hold -53.9 ps with the flow's 25 ps input hold margin (estimated parasitics); before the repairs -36.2 and -60.5 ps (top-13) | top-22, repaired RTL |
-| top after global routing | | setup -6.5 ps on bank-12's views (top-23), -18.7 ps, TNS -64.5 ps on bank-11's (top-22); hold -85.3 and -69.5 ps with the margin; before the repairs +6.3 ps (top-14) | top-22 and top-23, repaired RTL |
+| bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passing (bank-15: SIGNOFF FAIL on hold, -2.7 ps at SS on two scan inputs; bank-14: FAIL on IR drop and clock slew) | `signoff run --record`, bank-16, fc94577 |
+| core_clk, bank routed and extracted | setup and hold slack not negative | setup +33.6 ps, hold +6.2 ps, met at SS, TT and FF (bank-15: hold -2.7 ps at SS; bank-14: +7.9 and +7.7 ps) | `signoff run`, bank-16 |
+| bank DRC and LVS | clean | no router violation, DRC clean on the windows checked, LVS passes (bank-12: 7 router violations and an LVS short; bank-11: 1 router violation) | `signoff run`, bank-16 |
+| bank static IR drop | at most 1% (the bank's share of 3%) | VDD 0.935% (6.54 mV), VSS 0.833%, at 28.3 mW (bank-14: 1.156% and 0.981%) | `signoff run`, bank-16 |
+| bank clock skew, slew | limits of the specification | port skew 25.7, 22.7 and 27.6 ps at SS, TT and FF (limit 50); no pin over the slew limit; clock slew 40.9 ps at TT (limit 60; bank-14: 74.4 ps on one pin) | `signoff run`, bank-16 |
+| top after its clock tree | setup and hold slack not negative | setup -44.8 ps (TNS -20,023 ps), hold -55.4 ps with the flow's 25 ps input hold margin (estimated parasitics), top-26; top-22: -35.3 ps (TNS -6,740 ps) and -53.9 ps; before the repairs -36.2 and -60.5 ps (top-13) | top-26 and top-22, repaired RTL |
+| top after global routing | | setup -25.9 ps, TNS -96.4 ps on bank-16's views with the steering repaired again (top-26), -6.5 ps on bank-12's (top-23), -18.7 ps, TNS -64.5 ps on bank-11's (top-22); hold -73.9, -85.3 and -69.5 ps with the margin; before the repairs +6.3 ps (top-14) | top-22, top-23 and top-26, repaired RTL |
 | top detailed routing | no violations | 1 violation after the 25 passes of the routed hold stage (top-17 and top-18; top-16: 1 after the hold stage's 25 passes, top-15: 53 after eleven, top-14: 43 after the route stage's, top-13: 50, top-12: 121, top-11: 516, top-10: 706) | top-17 to top-10, RTL of 23a9dd7 |
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 24 checks passing; open: size, routing, clocks (clock slew only), electrical and goals (top-19: the same with port skew open too; top-18 with bank-8: 23, levels open) | `signoff run`, top-20, RTL of 23a9dd7 |
 | top port skew | at most 50 ps | 40.1, 45.5 and 48.6 ps at SS, TT and FF (top-19: 49.6, 51.7 and 52.2 ps) | `signoff run`, top-20, RTL of 23a9dd7 |
@@ -91,59 +91,57 @@ each node takes the ring reset's asynchronous assertion. The hand-off
 constraints are now read on sign-off's parasitics and checked against its
 reference registers (`make handoff-sdc`, F5), and flat timing times the
 registers behind clock gates in shift mode and fails on an untimed endpoint
-(F6).
+(F6). The crossbar's steering was then repaired again (F7, F8): a pad waits
+for a cycle in which its bank takes no ray, a warp is given a bank that no
+other warp streams into and no pad waits for while one with room is left,
+and a warp that starts alone takes the best bank. The interface's bound on
+`csr_in_ready` after two close core resets is now derived from the node's
+handshake (F9).
 
 Layout of the repaired RTL:
 
-- The bank, run bank-14 (flow of b65acf4): SIGNOFF FAIL with 24 checks
-  passing. Routing (no router violation), DRC, LVS, grid, slack (setup
-  +7.9 ps, hold +7.7 ps, met at SS, TT and FF), electrical, port skew
-  (22.7 ps at SS) and the function checks pass. IR drop fails on VDD (1.156%
-  against 1%; VSS 0.981%), and one clock pin is over the clock slew limit at
-  TT (74.4 ps against 60 ps); both are listed in `signoff/pending` with their
-  causes.
-- How the bank got there: its grid kept only every fourth M2 to M5 stack
+- The bank, run bank-16 (flow of fc94577): SIGNOFF PASS with 27 checks
+  passing. Setup +33.6 ps and hold +6.2 ps, met at SS, TT and FF; static
+  drop 0.935% on VDD and 0.833% on VSS against 1%; clock slew 40.9 ps at TT;
+  port skew 25.7, 22.7 and 27.6 ps at SS, TT and FF; no router violation,
+  DRC clean on the windows checked, and LVS passes.
+- How the bank got there: its grid keeps only every fourth M2 to M5 stack
   on every other strap pair over the macro channel, where every earlier
-  route of the repaired RTL left its last violations (bank-11: 1 after the
-  repair stage's 40 passes; bank-12: 7). After routing, the repair stage
+  route of the repaired RTL left its last violations, and keeps every stack
+  within 12 um of the channel's ends, where the write port registers draw
+  their current. The tree stage gives each register that the tree builder
+  hung on a branch net a buffer of its own. After routing, the repair stage
   routes every net again, a vt stage swaps threshold voltages, and the
   routed hold stage (`make bank-hold-routed`) repairs slew, puts delay cells
-  where hold is within 5 ps and routes every net but the clock nets again;
-  a last vt stage follows. On bank-11, that hold stage took the sign-off's
-  slew misses and the SRAM address pin's hold miss away (run bank-12).
+  where hold is within 5 ps and routes every net but the clock nets again.
+  A last vt stage follows, which may take a flip-flop that launches a hold
+  miss one step slower (three in bank-16, on scan inputs fed straight from
+  a flip-flop).
 - The top has been laid out on the repaired RTL only to global routing and
-  the first passes of detailed routing: on bank-11's views (run top-22),
-  setup -18.7 ps at global route on quadrant 3's valid input into its entry
-  clock gates (TNS -64.5 ps); on bank-12's (run top-23), -6.5 ps on one of
-  them, hold -85.3 ps with the flow's margin, which the hold stages after
-  routing repair, and 95 router violations after eight detailed passes. The top has not been signed
-  off on the repaired RTL, and its rows in the table above and in
-  `signoff/pending` are those of run top-20 on the RTL of 23a9dd7 with
-  bank-10, before the repairs.
-- `make handoff-sdc`, bank half: on bank-11 and on bank-14, each with
-  its sign-off run, all six sessions name sign-off's reference registers,
-  and a copy of sign-off's constraints with one register index changed
-  fails the check. The top's half and
-  `make flat-timing` have not run on the repaired RTL, since both need the
-  top's sign-off run.
+  the first passes of detailed routing: on bank-12's views (run top-23),
+  setup -6.5 ps at global route on one quadrant input, hold -85.3 ps with
+  the flow's margin, which the hold stages after routing repair, and 95
+  router violations after eight detailed passes. With the crossbar's
+  steering repaired again (run top-26, bank-16's views), global route read
+  -25.9 ps (TNS -96.4 ps) on paths from the lead quadrant's head through the
+  follow quadrant's request and grant, which the crossbar at this commit
+  keeps off the grant logic; run top-27 lays this commit's RTL out from
+  synthesis. The top has not been signed off on the repaired RTL, and its
+  rows in the table above and in `signoff/pending` are those of run top-20
+  on the RTL of 23a9dd7 with bank-10, before the repairs.
+- `make handoff-sdc`, bank half: on bank-11, bank-14 and bank-16, each
+  with its sign-off run, all six sessions name sign-off's reference
+  registers, and a copy of sign-off's constraints with one register index
+  changed fails the check. The top's half and `make flat-timing` have not
+  run on the repaired RTL, since both need the top's sign-off run.
 
 Open, each listed in `signoff/pending` with its figure:
-- The workload gives 1,986 rays per 1,000 cycles on the repaired RTL (1,999
-  before the repairs), short of the goal of 2,000.
-- The top has 65,750 logic cells at synthesis of the repaired RTL (64,403
-  before). The specification's planned size allows 51,000. Its required
+- The workload gives 1,984 rays per 1,000 cycles on this commit's RTL
+  (seeds 2 to 4: 1,993 to 1,999; 1,999 before the repairs), short of the
+  goal of 2,000.
+- The top has 65,821 logic cells at synthesis of this commit's RTL (64,403
+  before the repairs). The specification's planned size allows 51,000. Its required
   registers alone come to about 25,000 flops.
-- The bank (run bank-14): static drop on VDD 1.156% against its 1%, since
-  the thinned stacks over the macro channel leave the write port registers'
-  rails at its north end fed from farther away; one clock pin at 74.4 ps
-  against 60 ps at TT, a register that the tree stage hung on a branch net
-  of the tree instead of a leaf. The flow at this commit spares the stacks
-  within 12 um of the channel's ends and gives each register on a branch
-  of the tree a buffer of its own; the bank has not been laid out again
-  with it. The checks made so far: sign-off's IR drop on bank-14's database
-  with the stacks put back below y 30 um and above y 100 um read 0.789%
-  (VDD) and 0.770% (VSS), and the tree stage on bank-14's placement gives
-  the one such register, `u_write.port_slot[5]`, its buffer.
 - The top's routing, slew, clock slew and flat timing rows give the figures
   of top-20, on the RTL before the repairs: 3 pins over the slew limit at
   SS behind long wires from cells already at SLVT, one M3 spacing fault,
@@ -151,21 +149,19 @@ Open, each listed in `signoff/pending` with its figure:
   leaf's wire, and flat timing's misses.
 
 Also open, and not in `signoff/pending`:
-- Quadrant 0 alone, sending one-ray warps of random kind, is taken at 976
-  to 982 queries per 1,000 cycles on the repaired RTL, since a pad goes
-  ahead of a ray into the same bank, as the interface allows. The bench
-  checks the warp start rate with one kind at a time. Three or four
-  quadrants that start warps in the same cycle share the two turns.
+- Three or four quadrants that start warps in the same cycle share the two
+  turns, and a warp that starts while every bank with room of its kind has
+  another warp streaming into it or a pad waiting joins one of them.
 - The top's last vt stage takes one clock leaf buffer to SLVT
   (`TOP_CLOCK_SWAPS` in `flow/flow.mk`), chosen on top-18's port skew. The
   tree of the repaired RTL (run top-23) has a cell of that name, but whether
   it still clocks the late lane registers has not been checked.
 - The routed hold stage's new route moves hold slack by tens of
   picoseconds (run bank-12: a scan input at -12.9 ps at SS after the stage,
-  which the stage had read above 5 ps): cells near the new ones move, and
-  the detailed router changes clock wires too. The write port has no room
-  for a delay cell at each of its registers' inputs within 10 ps, so the
-  stage aims at 5 ps.
+  which the stage had read above 5 ps; bank-15: -2.7 ps): cells near the
+  new ones move, and the detailed router changes clock wires too. The write
+  port has no room for a delay cell at each of its registers' inputs within
+  10 ps, so the stage aims at 5 ps, and the last vt stage takes the rest.
 
 How the top reaches GDS: after routing, threshold-voltage swaps on the
 extracted route (`make top-vt`), delay cells at the failing endpoints with a
@@ -178,12 +174,12 @@ chains are then stitched again leaf by leaf (`flow/scripts/scan_order.tcl`).
 Two forms of a repair stage with a new route (`make top-eco`) did not close
 the top and are kept only for their records. Every run, what it changed and
 what it gave are in `runs/runs.rst` and `runs/closure.rst` (bank-6 to
-bank-14, top-7 to top-22).
+bank-16, top-7 to top-23).
 
 RTL freeze is declared: the RTL is frozen as of commit 1bfb365, and a later
 change needs a reason from a report, a review finding or a failing test.
 The outlines are given in the plan (`doc/plan.rst`, RTL freeze): bank die
-87.642 x 116.100 um, top die 401.760 x 200.880 um.
+87.642 x 116.100 um, top die 402.300 x 201.150 um.
 
 `SLOTS` stays at 128, the plan's value. The levels were not synthesised at
 96 or 256, so how far `SLOTS` moves the count is not measured. The top's
