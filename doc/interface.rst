@@ -536,7 +536,7 @@ Where requests meet
        ranked after the first's reservation
    * - a warp that starts while another streams
      - it takes a bank that no other warp streams into and no pad waits for,
-       while a candidate with room is left
+       while any such bank has room of its kind
    * - several quadrants with rays for one bank in one cycle
      - one ray a cycle is staged in the bank, in rotating order among the
        quadrants with a ray for it. The order is otherwise free

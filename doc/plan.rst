@@ -123,25 +123,28 @@ Slot protocol
 2. At a warp's first ray the crossbar gives the warp a bank, which it keeps
    to the warp's last ray. A bank's figure is the smaller of its two kinds'
    free slots less the slots reserved for the warps given it, 32 for each
-   open warp less the rays that it has staged. A bank is busy while another
-   warp goes on streaming into it or a pad waits for it. A warp's candidate
-   banks rank first by being free, that is neither busy nor without a figure
-   above zero, then by figure, the lower bank first on a tie. Its
-   candidates, which keep both bank pairs supplied with each kind, are the
-   pair with more than 32 more free slots of its first ray's kind than the
-   other pair, else the only pair without an open warp of that kind, else
-   the pair that the other kind is not held to by these two tests, else all
-   four banks. In each cycle two quadrants, the lead and the follow quadrant,
-   hold a turn to start a warp and send its first ray in that cycle. A warp
-   that starts alone takes the first candidate. When the lead's and the
-   follow quadrant's warps start together on the same candidates, the lead's
-   takes the first and the follow quadrant's the second, so two warps that
-   start together never share a bank, and a warp never joins another that
-   streams while a free candidate is left. A quadrant that sends one query a
-   cycle is then taken at one a cycle, and two such quadrants at two rays a
-   cycle in all, for any warp size and mix of kinds while the banks have
-   room. A start without a turn waits, and the turns pass in rotating
-   quadrant order to quadrants whose warp is ending or whose start waits.
+   open warp less the rays that it has staged. The candidates, which keep
+   both bank pairs supplied with each kind, are the pair with more than 32
+   more free slots of the first ray's kind than the other pair, else the
+   only pair without an open warp of that kind, else the pair that the other
+   kind is not held to by these two tests, else all four banks. A bank is
+   free for a kind when no other warp goes on streaming into it, no pad
+   waits for it, and its ring of that kind has at least two free slots. For
+   each kind the banks rank first by being free, then by being candidates,
+   then by figure, the lower bank first on a tie. In each cycle two
+   quadrants, the lead and the follow quadrant, hold a turn to start a warp
+   and send its first ray in that cycle. A warp that starts alone takes the
+   first bank of its kind's ranking. When the lead's and the follow
+   quadrant's warps start together and their kinds rank the same bank
+   first, the lead's warp takes it and the follow quadrant's the second, so
+   two warps that start together never share a bank, and a warp joins one
+   that streams only when no bank is free for its kind. A quadrant that
+   sends one query a cycle is then taken at one a cycle, and two such
+   quadrants at two rays a cycle in all, for any warp size and mix of kinds
+   while the banks have room. A start without a turn waits, and the turns
+   pass in rotating quadrant order to quadrants whose warp is ending or
+   whose start waits. When the follow quadrant is the only one likely to
+   start, the two turns swap.
 3. Each bank takes at most one ray a cycle. The crossbar assigns slot
    ``tail``, sets the slot's outstanding bit, writes the return address into
    both lane copies of the table, and sends the ray to the bank. The credit

@@ -10,7 +10,7 @@ result through a reorder table to the quadrant that asked. The bank partition
 
 ![layout](doc/images/layout.png)
 
-The top as placed in run top-22, on the repaired RTL: the four banks in one row along the north
+The top as placed in run top-27, on the RTL of this commit: the four banks in one row along the north
 edge, the logic strip and the table row below them, and the lane column on
 the east. The three sparser boxes south of the bank boundaries are the
 patches that global placement held to 50%, 50% and 60% of its density; the
@@ -29,7 +29,7 @@ picture is top-17's.
 
 ![bank layout](doc/images/bank_final.png)
 
-The bank as finished in run bank-14, on the repaired RTL, with its signal routing: the four SRAMs
+The bank as finished in run bank-16, on the repaired RTL, with its signal routing: the four SRAMs
 in two stacks facing the channel between them, and the ports on the south edge.
 
 The specification is in `doc/`: the design plan with its floorplan and
@@ -53,7 +53,7 @@ protocol models (`doc/protocol_model.rst`) and the review table
 | channel between partitions | at most 12 um | 5.4 um | top-6 |
 | SLVT share | at most 25% | bank 13.2%, top 7.6% | bank-5, top-6 |
 | cells at synthesis | bank about 20,000 as placed, top about 17,000 (limits 40,000 and 34,000) | bank 10,807, top 71,657 (65,821 without buffers and ties; top-21: 71,580 and 65,750; top-4, before the repairs: 70,210 and 64,403) | top-27 synthesis, RTL of this commit |
-| mutants (26 of 30, 14 of 20 control) | | top 29/30 and 16/20 (two of the control survivors proved equivalent); bank 30/30 and 20/20 | `signoff run --only mutants`, repaired RTL; CI |
+| mutants (26 of 30, 14 of 20 control) | | top 29/30 and 17/20 (three more control mutants proved equivalent); bank 30/30 and 20/20 | `signoff run --only mutants`, CI on e933be7 |
 | coverage | 90% of lines and branches | bank 99.3% and 98.7%, top 99.8% and 98.4% | `signoff run --only coverage`, repaired RTL; CI |
 | bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passing (bank-15: SIGNOFF FAIL on hold, -2.7 ps at SS on two scan inputs; bank-14: FAIL on IR drop and clock slew) | `signoff run --record`, bank-16, fc94577 |
 | core_clk, bank routed and extracted | setup and hold slack not negative | setup +33.6 ps, hold +6.2 ps, met at SS, TT and FF (bank-15: hold -2.7 ps at SS; bank-14: +7.9 and +7.7 ps) | `signoff run`, bank-16 |
