@@ -530,19 +530,19 @@ design, macros aside.
      - 16,133.0 (global route)
    * - top-27
      - top
-     - RTL of this commit (top-26's steering with the grants formed for both pairings and selected last), flow of fc94577 on bank-16's views
-     - started from synthesis
-     - not reached
-     - not reached
-     - not reached
+     - RTL of e933be7 (top-26's steering with the grants formed for both pairings and selected last), flow of fc94577 on bank-16's views
+     - global route; detailed routing was running at this commit
+     - -4.9 at global route (-33.9 after the tree)
+     - -7.5 at global route (2 endpoints)
+     - -73.7 ps with the flow's margin (global route)
      - not reported
      - not routed
-     - not counted
-     - not counted
+     - 88,097 (global route)
+     - 16,576.4 (global route)
 
 Records: ``lane_paths.rst`` (top-2 to top-6 and the lane logic),
 ``floorplan_54.rst`` (bank-3 to bank-5 and top-6: the bank at its target
 utilisation and the top rearranged around it), ``closure.rst`` (bank-6 to
-bank-16 and top-7 to top-26: clock trees, routing, repair after routing and
+bank-16 and top-7 to top-27: clock trees, routing, repair after routing and
 sign-off), ``throughput.rst`` (the bench's
 throughput figure and its causes).

@@ -60,8 +60,8 @@ protocol models (`doc/protocol_model.rst`) and the review table
 | bank DRC and LVS | clean | no router violation, DRC clean on the windows checked, LVS passes (bank-12: 7 router violations and an LVS short; bank-11: 1 router violation) | `signoff run`, bank-16 |
 | bank static IR drop | at most 1% (the bank's share of 3%) | VDD 0.935% (6.54 mV), VSS 0.833%, at 28.3 mW (bank-14: 1.156% and 0.981%) | `signoff run`, bank-16 |
 | bank clock skew, slew | limits of the specification | port skew 25.7, 22.7 and 27.6 ps at SS, TT and FF (limit 50); no pin over the slew limit; clock slew 40.9 ps at TT (limit 60; bank-14: 74.4 ps on one pin) | `signoff run`, bank-16 |
-| top after its clock tree | setup and hold slack not negative | setup -44.8 ps (TNS -20,023 ps), hold -55.4 ps with the flow's 25 ps input hold margin (estimated parasitics), top-26; top-22: -35.3 ps (TNS -6,740 ps) and -53.9 ps; before the repairs -36.2 and -60.5 ps (top-13) | top-26 and top-22, repaired RTL |
-| top after global routing | | setup -25.9 ps, TNS -96.4 ps on bank-16's views with the steering repaired again (top-26), -6.5 ps on bank-12's (top-23), -18.7 ps, TNS -64.5 ps on bank-11's (top-22); hold -73.9, -85.3 and -69.5 ps with the margin; before the repairs +6.3 ps (top-14) | top-22, top-23 and top-26, repaired RTL |
+| top after its clock tree | setup and hold slack not negative | setup -33.9 ps (TNS -3,696 ps), hold -64.1 ps with the flow's 25 ps input hold margin (estimated parasitics), top-27; top-26: -44.8 ps (TNS -20,023 ps); top-22: -35.3 ps (TNS -6,740 ps); before the repairs -36.2 and -60.5 ps (top-13) | top-27, RTL of e933be7 |
+| top after global routing | | setup -4.9 ps, TNS -7.5 ps on 2 endpoints (a quadrant input into its entry clock gates), hold -73.7 ps with the margin, on bank-16's views (top-27); top-26: -25.9 ps, TNS -96.4 ps; top-23: -6.5 ps; top-22: -18.7 ps; before the repairs +6.3 ps (top-14) | top-27, RTL of e933be7 |
 | top detailed routing | no violations | 1 violation after the 25 passes of the routed hold stage (top-17 and top-18; top-16: 1 after the hold stage's 25 passes, top-15: 53 after eleven, top-14: 43 after the route stage's, top-13: 50, top-12: 121, top-11: 516, top-10: 706) | top-17 to top-10, RTL of 23a9dd7 |
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 24 checks passing; open: size, routing, clocks (clock slew only), electrical and goals (top-19: the same with port skew open too; top-18 with bank-8: 23, levels open) | `signoff run`, top-20, RTL of 23a9dd7 |
 | top port skew | at most 50 ps | 40.1, 45.5 and 48.6 ps at SS, TT and FF (top-19: 49.6, 51.7 and 52.2 ps) | `signoff run`, top-20, RTL of 23a9dd7 |
@@ -118,17 +118,16 @@ Layout of the repaired RTL:
   miss one step slower (three in bank-16, on scan inputs fed straight from
   a flip-flop).
 - The top has been laid out on the repaired RTL only to global routing and
-  the first passes of detailed routing: on bank-12's views (run top-23),
-  setup -6.5 ps at global route on one quadrant input, hold -85.3 ps with
-  the flow's margin, which the hold stages after routing repair, and 95
-  router violations after eight detailed passes. With the crossbar's
-  steering repaired again (run top-26, bank-16's views), global route read
-  -25.9 ps (TNS -96.4 ps) on paths from the lead quadrant's head through the
-  follow quadrant's request and grant, which the crossbar at this commit
-  keeps off the grant logic; run top-27 lays this commit's RTL out from
-  synthesis. The top has not been signed off on the repaired RTL, and its
-  rows in the table above and in `signoff/pending` are those of run top-20
-  on the RTL of 23a9dd7 with bank-10, before the repairs.
+  the first passes of detailed routing. On this commit's RTL and bank-16's
+  views (run top-27), global route read setup -4.9 ps on two paths from
+  quadrant 3's valid input into its entry clock gates, and hold -73.7 ps with
+  the flow's margin, which the hold stages after routing repair; detailed
+  routing had not finished at this commit. The form of the steering before
+  its grants were selected last (run top-26) read -25.9 ps there, on paths
+  from the lead quadrant's head to the follow quadrant's grant. The top has
+  not been signed off on the repaired RTL, and its rows in the table above
+  and in `signoff/pending` are those of run top-20 on the RTL of 23a9dd7
+  with bank-10, before the repairs.
 - `make handoff-sdc`, bank half: on bank-11, bank-14 and bank-16, each
   with its sign-off run, all six sessions name sign-off's reference
   registers, and a copy of sign-off's constraints with one register index
@@ -174,7 +173,7 @@ chains are then stitched again leaf by leaf (`flow/scripts/scan_order.tcl`).
 Two forms of a repair stage with a new route (`make top-eco`) did not close
 the top and are kept only for their records. Every run, what it changed and
 what it gave are in `runs/runs.rst` and `runs/closure.rst` (bank-6 to
-bank-16, top-7 to top-23).
+bank-16, top-7 to top-27).
 
 RTL freeze is declared: the RTL is frozen as of commit 1bfb365, and a later
 change needs a reason from a report, a review finding or a failing test.
