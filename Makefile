@@ -17,11 +17,13 @@ lock:
 
 # continuous integration: the function checks of both levels, the bank through global placement with
 # its checks and on to legal placement for the floorplan check, the four-state reset simulation, the ring
-# reset tearing simulation, and early sign-off of both levels; the parts run side by side
+# reset tearing simulation, the proof of the crossbar's grant selection, and early sign-off of both levels;
+# the parts run side by side
 ci:
 	$(MAKE) --no-print-directory -j 3 ci-function-top ci-function-bank ci-place
 	$(MAKE) --no-print-directory reset-x
 	$(MAKE) --no-print-directory ring-reset-tear
+	$(MAKE) --no-print-directory grant-proof
 	$(MAKE) --no-print-directory -j 2 ci-early-bank ci-early-top
 
 ci-function-top:
@@ -68,6 +70,7 @@ signoff: handoff
 	$(MAKE) --no-print-directory check-floorplan || failed=1; \
 	$(MAKE) --no-print-directory reset-x || failed=1; \
 	$(MAKE) --no-print-directory ring-reset-tear || failed=1; \
+	$(MAKE) --no-print-directory grant-proof || failed=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_BANK_ODB=$(BUILD_DIR)/rqb_bank/6_final.odb \
 	  SCAN_TOP_ODB=$(BUILD_DIR)/rqb_top/6_final.odb || failed=1; \
 	$(MAKE) --no-print-directory flat-timing || failed=1; \

@@ -330,10 +330,15 @@ run of that test showed, and where nothing has run yet it says so.
      - serious
      - The follow quadrant's warp takes the second bank only when the
        lead's warp starts in the same cycle with the same first choice.
-     - bench ``lone_warps``
+       Requests and grants are formed for both cases and the grant is
+       selected last.
+     - bench ``lone_warps``; ``make grant-proof``
      - passes; on the crossbar before the fix, 12 of 16 warps took another
        bank than the rule gives and quadrant 3 had no query taken for
-       1,500 cycles
+       1,500 cycles. The proof shows by k-induction that the grant
+       selected last equals the grant of requests formed from each
+       quadrant's own route; a copy whose grant always takes the paired
+       requests fails it in the third cycle
    * - F9
      - After two core resets less than 20 ns apart, ``csr_in_ready`` rose
        at the 7th ``ring_clk`` edge after cycle 0, while the interface

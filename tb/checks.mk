@@ -5,7 +5,7 @@ ASAP7_VERILOG ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MEMORY_MODELS = tb/models/fakeram7_64x256.sv tb/models/fakeregfile_128x64.sv
 OPENROAD ?= openroad
 
-.PHONY: reset-x ring-reset-tear scan-shift
+.PHONY: reset-x ring-reset-tear scan-shift grant-proof
 
 # four-state reset simulation of the top in Icarus, on the RTL of design.json or on RESET_X_RTL
 RESET_X_RTL ?= $(shell jq -r '.files[]' design.json)
@@ -36,6 +36,32 @@ ring-reset-tear:
 	fi; \
 	timeout 600 vvp -n $(RING_TEAR_DIR)/ring_reset_tear.vvp 2>&1 | tee $(RING_TEAR_DIR)/ring_reset_tear.log | grep '^ring-reset-tear\|^RING-RESET-TEAR'; \
 	grep -qx 'RING-RESET-TEAR PASS' $(RING_TEAR_DIR)/ring_reset_tear.log && ! grep -q 'RING-RESET-TEAR FAIL' $(RING_TEAR_DIR)/ring_reset_tear.log
+
+# the crossbar's grant selection proved by k-induction (tb/formal/grant_select.sv), then the same properties
+# on a copy of the crossbar whose grant always takes the paired requests, where a bounded search must find a
+# counterexample, so that the proof is seen to fail on a bad input
+GRANT_PROOF_DIR ?= $(CHECK_DIR)/grant_proof
+GRANT_MUTANT = s/grant\[b\] = pairing ? granted\[1\] : granted\[0\];/grant[b] = granted[1];/
+
+grant-proof:
+	@rm -rf $(GRANT_PROOF_DIR); mkdir -p $(GRANT_PROOF_DIR)
+	@failed=0; \
+	timeout 900 sby -f -d $(GRANT_PROOF_DIR)/proof tb/formal/grant_select.sby > $(GRANT_PROOF_DIR)/proof.log 2>&1; \
+	if grep -q 'DONE (PASS' $(GRANT_PROOF_DIR)/proof.log; then echo "grant-proof: proof passes"; \
+	else failed=1; tail -n 5 $(GRANT_PROOF_DIR)/proof.log; echo "grant-proof: proof does not pass"; fi; \
+	sed '$(GRANT_MUTANT)' rtl/rqb_crossbar.sv > $(GRANT_PROOF_DIR)/rqb_crossbar.sv; \
+	if cmp -s rtl/rqb_crossbar.sv $(GRANT_PROOF_DIR)/rqb_crossbar.sv; then \
+	  failed=1; echo "grant-proof: the mutant's line was not found in the crossbar"; \
+	else \
+	  sed -e 's/^mode prove/mode bmc/' -e 's/^depth 2/depth 6/' \
+	    -e 's|^rtl/rqb_crossbar.sv|$(GRANT_PROOF_DIR)/rqb_crossbar.sv|' \
+	    tb/formal/grant_select.sby > $(GRANT_PROOF_DIR)/mutant.sby; \
+	  timeout 900 sby -f -d $(GRANT_PROOF_DIR)/mutant $(GRANT_PROOF_DIR)/mutant.sby > $(GRANT_PROOF_DIR)/mutant.log 2>&1; \
+	  if grep -q 'DONE (FAIL' $(GRANT_PROOF_DIR)/mutant.log && grep -q 'failed assertion' $(GRANT_PROOF_DIR)/mutant.log; then \
+	    echo "grant-proof: the mutant fails, $$(grep -o 'failed assertion.*' $(GRANT_PROOF_DIR)/mutant.log | head -n 1)"; \
+	  else failed=1; tail -n 5 $(GRANT_PROOF_DIR)/mutant.log; echo "grant-proof: the mutant is not caught"; fi; \
+	fi; \
+	if [ $$failed -ne 0 ]; then echo "GRANT-PROOF FAIL"; exit 1; fi; echo "GRANT-PROOF PASS"
 
 # scan shift through every chain of both levels, on netlists written from the placed databases unless given
 SCAN_BANK_ODB ?= $(BUILD_DIR)/rqb_bank/3_place.odb

@@ -196,7 +196,8 @@ The test command, which CI runs from an empty checkout, is:
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both
 levels, the bank's flow through global placement with its constraint, supply
 and macro checks, the floorplan check on the placed bank, the four-state reset
-simulation, the ring reset tearing simulation, and `signoff run --early` at
+simulation, the ring reset tearing simulation, the proof of the crossbar's
+grant selection, and `signoff run --early` at
 both levels. Other targets:
 
 | target | what it does |
@@ -218,6 +219,7 @@ both levels. Other targets:
 | `make check-floorplan` | the floorplan, scan and SLVT check of both placed levels |
 | `make reset-x` | the four-state reset simulation of the top in Icarus |
 | `make ring-reset-tear` | two copies of the register ring node in Icarus, with the ring reset reaching their flops on either side of the edge that starts an access, mixed flop by flop |
+| `make grant-proof` | a k-induction proof (SymbiYosys, Yices) that the crossbar's grant, formed for both pairings and selected last, equals the grant of requests formed from each quadrant's own route, with the properties that make it so; then a bounded search on a copy whose grant always takes the paired requests, which must fail |
 | `make handoff-sdc` | the hand-off constraints of each level, mode and corner, read on the parasitics of the level's sign-off run, checked against the reference registers that sign-off used |
 | `make scan-shift` | a pattern through every scan chain of both placed levels |
 | `make images` | the pictures in `doc/images` from the last placement runs |
@@ -232,5 +234,5 @@ The project needs these installed tools: `signoff`, the machine's sign-off
 command, which is the project's only sign-off (only its SIGNOFF PASS counts
 as signed off); OpenROAD and OpenROAD-flow-scripts (`FLOW_HOME`) with its
 ASAP7 platform; Yosys with `read_slang`; Verilator; Icarus Verilog; KLayout;
-`rumur` and a C compiler for `make model`; ImageMagick's `convert` for
+SymbiYosys (`sby`) with Yices for `make grant-proof`; `rumur` and a C compiler for `make model`; ImageMagick's `convert` for
 `make images`; and `make`, `jq`, `python3` and `git`.
