@@ -225,9 +225,11 @@ slew_report "after repair"
 write_db $level_dir/5_4_hold_grt.odb
 
 file delete -force $level_dir/reports/hold_drc.rpt
-# More passes than the route stage's ten: in run top-15 the tenth pass left 53 violations, the last passes
-# taking about a minute each.
-set route_end_iteration 24
+# Twelve passes, two more than the route stage's ten: in run top-15 the tenth pass left 53 violations. In
+# run top-27 the thirteenth pass left the count where the twelfth had (75) and ran on one thread, in the lane
+# column's crowded tiles, for 27.5 minutes against 1.4 to 7.6 for each of the sixth to the twelfth. The
+# routed hold stage after this one routes every net but the clock nets again.
+set route_end_iteration 12
 detailed_route -output_drc [file normalize $level_dir/reports/hold_drc.rpt] -drc_report_iter_step 5 \
   -droute_end_iter $route_end_iteration -verbose 1
 set drc_count 0

@@ -62,7 +62,8 @@ protocol models (`doc/protocol_model.rst`) and the review table
 | bank clock skew, slew | limits of the specification | port skew 25.7, 22.7 and 27.6 ps at SS, TT and FF (limit 50); no pin over the slew limit; clock slew 40.9 ps at TT (limit 60; bank-14: 74.4 ps on one pin) | `signoff run`, bank-16 |
 | top after its clock tree | setup and hold slack not negative | setup -33.9 ps (TNS -3,696 ps), hold -64.1 ps with the flow's 25 ps input hold margin (estimated parasitics), top-27; top-26: -44.8 ps (TNS -20,023 ps); top-22: -35.3 ps (TNS -6,740 ps); before the repairs -36.2 and -60.5 ps (top-13) | top-27, RTL of e933be7 |
 | top after global routing | | setup -4.9 ps, TNS -7.5 ps on 2 endpoints (a quadrant input into its entry clock gates), hold -73.7 ps with the margin, on bank-16's views (top-27); top-26: -25.9 ps, TNS -96.4 ps; top-23: -6.5 ps; top-22: -18.7 ps; before the repairs +6.3 ps (top-14) | top-27, RTL of e933be7 |
-| top detailed routing | no violations | 1 violation after the 25 passes of the routed hold stage (top-17 and top-18; top-16: 1 after the hold stage's 25 passes, top-15: 53 after eleven, top-14: 43 after the route stage's, top-13: 50, top-12: 121, top-11: 516, top-10: 706) | top-17 to top-10, RTL of 23a9dd7 |
+| top routed and extracted, before hold repair | | setup -23.9 ps (TNS -97.7 ps, 13 endpoints) with the slow and fast corners loaded, -10.5 ps (8 endpoints) with the slow corner alone, hold -35.0 ps on 349 endpoints, after the vt stage's 2,292 swaps (-69.1 ps before them) | top-27, RTL of e933be7 |
+| top detailed routing | no violations | repaired RTL: 49 violations after the route stage's ten passes, 75 after the twelfth pass of the hold stage's first try, which was stopped (top-27, not finished); before the repairs, 1 violation after the 25 passes of the routed hold stage (top-17 and top-18; top-16: 1 after the hold stage's 25 passes, top-15: 53 after eleven, top-14: 43 after the route stage's, top-13: 50, top-12: 121, top-11: 516, top-10: 706) | top-27, RTL of e933be7; top-17 to top-10, RTL of 23a9dd7 |
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 24 checks passing; open: size, routing, clocks (clock slew only), electrical and goals (top-19: the same with port skew open too; top-18 with bank-8: 23, levels open) | `signoff run`, top-20, RTL of 23a9dd7 |
 | top port skew | at most 50 ps | 40.1, 45.5 and 48.6 ps at SS, TT and FF (top-19: 49.6, 51.7 and 52.2 ps) | `signoff run`, top-20, RTL of 23a9dd7 |
 | top setup and hold, routed and extracted | not negative | setup +1.4 ps, hold +0.2 ps, met at SS, TT and FF in both modes (top-18 and top-19: +3.0 and +0.2 ps; top-17: setup -1.6 ps at SS on 2 endpoints; top-16: setup -1.7 ps on 2, hold -16.9 ps at FF on 20; top-15: -5.5 ps and -4.8 ps; top-14: -8.8 ps and -77.6 ps at FF on 670) | `signoff run`, top-20, RTL of 23a9dd7 |
@@ -117,17 +118,24 @@ Layout of the repaired RTL:
   A last vt stage follows, which may take a flip-flop that launches a hold
   miss one step slower (three in bank-16, on scan inputs fed straight from
   a flip-flop).
-- The top has been laid out on the repaired RTL only to global routing and
-  the first passes of detailed routing. On this commit's RTL and bank-16's
-  views (run top-27), global route read setup -4.9 ps on two paths from
-  quadrant 3's valid input into its entry clock gates, and hold -73.7 ps with
-  the flow's margin, which the hold stages after routing repair; detailed
-  routing had not finished at this commit. The form of the steering before
-  its grants were selected last (run top-26) read -25.9 ps there, on paths
-  from the lead quadrant's head to the follow quadrant's grant. The top has
-  not been signed off on the repaired RTL, and its rows in the table above
-  and in `signoff/pending` are those of run top-20 on the RTL of 23a9dd7
-  with bank-10, before the repairs.
+- The top has been laid out on the repaired RTL through its route and
+  first vt stage (run top-27, on this commit's RTL and bank-16's views).
+  Global route read setup -4.9 ps on two paths from quadrant 3's valid
+  input into its entry clock gates. The route stage's ten detailed passes
+  left 49 router violations. On the route's extraction, the vt stage took
+  setup from -69.1 to -23.9 ps with both corners loaded (-10.5 ps with the
+  slow corner alone: the transfer outputs' reset gate into five quadrant
+  outputs, and quadrant 3's valid input), and left hold at -35.0 ps on 349
+  endpoints, which the hold stages repair. The hold stage's detailed route
+  stalled from its twelfth pass on, in the lane column's crowded tiles
+  (75 violations, 27.5 minutes for the thirteenth pass on one thread), so
+  it now ends after twelve passes; it was running again at this commit.
+  The routed hold stage, the last vt stage, finishing and sign-off have not
+  run on the repaired RTL, and the top's rows in the table above and in
+  `signoff/pending` that name run top-20 are those of the RTL of 23a9dd7
+  with bank-10, before the repairs. The form of the steering before its
+  grants were selected last (run top-26) read -25.9 ps at global route, on
+  paths from the lead quadrant's head to the follow quadrant's grant.
 - `make handoff-sdc`, bank half: on bank-11, bank-14 and bank-16, each
   with its sign-off run, all six sessions name sign-off's reference
   registers, and a copy of sign-off's constraints with one register index
@@ -152,9 +160,11 @@ Also open, and not in `signoff/pending`:
   turns, and a warp that starts while every bank with room of its kind has
   another warp streaming into it or a pad waiting joins one of them.
 - The top's last vt stage takes one clock leaf buffer to SLVT
-  (`TOP_CLOCK_SWAPS` in `flow/flow.mk`), chosen on top-18's port skew. The
-  tree of the repaired RTL (run top-23) has a cell of that name, but whether
-  it still clocks the late lane registers has not been checked.
+  (`TOP_CLOCK_SWAPS` in `flow/flow.mk`), chosen on top-18's port skew. In
+  the trees of runs top-26 and top-27 that buffer still drives lane 1's
+  `out_batch_q[0]` to `out_batch_q[4]`, `out_data_q[266]` and
+  `out_data_q[267]`, the registers it was chosen for; whether the swap
+  still helps port skew there is known only once the top is signed off.
 - The routed hold stage's new route moves hold slack by tens of
   picoseconds (run bank-12: a scan input at -12.9 ps at SS after the stage,
   which the stage had read above 5 ps; bank-15: -2.7 ps): cells near the
@@ -203,7 +213,7 @@ both levels. Other targets:
 | target | what it does |
 |---|---|
 | `make` | both levels to GDS, the bank through its repair stage after routing, its threshold-voltage stage (`make bank-eco-vt`), the routed hold stage (`make bank-hold-routed`) and a last threshold-voltage stage (`make bank-hold-routed-vt`), and the top through threshold-voltage swaps on its route (`make top-vt`), hold cells with a new route (`make top-hold`) and hold cells on that route with every net but the clock nets routed again (`make top-hold-routed`), and the hand-off views (`make handoff`, in `build/handoff`) |
-| `make top-hold` | the top's hold stage: delay cells at the failing endpoints on the extracted route, a new global route of every net with slew repair on it, and a new detailed route (runs top-15 and top-16) |
+| `make top-hold` | the top's hold stage: delay cells at the failing endpoints on the extracted route, a new global route of every net with slew repair on it, and a new detailed route of twelve passes (runs top-15, top-16 and top-27) |
 | `make top-hold-vt` | threshold-voltage swaps again, on the hold stage's route |
 | `make top-hold-routed` | delay cells at the endpoints still below 10 ps on that route, or on their paths, with every net but the clock nets routed again in detail (run top-17) |
 | `make top-hold-routed-vt` | threshold-voltage swaps again, on that route, with setup aimed at +5 ps, delay cells among the cells that may go faster, and slew repair by swaps, at SS, TT and FF (run top-18) |
