@@ -126,7 +126,8 @@ FLOW_CONFIG ?= flow/$(FLOW_LEVEL)/config.mk
 include $(FLOW_CONFIG)
 export FLOW_LEVEL
 
-# The top's detailed routing stops after ten passes, fewer than its configuration gives. Beside the bank pin
+# The top's detailed routing stops after eleven passes (the router counts them from 0, so the last is
+# number 10), fewer than its configuration gives. Beside the bank pin
 # fields it converged too slowly to end within a working day (run top-8), and a route with violations left
 # still goes on to finishing and sign-off, where they are counted.
 # The repair stage routes every net again from its own global route, with more passes. At the bank, one

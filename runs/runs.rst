@@ -530,13 +530,13 @@ design, macros aside.
      - 16,133.0 (global route)
    * - top-27
      - top
-     - RTL of e933be7 (top-26's steering with the grants formed for both pairings and selected last), flow of fc94577 on bank-16's views; from the tree stage on at twelve threads, with the hold stage's detailed route ending after twelve passes as in the flow of the commit that records this row
-     - route and vt stages; the hold stage stopped in its thirteenth detailed pass and running again at this commit
+     - RTL of e933be7 (top-26's steering with the grants formed for both pairings and selected last), flow of fc94577 on bank-16's views; from the tree stage on at twelve threads
+     - route and vt stages; the hold stage stopped in its thirteenth detailed pass (the flow's hold stage now ends after twelve)
      - -23.9 after the vt stage on the route's extraction, slow and fast corners loaded (-10.5 with the slow corner alone; -69.1 before the swaps, -4.9 at global route, -33.9 after the tree)
      - -97.7 after the vt stage (13 endpoints)
      - -35.0 ps after the vt stage, 349 endpoints (-73.7 ps with the flow's margin at global route)
      - not reported
-     - 49 router violations after the route stage's ten passes; 75 after the hold stage's twelfth
+     - 49 router violations after the route stage's eleven passes; 75 after the hold stage's twelfth
      - 94,060 (vt stage)
      - 16,576.4 (global route)
 

@@ -225,11 +225,12 @@ slew_report "after repair"
 write_db $level_dir/5_4_hold_grt.odb
 
 file delete -force $level_dir/reports/hold_drc.rpt
-# Twelve passes, two more than the route stage's ten: in run top-15 the tenth pass left 53 violations. In
-# run top-27 the thirteenth pass left the count where the twelfth had (75) and ran on one thread, in the lane
-# column's crowded tiles, for 27.5 minutes against 1.4 to 7.6 for each of the sixth to the twelfth. The
-# routed hold stage after this one routes every net but the clock nets again.
-set route_end_iteration 12
+# Twelve passes (the router counts them from 0, so the last is number 11), one more than the route stage's
+# eleven: in run top-15 the route stage's last pass left 53 violations. In run top-27 the thirteenth pass left
+# the count where the twelfth had (75) and ran on one thread, in the lane column's crowded tiles, for 27.5
+# minutes against 1.4 to 7.6 for each of the sixth to the twelfth. The routed hold stage after this one
+# routes every net but the clock nets again.
+set route_end_iteration 11
 detailed_route -output_drc [file normalize $level_dir/reports/hold_drc.rpt] -drc_report_iter_step 5 \
   -droute_end_iter $route_end_iteration -verbose 1
 set drc_count 0

@@ -63,7 +63,7 @@ protocol models (`doc/protocol_model.rst`) and the review table
 | top after its clock tree | setup and hold slack not negative | setup -33.9 ps (TNS -3,696 ps), hold -64.1 ps with the flow's 25 ps input hold margin (estimated parasitics), top-27; top-26: -44.8 ps (TNS -20,023 ps); top-22: -35.3 ps (TNS -6,740 ps); before the repairs -36.2 and -60.5 ps (top-13) | top-27, RTL of e933be7 |
 | top after global routing | | setup -4.9 ps, TNS -7.5 ps on 2 endpoints (a quadrant input into its entry clock gates), hold -73.7 ps with the margin, on bank-16's views (top-27); top-26: -25.9 ps, TNS -96.4 ps; top-23: -6.5 ps; top-22: -18.7 ps; before the repairs +6.3 ps (top-14) | top-27, RTL of e933be7 |
 | top routed and extracted, before hold repair | | setup -23.9 ps (TNS -97.7 ps, 13 endpoints) with the slow and fast corners loaded, -10.5 ps (8 endpoints) with the slow corner alone, hold -35.0 ps on 349 endpoints, after the vt stage's 2,292 swaps (-69.1 ps before them) | top-27, RTL of e933be7 |
-| top detailed routing | no violations | repaired RTL: 49 violations after the route stage's ten passes, 75 after the twelfth pass of the hold stage's first try, which was stopped (top-27, not finished); before the repairs, 1 violation after the 25 passes of the routed hold stage (top-17 and top-18; top-16: 1 after the hold stage's 25 passes, top-15: 53 after eleven, top-14: 43 after the route stage's, top-13: 50, top-12: 121, top-11: 516, top-10: 706) | top-27, RTL of e933be7; top-17 to top-10, RTL of 23a9dd7 |
+| top detailed routing | no violations | repaired RTL: 49 violations after the route stage's eleven passes, 75 after the twelfth pass of the hold stage's first try, which was stopped (top-27, not finished); before the repairs, 1 violation after the 25 passes of the routed hold stage (top-17 and top-18; top-16: 1 after the hold stage's 25 passes, top-15: 53 after eleven, top-14: 43 after the route stage's, top-13: 50, top-12: 121, top-11: 516, top-10: 706) | top-27, RTL of e933be7; top-17 to top-10, RTL of 23a9dd7 |
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 24 checks passing; open: size, routing, clocks (clock slew only), electrical and goals (top-19: the same with port skew open too; top-18 with bank-8: 23, levels open) | `signoff run`, top-20, RTL of 23a9dd7 |
 | top port skew | at most 50 ps | 40.1, 45.5 and 48.6 ps at SS, TT and FF (top-19: 49.6, 51.7 and 52.2 ps) | `signoff run`, top-20, RTL of 23a9dd7 |
 | top setup and hold, routed and extracted | not negative | setup +1.4 ps, hold +0.2 ps, met at SS, TT and FF in both modes (top-18 and top-19: +3.0 and +0.2 ps; top-17: setup -1.6 ps at SS on 2 endpoints; top-16: setup -1.7 ps on 2, hold -16.9 ps at FF on 20; top-15: -5.5 ps and -4.8 ps; top-14: -8.8 ps and -77.6 ps at FF on 670) | `signoff run`, top-20, RTL of 23a9dd7 |
@@ -121,7 +121,7 @@ Layout of the repaired RTL:
 - The top has been laid out on the repaired RTL through its route and
   first vt stage (run top-27, on this commit's RTL and bank-16's views).
   Global route read setup -4.9 ps on two paths from quadrant 3's valid
-  input into its entry clock gates. The route stage's ten detailed passes
+  input into its entry clock gates. The route stage's eleven detailed passes
   left 49 router violations. On the route's extraction, the vt stage took
   setup from -69.1 to -23.9 ps with both corners loaded (-10.5 ps with the
   slow corner alone: the transfer outputs' reset gate into five quadrant
@@ -129,7 +129,7 @@ Layout of the repaired RTL:
   endpoints, which the hold stages repair. The hold stage's detailed route
   stalled from its twelfth pass on, in the lane column's crowded tiles
   (75 violations, 27.5 minutes for the thirteenth pass on one thread), so
-  it now ends after twelve passes; it was running again at this commit.
+  it now ends after twelve passes.
   The routed hold stage, the last vt stage, finishing and sign-off have not
   run on the repaired RTL, and the top's rows in the table above and in
   `signoff/pending` that name run top-20 are those of the RTL of 23a9dd7
