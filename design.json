@@ -67,6 +67,7 @@
       "+test=wrap",
       "+test=short_batches +seed=1",
       "+test=full_rate",
+      "+test=sustained_rate",
       "+test=lone_warps"
     ]
   },

@@ -287,6 +287,7 @@ module rqb_tb;
   longint shadow_wait;
   int shadow_starved;
   longint snap_credit_starved [4];
+  int window_rays;
 
   // directed queries
   typedef struct {
@@ -352,6 +353,7 @@ module rqb_tb;
         "alternating": test_alternating();
         "short_batches": test_short_batches();
         "full_rate": test_full_rate();
+        "sustained_rate": test_sustained_rate();
         "lone_warps": test_lone_warps();
         default: fail($sformatf("unknown test %s", names[k]));
       endcase
@@ -483,6 +485,7 @@ module rqb_tb;
     strays_sent = 0;
     shadow_wait = 0;
     shadow_starved = 0;
+    window_rays = 0;
     partners_default();
   endtask
 
@@ -2165,12 +2168,14 @@ module rqb_tb;
     longint from [4];
     int sent [4];
     int taken [4];
+    longint rays_from = total_rays;
     string text = "";
     for (int n = 0; n < count; n++) begin
       from[n] = credits_back[n];
       sent[n] = taken_ids[n].size();
     end
     wait_cycles(1000);
+    window_rays = int'(total_rays - rays_from);
     for (int n = 0; n < count; n++) begin
       taken[n] = int'(credits_back[n] - from[n]);
       sent[n] = taken_ids[n].size() - sent[n];
@@ -2178,7 +2183,7 @@ module rqb_tb;
       if (taken[n] < least)
         least = taken[n];
     end
-    $display("rqb_tb: %s, queries taken in 1000 cycles by quadrant:%s", what, text);
+    $display("rqb_tb: %s, queries taken in 1000 cycles by quadrant:%s, rays on the lanes %0d", what, text, window_rays);
     for (int n = 0; n < count; n++)
       if (taken[n] < 999)
         fail($sformatf("%s: quadrant %0d had %0d queries taken in 1000 cycles, expected at least 999", what, n, taken[n]));
@@ -2311,6 +2316,38 @@ module rqb_tb;
     foreach (delays[k])
       part_full_case(75, delays[k], least);
     $display("FIGURE full_rate_least_per_kcycle %0d", least);
+  endtask
+
+  // each case from the core reset, counted in five windows over cycles 300 to 5300
+  task automatic sustained_case(int delay, inout int least, inout int least_rays);
+    assert_core();
+    wait_cycles(20);
+    rate_setup(2, 32, KIND_WARP, delay);
+    release_core();
+    wait_running();
+    while (cycle_count < cycle0 + 300)
+      @(cycle_done);
+    for (int w = 0; w < 5; w++) begin
+      string what = $sformatf("sustained rate, quadrants 0 and 1, 32-ray warps of a random kind per warp, credit delay %0d, cycles %0d to %0d",
+                              delay, 300 + 1000 * w, 1300 + 1000 * w);
+      rate_window(2, what, least);
+      if (window_rays < least_rays)
+        least_rays = window_rays;
+      if (window_rays < 2 * 999)
+        fail($sformatf("%s: the two lanes carried %0d rays in 1000 cycles, expected at least %0d", what, window_rays, 2 * 999));
+    end
+    drain(3000);
+  endtask
+
+  task automatic test_sustained_rate();
+    int least = 1000;
+    int least_rays = 2000;
+    limit_cycles = 60000;
+    start();
+    for (int delay = 1; delay <= 6; delay++)
+      sustained_case(delay, least, least_rays);
+    $display("FIGURE sustained_rate_least_per_kcycle %0d", least);
+    $display("FIGURE sustained_rate_least_lane_rays_per_kcycle %0d", least_rays);
   endtask
 
   function automatic void release_ring(int ring);
