@@ -2356,6 +2356,17 @@ module rqb_tb;
     held[ring].delete();
   endfunction
 
+  // bank ranking for a lone warp
+  function automatic bit ranks_ahead(int a, int b, int free [4], int pair [2]);
+    if ((free[a] >= 2) != (free[b] >= 2))
+      return free[a] >= 2;
+    if ((free[a] >= 32) != (free[b] >= 32))
+      return free[a] >= 32;
+    if (a / 2 != b / 2)
+      return pair[a / 2] != pair[b / 2] ? pair[a / 2] > pair[b / 2] : a / 2 < b / 2;
+    return free[a] != free[b] ? free[a] > free[b] : a < b;
+  endfunction
+
   // Sixteen warps of 32 shadow rays, one every 60 cycles from quadrants 0 to 3 in turn, while traversal keeps every
   // shadow result, so that each warp starts alone and leaves its bank's shadow ring 32 slots fuller. The shadow
   // results of u_bank3 then come back, and every quadrant sends closest-hit warps without pause.
@@ -2438,14 +2449,14 @@ module rqb_tb;
     drain(4000);
 
     // Each warp's bank against the rule, from the shadow ring addresses that the warps before it hold. Closest-hit
-    // rings are empty, so a bank's figure is its shadow ring's free slots. A warp is alone when the credits of every
-    // earlier ray came back before its start, since a credit follows its query's move to the bank.
+    // rings are empty and no other warp is open, so a bank's figure is its shadow ring's free slots, and a bank with
+    // two of them is free. A warp is alone when the credits of every earlier ray came back before its start, since
+    // a credit follows its query's move to the bank.
     for (int b = 0; b < 4; b++)
       used[b] = '0;
     for (int w = 0; w < 16; w++) begin
       int free [4];
       int pair [2];
-      int candidates;
       int best = -1;
       int bank = warp_bank.exists(warp_ids[w]) ? warp_bank[warp_ids[w]] : -1;
       bit [63:0] own = '0;
@@ -2455,14 +2466,8 @@ module rqb_tb;
         free[b] = SLOTS - 2 * $countones(used[b]);
       pair[0] = free[0] + free[1];
       pair[1] = free[2] + free[3];
-      if (pair[0] - pair[1] > 32)
-        candidates = 4'b0011;
-      else if (pair[1] - pair[0] > 32)
-        candidates = 4'b1100;
-      else
-        candidates = 4'b1111;
       for (int b = 0; b < 4; b++)
-        if (candidates[b] && (best < 0 || free[b] > free[best]))
+        if (best < 0 || ranks_ahead(b, best, free, pair))
           best = b;
       foreach (queries[id])
         if (queries[id].warp == warp_ids[w] && queries[id].tag >= 0 && bank >= 0) begin
@@ -2471,13 +2476,13 @@ module rqb_tb;
           if (queries[id].credited > staged)
             staged = queries[id].credited;
         end
-      $display("rqb_tb: lone warp %0d from quadrant %0d took bank %0d, shadow slots free %0d, %0d, %0d and %0d, candidates %b, best bank %0d, %0d ring addresses%s",
-               w, w % 4, bank, free[0], free[1], free[2], free[3], candidates[3:0], best, $countones(own), note);
+      $display("rqb_tb: lone warp %0d from quadrant %0d took bank %0d, shadow slots free %0d, %0d, %0d and %0d, pair figures %0d and %0d, first bank %0d, %0d ring addresses%s",
+               w, w % 4, bank, free[0], free[1], free[2], free[3], pair[0], pair[1], best, $countones(own), note);
       if (bank < 0)
         fail($sformatf("lone warp %0d from quadrant %0d reached no lane", w, w % 4));
       else if (alone && bank != best)
-        fail($sformatf("lone warp %0d from quadrant %0d took bank %0d with %0d free shadow slots, the best candidate is bank %0d with %0d",
-                       w, w % 4, bank, free[bank], best, free[best]));
+        fail($sformatf("lone warp %0d from quadrant %0d took bank %0d with %0d free shadow slots, the ranking puts bank %0d first with %0d and pair figures %0d and %0d",
+                       w, w % 4, bank, free[bank], best, free[best], pair[0], pair[1]));
       else if (!alone)
         fail($sformatf("lone warp %0d from quadrant %0d started before every ray of the warps before it had moved to its bank",
                        w, w % 4));
