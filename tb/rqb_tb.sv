@@ -2935,13 +2935,19 @@ module rqb_tb;
     end
   endtask
 
-  // With the batcher empty every bank shows the same figure and steering takes the lowest, so lone rays sent one at
-  // a time walk one ring round to an address. A result held in each lower bank leaves that bank fewer free slots.
+  // With the batcher empty a lone ray takes the pair with the higher figure, pair 0 on a tie, and in it the bank
+  // with the higher figure, the lower bank on a tie. A held result keeps an address of its bank, so held lone rays
+  // land in banks 0, 2, 1 and 3 in turn. The rays ahead of the target bank in that order are held, and every later
+  // lone ray then takes the target and comes back before the next is sent.
   // The ring's head must stop at the address on the empty ring, however long ago it was last written.
   task automatic ring_walk(int bank, int kind, int address);
     int id;
     int steps = 0;
     int ring = bank * 2 + kind;
+    int free [4];
+    int pair [2];
+    int first = -1;
+    int ahead [$];
     csr_write(0, CONTROL, 16'h0001);
     set_batch_idle(1);
     lat_min = 1;
@@ -2949,14 +2955,36 @@ module rqb_tb;
     hold_from = cycle_count;
     hold_cycles = 20000;
     hold_mask = 0;
-    for (int b = 0; b < bank; b++)
-      hold_mask[b * 2 + kind] = 1'b1;
-    for (int b = 0; b < bank; b++) begin
+
+    // banks ranked ahead of the target
+    for (int b = 0; b < 4; b++)
+      free[b] = SLOTS;
+    for (int n = 0; n < 4; n++) begin
+      pair[0] = free[0] + free[1];
+      pair[1] = free[2] + free[3];
+      first = 0;
+      for (int b = 1; b < 4; b++)
+        if (ranks_ahead(b, first, free, pair))
+          first = b;
+      if (first == bank)
+        break;
+      ahead.push_back(first);
+      hold_mask[first * 2 + kind] = 1'b1;
+      free[first] -= 2;
+    end
+    if (first != bank)
+      fail($sformatf("bench: no lone ray of kind %0d ranks u_bank%0d first for the ring walk", kind, bank));
+
+    // held lone rays
+    foreach (ahead[n]) begin
       send_query(0, kind, 1'b1, 1'b1, id);
       wait_state(id, ON_LANE, 1000, "ring walk");
-      if (ring_of(queries[id].tag) != b * 2 + kind)
-        fail($sformatf("bench: lone ray held for the ring walk took %s, not u_bank%0d", tag_text(queries[id].tag), b));
+      if (ring_of(queries[id].tag) != ahead[n] * 2 + kind)
+        fail($sformatf("bench: lone ray %0d held for the ring walk took %s, not u_bank%0d", n, tag_text(queries[id].tag),
+                       ahead[n]));
     end
+
+    // walk
     while (next_address(ring) != address) begin
       send_query(0, kind, 1'b1, 1'b1, id);
       wait_state(id, DELIVERED, 1000, "ring walk");
