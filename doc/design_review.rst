@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work, against the requirements alone, by
 working concrete cases through it. A second review of the plan added the
 cases S1 to S6, and a review of the changed floorplan (the bank at 54% and
-the banks in one row) added R14 to R18. F1 to F9 are faults found in the
+the banks in one row) added R14 to R18. F1 to F10 are faults found in the
 design after both levels had been laid out. Each finding below has its failing case, its severity, the
 fix or the reason for none, and the test or run that covers it. Bench runs
 are named by their ``+test`` argument. The status column says what the last
@@ -349,6 +349,21 @@ run of that test showed, and where nothing has run yet it says so.
        when the reset came less than 40 ns after the one before, else 5.
      - derivation in the interface, Resets
      - corrected; nothing is lost, since the ring link is valid/ready
+   * - F10
+     - Two quadrants sending 32-ray warps at one query a cycle, each
+       warp's kind at random, were served at the full rate only at first.
+       Both streams' warps were often given banks of one pair, a bank was
+       ranked by its smaller kind's count, and a batch was opened with a
+       kind that one pair lacked, so one lane idled for tens of cycles and
+       the lanes carried 1,844 to 2,000 rays per 1,000 cycles.
+     - serious
+     - Pairs rank by their figure for the first ray's kind, counting only
+       open warps of that kind, and a follow quadrant's warp takes the
+       other pair on a tie. A batch opens with a kind that each pair holds
+       12 readable pairs of, and such a kind goes first (the plan, Slot
+       protocol).
+     - bench ``sustained_rate``
+     - see the README
 
 Surviving mutants
 -----------------

@@ -121,30 +121,33 @@ Slot protocol
    ``credit_valid`` pulse. A bank in reset sends no credit, so nothing is
    sent to it.
 2. At a warp's first ray the crossbar gives the warp a bank, which it keeps
-   to the warp's last ray. A bank's figure is the smaller of its two kinds'
-   free slots less the slots reserved for the warps given it, 32 for each
-   open warp less the rays that it has staged. The candidates, which keep
-   both bank pairs supplied with each kind, are the pair with more than 32
-   more free slots of the first ray's kind than the other pair, else the
-   only pair without an open warp of that kind, else the pair that the other
-   kind is not held to by these two tests, else all four banks. A bank is
-   free for a kind when no other warp goes on streaming into it, no pad
-   waits for it, and its ring of that kind has at least two free slots. For
-   each kind the banks rank first by being free, then by being candidates,
-   then by figure, the lower bank first on a tie. In each cycle two
-   quadrants, the lead and the follow quadrant, hold a turn to start a warp
-   and send its first ray in that cycle. A warp that starts alone takes the
-   first bank of its kind's ranking. When the lead's and the follow
-   quadrant's warps start together and their kinds rank the same bank
-   first, the lead's warp takes it and the follow quadrant's the second, so
-   two warps that start together never share a bank, and a warp joins one
-   that streams only when no bank is free for its kind. A quadrant that
-   sends one query a cycle is then taken at one a cycle, and two such
-   quadrants at two rays a cycle in all, for any warp size and mix of kinds
-   while the banks have room. A start without a turn waits, and the turns
-   pass in rotating quadrant order to quadrants whose warp is ending or
-   whose start waits. When the follow quadrant is the only one likely to
-   start, the two turns swap.
+   to the warp's last ray. A bank's figure for a kind is its ring's free
+   slots of that kind less the slots reserved for the warps given the bank,
+   32 for each open warp less the rays that it has staged. A pair's figure
+   for a kind is its two rings' free slots of that kind less the slots
+   reserved for the open warps given the pair whose first ray was of that
+   kind. A bank is free for a kind when no other warp goes on streaming
+   into it, no pad waits for it, and its ring of that kind has at least two
+   free slots. For each kind the banks rank first by being free, then by a
+   figure of at least 32, then by their pair's figure, pair 0 first on a
+   tie, and then by figure within the pair, the lower bank first on a tie.
+   Each warp therefore goes to the pair with more room for its first ray's
+   kind, and both pairs hold rays of each kind in step, which a batch needs
+   since it reads both pairs at once. In each cycle two quadrants, the lead
+   and the follow quadrant, hold a turn to start a warp and send its first
+   ray in that cycle. A warp that starts alone takes the first bank of its
+   kind's ranking. When the lead's and the follow quadrant's warps start
+   together and their kinds rank the same bank first, the lead's warp takes
+   it, and the follow quadrant's warp takes the first of the other banks in
+   its kind's ranking with 32 slots of its kind charged to the lead's pair,
+   a tie going to the other pair. Two warps that start together therefore
+   never share a bank, and a warp joins one that streams only when no bank
+   is free for its kind. A quadrant that sends one query a cycle is then
+   taken at one a cycle, and two such quadrants at two rays a cycle in all,
+   for any warp size and mix of kinds while the banks have room. A start
+   without a turn waits, and the turns pass in rotating quadrant order to
+   quadrants whose warp is ending or whose start waits. When the follow
+   quadrant is the only one likely to start, the two turns swap.
 3. Each bank takes at most one ray a cycle. The crossbar assigns slot
    ``tail``, sets the slot's outstanding bit, writes the return address into
    both lane copies of the table, and sends the ray to the bank. The credit
@@ -173,8 +176,14 @@ Slot protocol
    until ``BATCH_IDLE`` cycles pass without another readable ray of that
    kind. Each decision reads pair 0 before pair 1, and a batch may end after
    either, in which case pair 1 opens the next batch in the same decision.
-   The kind with more readable rays opens the next batch, and a kind passed
-   over for three batches opens it instead.
+   A kind may open a batch once each bank pair holds 12 readable pairs of
+   it, so that the batch reads both pairs at once, once its rings hold 256
+   readable rays, or once no ray of it has arrived for ``BATCH_IDLE``
+   cycles. Of two such kinds, the one whose shallower bank pair holds more
+   readable pairs opens the next batch, then the one with more readable
+   rays. A kind passed over for three batches opens it instead once its
+   shallower pair holds 12 readable pairs, and one passed over for seven
+   batches opens it in any case.
 7. Read requests go out in odd cycles only, at most one to each bank pair
    every two cycles, and only while the lane buffer has room for every ray
    already requested.

@@ -30,6 +30,8 @@ module rqb_batch_former #(
   localparam int PAIRS        = SLOTS / 2;
   localparam int PAIR_BITS    = $clog2(PAIRS);
   localparam int TOTAL_BITS   = $clog2(4 * SLOTS + 1);
+  localparam int DEPTH        = 12;
+  localparam int PLENTY       = 256;
   localparam int BUFFER       = 8;
   localparam int BATCH_BITS   = 5;
   localparam int ENTRY_WIDTH  = 1 + 1 + IDX + 256;
@@ -78,6 +80,7 @@ module rqb_batch_former #(
   // pair sizes per ring in write order
   logic [1:0] ring_any [4];
   logic [1:0] ring_two [4];
+  logic [PAIR_BITS:0] ring_pairs [4][2];
 
   for (genvar b = 0; b < 4; b++) begin : g_ring_bank
     for (genvar k = 0; k < 2; k++) begin : g_ring
@@ -131,6 +134,7 @@ module rqb_batch_former #(
       end
 
       // a two-ray read needs the pointer on the even slot of a full pair
+      assign ring_pairs[b][k] = pairs;
       assign ring_any[b][k] = pairs != '0;
       assign ring_two[b][k] = pairs != '0 && head_full && !odd_slot;
     end
@@ -188,28 +192,52 @@ module rqb_batch_former #(
   logic [1:0]            room_one;
 
   // kind of the next batch to open
+  // A kind may open a batch once each bank pair holds DEPTH readable pairs of it, so that the batch reads both
+  // pairs at once, once its rings hold PLENTY readable rays, or once it has had no arrival for BATCH_IDLE cycles.
+  logic [PAIR_BITS+1:0] shallow_q [2];
   logic [1:0] start;
   logic       previous_kind;
   logic       kind_new;
   logic       kind_now;
 
-  assign start[0] = total[0] >= TOTAL_BITS'(2) || (total[0] != '0 && expired_q[0]);
-  assign start[1] = total[1] >= TOTAL_BITS'(2) || (total[1] != '0 && expired_q[1]);
+  assign start[0] = (total[0] >= TOTAL_BITS'(2) && (shallow_q[0] >= (PAIR_BITS+2)'(DEPTH)
+                                                     || total[0] >= TOTAL_BITS'(PLENTY)))
+                    || (total[0] != '0 && expired_q[0]);
+  assign start[1] = (total[1] >= TOTAL_BITS'(2) && (shallow_q[1] >= (PAIR_BITS+2)'(DEPTH)
+                                                     || total[1] >= TOTAL_BITS'(PLENTY)))
+                    || (total[1] != '0 && expired_q[1]);
   assign previous_kind = batch_open_q ? batch_kind_q : last_kind_q;
 
-  // The kind with more readable rays goes first, which keeps both kinds'
-  // rings from filling. A kind passed over for three batches goes next, so
-  // that a small number of rays of one kind does not wait for good.
+  // The kind whose shallower bank pair holds more readable pairs goes first, then the kind with more readable
+  // rays. A kind passed over for three batches goes next once its shallower pair holds DEPTH readable pairs,
+  // and one passed over for seven goes next in any case, so that rays of one kind do not wait for good.
   logic [1:0] overdue;
-  logic [1:0] passed_q [2];
+  logic [2:0] passed_q [2];
 
-  assign overdue[0] = passed_q[0] == 2'd3;
-  assign overdue[1] = passed_q[1] == 2'd3;
+  // readable pairs of each kind in its shallower bank pair
+  always_ff @(posedge core_clk) begin
+    for (int k = 0; k < 2; k++) begin
+      logic [PAIR_BITS+1:0] low;
+      logic [PAIR_BITS+1:0] high;
+      low  = (PAIR_BITS+2)'(ring_pairs[0][k]) + (PAIR_BITS+2)'(ring_pairs[1][k]);
+      high = (PAIR_BITS+2)'(ring_pairs[2][k]) + (PAIR_BITS+2)'(ring_pairs[3][k]);
+      if (!rst_n) begin
+        shallow_q[k] <= '0;
+      end else begin
+        shallow_q[k] <= (high < low) ? high : low;
+      end
+    end
+  end
+
+  assign overdue[0] = passed_q[0] == 3'd7 || (passed_q[0] >= 3'd3 && shallow_q[0] >= (PAIR_BITS+2)'(DEPTH));
+  assign overdue[1] = passed_q[1] == 3'd7 || (passed_q[1] >= 3'd3 && shallow_q[1] >= (PAIR_BITS+2)'(DEPTH));
 
   always_comb begin
     if (start[0] && start[1]) begin
       if (overdue[0] != overdue[1]) begin
         kind_new = overdue[1];
+      end else if (shallow_q[0] != shallow_q[1]) begin
+        kind_new = shallow_q[1] > shallow_q[0];
       end else if (total[0] == total[1]) begin
         kind_new = !previous_kind;
       end else begin
@@ -522,8 +550,8 @@ module rqb_batch_former #(
       end
       if (opens0 || opens1) begin
         passed_q[opened_kind] <= '0;
-        if (total[!opened_kind] != '0 && passed_q[!opened_kind] != 2'd3) begin
-          passed_q[!opened_kind] <= passed_q[!opened_kind] + 2'd1;
+        if (total[!opened_kind] != '0 && passed_q[!opened_kind] != 3'd7) begin
+          passed_q[!opened_kind] <= passed_q[!opened_kind] + 3'd1;
         end
       end
       for (int p = 0; p < 2; p++) begin

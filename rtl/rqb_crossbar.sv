@@ -28,7 +28,6 @@ module rqb_crossbar #(
   localparam int GAP    = FIGURE + 2;
   localparam int STEPS  = FIGURE - 4;
   localparam int WARP_RAYS = 32;
-  localparam int PAIR_MARGIN = 32;
 
   // query fields
   logic [255:0] head_ray   [4];
@@ -59,7 +58,7 @@ module rqb_crossbar #(
   logic [3:0]      warp_bank   [4];
   logic [7:0]      warp_id     [4];
   logic [5:0]      warp_left   [4];
-  logic [1:0]      warp_kinds  [4];
+  logic [3:0]      warp_kind;
 
   // pads
   logic [1:0]      pad_ready   [4];
@@ -73,9 +72,10 @@ module rqb_crossbar #(
 
   // arbitration
   logic [1:0]      write_kind  [4];
-  logic [3:0]      request     [2][4];
+  logic [3:0]      request     [3][4];
   logic [3:0]      grant       [4];
   logic            pairing;
+  logic            same_kind;
   logic [3:0]      eligible    [4];
   logic [3:0]      warp_match;
   logic [3:0]      ray_kind;
@@ -89,28 +89,31 @@ module rqb_crossbar #(
   logic [3:0]      follow;
   logic [3:0]      lead_turn;
   logic [3:0]      follow_turn;
-  logic [3:0]      paired;
+  logic [3:0]      paired_same;
+  logic [3:0]      paired_other;
   logic [3:0]      open_next;
-  logic [3:0]      choice      [2][2];
+  logic [3:0]      choice      [2][3];
   logic            lists_clash;
   logic [3:0]      route_alone  [4][2];
   logic [3:0]      route_paired [4][2];
+  logic [3:0]      route_other [4][2];
   logic [3:0]      chosen      [4];
   logic [3:0]      chosen_once;
   logic [3:0]      counted_last;
-  logic [FREE-1:0] min_free    [4];
+  logic [FREE-1:0] ring_free   [4][2];
   logic [7:0]      reserved_sum [4];
   logic [7:0]      reserved    [4];
-  logic signed [FIGURE-1:0] base [4];
-  logic signed [STEPS-1:0] steps [4][4];
-  logic [2:0]      at_least    [4][4];
+  logic signed [FIGURE-1:0] base [2][4];
+  logic signed [FIGURE-1:0] figure [2][4];
+  logic signed [STEPS-1:0] steps [2][2];
+  logic signed [GAP-1:0] pair_gap [2];
+  logic [1:0]      kind_chosen [2][2];
+  logic [1:0]      kind_counted [2][2];
+  logic [7:0]      kind_reserved_sum [2][2];
+  logic [7:0]      kind_reserved [2][2];
   logic [3:0]      busy;
   logic [3:0]      bank_free   [2];
-  logic [1:0]      supplied    [2];
-  logic [FREE:0]   pair_free   [2][2];
-  logic [1:0]      pair_spare  [2];
-  logic [1:0]      kind_pairs  [2];
-  logic [3:0]      choice_next [2][2];
+  logic [3:0]      choice_next [2][3];
 
   // bank credit input register
   always_ff @(posedge core_clk) begin
@@ -125,28 +128,34 @@ module rqb_crossbar #(
 
   // requests and rotating grant per bank
   // Free slots are decided a cycle ahead, so a request only reads registered room per bank. The follow
-  // quadrant's start is paired when the lead's warp starts in the same cycle with the same first choice.
-  // Requests and grants are formed for both cases from registered routes, which differ only for the
-  // follow quadrant, and the pairing selects the grants last, off the request path.
+  // quadrant's start is paired when the lead's warp starts in the same cycle, with a warp of the same kind or
+  // with the same first choice. Requests and grants are formed for the three cases from registered routes,
+  // which differ only for the follow quadrant, and the pairing selects the grants last, off the request path.
   always_comb begin
+    logic lead_valid;
+    logic lead_kind;
+    logic follow_kind;
+    lead_valid    = (lead_turn & head_valid) != '0;
+    lead_kind     = (lead_turn & head_kind) != '0;
+    follow_kind   = (follow_turn & head_kind) != '0;
+    same_kind     = lead_kind == follow_kind;
+    pairing       = lead_valid && (same_kind || lists_clash);
+    paired_same   = follow_turn & {4{lead_valid && same_kind}};
+    paired_other  = follow_turn & {4{lead_valid && !same_kind && lists_clash}};
     for (int q = 0; q < 4; q++) begin
-      paired[q] = 1'b0;
-      for (int p = 0; p < 4; p++) begin
-        paired[q] = paired[q] || (lead_turn[p] && head_valid[p] && (lists_clash || head_kind[p] == head_kind[q]));
-      end
-      paired[q] = paired[q] && follow_turn[q];
       warp_match[q]      = (head_warp[q] == warp_id[q]);
       ray_fits[q]        = warp_match[q] || !warp_open[q];
       write_kind[q][0]   = ray_fits[q] && !head_kind[q];
       write_kind[q][1]   = ray_fits[q] && head_kind[q];
     end
-    pairing = paired != '0;
     for (int b = 0; b < 4; b++) begin
       for (int q = 0; q < 4; q++) begin
         request[0][b][q] = head_valid[q] && (head_kind[q] ? ray_room[b][1] && route_alone[q][1][b]
                                                           : ray_room[b][0] && route_alone[q][0][b]);
         request[1][b][q] = head_valid[q] && (head_kind[q] ? ray_room[b][1] && route_paired[q][1][b]
                                                           : ray_room[b][0] && route_paired[q][0][b]);
+        request[2][b][q] = head_valid[q] && (head_kind[q] ? ray_room[b][1] && route_other[q][1][b]
+                                                          : ray_room[b][0] && route_other[q][0][b]);
       end
     end
   end
@@ -157,14 +166,14 @@ module rqb_crossbar #(
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      logic [3:0] masked [2];
-      logic [3:0] granted [2];
-      for (int m = 0; m < 2; m++) begin
+      logic [3:0] masked [3];
+      logic [3:0] granted [3];
+      for (int m = 0; m < 3; m++) begin
         masked[m]  = request[m][b] & eligible[b];
         granted[m] = (masked[m] & ~below(masked[m][2:0]))
                      | (request[m][b] & ~below(request[m][b][2:0]) & {4{masked[m] == '0}});
       end
-      grant[b] = pairing ? granted[1] : granted[0];
+      grant[b] = pairing ? (same_kind ? granted[1] : granted[2]) : granted[0];
     end
   end
 
@@ -342,7 +351,8 @@ module rqb_crossbar #(
 
   // steering, in the cycle of the first ray
   // A head without an open warp starts one. Two quadrants hold a turn to start: the lead takes entry 0 of
-  // its kind's list, and the follow quadrant entry 1 when it is paired with the lead's start, else entry 0.
+  // its kind's list, and the follow quadrant entry 1 or 2 when it is paired with the lead's start, else
+  // entry 0.
   // Both send their first ray in the cycle of their start. A start without a turn waits until it has one.
   // The bank that a head of each kind requests is kept in route, so that a request reads a register as
   // it does for an open warp.
@@ -350,7 +360,8 @@ module rqb_crossbar #(
     for (int q = 0; q < 4; q++) begin
       starts[q]   = head_valid[q] && !warp_open[q];
       admitted[q] = head_valid[q] && (lead_turn[q] || follow_turn[q]);
-      chosen[q]   = !admitted[q] ? 4'b0000 : choice[head_kind[q]][paired[q]];
+      chosen[q]   = !admitted[q] ? 4'b0000
+                    : choice[head_kind[q]][paired_same[q] ? 1 : (paired_other[q] ? 2 : 0)];
     end
 
     // choices per bank
@@ -434,10 +445,12 @@ module rqb_crossbar #(
   end
 
   // steering figures
-  // A bank's figure is its smaller free count less the slots still reserved by warps open on it, less 32
-  // for each choice not yet in those. Only the gaps between figures are kept, in whole steps of 32:
-  // steps[c][b] is floor((figure[c] - figure[b]) / 32) for c below b, with every choice up to the last
-  // cycle. A choice moves a figure by a whole step, so it moves the gap exactly.
+  // A bank's figure for a kind is its ring's free slots of that kind less the slots still reserved by warps
+  // open on it, less 32 for each choice not yet in those. A pair's figure for a kind counts its two rings of
+  // that kind and only the warps whose first ray was of that kind. Each bank's figure and the gap between the
+  // banks of each pair, in whole steps of 32, are registered with every choice up to the last cycle. The exact
+  // gap between the pairs is registered with the choices up to the cycle before, and the last cycle's choices
+  // are taken off it as it is read. A choice moves a figure by exactly 32.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       reserved_sum[b] = '0;
@@ -445,102 +458,25 @@ module rqb_crossbar #(
         reserved_sum[b] = reserved_sum[b] + (warp_bank[q][b] ? 8'(warp_left[q]) : 8'd0);
       end
     end
+    for (int k = 0; k < 2; k++) begin
+      for (int b = 0; b < 4; b++) begin
+        base[k][b] = FIGURE'(ring_free[b][k]) - FIGURE'(reserved[b]) - (counted_last[b] ? FIGURE'(32) : FIGURE'(0));
+      end
+    end
     for (int p = 0; p < 2; p++) begin
       for (int k = 0; k < 2; k++) begin
-        supplied[p][k] = 1'b0;
+        kind_reserved_sum[p][k] = '0;
+        kind_chosen[p][k] = '0;
         for (int q = 0; q < 4; q++) begin
-          supplied[p][k] = supplied[p][k]
-                           || ((warp_bank[q][2*p] || warp_bank[q][2*p+1]) && warp_kinds[q][k])
-                           || ((chosen[q][2*p] || chosen[q][2*p+1]) && (head_kind[q] == 1'(k)));
+          kind_reserved_sum[p][k] = kind_reserved_sum[p][k]
+                                    + ((warp_bank[q][2*p] || warp_bank[q][2*p+1]) && warp_kind[q] == 1'(k)
+                                       ? 8'(warp_left[q]) : 8'd0);
         end
-        pair_spare[p][k] = pair_free[p][k] > pair_free[1-p][k] + (FREE+1)'(PAIR_MARGIN);
-      end
-    end
-  end
-
-  // gap thresholds and free banks
-  // at_least[c][b][i] is figure[c] - figure[b] >= 32 (i - 1). The choices of this cycle only select among
-  // these bits. A bank is free for a kind when it is not busy and its ring of that kind has room for a ray
-  // after this cycle's write.
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      base[b] = FIGURE'(min_free[b]) - FIGURE'(reserved[b]) - (counted_last[b] ? FIGURE'(32) : FIGURE'(0));
-      for (int k = 0; k < 2; k++) begin
-        bank_free[k][b] = !busy[b] && (free_slots[b][k] > FREE'(1));
-      end
-    end
-    for (int c = 0; c < 4; c++) begin
-      for (int b = 0; b < 4; b++) begin
-        for (int i = 0; i < 3; i++) begin
-          at_least[c][b][i] = steps[c][b] >= STEPS'(i - 1);
-        end
-      end
-    end
-  end
-
-  // choices for the next cycle
-  // The choices of this cycle move the gap between two banks by -1 to 1 step. near[c][b] is
-  // figure[c] >= figure[b] once they are taken off, for c below b.
-  logic near [4][4];
-
-  always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      for (int b = 0; b < 4; b++) begin
-        if (chosen_once[c] && !chosen_once[b]) begin
-          near[c][b] = at_least[c][b][2];
-        end else if (chosen_once[b] && !chosen_once[c]) begin
-          near[c][b] = at_least[c][b][0];
-        end else begin
-          near[c][b] = at_least[c][b][1];
-        end
-      end
-    end
-  end
-
-  // A kind's banks rank by being free first, then by being candidates, then by figure, and the lower bank
-  // first on a tie. beats[c] tells whether bank c ranks ahead of bank b. The first choice has no bank ahead
-  // of it, and the second exactly one.
-  function automatic logic single(input logic [3:0] bits);
-    return (bits == 4'b0001) || (bits == 4'b0010) || (bits == 4'b0100) || (bits == 4'b1000);
-  endfunction
-
-  always_comb begin
-    logic [1:0] bound [2];
-
-    // candidate pairs per kind
-    // The pair with more free slots of the kind by more than the margin, else the only pair without an open
-    // warp of the kind. A kind with neither takes the pair that the other kind does not, or all four banks.
-    for (int k = 0; k < 2; k++) begin
-      logic [1:0] lacking;
-      lacking = ~{supplied[1][k], supplied[0][k]};
-      if (pair_spare[0][k]) begin
-        bound[k] = 2'b01;
-      end else if (pair_spare[1][k]) begin
-        bound[k] = 2'b10;
-      end else if (lacking == 2'b01 || lacking == 2'b10) begin
-        bound[k] = lacking;
-      end else begin
-        bound[k] = 2'b00;
-      end
-    end
-    for (int k = 0; k < 2; k++) begin
-      kind_pairs[k] = (bound[k] != '0) ? bound[k] : ((bound[1-k] != '0) ? ~bound[1-k] : 2'b11);
-      for (int b = 0; b < 4; b++) begin
-        logic [3:0] beats;
-        beats = '0;
-        for (int c = 0; c < 4; c++) begin
-          if (c != b) begin
-            logic candidate_c;
-            logic candidate_b;
-            candidate_c = kind_pairs[k][c / 2];
-            candidate_b = kind_pairs[k][b / 2];
-            beats[c] = (bank_free[k][c] && !bank_free[k][b])
-                       || ((bank_free[k][c] == bank_free[k][b]) && ((candidate_c && !candidate_b)
-                           || ((candidate_c == candidate_b) && ((c < b) ? near[c][b] : !near[b][c]))));
+        for (int b = 2 * p; b < 2 * p + 2; b++) begin
+          for (int q = 0; q < 4; q++) begin
+            kind_chosen[p][k] = kind_chosen[p][k] + 2'(chosen[q][b] && head_kind[q] == 1'(k));
           end
         end
-        choice_next[k][0][b] = beats == '0;
-        choice_next[k][1][b] = single(beats);
       end
     end
   end
@@ -549,35 +485,151 @@ module rqb_crossbar #(
     for (int b = 0; b < 4; b++) begin
       if (!rst_n) begin
         reserved[b]     <= '0;
-        min_free[b]     <= '0;
         counted_last[b] <= '0;
       end else begin
         reserved[b]     <= reserved_sum[b];
-        min_free[b]     <= (free_slots[b][1] < free_slots[b][0]) ? free_slots[b][1] : free_slots[b][0];
         counted_last[b] <= chosen_once[b];
       end
-      for (int c = 0; c < 4; c++) begin
-        if (!rst_n) begin
-          steps[c][b] <= '0;
-        end else begin
-          steps[c][b] <= STEPS'((GAP'(base[c]) - GAP'(base[b])) >>> 5)
-                         - STEPS'(int'(chosen_once[c]) - int'(chosen_once[b]));
-        end
-      end
-    end
-    for (int p = 0; p < 2; p++) begin
       for (int k = 0; k < 2; k++) begin
         if (!rst_n) begin
-          pair_free[p][k] <= '0;
+          ring_free[b][k] <= '0;
+          figure[k][b]    <= '0;
         end else begin
-          pair_free[p][k] <= (FREE+1)'(free_slots[2*p][k]) + (FREE+1)'(free_slots[2*p+1][k]);
+          ring_free[b][k] <= free_slots[b][k];
+          figure[k][b]    <= base[k][b] - (chosen_once[b] ? FIGURE'(32) : FIGURE'(0));
         end
       end
     end
     for (int k = 0; k < 2; k++) begin
-      for (int m = 0; m < 2; m++) begin
+      for (int p = 0; p < 2; p++) begin
         if (!rst_n) begin
-          choice[k][m] <= 4'(1 << m);
+          steps[k][p] <= '0;
+        end else begin
+          steps[k][p] <= STEPS'((GAP'(base[k][2*p]) - GAP'(base[k][2*p+1])) >>> 5)
+                         - STEPS'(int'(chosen_once[2*p]) - int'(chosen_once[2*p+1]));
+        end
+      end
+      if (!rst_n) begin
+        pair_gap[k] <= '0;
+      end else begin
+        pair_gap[k] <= GAP'(ring_free[0][k]) + GAP'(ring_free[1][k]) - GAP'(kind_reserved[0][k])
+                       - GAP'(ring_free[2][k]) - GAP'(ring_free[3][k]) + GAP'(kind_reserved[1][k])
+                       - (GAP'(kind_counted[0][k]) - GAP'(kind_counted[1][k])) * GAP'(32);
+      end
+      for (int p = 0; p < 2; p++) begin
+        if (!rst_n) begin
+          kind_reserved[p][k] <= '0;
+          kind_counted[p][k]  <= '0;
+        end else begin
+          kind_reserved[p][k] <= kind_reserved_sum[p][k];
+          kind_counted[p][k]  <= kind_chosen[p][k];
+        end
+      end
+    end
+  end
+
+  // free banks and thresholds
+  // A bank is free for a kind when it is not busy and its ring of that kind has room for a ray after this
+  // cycle's write. The thresholds read only registers, and the choices of this cycle select among them.
+  logic signed [GAP-1:0] gap_now [2];
+  logic [1:0] bank_room   [2][4];
+  logic [2:0] step_bits   [2][2];
+  logic [6:0] gap_bits    [2];
+  logic [6:0] gap_over    [2];
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      for (int b = 0; b < 4; b++) begin
+        bank_free[k][b] = !busy[b] && (free_slots[b][k] > FREE'(1));
+        for (int i = 0; i < 2; i++) begin
+          bank_room[k][b][i] = figure[k][b] >= FIGURE'(32 * (i + 1));
+        end
+      end
+      for (int p = 0; p < 2; p++) begin
+        for (int i = 0; i < 3; i++) begin
+          step_bits[k][p][i] = steps[k][p] >= STEPS'(i - 1);
+        end
+      end
+      gap_now[k] = pair_gap[k] - (GAP'(kind_counted[0][k]) - GAP'(kind_counted[1][k])) * GAP'(32);
+      for (int m = 0; m < 7; m++) begin
+        gap_bits[k][m] = gap_now[k] >= GAP'(32 * (m - 3));
+        gap_over[k][m] = gap_now[k] > GAP'(32 * (m - 3));
+      end
+    end
+  end
+
+  // ranking per kind
+  // A kind's banks rank by being free, then by room for a warp (a figure of at least 32), then by their
+  // pair's figure, the first pair on a tie, then by figure within the pair, the lower bank on a tie. Entry 0
+  // is the first bank of the ranking. Entry 1 is the first of the others once entry 0's pair is charged the
+  // 32 slots of a warp of the kind started on it, which is what a follow quadrant's warp sees when it starts
+  // together with a lead's warp of its kind. Entry 2 is the first of the others as they rank, for a follow
+  // quadrant's warp that starts with a lead's warp of the other kind whose first choice is the same bank.
+  logic       room_now   [2][4];
+  logic       near       [2][2];
+  logic [2:0] pair_ahead [2];
+  logic [3:0] beats      [2][3][4];
+
+  always_comb begin
+    logic [2:0] shift;
+    for (int k = 0; k < 2; k++) begin
+      shift = 3'(kind_chosen[0][k]) - 3'(kind_chosen[1][k]);
+      for (int b = 0; b < 4; b++) begin
+        room_now[k][b] = chosen_once[b] ? bank_room[k][b][1] : bank_room[k][b][0];
+      end
+      for (int p = 0; p < 2; p++) begin
+        if (chosen_once[2*p] && !chosen_once[2*p+1]) begin
+          near[k][p] = step_bits[k][p][2];
+        end else if (chosen_once[2*p+1] && !chosen_once[2*p]) begin
+          near[k][p] = step_bits[k][p][0];
+        end else begin
+          near[k][p] = step_bits[k][p][1];
+        end
+      end
+
+      // pair 0 ahead as things stand, with a warp started on pair 0, and with one started on pair 1
+      // A tie goes to pair 0, except for a follow quadrant's warp, which takes the pair that the lead's did not.
+      case (shift)
+        3'b110:  pair_ahead[k] = {gap_bits[k][0], gap_over[k][2], gap_bits[k][1]};
+        3'b111:  pair_ahead[k] = {gap_bits[k][1], gap_over[k][3], gap_bits[k][2]};
+        3'b001:  pair_ahead[k] = {gap_bits[k][3], gap_over[k][5], gap_bits[k][4]};
+        3'b010:  pair_ahead[k] = {gap_bits[k][4], gap_over[k][6], gap_bits[k][5]};
+        default: pair_ahead[k] = {gap_bits[k][2], gap_over[k][4], gap_bits[k][3]};
+      endcase
+
+      for (int v = 0; v < 3; v++) begin
+        for (int b = 0; b < 4; b++) begin
+          beats[k][v][b] = '0;
+          for (int c = 0; c < 4; c++) begin
+            if (c != b) begin
+              logic ahead;
+              ahead = (c / 2 == b / 2) ? ((c < b) ? near[k][c / 2] : !near[k][b / 2])
+                                       : ((c / 2 == 0) ? pair_ahead[k][v] : !pair_ahead[k][v]);
+              beats[k][v][b][c] = (bank_free[k][c] && !bank_free[k][b])
+                                  || ((bank_free[k][c] == bank_free[k][b])
+                                      && ((room_now[k][c] && !room_now[k][b])
+                                          || ((room_now[k][c] == room_now[k][b]) && ahead)));
+            end
+          end
+        end
+      end
+      for (int b = 0; b < 4; b++) begin
+        choice_next[k][0][b] = beats[k][0][b] == '0;
+      end
+      for (int b = 0; b < 4; b++) begin
+        logic [3:0] others;
+        others = (choice_next[k][0][0] || choice_next[k][0][1]) ? beats[k][1][b] : beats[k][2][b];
+        choice_next[k][1][b] = !choice_next[k][0][b] && ((others & ~choice_next[k][0]) == '0);
+        choice_next[k][2][b] = !choice_next[k][0][b] && ((beats[k][0][b] & ~choice_next[k][0]) == '0);
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int k = 0; k < 2; k++) begin
+      for (int m = 0; m < 3; m++) begin
+        if (!rst_n) begin
+          choice[k][m] <= (m == 0) ? 4'b0001 : 4'b0010;
         end else begin
           choice[k][m] <= choice_next[k][m];
         end
@@ -612,11 +664,14 @@ module rqb_crossbar #(
         if (!rst_n) begin
           route_alone[q][k]  <= (q < 2) ? 4'b0001 : 4'b0000;
           route_paired[q][k] <= (q < 2) ? 4'(1 << q) : 4'b0000;
+          route_other[q][k]  <= (q < 2) ? 4'(1 << q) : 4'b0000;
         end else begin
           route_alone[q][k]  <= bank_next[q] | ({4{(lead_next[q] || follow_next[q]) && !open_next[q]}}
                                                 & choice_next[k][0]);
           route_paired[q][k] <= bank_next[q] | ({4{lead_next[q] && !open_next[q]}} & choice_next[k][0])
                                 | ({4{follow_next[q] && !open_next[q]}} & choice_next[k][1]);
+          route_other[q][k]  <= bank_next[q] | ({4{lead_next[q] && !open_next[q]}} & choice_next[k][0])
+                                | ({4{follow_next[q] && !open_next[q]}} & choice_next[k][2]);
         end
       end
     end
@@ -627,19 +682,16 @@ module rqb_crossbar #(
       if (!rst_n) begin
         warp_open[q]  <= 1'b0;
         warp_bank[q]  <= '0;
-        warp_left[q]  <= '0;
-        warp_kinds[q] <= '0;
+        warp_left[q] <= '0;
+        warp_kind[q] <= 1'b0;
       end else begin
         warp_open[q] <= open_next[q];
         warp_bank[q] <= bank_next[q];
         if (admitted[q]) begin
-          warp_left[q]  <= 6'(WARP_RAYS) - 6'(head_pop[q]);
-          warp_kinds[q] <= head_kind[q] ? 2'b10 : 2'b01;
-        end else if (head_pop[q]) begin
-          if (warp_left[q] != '0) begin
-            warp_left[q] <= warp_left[q] - 1'b1;
-          end
-          warp_kinds[q][head_kind[q]] <= 1'b1;
+          warp_left[q] <= 6'(WARP_RAYS) - 6'(head_pop[q]);
+          warp_kind[q] <= head_kind[q];
+        end else if (head_pop[q] && warp_left[q] != '0) begin
+          warp_left[q] <= warp_left[q] - 1'b1;
         end
       end
     end

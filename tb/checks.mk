@@ -41,7 +41,7 @@ ring-reset-tear:
 # on a copy of the crossbar whose grant always takes the paired requests, where a bounded search must find a
 # counterexample, so that the proof is seen to fail on a bad input
 GRANT_PROOF_DIR ?= $(CHECK_DIR)/grant_proof
-GRANT_MUTANT = s/grant\[b\] = pairing ? granted\[1\] : granted\[0\];/grant[b] = granted[1];/
+GRANT_MUTANT = s/grant\[b\] = pairing ? (same_kind ? granted\[1\] : granted\[2\]) : granted\[0\];/grant[b] = granted[1];/
 
 grant-proof:
 	@rm -rf $(GRANT_PROOF_DIR); mkdir -p $(GRANT_PROOF_DIR)

@@ -56,8 +56,12 @@ export PLACE_DENSITY = 0.52
 # (376 of 516); the third had 16 and is held less. In top-12 the router's violations lay in the lane column
 # beside the ready ports (44 of 121), where the handshake's cones are gathered (flow/scripts/port_cones.tcl),
 # and at the south edge by the result ports near x 67 um (26), in the edge row at 76% to 86% of cell area
-# against about 65% around: a fourth patch over the cones' square and a fifth along that edge row.
-export PATCH_BLOCKAGE = 50 50 130 83 50  144 50 224 83 50  237 50 317 83 60  386 127 401.76 143 50  40 0 110 6 60
+# against about 65% around: a fourth patch over the cones' square and a fifth along that edge row. In top-27
+# the route stage left 30 of its 49 violations, and the hold stage 60 of its 75, in the lane column beside the
+# last bank's south-east corner (x 355 to 385 um, y 62 to 100 um), where the leaf buffers of lane 0's entry
+# gates lay within 8 um of each other: a sixth patch there.
+export PATCH_BLOCKAGE = 50 50 130 83 50  144 50 224 83 50  237 50 317 83 60  386 127 401.76 143 50  40 0 110 6 60 \
+  355 62 385 100 50
 # a tie cell beside each tie load (flow/scripts/global_place.tcl), and the test mode port buffered and its net
 # repaired for slew (flow/scripts/place.tcl)
 export TIE_SEPARATION = 0.5
