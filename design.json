@@ -66,8 +66,7 @@
       "+test=lane_stall",
       "+test=wrap",
       "+test=short_batches +seed=1",
-      "+test=full_rate",
-      "+test=sustained_rate",
+      "+test=full_rate+sustained_rate",
       "+test=lone_warps"
     ]
   },

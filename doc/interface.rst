@@ -230,7 +230,11 @@ Traversal lanes
 Rays leave in batches. A batch holds 32 rays of one kind. A batch closes
 early, with fewer rays, only when no ray of its kind has become readable for
 ``BATCH_IDLE`` cycles. A batch never stays open without a ray of its kind
-waiting in the batcher for longer than that.
+waiting in the batcher for longer than that. A batch may wait to open until
+each bank pair holds enough rays of its kind to feed both lanes, while rays
+keep arriving. Once ``BATCH_IDLE`` cycles that each end two cycles without
+an arriving ray have passed while rays wait and no batch is open, a batch
+opens.
 
 Exactly one ray of each batch carries the first bit and exactly one the last
 bit. A batch of one ray carries both. The two lanes together carry a batch.
@@ -382,7 +386,8 @@ Top registers (hop 0)
      - RW
      - 16
      - cycles without a readable ray of the batch's kind before the batch
-       closes early, 1 to 65535. A write of 0 is taken as 1
+       closes early, and cycles without a recent arriving ray before
+       waiting rays open a batch, 1 to 65535. A write of 0 is taken as 1
        and reads back as 1
    * - 0x04
      - ``STRAY_COUNT``

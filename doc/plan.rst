@@ -179,11 +179,16 @@ Slot protocol
    A kind may open a batch once each bank pair holds 12 readable pairs of
    it, so that the batch reads both pairs at once, once its rings hold 256
    readable rays, or once no ray of it has arrived for ``BATCH_IDLE``
-   cycles. Of two such kinds, the one whose shallower bank pair holds more
-   readable pairs opens the next batch, then the one with more readable
-   rays. A kind passed over for three batches opens it instead once its
-   shallower pair holds 12 readable pairs, and one passed over for seven
-   batches opens it in any case.
+   cycles. Rays that wait with no batch open also open one after
+   ``BATCH_IDLE`` cycles that each end two cycles without an arriving ray,
+   which bounds the wait at light load. At full load, where rays arrive in
+   at least every other cycle, the lanes instead wait a few times after a
+   core reset until the rings hold enough of each kind in both pairs to
+   keep both lanes busy. Of two kinds that may open a batch, the one whose
+   shallower bank pair holds more readable pairs opens it, then the one
+   with more readable rays. A kind passed over for three batches opens it
+   instead once its shallower pair holds 12 readable pairs, and one passed
+   over for seven batches opens it in any case.
 7. Read requests go out in odd cycles only, at most one to each bank pair
    every two cycles, and only while the lane buffer has room for every ray
    already requested.

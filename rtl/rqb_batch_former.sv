@@ -193,18 +193,23 @@ module rqb_batch_former #(
 
   // kind of the next batch to open
   // A kind may open a batch once each bank pair holds DEPTH readable pairs of it, so that the batch reads both
-  // pairs at once, once its rings hold PLENTY readable rays, or once it has had no arrival for BATCH_IDLE cycles.
+  // pairs at once, once its rings hold PLENTY readable rays, once it has had no arrival for BATCH_IDLE cycles,
+  // or once rays have waited with no batch open through BATCH_IDLE cycles that each end two cycles without an
+  // arrival of either kind. That bounds the wait at light load and leaves it to depth at full load, where rays
+  // arrive in at least every other cycle.
   logic [PAIR_BITS+1:0] shallow_q [2];
+  logic [15:0]          held_q;
+  logic                 held_long_q;
   logic [1:0] start;
   logic       previous_kind;
   logic       kind_new;
   logic       kind_now;
 
   assign start[0] = (total[0] >= TOTAL_BITS'(2) && (shallow_q[0] >= (PAIR_BITS+2)'(DEPTH)
-                                                     || total[0] >= TOTAL_BITS'(PLENTY)))
+                                                     || total[0] >= TOTAL_BITS'(PLENTY) || held_long_q))
                     || (total[0] != '0 && expired_q[0]);
   assign start[1] = (total[1] >= TOTAL_BITS'(2) && (shallow_q[1] >= (PAIR_BITS+2)'(DEPTH)
-                                                     || total[1] >= TOTAL_BITS'(PLENTY)))
+                                                     || total[1] >= TOTAL_BITS'(PLENTY) || held_long_q))
                     || (total[1] != '0 && expired_q[1]);
   assign previous_kind = batch_open_q ? batch_kind_q : last_kind_q;
 
@@ -213,6 +218,19 @@ module rqb_batch_former #(
   // and one passed over for seven goes next in any case, so that rays of one kind do not wait for good.
   logic [1:0] overdue;
   logic [2:0] passed_q [2];
+
+  // cycles without a recent arrival while rays wait and no batch is open
+  always_ff @(posedge core_clk) begin
+    if (!rst_n || batch_open_q || (total[0] == '0 && total[1] == '0)) begin
+      held_q <= '0;
+      held_long_q <= 1'b0;
+    end else begin
+      if (arrived == '0 && arrived_q[0] == '0 && held_q != 16'hffff) begin
+        held_q <= held_q + 16'd1;
+      end
+      held_long_q <= held_q >= batch_idle;
+    end
+  end
 
   // readable pairs of each kind in its shallower bank pair
   always_ff @(posedge core_clk) begin

@@ -10,7 +10,7 @@ result through a reorder table to the quadrant that asked. The bank partition
 
 ![layout](doc/images/layout.png)
 
-The top as placed in run top-27, on the RTL of this commit: the four banks in one row along the north
+The top as placed in run top-27, on the RTL of e933be7, before the steering and batch change of F10: the four banks in one row along the north
 edge, the logic strip and the table row below them, and the lane column on
 the east. The three sparser boxes south of the bank boundaries are the
 patches that global placement held to 50%, 50% and 60% of its density; the
@@ -42,8 +42,8 @@ protocol models (`doc/protocol_model.rst`) and the review table
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sustained throughput | at least 2,000 rays per 1,000 cycles | 1,984 (workload; seeds 2 to 4: 1,993 to 1,999); 1,993 alternating kinds; 1,978 four warps at once (before the steering repair: 1,986, 1,991, 1,976; before the first repairs: 1,999, 1,995, 1,931) | testbench, RTL of this commit |
-| queries taken at warp starts | one a cycle from a quadrant, two rays a cycle in all | at least 999 per quadrant per 1,000 cycles, one or two quadrants, warps of 1 or 32 rays, kinds at random per ray or per warp, queries 1 to 6 cycles after their credits, and after rings left part full (before the steering repair: 908 to 1,000); one quadrant alone 1,000 for warps of 1, 5 and 32 rays of one kind, four quadrants of one-ray warps 2,000 in all (before the first repairs: 327, 710, 940 and 500) | testbench `full_rate` and `sync_warps`, RTL of this commit |
+| sustained throughput | at least 2,000 rays per 1,000 cycles | 1,999 (workload; seeds 2 to 4: 1,987 to 1,993); 1,990 alternating kinds; 1,954 four warps at once; 2,000 on the lanes in every window of `sustained_rate` (before the change of F10: 1,984, seeds 1,993 to 1,999, 1,993, 1,978, and 1,882 to 2,000 in those windows; before the first repairs: 1,999, 1,995, 1,931) | testbench, RTL of this commit |
+| queries taken at warp starts | one a cycle from a quadrant, two rays a cycle in all | at least 999 per quadrant per 1,000 cycles, one or two quadrants, warps of 1 or 32 rays, kinds at random per ray or per warp, queries 1 to 6 cycles after their credits, and after rings left part full (before the steering repair: 908 to 1,000); one quadrant alone 1,000 for warps of 1, 5 and 32 rays of one kind, four quadrants of one-ray warps 2,000 in all (before the first repairs: 327, 710, 940 and 500); two quadrants of 32-ray warps of a random kind per warp, 1,000 each in every 1,000-cycle window of cycles 300 to 5,300, credit delays 1 to 6 | testbench `full_rate`, `sync_warps` and `sustained_rate`, RTL of this commit |
 | read latency, every bank | at most 8 cycles | 6, 6, 7, 7 (banks 0 to 3) | testbench workload, repaired RTL |
 | core_clk at SS, bank placed | within about 5% of 1.0 ns | WNS +204.7 ps, TNS 0 | bank-5, cf8385d |
 | core_clk at SS, top placed | within about 5% of 1.0 ns | WNS -4.0 ps, TNS -12.0 ps | top-6, cf8385d |
@@ -95,7 +95,12 @@ registers behind clock gates in shift mode and fails on an untimed endpoint
 (F6). The crossbar's steering was then repaired again (F7, F8): a pad waits
 for a cycle in which its bank takes no ray, a warp is given a bank that no
 other warp streams into and no pad waits for while one with room is left,
-and a warp that starts alone takes the best bank. The interface's bound on
+and a warp that starts alone takes the best bank. The steering and the
+batch former were then changed again (F10): a pair ranks by its figure for
+the first ray's kind, counting only open warps of that kind, a follow
+quadrant's warp takes the other pair on a tie, and a batch opens with a kind
+that each bank pair holds 12 readable pairs of, so that two quadrants at one
+query a cycle keep both lanes full. The interface's bound on
 `csr_in_ready` after two close core resets is now derived from the node's
 handshake (F9).
 
@@ -156,6 +161,13 @@ Open, each listed in `signoff/pending` with its figure:
   leaf's wire, and flat timing's misses.
 
 Also open, and not in `signoff/pending`:
+- `sustained_rate` passes with the testbench's default seed, alone and
+  after `full_rate` in one run. With its seed set to 1 to 8, seeds 1, 4, 5
+  and 6 give 2,000 rays on the lanes in all 30 windows, seeds 2, 3 and 7
+  each miss one first window (cycles 300 to 1,300) with 1,973 to 1,984
+  rays, and seed 8 misses three first windows with 1,984 each. The lanes
+  still wait for depth there while the rings fill from the core reset.
+  Every later window of every seed carries 2,000.
 - Three or four quadrants that start warps in the same cycle share the two
   turns, and a warp that starts while every bank with room of its kind has
   another warp streaming into it or a pad waiting joins one of them.
@@ -229,7 +241,7 @@ both levels. Other targets:
 | `make check-floorplan` | the floorplan, scan and SLVT check of both placed levels |
 | `make reset-x` | the four-state reset simulation of the top in Icarus |
 | `make ring-reset-tear` | two copies of the register ring node in Icarus, with the ring reset reaching their flops on either side of the edge that starts an access, mixed flop by flop |
-| `make grant-proof` | a k-induction proof (SymbiYosys, Yices) that the crossbar's grant, formed for both pairings and selected last, equals the grant of requests formed from each quadrant's own route, with the properties that make it so; then a bounded search on a copy whose grant always takes the paired requests, which must fail |
+| `make grant-proof` | a k-induction proof (SymbiYosys, Yices) that the crossbar's grant, formed for the three pairings and selected last, equals the grant of requests formed from each quadrant's own route, with the properties that make it so; then a bounded search on a copy whose grant always takes the paired requests, which must fail |
 | `make handoff-sdc` | the hand-off constraints of each level, mode and corner, read on the parasitics of the level's sign-off run, checked against the reference registers that sign-off used |
 | `make scan-shift` | a pattern through every scan chain of both placed levels |
 | `make images` | the pictures in `doc/images` from the last placement runs |
