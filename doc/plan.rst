@@ -139,8 +139,9 @@ Slot protocol
    kind's ranking. When the lead's and the follow quadrant's warps start
    together and their kinds rank the same bank first, the lead's warp takes
    it, and the follow quadrant's warp takes the first of the other banks in
-   its kind's ranking with 32 slots of its kind charged to the lead's pair,
-   a tie going to the other pair. Two warps that start together therefore
+   its kind's ranking. If both warps are of one kind, that ranking first
+   charges the lead's pair 32 slots of the kind and gives a tie between the
+   pairs to the other pair. Two warps that start together therefore
    never share a bank, and a warp joins one that streams only when no bank
    is free for its kind. A quadrant that sends one query a cycle is then
    taken at one a cycle, and two such quadrants at two rays a cycle in all,

@@ -10,13 +10,14 @@ result through a reorder table to the quadrant that asked. The bank partition
 
 ![layout](doc/images/layout.png)
 
-The top as placed in run top-27, on the RTL of e933be7, before the steering and batch change of F10: the four banks in one row along the north
+The top as placed in run top-28, on the RTL of this commit: the four banks in one row along the north
 edge, the logic strip and the table row below them, and the lane column on
 the east. The three sparser boxes south of the bank boundaries are the
 patches that global placement held to 50%, 50% and 60% of its density; the
 small square in the lane column holds the lane handshake's cones under a
-fourth patch, and a fifth holds the south edge row at the west. The picture
-is made by `make images`.
+fourth patch, a fifth holds the south edge row at the west, and a sixth, at
+the last bank's south-east corner, thins the lane column where run top-27's
+routes left most of their violations. The picture is made by `make images`.
 
 ![top routed](doc/images/top_final.png)
 
@@ -52,7 +53,7 @@ protocol models (`doc/protocol_model.rst`) and the review table
 | top outline | 2:1 | 402.30 x 201.15 um (top-6: 401.76 x 200.88 um); bank 87.64 x 116.10 um | top-22 to top-26, bank-5 |
 | channel between partitions | at most 12 um | 5.4 um | top-6 |
 | SLVT share | at most 25% | bank 13.2%, top 7.6% | bank-5, top-6 |
-| cells at synthesis | bank about 20,000 as placed, top about 17,000 (limits 40,000 and 34,000) | bank 10,807, top 71,657 (65,821 without buffers and ties; top-21: 71,580 and 65,750; top-4, before the repairs: 70,210 and 64,403) | top-27 synthesis, RTL of this commit |
+| cells at synthesis | bank about 20,000 as placed, top about 17,000 (limits 40,000 and 34,000) | bank 10,807, top 72,963 (67,120 without buffers and ties; top-27, before the change of F10: 71,657 and 65,821; top-4, before the repairs: 70,210 and 64,403) | top-28 synthesis, RTL of this commit |
 | mutants (26 of 30, 14 of 20 control) | | top 29/30 and 17/20 (three more control mutants proved equivalent); bank 30/30 and 20/20 | `signoff run --only mutants`, CI on e933be7 |
 | coverage | 90% of lines and branches | bank 99.3% and 98.7%, top 99.8% and 98.4% | `signoff run --only coverage`, repaired RTL; CI |
 | bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passing (bank-15: SIGNOFF FAIL on hold, -2.7 ps at SS on two scan inputs; bank-14: FAIL on IR drop and clock slew) | `signoff run --record`, bank-16, fc94577 |
@@ -151,8 +152,8 @@ Open, each listed in `signoff/pending` with its figure:
 - The workload gives 1,984 rays per 1,000 cycles on this commit's RTL
   (seeds 2 to 4: 1,993 to 1,999; 1,999 before the repairs), short of the
   goal of 2,000.
-- The top has 65,821 logic cells at synthesis of this commit's RTL (64,403
-  before the repairs). The specification's planned size allows 51,000. Its required
+- The top has 67,120 logic cells at synthesis of this commit's RTL (65,821
+  before the change of F10, 64,403 before the repairs). The specification's planned size allows 51,000. Its required
   registers alone come to about 25,000 flops.
 - The top's routing, slew, clock slew and flat timing rows give the figures
   of top-20, on the RTL before the repairs: 3 pins over the slew limit at
