@@ -67,7 +67,7 @@
       "+test=wrap",
       "+test=short_batches +seed=1",
       "+test=full_rate+sustained_rate",
-      "+test=lone_warps"
+      "+test=lone_warps+reserved_slots"
     ]
   },
   "spec": "doc/interface.rst",

@@ -355,6 +355,7 @@ module rqb_tb;
         "full_rate": test_full_rate();
         "sustained_rate": test_sustained_rate();
         "lone_warps": test_lone_warps();
+        "reserved_slots": test_reserved_slots();
         default: fail($sformatf("unknown test %s", names[k]));
       endcase
     end
@@ -2487,6 +2488,193 @@ module rqb_tb;
         fail($sformatf("lone warp %0d from quadrant %0d started before every ray of the warps before it had moved to its bank",
                        w, w % 4));
     end
+  endtask
+
+  // bank ranking of a kind
+  function automatic int ranked_first(bit free [4], int figure [4], int pair [2]);
+    int best = 0;
+    for (int b = 1; b < 4; b++) begin
+      bit ahead;
+      if (free[b] != free[best])
+        ahead = free[b];
+      else if ((figure[b] >= 32) != (figure[best] >= 32))
+        ahead = figure[b] >= 32;
+      else if (b / 2 != best / 2)
+        ahead = pair[b / 2] > pair[best / 2];
+      else
+        ahead = figure[b] > figure[best];
+      if (ahead)
+        best = b;
+    end
+    return best;
+  endfunction
+
+  // every warp here is a shadow warp, so a pair's figure is the sum of its banks' figures
+  function automatic int shadow_ranking(int open_warps [$], ref int slots [4], ref int reserved [4], ref int figure [4],
+                                        ref int pair [2], ref bit free [4]);
+    bit [63:0] used [4];
+    int rays [4];
+    bit streaming [4];
+    for (int b = 0; b < 4; b++) begin
+      used[b] = '0;
+      rays[b] = 0;
+      reserved[b] = 0;
+      streaming[b] = 0;
+    end
+    foreach (queries[id]) begin
+      int tag = queries[id].tag;
+      if (queries[id].state inside {ON_LANE, TAKEN} && tag >= 0 && ((tag >> 7) & 1) == 1) begin
+        rays[(tag >> 8) & 3]++;
+        used[(tag >> 8) & 3][(tag & 127) / 2] = 1'b1;
+      end
+    end
+    foreach (open_warps[k]) begin
+      int staged = 0;
+      int bank = warp_bank.exists(open_warps[k]) ? warp_bank[open_warps[k]] : -1;
+      foreach (queries[id])
+        if (queries[id].warp == open_warps[k] && queries[id].credited >= 0)
+          staged++;
+      if (bank < 0) begin
+        fail($sformatf("bench: open warp %0d has no ray on a lane", open_warps[k]));
+        continue;
+      end
+      streaming[bank] = 1;
+      reserved[bank] += 32 - staged;
+    end
+    for (int b = 0; b < 4; b++) begin
+      slots[b] = SLOTS - 2 * $countones(used[b]);
+      figure[b] = slots[b] - reserved[b];
+      free[b] = !streaming[b] && slots[b] >= 2;
+      if (rays[b] != 2 * $countones(used[b]))
+        fail($sformatf("bench: u_bank%0d holds %0d shadow rays on %0d ring addresses", b, rays[b], $countones(used[b])));
+    end
+    pair[0] = figure[0] + figure[1];
+    pair[1] = figure[2] + figure[3];
+    return ranked_first(free, figure, pair);
+  endfunction
+
+  // rays of one warp
+  task automatic send_part(int n, int count, bit opens, bit closes, string what);
+    longint start_cycle = cycle_count;
+    bit waiting = 1;
+    for (int k = 0; k < count; k++)
+      directed[n].push_back('{kind: 1, new_warp: opens && k == 0, last: closes && k == count - 1});
+    while (waiting) begin
+      @(cycle_done);
+      waiting = directed[n].size() != 0 || batch_open;
+      foreach (directed_ids[k])
+        if (queries[directed_ids[k]].state == QUEUED)
+          waiting = 1;
+      if (cycle_count - start_cycle > 2000) begin
+        fail($sformatf("bench: %s not on the lanes after 2000 cycles", what));
+        break;
+      end
+    end
+    wait_cycles(20);
+  endtask
+
+  // shadow warp started alone
+  task automatic shadow_warp(int n, int size, bit closes, int open_warps [$], output int warp);
+    int slots [4];
+    int reserved [4];
+    int figure [4];
+    int pair [2];
+    bit free [4];
+    int bank;
+    int best = shadow_ranking(open_warps, slots, reserved, figure, pair, free);
+    string what = $sformatf("%0d-ray shadow warp from quadrant %0d", size, n);
+    send_part(n, size, 1'b1, closes, what);
+    warp = warp_instance_now[n];
+    bank = warp_bank.exists(warp) ? warp_bank[warp] : -1;
+    $display("rqb_tb: %s took bank %0d, shadow slots free %0d, %0d, %0d and %0d, reserved %0d, %0d, %0d and %0d, first bank %0d",
+             what, bank, slots[0], slots[1], slots[2], slots[3], reserved[0], reserved[1], reserved[2], reserved[3], best);
+    if (bank != best)
+      fail($sformatf("%s took bank %0d, the ranking puts bank %0d first", what, bank, best));
+  endtask
+
+  // traversal keeps every shadow result. lone warps fill every shadow ring, banks 0 and 1 get their results back and
+  // are filled again to 82 and 78 shadow rays, and then one warp stops after 30 rays in bank 1 and one after 20 in
+  // bank 0. a new warp then finds no bank free and none with a figure of 32, and pair 0 ahead. bank 1 leads it with
+  // a figure of 18 against 14 only because bank 0's figure counts the 12 slots still reserved there.
+  task automatic test_reserved_slots();
+    int sizes [6] = '{32, 32, 32, 32, 18, 14};
+    int none [$];
+    int open_warps [$];
+    int slots [4];
+    int reserved [4];
+    int figure [4];
+    int pair [2];
+    bit free [4];
+    int warp;
+    int best;
+    int mark;
+    int id;
+    int bank;
+    limit_cycles = 30000;
+    lat_min = 16;
+    lat_max = 16;
+    lanes_ready(READY_ALWAYS, READY_ALWAYS);
+    hold_shadow = 1;
+    start();
+
+    // every shadow ring full
+    for (int w = 0; w < 16; w++)
+      shadow_warp(w % 4, 32, 1'b1, none, warp);
+
+    // banks 0 and 1 emptied
+    release_ring(0 * 2 + 1);
+    release_ring(1 * 2 + 1);
+    begin
+      longint start_cycle = cycle_count;
+      bit waiting = 1;
+      while (waiting && cycle_count - start_cycle < 2000) begin
+        @(cycle_done);
+        waiting = 0;
+        foreach (queries[id])
+          if (queries[id].state inside {ON_LANE, TAKEN} && queries[id].tag >= 0 && ring_of(queries[id].tag) inside {1, 3})
+            waiting = 1;
+      end
+      if (waiting)
+        fail("bench: shadow results of banks 0 and 1 not delivered after 2000 cycles");
+    end
+    wait_cycles(100);
+    expect_ring(0 << 8 | 1 << 7, next_address(1), next_address(1), "shadow ring of u_bank0 given back");
+    expect_ring(1 << 8 | 1 << 7, next_address(3), next_address(3), "shadow ring of u_bank1 given back");
+
+    // banks 0 and 1 refilled
+    foreach (sizes[w])
+      shadow_warp(w % 4, sizes[w], 1'b1, none, warp);
+
+    // two paused warps
+    shadow_warp(0, 30, 1'b0, none, warp);
+    open_warps.push_back(warp);
+    shadow_warp(1, 20, 1'b0, open_warps, warp);
+    open_warps.push_back(warp);
+
+    // warp under test
+    wait_cycles(50);
+    best = shadow_ranking(open_warps, slots, reserved, figure, pair, free);
+    mark = directed_ids.size();
+    send_part(2, 2, 1'b1, 1'b1, "shadow warp from quadrant 2");
+    id = directed_ids[mark];
+    bank = queries[id].tag >= 0 ? (queries[id].tag >> 8) & 3 : -1;
+    $display("rqb_tb: warp from quadrant 2 took bank %0d, shadow slots free %0d, %0d, %0d and %0d, reserved %0d, %0d, %0d and %0d, figures %0d, %0d, %0d and %0d, pair figures %0d and %0d, free banks %0d%0d%0d%0d, first bank %0d",
+             bank, slots[0], slots[1], slots[2], slots[3], reserved[0], reserved[1], reserved[2], reserved[3],
+             figure[0], figure[1], figure[2], figure[3], pair[0], pair[1], free[0], free[1], free[2], free[3], best);
+    if (free[0] || free[1] || figure[0] >= 32 || figure[1] >= 32 || pair[0] <= pair[1] || figure[0] == figure[1])
+      fail("bench: the state before the start is not the one built");
+    if (bank != best)
+      fail($sformatf("warp from quadrant 2 took bank %0d with a shadow figure of %0d, the ranking puts bank %0d first with %0d, reserved %0d and %0d in banks 0 and 1",
+                     bank, bank < 0 ? 0 : figure[bank], best, figure[best], reserved[0], reserved[1]));
+
+    // paused warps end
+    send_part(0, 2, 1'b0, 1'b1, "end of the warp from quadrant 0");
+    send_part(1, 12, 1'b0, 1'b1, "end of the warp from quadrant 1");
+    hold_shadow = 0;
+    for (int r = 0; r < RINGS; r++)
+      release_ring(r);
+    drain(4000);
+    check_counters();
   endtask
 
   task automatic test_one_bank();
