@@ -375,7 +375,10 @@ of their mutants. The three earlier
 survivors that needed a test (the ring head compare at address 60, the
 bypass of the ring reset synchroniser, and ``u_bank3``'s written compare at
 address 20) are killed by new steps of the ``wrap``, ``ring_reset`` and
-``tail`` runs.
+``tail`` runs, and a later one (bit 3 of the slots reserved for a bank's
+open warps, left out of the bank's figure) by the ``reserved_slots`` step of
+the ``lone_warps`` run, where a warp must choose between two banks of one
+pair by their reservations.
 
 .. list-table::
    :header-rows: 1
