@@ -326,9 +326,11 @@ module rqb_crossbar #(
       end
     end
 
+    // The data registers are clocked in every cycle with a request for the bank, which covers every grant, so
+    // that the gate's enable does not wait for the grant. The bank takes the data only with wr_valid.
     rqb_clock_gate u_data_gate (
       .clk         (core_clk),
-      .enable      (|grant[b]),
+      .enable      (|(request[0][b] | request[1][b] | request[2][b])),
       .test_enable (scan_mode),
       .gated_clk   (data_clk)
     );
@@ -616,11 +618,21 @@ module rqb_crossbar #(
       for (int b = 0; b < 4; b++) begin
         choice_next[k][0][b] = beats[k][0][b] == '0;
       end
+      // Entries 1 and 2 are formed for each bank that entry 0 may be and selected by it, so that they do not
+      // wait for entry 0.
       for (int b = 0; b < 4; b++) begin
-        logic [3:0] others;
-        others = (choice_next[k][0][0] || choice_next[k][0][1]) ? beats[k][1][b] : beats[k][2][b];
-        choice_next[k][1][b] = !choice_next[k][0][b] && ((others & ~choice_next[k][0]) == '0);
-        choice_next[k][2][b] = !choice_next[k][0][b] && ((beats[k][0][b] & ~choice_next[k][0]) == '0);
+        choice_next[k][1][b] = 1'b0;
+        choice_next[k][2][b] = 1'b0;
+        for (int x = 0; x < 4; x++) begin
+          if (x != b) begin
+            logic [3:0] others;
+            others = (x < 2) ? beats[k][1][b] : beats[k][2][b];
+            choice_next[k][1][b] = choice_next[k][1][b]
+                                   || (choice_next[k][0][x] && ((others & ~4'(1 << x)) == '0));
+            choice_next[k][2][b] = choice_next[k][2][b]
+                                   || (choice_next[k][0][x] && ((beats[k][0][b] & ~4'(1 << x)) == '0));
+          end
+        end
       end
     end
   end
