@@ -539,10 +539,32 @@ design, macros aside.
      - 49 router violations after the route stage's eleven passes; 75 after the hold stage's twelfth
      - 94,060 (vt stage)
      - 16,576.4 (global route)
+   * - top-28
+     - top
+     - RTL of 464fb1f (steering and batch opening of review finding F10), flow of 464fb1f on bank-16's views, at twelve threads
+     - tree stage, stopped in its repair for a change of the crossbar's logic
+     - -51.3 in the tree stage's repair (the crossbar's route_paired registers and a bank's data clock gate; at placement -40.2 on a quadrant output, -5.2 on route_paired)
+     - -22,939.6 over endpoints in the tree stage's repair
+     - not reported
+     - not routed
+     - not routed
+     - 67,120 logic cells at synthesis
+     - 14,228.7 (cells at floorplan)
+   * - top-29
+     - top
+     - RTL of fa10011 (entries 1 and 2 of the crossbar's lists formed per candidate entry 0, data gate enabled by requests), flow of fa10011 on bank-16's views, at twelve threads
+     - running; see ``closure.rst``
+     - see ``closure.rst``
+     - see ``closure.rst``
+     - see ``closure.rst``
+     - see ``closure.rst``
+     - see ``closure.rst``
+     - 67,260 logic cells at synthesis
+     - see ``closure.rst``
 
 Records: ``lane_paths.rst`` (top-2 to top-6 and the lane logic),
 ``floorplan_54.rst`` (bank-3 to bank-5 and top-6: the bank at its target
 utilisation and the top rearranged around it), ``closure.rst`` (bank-6 to
-bank-16 and top-7 to top-27: clock trees, routing, repair after routing and
+bank-16 and top-7 to top-29: clock trees, routing, repair after routing and
 sign-off), ``throughput.rst`` (the bench's
 throughput figure and its causes).

@@ -53,7 +53,7 @@ protocol models (`doc/protocol_model.rst`) and the review table
 | top outline | 2:1 | 402.30 x 201.15 um (top-6: 401.76 x 200.88 um); bank 87.64 x 116.10 um | top-22 to top-26, bank-5 |
 | channel between partitions | at most 12 um | 5.4 um | top-6 |
 | SLVT share | at most 25% | bank 13.2%, top 7.6% | bank-5, top-6 |
-| cells at synthesis | bank about 20,000 as placed, top about 17,000 (limits 40,000 and 34,000) | bank 10,807, top 72,963 (67,120 without buffers and ties; top-27, before the change of F10: 71,657 and 65,821; top-4, before the repairs: 70,210 and 64,403) | top-28 synthesis, RTL of this commit |
+| cells at synthesis | bank about 20,000 as placed, top about 17,000 (limits 40,000 and 34,000) | bank 10,807, top 73,095 (67,260 without buffers and ties; top-27, before the change of F10: 71,657 and 65,821; top-4, before the repairs: 70,210 and 64,403) | top-29 synthesis, RTL of this commit |
 | mutants (26 of 30, 14 of 20 control) | | top 29/30 and 17/20 (three more control mutants proved equivalent); bank 30/30 and 20/20 | `signoff run --only mutants`, CI on e933be7 |
 | coverage | 90% of lines and branches | bank 99.3% and 98.7%, top 99.8% and 98.4% | `signoff run --only coverage`, repaired RTL; CI |
 | bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passing (bank-15: SIGNOFF FAIL on hold, -2.7 ps at SS on two scan inputs; bank-14: FAIL on IR drop and clock slew) | `signoff run --record`, bank-16, fc94577 |
@@ -152,7 +152,7 @@ Open, each listed in `signoff/pending` with its figure:
 - The workload gives 1,984 rays per 1,000 cycles on this commit's RTL
   (seeds 2 to 4: 1,993 to 1,999; 1,999 before the repairs), short of the
   goal of 2,000.
-- The top has 67,120 logic cells at synthesis of this commit's RTL (65,821
+- The top has 67,260 logic cells at synthesis of this commit's RTL (65,821
   before the change of F10, 64,403 before the repairs). The specification's planned size allows 51,000. Its required
   registers alone come to about 25,000 flops.
 - The top's routing, slew, clock slew and flat timing rows give the figures
@@ -196,7 +196,7 @@ chains are then stitched again leaf by leaf (`flow/scripts/scan_order.tcl`).
 Two forms of a repair stage with a new route (`make top-eco`) did not close
 the top and are kept only for their records. Every run, what it changed and
 what it gave are in `runs/runs.rst` and `runs/closure.rst` (bank-6 to
-bank-16, top-7 to top-27).
+bank-16, top-7 to top-29).
 
 RTL freeze is declared: the RTL is frozen as of commit 1bfb365, and a later
 change needs a reason from a report, a review finding or a failing test.
