@@ -377,8 +377,8 @@ bypass of the ring reset synchroniser, and ``u_bank3``'s written compare at
 address 20) are killed by new steps of the ``wrap``, ``ring_reset`` and
 ``tail`` runs, and a later one (bit 3 of the slots reserved for a bank's
 open warps, left out of the bank's figure) by the ``reserved_slots`` step of
-the ``lone_warps`` run, where a warp must choose between two banks of one
-pair by their reservations.
+the ``lone_warps`` run, where a warp must choose between the two banks of a
+pair by their reservations, with each bank in turn holding the larger one.
 
 .. list-table::
    :header-rows: 1

@@ -2592,38 +2592,37 @@ module rqb_tb;
       fail($sformatf("%s took bank %0d, the ranking puts bank %0d first", what, bank, best));
   endtask
 
-  // traversal keeps every shadow result. lone warps fill every shadow ring, banks 0 and 1 get their results back and
-  // are filled again to 82 and 78 shadow rays, and then one warp stops after 30 rays in bank 1 and one after 20 in
-  // bank 0. a new warp then finds no bank free and none with a figure of 32, and pair 0 ahead. bank 1 leads it with
-  // a figure of 18 against 14 only because bank 0's figure counts the 12 slots still reserved there.
-  task automatic test_reserved_slots();
-    int sizes [6] = '{32, 32, 32, 32, 18, 14};
+  // traversal keeps every shadow result. lone warps fill every shadow ring, the shadow rings of the target bank's
+  // pair get their results back and are filled again to 82 shadow rays in the target bank and 78 in the other, and
+  // then one warp stops after 30 rays in the other bank and one after 20 in the target bank. a new warp then finds no
+  // bank free and none with a figure of 32, and the target's pair ahead. the other bank leads it with a figure of 18
+  // against 14 only because the target bank's figure counts the 12 slots still reserved there.
+  task automatic reserved_case(int target);
+    int other = target ^ 1;
+    int sizes [6];
     int none [$];
     int open_warps [$];
     int slots [4];
     int reserved [4];
     int figure [4];
+    int shifted [4];
     int pair [2];
     bit free [4];
     int warp;
     int best;
+    int flipped;
     int mark;
     int id;
     int bank;
-    limit_cycles = 30000;
-    lat_min = 16;
-    lat_max = 16;
-    lanes_ready(READY_ALWAYS, READY_ALWAYS);
     hold_shadow = 1;
-    start();
 
     // every shadow ring full
     for (int w = 0; w < 16; w++)
       shadow_warp(w % 4, 32, 1'b1, none, warp);
 
-    // banks 0 and 1 emptied
-    release_ring(0 * 2 + 1);
-    release_ring(1 * 2 + 1);
+    // target pair emptied
+    release_ring(target * 2 + 1);
+    release_ring(other * 2 + 1);
     begin
       longint start_cycle = cycle_count;
       bit waiting = 1;
@@ -2631,17 +2630,25 @@ module rqb_tb;
         @(cycle_done);
         waiting = 0;
         foreach (queries[id])
-          if (queries[id].state inside {ON_LANE, TAKEN} && queries[id].tag >= 0 && ring_of(queries[id].tag) inside {1, 3})
+          if (queries[id].state inside {ON_LANE, TAKEN} && queries[id].tag >= 0
+              && (ring_of(queries[id].tag) == target * 2 + 1 || ring_of(queries[id].tag) == other * 2 + 1))
             waiting = 1;
       end
       if (waiting)
-        fail("bench: shadow results of banks 0 and 1 not delivered after 2000 cycles");
+        fail($sformatf("bench: shadow results of banks %0d and %0d not delivered after 2000 cycles", target, other));
     end
     wait_cycles(100);
-    expect_ring(0 << 8 | 1 << 7, next_address(1), next_address(1), "shadow ring of u_bank0 given back");
-    expect_ring(1 << 8 | 1 << 7, next_address(3), next_address(3), "shadow ring of u_bank1 given back");
+    expect_ring(target << 8 | 1 << 7, next_address(target * 2 + 1), next_address(target * 2 + 1),
+                $sformatf("shadow ring of u_bank%0d given back", target));
+    expect_ring(other << 8 | 1 << 7, next_address(other * 2 + 1), next_address(other * 2 + 1),
+                $sformatf("shadow ring of u_bank%0d given back", other));
 
-    // banks 0 and 1 refilled
+    // target pair refilled
+    // ties go to the lower bank, so the last two sizes decide which bank ends fuller
+    if (target % 2 == 0)
+      sizes = '{32, 32, 32, 32, 18, 14};
+    else
+      sizes = '{32, 32, 32, 32, 14, 18};
     foreach (sizes[w])
       shadow_warp(w % 4, sizes[w], 1'b1, none, warp);
 
@@ -2654,18 +2661,25 @@ module rqb_tb;
     // warp under test
     wait_cycles(50);
     best = shadow_ranking(open_warps, slots, reserved, figure, pair, free);
+    shifted = figure;
+    shifted[target] += 8;
+    flipped = ranked_first(free, shifted, pair);
     mark = directed_ids.size();
     send_part(2, 2, 1'b1, 1'b1, "shadow warp from quadrant 2");
     id = directed_ids[mark];
     bank = queries[id].tag >= 0 ? (queries[id].tag >> 8) & 3 : -1;
-    $display("rqb_tb: warp from quadrant 2 took bank %0d, shadow slots free %0d, %0d, %0d and %0d, reserved %0d, %0d, %0d and %0d, figures %0d, %0d, %0d and %0d, pair figures %0d and %0d, free banks %0d%0d%0d%0d, first bank %0d",
-             bank, slots[0], slots[1], slots[2], slots[3], reserved[0], reserved[1], reserved[2], reserved[3],
-             figure[0], figure[1], figure[2], figure[3], pair[0], pair[1], free[0], free[1], free[2], free[3], best);
-    if (free[0] || free[1] || figure[0] >= 32 || figure[1] >= 32 || pair[0] <= pair[1] || figure[0] == figure[1])
-      fail("bench: the state before the start is not the one built");
+    $display("rqb_tb: target bank %0d, warp from quadrant 2 took bank %0d, shadow slots free %0d, %0d, %0d and %0d, reserved %0d, %0d, %0d and %0d, figures %0d, %0d, %0d and %0d, pair figures %0d and %0d, free banks %0d%0d%0d%0d, first bank %0d, %0d without 8 reserved",
+             target, bank, slots[0], slots[1], slots[2], slots[3], reserved[0], reserved[1], reserved[2], reserved[3],
+             figure[0], figure[1], figure[2], figure[3], pair[0], pair[1], free[0], free[1], free[2], free[3], best,
+             flipped);
+    if (free[target] || free[other] || figure[target] >= 32 || figure[other] >= 32
+        || pair[target / 2] <= pair[1 - target / 2] || reserved[target] < 8 || reserved[target] >= 16
+        || reserved[other] >= 8 || best != other || flipped != target)
+      fail($sformatf("bench: the state built for bank %0d before the start is not the one intended", target));
     if (bank != best)
-      fail($sformatf("warp from quadrant 2 took bank %0d with a shadow figure of %0d, the ranking puts bank %0d first with %0d, reserved %0d and %0d in banks 0 and 1",
-                     bank, bank < 0 ? 0 : figure[bank], best, figure[best], reserved[0], reserved[1]));
+      fail($sformatf("warp from quadrant 2 took bank %0d with a shadow figure of %0d, the ranking puts bank %0d first with %0d, reserved %0d and %0d in banks %0d and %0d",
+                     bank, bank < 0 ? 0 : figure[bank], best, figure[best], reserved[target], reserved[other], target,
+                     other));
 
     // paused warps end
     send_part(0, 2, 1'b0, 1'b1, "end of the warp from quadrant 0");
@@ -2674,6 +2688,17 @@ module rqb_tb;
     for (int r = 0; r < RINGS; r++)
       release_ring(r);
     drain(4000);
+  endtask
+
+  // each bank in turn holds the reservation that decides its pair
+  task automatic test_reserved_slots();
+    limit_cycles = 40000;
+    lat_min = 16;
+    lat_max = 16;
+    lanes_ready(READY_ALWAYS, READY_ALWAYS);
+    start();
+    for (int target = 0; target < 4; target++)
+      reserved_case(target);
     check_counters();
   endtask
 
