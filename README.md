@@ -124,24 +124,27 @@ Layout of the repaired RTL:
   A last vt stage follows, which may take a flip-flop that launches a hold
   miss one step slower (three in bank-16, on scan inputs fed straight from
   a flip-flop).
-- The top has been laid out on the repaired RTL through its route and
-  first vt stage (run top-27, on this commit's RTL and bank-16's views).
-  Global route read setup -4.9 ps on two paths from quadrant 3's valid
-  input into its entry clock gates. The route stage's eleven detailed passes
-  left 49 router violations. On the route's extraction, the vt stage took
-  setup from -69.1 to -23.9 ps with both corners loaded (-10.5 ps with the
-  slow corner alone: the transfer outputs' reset gate into five quadrant
-  outputs, and quadrant 3's valid input), and left hold at -35.0 ps on 349
-  endpoints, which the hold stages repair. The hold stage's detailed route
-  stalled from its twelfth pass on, in the lane column's crowded tiles
-  (75 violations, 27.5 minutes for the thirteenth pass on one thread), so
-  it now ends after twelve passes.
-  The routed hold stage, the last vt stage, finishing and sign-off have not
+- The top of this commit's RTL is being laid out as run top-29, from
+  synthesis, with the flow of this commit and bank-16's views at twelve
+  threads; when this commit was made it was in its tree stage, whose
+  timing repair read -54.3 ps (a quadrant's valid input into its entry
+  clock gates, and a bank's write data register through the grant;
+  placement had read -6.4 ps on the batch former's ``go_q`` and -3.7 ps on
+  the crossbar's lists, with the chains' scan inputs aside). Run top-28, on the
+  RTL before the crossbar's lists were restructured, read -51.3 ps in its
+  tree stage on the crossbar's list registers and a bank's data clock gate,
+  and was stopped for that change.
+- The RTL before the change of F10 was laid out as run top-27 through its
+  route, vt and hold stages. Its route stage left 49 router violations, 30
+  of them in one spot of the lane column, which now has a density patch of
+  its own. Its hold stage's new route took the path from a quadrant's head
+  through the grant into a bank's write data register to -59.0 ps (-0.5 ps
+  on the route stage's route), through long wires in the grant's buffer
+  tree.
+- The routed hold stage, the last vt stage, finishing and sign-off have not
   run on the repaired RTL, and the top's rows in the table above and in
   `signoff/pending` that name run top-20 are those of the RTL of 23a9dd7
-  with bank-10, before the repairs. The form of the steering before its
-  grants were selected last (run top-26) read -25.9 ps at global route, on
-  paths from the lead quadrant's head to the follow quadrant's grant.
+  with bank-10, before the repairs.
 - `make handoff-sdc`, bank half: on bank-11, bank-14 and bank-16, each
   with its sign-off run, all six sessions name sign-off's reference
   registers, and a copy of sign-off's constraints with one register index
