@@ -10,7 +10,7 @@ result through a reorder table to the quadrant that asked. The bank partition
 
 ![layout](doc/images/layout.png)
 
-The top as placed in run top-28, on the RTL of this commit: the four banks in one row along the north
+The top as placed in run top-29, on the RTL of this commit: the four banks in one row along the north
 edge, the logic strip and the table row below them, and the lane column on
 the east. The three sparser boxes south of the bank boundaries are the
 patches that global placement held to 50%, 50% and 60% of its density; the
@@ -129,7 +129,7 @@ Layout of the repaired RTL:
   threads; when this commit was made it was in its tree stage, whose
   timing repair read -54.3 ps (a quadrant's valid input into its entry
   clock gates, and a bank's write data register through the grant;
-  placement had read -6.4 ps on the batch former's ``go_q`` and -3.7 ps on
+  placement had read -6.4 ps on the batch former's `go_q` and -3.7 ps on
   the crossbar's lists, with the chains' scan inputs aside). Run top-28, on the
   RTL before the crossbar's lists were restructured, read -51.3 ps in its
   tree stage on the crossbar's list registers and a bank's data clock gate,
@@ -152,9 +152,9 @@ Layout of the repaired RTL:
   run on the repaired RTL, since both need the top's sign-off run.
 
 Open, each listed in `signoff/pending` with its figure:
-- The workload gives 1,984 rays per 1,000 cycles on this commit's RTL
-  (seeds 2 to 4: 1,993 to 1,999; 1,999 before the repairs), short of the
-  goal of 2,000.
+- The workload gives 1,999 rays per 1,000 cycles on this commit's RTL
+  (seeds 2 to 4: 1,987 to 1,993; 1,984 before the change of F10, 1,999
+  before the repairs), short of the goal of 2,000.
 - The top has 67,260 logic cells at synthesis of this commit's RTL (65,821
   before the change of F10, 64,403 before the repairs). The specification's planned size allows 51,000. Its required
   registers alone come to about 25,000 flops.
