@@ -209,7 +209,7 @@ module rqb_tb;
   bit dup_pending [2];
   logic [139:0] dup_data [2];
   int stray_tags [$];
-  bit hold_shadow;
+  bit hold_kind [2];
   logic [139:0] held [RINGS][$];
   bit note_results;
   longint result_cycle [int];
@@ -521,7 +521,7 @@ module rqb_tb;
     hold_mask = 0;
     hold_from = 0;
     hold_cycles = 0;
-    hold_shadow = 0;
+    hold_kind = '{0, 0};
     for (int r = 0; r < RINGS; r++)
       held[r].delete();
     note_results = 0;
@@ -871,7 +871,7 @@ module rqb_tb;
     result = {hit_of(queries[id].data[255:0]), tag[9:0]};
     if (burst_until > cycle_count && when < burst_until)
       when = burst_until;
-    if (hold_shadow && ((tag >> 7) & 1) == 1) begin
+    if (hold_kind[(tag >> 7) & 1]) begin
       held[ring].push_back(result);
       return;
     end
@@ -2385,7 +2385,7 @@ module rqb_tb;
     lat_min = 16;
     lat_max = 16;
     lanes_ready(READY_ALWAYS, READY_ALWAYS);
-    hold_shadow = 1;
+    hold_kind[1] = 1;
     start();
     while (cycle_count < cycle0 + 100)
       @(cycle_done);
@@ -2444,7 +2444,7 @@ module rqb_tb;
     $display("FIGURE lone_warps_wait_max %0d", widest);
 
     traffic_on = 0;
-    hold_shadow = 0;
+    hold_kind[1] = 0;
     for (int r = 0; r < RINGS; r++)
       release_ring(r);
     drain(4000);
@@ -2490,6 +2490,10 @@ module rqb_tb;
     end
   endtask
 
+  function automatic string kind_name(int kind);
+    return kind == 1 ? "shadow" : "closest-hit";
+  endfunction
+
   // bank ranking of a kind
   function automatic int ranked_first(bit free [4], int figure [4], int pair [2]);
     int best = 0;
@@ -2509,9 +2513,9 @@ module rqb_tb;
     return best;
   endfunction
 
-  // every warp here is a shadow warp, so a pair's figure is the sum of its banks' figures
-  function automatic int shadow_ranking(int open_warps [$], ref int slots [4], ref int reserved [4], ref int figure [4],
-                                        ref int pair [2], ref bit free [4]);
+  // every warp here is of one kind, so a pair's figure is the sum of its banks' figures
+  function automatic int kind_ranking(int kind, int open_warps [$], ref int slots [4], ref int reserved [4],
+                                      ref int figure [4], ref int pair [2], ref bit free [4]);
     bit [63:0] used [4];
     int rays [4];
     bit streaming [4];
@@ -2523,7 +2527,7 @@ module rqb_tb;
     end
     foreach (queries[id]) begin
       int tag = queries[id].tag;
-      if (queries[id].state inside {ON_LANE, TAKEN} && tag >= 0 && ((tag >> 7) & 1) == 1) begin
+      if (queries[id].state inside {ON_LANE, TAKEN} && tag >= 0 && ((tag >> 7) & 1) == kind) begin
         rays[(tag >> 8) & 3]++;
         used[(tag >> 8) & 3][(tag & 127) / 2] = 1'b1;
       end
@@ -2546,7 +2550,8 @@ module rqb_tb;
       figure[b] = slots[b] - reserved[b];
       free[b] = !streaming[b] && slots[b] >= 2;
       if (rays[b] != 2 * $countones(used[b]))
-        fail($sformatf("bench: u_bank%0d holds %0d shadow rays on %0d ring addresses", b, rays[b], $countones(used[b])));
+        fail($sformatf("bench: u_bank%0d holds %0d %s rays on %0d ring addresses", b, rays[b], kind_name(kind),
+                       $countones(used[b])));
     end
     pair[0] = figure[0] + figure[1];
     pair[1] = figure[2] + figure[3];
@@ -2554,11 +2559,11 @@ module rqb_tb;
   endfunction
 
   // rays of one warp
-  task automatic send_part(int n, int count, bit opens, bit closes, string what);
+  task automatic send_part(int n, int kind, int count, bit opens, bit closes, string what);
     longint start_cycle = cycle_count;
     bit waiting = 1;
     for (int k = 0; k < count; k++)
-      directed[n].push_back('{kind: 1, new_warp: opens && k == 0, last: closes && k == count - 1});
+      directed[n].push_back('{kind: kind, new_warp: opens && k == 0, last: closes && k == count - 1});
     while (waiting) begin
       @(cycle_done);
       waiting = directed[n].size() != 0 || batch_open;
@@ -2573,32 +2578,34 @@ module rqb_tb;
     wait_cycles(20);
   endtask
 
-  // shadow warp started alone
-  task automatic shadow_warp(int n, int size, bit closes, int open_warps [$], output int warp);
+  // warp started alone
+  task automatic lone_warp(int n, int kind, int size, bit closes, int open_warps [$], output int warp);
     int slots [4];
     int reserved [4];
     int figure [4];
     int pair [2];
     bit free [4];
     int bank;
-    int best = shadow_ranking(open_warps, slots, reserved, figure, pair, free);
-    string what = $sformatf("%0d-ray shadow warp from quadrant %0d", size, n);
-    send_part(n, size, 1'b1, closes, what);
+    int best = kind_ranking(kind, open_warps, slots, reserved, figure, pair, free);
+    string what = $sformatf("%0d-ray %s warp from quadrant %0d", size, kind_name(kind), n);
+    send_part(n, kind, size, 1'b1, closes, what);
     warp = warp_instance_now[n];
     bank = warp_bank.exists(warp) ? warp_bank[warp] : -1;
-    $display("rqb_tb: %s took bank %0d, shadow slots free %0d, %0d, %0d and %0d, reserved %0d, %0d, %0d and %0d, first bank %0d",
-             what, bank, slots[0], slots[1], slots[2], slots[3], reserved[0], reserved[1], reserved[2], reserved[3], best);
+    $display("rqb_tb: %s took bank %0d, %s slots free %0d, %0d, %0d and %0d, reserved %0d, %0d, %0d and %0d, first bank %0d",
+             what, bank, kind_name(kind), slots[0], slots[1], slots[2], slots[3], reserved[0], reserved[1], reserved[2],
+             reserved[3], best);
     if (bank != best)
       fail($sformatf("%s took bank %0d, the ranking puts bank %0d first", what, bank, best));
   endtask
 
-  // traversal keeps every shadow result. lone warps fill every shadow ring, the shadow rings of the target bank's
-  // pair get their results back and are filled again to 82 shadow rays in the target bank and 78 in the other, and
+  // traversal keeps every result of the kind. lone warps fill every ring of the kind, the rings of the target bank's
+  // pair get their results back and are filled again to 82 rays in the target bank and 78 in the other, and
   // then one warp stops after 30 rays in the other bank and one after 20 in the target bank. a new warp then finds no
   // bank free and none with a figure of 32, and the target's pair ahead. the other bank leads it with a figure of 18
   // against 14 only because the target bank's figure counts the 12 slots still reserved there.
-  task automatic reserved_case(int target);
+  task automatic reserved_case(int target, int kind);
     int other = target ^ 1;
+    string name = kind_name(kind);
     int sizes [6];
     int none [$];
     int open_warps [$];
@@ -2614,15 +2621,15 @@ module rqb_tb;
     int mark;
     int id;
     int bank;
-    hold_shadow = 1;
+    hold_kind[kind] = 1;
 
-    // every shadow ring full
+    // every ring of the kind full
     for (int w = 0; w < 16; w++)
-      shadow_warp(w % 4, 32, 1'b1, none, warp);
+      lone_warp(w % 4, kind, 32, 1'b1, none, warp);
 
     // target pair emptied
-    release_ring(target * 2 + 1);
-    release_ring(other * 2 + 1);
+    release_ring(target * 2 + kind);
+    release_ring(other * 2 + kind);
     begin
       longint start_cycle = cycle_count;
       bit waiting = 1;
@@ -2631,17 +2638,17 @@ module rqb_tb;
         waiting = 0;
         foreach (queries[id])
           if (queries[id].state inside {ON_LANE, TAKEN} && queries[id].tag >= 0
-              && (ring_of(queries[id].tag) == target * 2 + 1 || ring_of(queries[id].tag) == other * 2 + 1))
+              && (ring_of(queries[id].tag) == target * 2 + kind || ring_of(queries[id].tag) == other * 2 + kind))
             waiting = 1;
       end
       if (waiting)
-        fail($sformatf("bench: shadow results of banks %0d and %0d not delivered after 2000 cycles", target, other));
+        fail($sformatf("bench: %s results of banks %0d and %0d not delivered after 2000 cycles", name, target, other));
     end
     wait_cycles(100);
-    expect_ring(target << 8 | 1 << 7, next_address(target * 2 + 1), next_address(target * 2 + 1),
-                $sformatf("shadow ring of u_bank%0d given back", target));
-    expect_ring(other << 8 | 1 << 7, next_address(other * 2 + 1), next_address(other * 2 + 1),
-                $sformatf("shadow ring of u_bank%0d given back", other));
+    expect_ring(target << 8 | kind << 7, next_address(target * 2 + kind), next_address(target * 2 + kind),
+                $sformatf("%s ring of u_bank%0d given back", name, target));
+    expect_ring(other << 8 | kind << 7, next_address(other * 2 + kind), next_address(other * 2 + kind),
+                $sformatf("%s ring of u_bank%0d given back", name, other));
 
     // target pair refilled
     // ties go to the lower bank, so the last two sizes decide which bank ends fuller
@@ -2650,55 +2657,56 @@ module rqb_tb;
     else
       sizes = '{32, 32, 32, 32, 14, 18};
     foreach (sizes[w])
-      shadow_warp(w % 4, sizes[w], 1'b1, none, warp);
+      lone_warp(w % 4, kind, sizes[w], 1'b1, none, warp);
 
     // two paused warps
-    shadow_warp(0, 30, 1'b0, none, warp);
+    lone_warp(0, kind, 30, 1'b0, none, warp);
     open_warps.push_back(warp);
-    shadow_warp(1, 20, 1'b0, open_warps, warp);
+    lone_warp(1, kind, 20, 1'b0, open_warps, warp);
     open_warps.push_back(warp);
 
     // warp under test
     wait_cycles(50);
-    best = shadow_ranking(open_warps, slots, reserved, figure, pair, free);
+    best = kind_ranking(kind, open_warps, slots, reserved, figure, pair, free);
     shifted = figure;
     shifted[target] += 8;
     flipped = ranked_first(free, shifted, pair);
     mark = directed_ids.size();
-    send_part(2, 2, 1'b1, 1'b1, "shadow warp from quadrant 2");
+    send_part(2, kind, 2, 1'b1, 1'b1, $sformatf("%s warp from quadrant 2", name));
     id = directed_ids[mark];
     bank = queries[id].tag >= 0 ? (queries[id].tag >> 8) & 3 : -1;
-    $display("rqb_tb: target bank %0d, warp from quadrant 2 took bank %0d, shadow slots free %0d, %0d, %0d and %0d, reserved %0d, %0d, %0d and %0d, figures %0d, %0d, %0d and %0d, pair figures %0d and %0d, free banks %0d%0d%0d%0d, first bank %0d, %0d without 8 reserved",
-             target, bank, slots[0], slots[1], slots[2], slots[3], reserved[0], reserved[1], reserved[2], reserved[3],
-             figure[0], figure[1], figure[2], figure[3], pair[0], pair[1], free[0], free[1], free[2], free[3], best,
-             flipped);
+    $display("rqb_tb: target bank %0d, %s warp from quadrant 2 took bank %0d, slots free %0d, %0d, %0d and %0d, reserved %0d, %0d, %0d and %0d, figures %0d, %0d, %0d and %0d, pair figures %0d and %0d, free banks %0d%0d%0d%0d, first bank %0d, %0d without 8 reserved",
+             target, name, bank, slots[0], slots[1], slots[2], slots[3], reserved[0], reserved[1], reserved[2],
+             reserved[3], figure[0], figure[1], figure[2], figure[3], pair[0], pair[1], free[0], free[1], free[2],
+             free[3], best, flipped);
     if (free[target] || free[other] || figure[target] >= 32 || figure[other] >= 32
         || pair[target / 2] <= pair[1 - target / 2] || reserved[target] < 8 || reserved[target] >= 16
         || reserved[other] >= 8 || best != other || flipped != target)
-      fail($sformatf("bench: the state built for bank %0d before the start is not the one intended", target));
+      fail($sformatf("bench: the %s state built for bank %0d before the start is not the one intended", name, target));
     if (bank != best)
-      fail($sformatf("warp from quadrant 2 took bank %0d with a shadow figure of %0d, the ranking puts bank %0d first with %0d, reserved %0d and %0d in banks %0d and %0d",
-                     bank, bank < 0 ? 0 : figure[bank], best, figure[best], reserved[target], reserved[other], target,
-                     other));
+      fail($sformatf("%s warp from quadrant 2 took bank %0d with a figure of %0d, the ranking puts bank %0d first with %0d, reserved %0d and %0d in banks %0d and %0d",
+                     name, bank, bank < 0 ? 0 : figure[bank], best, figure[best], reserved[target], reserved[other],
+                     target, other));
 
     // paused warps end
-    send_part(0, 2, 1'b0, 1'b1, "end of the warp from quadrant 0");
-    send_part(1, 12, 1'b0, 1'b1, "end of the warp from quadrant 1");
-    hold_shadow = 0;
+    send_part(0, kind, 2, 1'b0, 1'b1, "end of the warp from quadrant 0");
+    send_part(1, kind, 12, 1'b0, 1'b1, "end of the warp from quadrant 1");
+    hold_kind[kind] = 0;
     for (int r = 0; r < RINGS; r++)
       release_ring(r);
     drain(4000);
   endtask
 
-  // each bank in turn holds the reservation that decides its pair
+  // each bank in turn holds the reservation that decides its pair, for shadow and then closest-hit rays
   task automatic test_reserved_slots();
-    limit_cycles = 40000;
+    limit_cycles = 60000;
     lat_min = 16;
     lat_max = 16;
     lanes_ready(READY_ALWAYS, READY_ALWAYS);
     start();
-    for (int target = 0; target < 4; target++)
-      reserved_case(target);
+    for (int kind = 1; kind >= 0; kind--)
+      for (int target = 0; target < 4; target++)
+        reserved_case(target, kind);
     check_counters();
   endtask
 
