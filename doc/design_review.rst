@@ -378,9 +378,8 @@ address 20) are killed by new steps of the ``wrap``, ``ring_reset`` and
 ``tail`` runs, and a later one (bit 3 of the slots reserved for a bank's
 open warps, left out of the bank's figure) by the ``reserved_slots`` step of
 the ``lone_warps`` run, where a warp must choose between the two banks of a
-pair by their reservations, with each bank in turn holding the larger one.
-That step uses shadow rays only, and the mutation run's draw of the same
-fault on ``u_bank2``'s closest-hit figure still survives (listed below).
+pair by their reservations, with each bank in turn holding the larger one,
+for each kind.
 
 .. list-table::
    :header-rows: 1
@@ -407,13 +406,6 @@ fault on ``u_bank2``'s closest-hit figure still survives (listed below).
      - changes no output: after reset the lead and follow turns are never
        on the same quadrant, since they reset apart and each update puts
        the follow turn on another quadrant than the next lead
-   * - ``u_crossbar.base``, bit 3 of bank 2's reservation stuck at 0 in
-       its closest-hit figure
-     - top
-     - not killed: the ``reserved_slots`` step builds its reservations
-       with shadow rays, so a closest-hit figure never decides a choice
-       there; the same step with closest-hit rays is the test still to
-       write
    * - ``u_bank1.u_csr_node.core_running`` stuck at 1
      - top
      - not killed: during a core reset longer than the echo loop the
