@@ -288,6 +288,7 @@ module rqb_tb;
   int shadow_starved;
   longint snap_credit_starved [4];
   int window_rays;
+  longint result_waits;
 
   // directed queries
   typedef struct {
@@ -354,6 +355,8 @@ module rqb_tb;
         "short_batches": test_short_batches();
         "full_rate": test_full_rate();
         "sustained_rate": test_sustained_rate();
+        "own_quadrant": test_own_quadrant();
+        "one_kind": test_one_kind();
         "lone_warps": test_lone_warps();
         "reserved_slots": test_reserved_slots();
         default: fail($sformatf("unknown test %s", names[k]));
@@ -487,6 +490,7 @@ module rqb_tb;
     shadow_wait = 0;
     shadow_starved = 0;
     window_rays = 0;
+    result_waits = 0;
     partners_default();
   endtask
 
@@ -964,6 +968,8 @@ module rqb_tb;
           dup_next_sent++;
           dup_data[l] = {offer_data[l][139:10] ^ 130'h1, offer_data[l][9:0]};
         end
+      end else if (offer_valid[l]) begin
+        result_waits++;
       end
     end
   endtask
@@ -2187,7 +2193,8 @@ module rqb_tb;
     $display("rqb_tb: %s, queries taken in 1000 cycles by quadrant:%s, rays on the lanes %0d", what, text, window_rays);
     for (int n = 0; n < count; n++)
       if (taken[n] < 999)
-        fail($sformatf("%s: quadrant %0d had %0d queries taken in 1000 cycles, expected at least 999", what, n, taken[n]));
+        fail($sformatf("%s: quadrant %0d had %0d queries taken in 1000 cycles, expected at least 999, one a cycle less one for the window's ends",
+                       what, n, taken[n]));
   endtask
 
   // each case from the core reset, counted over cycles 300 to 1300
@@ -2349,6 +2356,94 @@ module rqb_tb;
       sustained_case(delay, least, least_rays);
     $display("FIGURE sustained_rate_least_per_kcycle %0d", least);
     $display("FIGURE sustained_rate_least_lane_rays_per_kcycle %0d", least_rays);
+  endtask
+
+  // Each case from the core reset, counted in five windows over cycles 300 to 5300. Every result returns to the
+  // quadrant that sent its query, which puts each quadrant's whole rate on its own result queue.
+  task automatic own_quadrant_case(int size, int kind0, int kind1, string kinds, int delay, inout int least,
+                                   inout int least_rays);
+    assert_core();
+    wait_cycles(20);
+    rate_setup(2, size, kind0, delay);
+    gen_kind[1] = kind1;
+    gen_dest[0] = DEST_SELF;
+    gen_dest[1] = DEST_SELF;
+    release_core();
+    wait_running();
+    while (cycle_count < cycle0 + 300)
+      @(cycle_done);
+    for (int w = 0; w < 5; w++) begin
+      string what = $sformatf("results to their own quadrant, quadrants 0 and 1, %0d-ray warps of %s, credit delay %0d, cycles %0d to %0d",
+                              size, kinds, delay, 300 + 1000 * w, 1300 + 1000 * w);
+      longint waits = result_waits;
+      rate_window(2, what, least);
+      $display("rqb_tb: results offered and not taken in %0d lane cycles", result_waits - waits);
+      if (window_rays < least_rays)
+        least_rays = window_rays;
+      if (window_rays < 2 * 999)
+        fail($sformatf("%s: the two lanes carried %0d rays in 1000 cycles, expected at least %0d, two a cycle less one a lane for the window's ends",
+                       what, window_rays, 2 * 999));
+    end
+    drain(3000);
+  endtask
+
+  task automatic test_own_quadrant();
+    int least = 1000;
+    int least_rays = 2000;
+    int delays [3] = '{1, 3, 6};
+    limit_cycles = 90000;
+    start();
+    for (int delay = 1; delay <= 6; delay++)
+      own_quadrant_case(32, KIND_WARP, KIND_WARP, "a random kind per warp", delay, least, least_rays);
+    foreach (delays[k])
+      own_quadrant_case(32, KIND_ZERO, KIND_ONE, "kind 0 from quadrant 0 and kind 1 from quadrant 1", delays[k], least, least_rays);
+    foreach (delays[k])
+      own_quadrant_case(1, KIND_RANDOM, KIND_RANDOM, "a random kind per ray", delays[k], least, least_rays);
+    $display("FIGURE own_quadrant_least_per_kcycle %0d", least);
+    $display("FIGURE own_quadrant_least_lane_rays_per_kcycle %0d", least_rays);
+  endtask
+
+  // From the core reset, four quadrants send 32-ray warps of one kind, each query in the cycle after its credit, with
+  // results to random quadrants. Both lanes must stay full after the warm-up.
+  task automatic one_kind_case(int kind, int warm, int span, inout longint least);
+    string what = $sformatf("four quadrants, 32-ray warps of kind %0d, credit delay 1, cycles %0d to %0d", kind, warm, warm + span);
+    longint rays;
+    longint waits;
+    longint expected = longint'(span) * 19995 / 10000;
+    assert_core();
+    wait_cycles(20);
+    rate_setup(4, 32, kind == 0 ? KIND_ZERO : KIND_ONE, 1);
+    lat_min = 100;
+    lat_max = 200;
+    release_core();
+    wait_running();
+    while (cycle_count < cycle0 + warm)
+      @(cycle_done);
+    snapshot();
+    waits = result_waits;
+    wait_cycles(span);
+    rays = total_rays - snap_rays;
+    $display("rqb_tb: %s, %0d queries taken and %0d rays on the lanes, %0.1f rays per 1000 cycles", what,
+             total_taken - snap_taken, rays, real'(rays) * 1000.0 / real'(span));
+    $display("rqb_tb: results offered and not taken in %0d lane cycles", result_waits - waits);
+    for (int l = 0; l < 2; l++)
+      $display("rqb_tb: lane %0d ready without a ray in %0d cycles inside batches and %0d between batches",
+               l, starved_in_batch[l] - snap_starved[l][0], starved_between[l] - snap_starved[l][1]);
+    if (rays < least)
+      least = rays;
+    if (rays < expected)
+      fail($sformatf("%s: the two lanes carried %0d rays in %0d cycles, expected at least %0d, 1999.5 per 1000 cycles",
+                     what, rays, span, expected));
+    drain(3000);
+  endtask
+
+  task automatic test_one_kind();
+    longint least = 60000;
+    limit_cycles = 80000;
+    start();
+    one_kind_case(0, 1500, 30000, least);
+    one_kind_case(1, 1500, 30000, least);
+    $display("FIGURE one_kind_least_lane_rays_per_30kcycle %0d", least);
   endtask
 
   function automatic void release_ring(int ring);
