@@ -58,7 +58,7 @@
     "plusargs": [
       "+test=workload",
       "+test=tail",
-      "+test=one_quadrant",
+      "+test=one_quadrant+one_kind+own_quadrant",
       "+test=core_reset",
       "+test=sync_warps+one_bank",
       "+test=odd_warps+alternating",
