@@ -360,9 +360,30 @@ run of that test showed, and where nothing has run yet it says so.
      - Pairs rank by their figure for the first ray's kind, counting only
        open warps of that kind, and a follow quadrant's warp takes the
        other pair on a tie. A batch opens with a kind that each pair holds
-       12 readable pairs of, and such a kind goes first (the plan, Slot
+       enough readable pairs of, and such a kind goes first (the plan, Slot
        protocol).
      - bench ``sustained_rate``
+     - see the README
+   * - F11
+     - Two quadrants at one query a cycle, each result returned to the
+       quadrant that asked. A batch drawn mostly from one quadrant filled
+       its 8-entry result queue, the common ready fell for every queue,
+       and the other quadrant's link ran dry, so queries fell to 512 per
+       1,000 cycles.
+     - serious
+     - The four quadrants share a result store of 48 entries, each
+       quadrant keeps the store indices of its own results in order, and
+       ready counts against the store alone (the interface, Results).
+     - bench ``own_quadrant``
+     - see the README
+   * - F12
+     - Four quadrants of one kind gave 1,998.3 to 1,999.6 rays per 1,000
+       cycles, because a kind waited for 12 readable pairs in its
+       shallower bank pair although a full batch needs 8 from each.
+     - minor
+     - A kind may open a batch once each bank pair holds 8 readable pairs
+       of it (the plan, Slot protocol).
+     - bench ``one_kind``
      - see the README
 
 Surviving mutants

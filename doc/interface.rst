@@ -287,15 +287,7 @@ Results
 
 Traversal returns each ray's result once, on either lane, in any order. A
 result transfers when ``trv<l>_result_valid`` and ``trv<l>_result_ready`` are
-both high. ``trv<l>_result_ready`` is a register output. It is high in a
-cycle only if, in the cycle before, every quadrant's result queue, less the
-result it sends in that cycle, had room for all results already taken and not
-yet queued, those taken in that cycle included. A result counts against its
-own quadrant's queue once its return address has been read, and against every
-queue before that. No room is kept for the two results that a high ready
-admits, because they reach the queue three cycles later and a queue that
-holds results sends one every cycle. A quadrant therefore never has more than
-10 results taken and not yet on its result link.
+both high.
 
 A result is matched to its slot by the tag. A slot is outstanding from the
 cycle its query is staged until its result is taken. A taken result whose
@@ -303,13 +295,23 @@ slot is not outstanding is dropped and counted in ``STRAY_COUNT``. When both
 lanes carry results for the same outstanding slot in one cycle, lane 0's is
 delivered and lane 1's is dropped as stray.
 
-A delivered result leaves on ``q<n>_result_*`` of the quadrant named by bits
+A delivered result waits in the result store, 48 entries shared by the four
+quadrants, and leaves on ``q<n>_result_*`` of the quadrant named by bits
 23:22 of the slot's return address, one result a cycle per quadrant, in the
 order in which the results were taken. Results taken in one cycle on both
-lanes for the same quadrant leave lane 0's first. Each result queue holds 8
-results. The slot is freed in the bank after its return address has been
-read, and its ring space returns to the crossbar as a credit once the ring's
-head passes it.
+lanes for the same quadrant leave lane 0's first. A quadrant that holds
+results in the store sends one in every cycle. The slot is freed in the bank
+after its return address has been read, and its ring space returns to the
+crossbar as a credit once the ring's head passes it.
+
+``trv<l>_result_ready`` is a register output, the same for both lanes. It
+is high in a cycle only if, in the cycle before, the store, less the results
+that it sends in that cycle, had room for all results already taken and not
+yet stored, those taken in that cycle included. No room is kept for the two
+results that a high ready admits, because they reach the store three cycles
+later and a store that holds results sends at least one every cycle. At most
+50 results are therefore taken and not yet on a result link, and any one
+quadrant can hold all of them.
 
 Register ring
 -------------
@@ -558,8 +560,8 @@ Where requests meet
      - dropped and counted in ``STRAY_COUNT``
    * - one slot on both result lanes in one cycle
      - lane 0's is delivered, lane 1's is stray
-   * - one quadrant's result queue: both lanes in one cycle
-     - lane 0's result is queued first
+   * - one quadrant's results on both lanes in one cycle
+     - lane 0's result leaves first
    * - a table read and write on one entry
      - cannot happen: the entry is written when its slot is assigned, the
        slot is assigned only after the previous result was read, and a stray

@@ -63,7 +63,7 @@ Units
        return buses, lane buffers and ordering, latency monitor
    * - top
      - ``rqb_reorder``
-     - result inputs, outstanding bits, table reads, result queues, frees
+     - result inputs, outstanding bits, table reads, result store and quadrant lists, frees
    * - top
      - ``rqb_top_regs``
      - top registers
@@ -177,7 +177,7 @@ Slot protocol
    until ``BATCH_IDLE`` cycles pass without another readable ray of that
    kind. Each decision reads pair 0 before pair 1, and a batch may end after
    either, in which case pair 1 opens the next batch in the same decision.
-   A kind may open a batch once each bank pair holds 12 readable pairs of
+   A kind may open a batch once each bank pair holds 8 readable pairs of
    it, so that the batch reads both pairs at once, once its rings hold 256
    readable rays, or once no ray of it has arrived for ``BATCH_IDLE``
    cycles. Rays that wait with no batch open also open one after
@@ -188,7 +188,7 @@ Slot protocol
    keep both lanes busy. Of two kinds that may open a batch, the one whose
    shallower bank pair holds more readable pairs opens it, then the one
    with more readable rays. A kind passed over for three batches opens it
-   instead once its shallower pair holds 12 readable pairs, and one passed
+   instead once its shallower pair holds 8 readable pairs, and one passed
    over for seven batches opens it in any case.
 7. Read requests go out in odd cycles only, at most one to each bank pair
    every two cycles, and only while the lane buffer has room for every ray
@@ -270,7 +270,7 @@ high in the tree as its sinks allow, until it meets the latest group.
 the top.
 
 Clock gates carry the wide data registers: ingress queues, pair and read
-registers, lane buffers and result queues. A register that takes a reset has
+registers, lane buffers and result store entries. A register that takes a reset has
 its gate opened during reset. ``scan_mode`` opens every gate.
 
 Test

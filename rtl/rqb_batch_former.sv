@@ -30,7 +30,7 @@ module rqb_batch_former #(
   localparam int PAIRS        = SLOTS / 2;
   localparam int PAIR_BITS    = $clog2(PAIRS);
   localparam int TOTAL_BITS   = $clog2(4 * SLOTS + 1);
-  localparam int DEPTH        = 12;
+  localparam int DEPTH        = 8;
   localparam int PLENTY       = 256;
   localparam int BUFFER       = 8;
   localparam int BATCH_BITS   = 5;

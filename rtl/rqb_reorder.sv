@@ -25,7 +25,8 @@ module rqb_reorder #(
   localparam int MACROS      = (SLOTS + 127) / 128;
   localparam int ROW_BITS    = IDX - 4;
   localparam int ROWS        = (SLOTS + 15) / 16;
-  localparam int QUEUE_DEPTH = 8;
+  localparam int STORE_ENTRIES = 48;
+  localparam int STORE_BITS    = $clog2(STORE_ENTRIES);
 
   // slot assignments
   // The crossbar drives these from its bank write registers, so they are used here without a register of
@@ -341,114 +342,125 @@ module rqb_reorder #(
     assign deliver_result[l]   = {record_q, raddr[21:0]};
   end
 
-  // result queues
-  logic [3:0] room_needed;
-  logic [3:0] room_ok;
+  // result store
+  // The four quadrants share one store of results. A result takes its entry before the table has named its
+  // quadrant, and each quadrant keeps the store indices of its own results in order. The ready rule then
+  // counts against the store alone, and a quadrant whose results come in a burst holds entries that another
+  // quadrant does not need.
+  logic [STORE_ENTRIES-1:0] free_q;
+  logic [STORE_ENTRIES-1:0] first_free;
+  logic [STORE_ENTRIES-1:0] last_free;
+  logic [STORE_ENTRIES-1:0] first_reversed;
+  logic [STORE_ENTRIES-1:0] reversed;
+  logic [STORE_ENTRIES-1:0] taken [2];
+  logic [STORE_ENTRIES-1:0] sent [4];
+  logic [STORE_BITS-1:0]    first_index;
+  logic [STORE_BITS-1:0]    last_index;
+  logic [151:0]             store [STORE_ENTRIES];
+  logic [STORE_BITS:0]      used_q;
+  logic [2:0]               sends;
+  logic [3:0]               sending;
+  logic [STORE_BITS+1:0]    used_next;
+  logic [2:0]               room_needed;
 
-  // Results taken and not yet queued count against every queue until the table names their quadrant, and
-  // this cycle's transfers are counted from ready alone to keep the ports out of this path. No room is kept
-  // for the two results that ready admits next, because they are queued three edges after the ready
-  // register loads and a queue that holds results sends one every cycle. A quadrant then never has more
-  // than ten results taken and not sent.
-  assign room_needed = (ready_q ? 4'd2 : 4'd0) + 4'(input_valid[0]) + 4'(input_valid[1]);
+  // lane 0 takes the lowest free entry and lane 1 the highest
+  for (genvar e = 0; e < STORE_ENTRIES; e++) begin : g_reverse
+    assign reversed[e] = free_q[STORE_ENTRIES-1-e];
+    assign last_free[e] = first_reversed[STORE_ENTRIES-1-e];
+  end
 
+  assign first_free     = free_q & (~free_q + STORE_ENTRIES'(1));
+  assign first_reversed = reversed & (~reversed + STORE_ENTRIES'(1));
+  assign taken[0]       = first_free & {STORE_ENTRIES{deliver_valid[0]}};
+  assign taken[1]       = last_free & {STORE_ENTRIES{deliver_valid[1]}};
+
+  always_comb begin
+    first_index = '0;
+    last_index = '0;
+    for (int e = 0; e < STORE_ENTRIES; e++) begin
+      first_index = first_index | ({STORE_BITS{first_free[e]}} & STORE_BITS'(e));
+      last_index = last_index | ({STORE_BITS{last_free[e]}} & STORE_BITS'(e));
+    end
+  end
+
+  for (genvar e = 0; e < STORE_ENTRIES; e++) begin : g_entry
+    logic         gated_clk;
+    logic [151:0] entry_q;
+
+    rqb_clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (taken[0][e] || taken[1][e]),
+      .test_enable (scan_mode),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      entry_q <= taken[1][e] ? deliver_result[1] : deliver_result[0];
+    end
+
+    assign store[e] = entry_q;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      free_q <= '1;
+      used_q <= '0;
+    end else begin
+      free_q <= (free_q & ~taken[0] & ~taken[1]) | sent[0] | sent[1] | sent[2] | sent[3];
+      used_q <= (STORE_BITS+1)'(used_next);
+    end
+  end
+
+  // quadrant lists
   for (genvar q = 0; q < 4; q++) begin : g_queue
-    logic [3:0]             count;
-    logic [2:0]             write_pointer;
-    logic [QUEUE_DEPTH-1:0] read_select;
-    logic                   write0;
-    logic                   write1;
-    logic                   send;
-    logic [3:0]             count_after_send;
-    logic [2:0]             fits;
-    logic [1:0]             even_from;
-    logic [1:0]             odd_from;
-    logic [151:0]           even_data;
-    logic [151:0]           odd_data;
-    logic [151:0]           entry [QUEUE_DEPTH];
-    logic [151:0]           head;
-    logic                   result_valid_q;
-    logic [151:0]           result_data_q;
-    logic                   output_clk;
+    logic                  write0;
+    logic                  write1;
+    logic                  send;
+    logic [STORE_BITS:0]   count;
+    logic [STORE_BITS-1:0] write_pointer;
+    logic [STORE_BITS-1:0] read_pointer;
+    logic [STORE_BITS-1:0] list [2**STORE_BITS];
+    logic [STORE_BITS-1:0] head_index;
+    logic [151:0]          head;
+    logic                  result_valid_q;
+    logic [151:0]          result_data_q;
+    logic                  output_clk;
 
     assign write0 = deliver_valid[0] && deliver_quadrant[0] == q;
     assign write1 = deliver_valid[1] && deliver_quadrant[1] == q;
-    assign send = count != 4'd0;
-    assign count_after_send = count - 4'(send);
+    assign send = count != '0;
+    assign sending[q] = send;
+    assign head_index = list[read_pointer];
 
     always_ff @(posedge core_clk) begin
       if (!rst_n) begin
         count <= '0;
         write_pointer <= '0;
-        read_select <= QUEUE_DEPTH'(1);
+        read_pointer <= '0;
         result_valid_q <= 1'b0;
       end else begin
-        count <= count_after_send + 4'(write0) + 4'(write1);
-        write_pointer <= write_pointer + 3'(write0) + 3'(write1);
-        if (send) begin
-          read_select <= {read_select[QUEUE_DEPTH-2:0], read_select[QUEUE_DEPTH-1]};
-        end
+        count <= count - (STORE_BITS+1)'(send) + (STORE_BITS+1)'(write0) + (STORE_BITS+1)'(write1);
+        write_pointer <= write_pointer + STORE_BITS'(write0) + STORE_BITS'(write1);
+        read_pointer <= read_pointer + STORE_BITS'(send);
         result_valid_q <= send;
       end
     end
 
-    // room for zero, one or two new results, chosen late by the table data
-    for (genvar n = 0; n < 3; n++) begin : g_fit
-      assign fits[n] = count_after_send + 4'(n) + room_needed <= 4'(QUEUE_DEPTH);
-    end
-
-    always_comb begin
-      if (write0 && write1) begin
-        room_ok[q] = fits[2];
-      end else if (write0 || write1) begin
-        room_ok[q] = fits[1];
-      end else begin
-        room_ok[q] = fits[0];
+    // lane 0's result first when both lanes name this quadrant
+    always_ff @(posedge core_clk) begin
+      if (write0) begin
+        list[write_pointer] <= first_index;
       end
-    end
-
-    // Even and odd entries each take one shared input, so an entry needs no data multiplexer. The first
-    // result of a cycle goes to the entry at the write pointer and a second one, always lane 1's, to the
-    // entry after it. An input that no entry takes may carry either lane.
-    assign even_from[0] = write0 && !write_pointer[0];
-    assign even_from[1] = write1 && !even_from[0];
-    assign odd_from[0]  = write0 && write_pointer[0];
-    assign odd_from[1]  = write1 && !odd_from[0];
-    assign even_data    = ({152{even_from[0]}} & deliver_result[0]) | ({152{even_from[1]}} & deliver_result[1]);
-    assign odd_data     = ({152{odd_from[0]}} & deliver_result[0]) | ({152{odd_from[1]}} & deliver_result[1]);
-
-    for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry
-      logic         gated_clk;
-      logic         write;
-      logic [151:0] entry_q;
-
-      assign write = (write_pointer == 3'(e) && (write0 || write1)) ||
-                     (3'(write_pointer + 3'd1) == 3'(e) && write0 && write1);
-
-      rqb_clock_gate u_gate (
-        .clk         (core_clk),
-        .enable      (write),
-        .test_enable (scan_mode),
-        .gated_clk   (gated_clk)
-      );
-
-      if (e % 2 == 0) begin : g_even
-        always_ff @(posedge gated_clk) begin
-          entry_q <= even_data;
-        end
-      end else begin : g_odd
-        always_ff @(posedge gated_clk) begin
-          entry_q <= odd_data;
-        end
+      if (write1) begin
+        list[write_pointer + STORE_BITS'(write0)] <= last_index;
       end
-
-      assign entry[e] = entry_q;
     end
 
     always_comb begin
       head = '0;
-      for (int e = 0; e < QUEUE_DEPTH; e++) begin
-        head = head | ({152{read_select[e]}} & entry[e]);
+      for (int e = 0; e < STORE_ENTRIES; e++) begin
+        head = head | ({152{head_index == STORE_BITS'(e)}} & store[e]);
+        sent[q][e] = send && head_index == STORE_BITS'(e);
       end
     end
 
@@ -469,11 +481,20 @@ module rqb_reorder #(
   end
 
   // result ready
+  // Results taken and not yet stored count against the store, and this cycle's transfers are counted from
+  // ready alone to keep the ports out of this path. No room is kept for the two results that ready admits
+  // next, because they are stored three edges after the ready register loads and a store that holds results
+  // sends at least one every cycle.
+  assign sends = 3'(sending[0]) + 3'(sending[1]) + 3'(sending[2]) + 3'(sending[3]);
+  assign used_next = (STORE_BITS+2)'(used_q) + (STORE_BITS+2)'(deliver_valid[0]) + (STORE_BITS+2)'(deliver_valid[1])
+                     - (STORE_BITS+2)'(sends);
+  assign room_needed = (ready_q ? 3'd2 : 3'd0) + 3'(input_valid[0]) + 3'(input_valid[1]);
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= &room_ok;
+      ready_q <= used_next + (STORE_BITS+2)'(room_needed) <= (STORE_BITS+2)'(STORE_ENTRIES);
     end
   end
 

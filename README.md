@@ -100,7 +100,7 @@ and a warp that starts alone takes the best bank. The steering and the
 batch former were then changed again (F10): a pair ranks by its figure for
 the first ray's kind, counting only open warps of that kind, a follow
 quadrant's warp takes the other pair on a tie, and a batch opens with a kind
-that each bank pair holds 12 readable pairs of, so that two quadrants at one
+that each bank pair holds 8 readable pairs of (a full batch from each pair), so that two quadrants at one
 query a cycle keep both lanes full. The interface's bound on
 `csr_in_ready` after two close core resets is now derived from the node's
 handshake (F9).
