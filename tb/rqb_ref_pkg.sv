@@ -8,12 +8,15 @@ package rqb_ref_pkg;
   localparam int RINGS = 2 * BANKS;
   localparam int QUEUE_ENTRIES = 8;
   localparam int BATCH_RAYS = 32;
-  localparam int RESULT_ENTRIES = 8;
+  localparam int RESULT_ENTRIES = 48;
   localparam int LATENCY_LIMIT = 8;
   localparam int PRINT_LIMIT = 40;
 
-  // results taken but not yet on a quadrant link: the queue plus the two that the ready rule allows in flight
+  // results taken and not yet on a result link, the store plus the two that a high ready admits, over all quadrants
   localparam int RESULT_PENDING_LIMIT = RESULT_ENTRIES + 2;
+
+  // a result taken in cycle c is stored three cycles later at most, so its link is busy from c + 5 until it leaves
+  localparam int RESULT_SEND_CYCLES = 5;
 
   // later credits compete with the initial ones for the link, so a ray can reach a lane first
   localparam int CREDIT_SETTLE_CYCLES = 24;
@@ -98,8 +101,10 @@ package rqb_ref_pkg;
 
   // results
   delivery_t expected [QUADRANTS][$];
+  longint expected_taken [QUADRANTS][$];
   int strays;
   int pending_peak;
+  int quadrant_pending_peak;
 
   // slot reuse
   longint tag_taken [int];
@@ -179,6 +184,7 @@ package rqb_ref_pkg;
       later_credits[n] = 0;
       taken_ids[n].delete();
       expected[n].delete();
+      expected_taken[n].delete();
     end
     for (int l = 0; l < 2; l++) begin
       offered[l] = 0;
@@ -221,6 +227,7 @@ package rqb_ref_pkg;
     short_batches = 0;
     even_split_batches = 0;
     pending_peak = 0;
+    quadrant_pending_peak = 0;
     reuse_waiting = 0;
     reuse_gap_min = -1;
     batch_first_lane = 0;
@@ -548,11 +555,14 @@ package rqb_ref_pkg;
         d.data = {data[139:10], queries[id].data[278:257]};
         d.id = id;
         expected[destination].push_back(d);
+        expected_taken[destination].push_back(cycle);
         queries[id].state = TAKEN;
         tag_owner.delete(tag);
         tag_taken[tag] = cycle;
-        if (expected[destination].size() > pending_peak)
-          pending_peak = expected[destination].size();
+        if (expected[destination].size() > quadrant_pending_peak)
+          quadrant_pending_peak = expected[destination].size();
+        if (pending_total() > pending_peak)
+          pending_peak = pending_total();
         return 1;
       end
     end
@@ -585,6 +595,7 @@ package rqb_ref_pkg;
       bank_freed[(queries[id].tag >> 8) & 3]++;
     end
     expected[n].delete(found);
+    expected_taken[n].delete(found);
     live--;
     results_out++;
     total_results++;
@@ -592,6 +603,20 @@ package rqb_ref_pkg;
 
   function automatic int pending(int n);
     return expected[n].size();
+  endfunction
+
+  function automatic int pending_total();
+    int total = 0;
+    for (int n = 0; n < QUADRANTS; n++)
+      total += expected[n].size();
+    return total;
+  endfunction
+
+  // cycle in which the oldest result waiting for quadrant n was taken, -1 with none waiting
+  function automatic longint oldest_taken(int n);
+    if (expected_taken[n].size() == 0)
+      return -1;
+    return expected_taken[n][0];
   endfunction
 
   function automatic bit quiet();

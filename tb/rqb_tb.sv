@@ -384,6 +384,8 @@ module rqb_tb;
     assert_core();
     partners_default();
     reseed(name_seed(name));
+    pending_peak = 0;
+    quadrant_pending_peak = 0;
     test_start = cycle_count;
     $display("rqb_tb: test %s from a core reset in cycle %0d", name, cycle_count);
   endtask
@@ -670,11 +672,18 @@ module rqb_tb;
           fail($sformatf("quadrant %0d got %0d initial credits, expected %0d", n, initial_credits[n], QUEUE_ENTRIES));
     end
 
-    for (int n = 0; n < 4; n++) begin
-      result_queue_bound : assert (pending(n) <= RESULT_PENDING_LIMIT)
-        else fail($sformatf("quadrant %0d: %0d results taken and not delivered, over the result queue's %0d plus two in flight",
-                            n, pending(n), RESULT_ENTRIES));
-    end
+    result_store_bound : assert (pending_total() <= RESULT_PENDING_LIMIT)
+      else fail($sformatf("%0d results taken and not yet on a result link (%0d, %0d, %0d and %0d for quadrants 0 to 3), over the store's %0d plus two in flight",
+                          pending_total(), pending(0), pending(1), pending(2), pending(3), RESULT_ENTRIES));
+
+    if (trv_result_ready[0] !== trv_result_ready[1])
+      fail($sformatf("trv_result_ready %b differs between the lanes", trv_result_ready));
+
+    // a quadrant with stored results sends every cycle
+    for (int n = 0; n < 4; n++)
+      if (!result_valid[n] && oldest_taken(n) >= 0 && cycle_count - oldest_taken(n) >= RESULT_SEND_CYCLES)
+        fail($sformatf("quadrant %0d: no result on the link, with %0d results waiting, the oldest taken %0d cycles before",
+                       n, pending(n), cycle_count - oldest_taken(n)));
   endtask
 
   task automatic check_quiet_outputs(string when);
@@ -1816,6 +1825,7 @@ module rqb_tb;
     if (dup_same_sent == 0)
       fail("bench: no slot was returned on both lanes in one cycle");
     $display("FIGURE result_pending_peak %0d", pending_peak);
+    $display("FIGURE result_quadrant_pending_peak %0d", quadrant_pending_peak);
     check_counters();
   endtask
 
@@ -2359,7 +2369,7 @@ module rqb_tb;
   endtask
 
   // Each case from the core reset, counted in five windows over cycles 300 to 5300. Every result returns to the
-  // quadrant that sent its query, which puts each quadrant's whole rate on its own result queue.
+  // quadrant that sent its query, so each result link carries its own quadrant's full rate while both share the store.
   task automatic own_quadrant_case(int size, int kind0, int kind1, string kinds, int delay, inout int least,
                                    inout int least_rays);
     assert_core();
@@ -2401,6 +2411,8 @@ module rqb_tb;
       own_quadrant_case(1, KIND_RANDOM, KIND_RANDOM, "a random kind per ray", delays[k], least, least_rays);
     $display("FIGURE own_quadrant_least_per_kcycle %0d", least);
     $display("FIGURE own_quadrant_least_lane_rays_per_kcycle %0d", least_rays);
+    $display("FIGURE result_pending_peak %0d", pending_peak);
+    $display("FIGURE result_quadrant_pending_peak %0d", quadrant_pending_peak);
   endtask
 
   // From the core reset, four quadrants send 32-ray warps of one kind, each query in the cycle after its credit, with
