@@ -289,6 +289,7 @@ module rqb_tb;
   longint snap_credit_starved [4];
   int window_rays;
   longint result_waits;
+  int store_peak;
 
   // directed queries
   typedef struct {
@@ -493,6 +494,7 @@ module rqb_tb;
     shadow_starved = 0;
     window_rays = 0;
     result_waits = 0;
+    store_peak = 0;
     partners_default();
   endtask
 
@@ -675,6 +677,8 @@ module rqb_tb;
     result_store_bound : assert (pending_total() <= RESULT_PENDING_LIMIT)
       else fail($sformatf("%0d results taken and not yet on a result link (%0d, %0d, %0d and %0d for quadrants 0 to 3), over the store's %0d plus two in flight",
                           pending_total(), pending(0), pending(1), pending(2), pending(3), RESULT_ENTRIES));
+    if (pending_total() > store_peak)
+      store_peak = pending_total();
 
     if (trv_result_ready[0] !== trv_result_ready[1])
       fail($sformatf("trv_result_ready %b differs between the lanes", trv_result_ready));
@@ -1794,7 +1798,18 @@ module rqb_tb;
     ring_walk(3, 1, 20);
   endtask
 
+  // one quadrant's results must fill the store, so that ready holds traversal back
+  task automatic store_filled(string what, longint waits);
+    $display("rqb_tb: %s, at most %0d results taken and not yet on a result link, results offered and not taken in %0d lane cycles",
+             what, store_peak, result_waits - waits);
+    if (store_peak < RESULT_ENTRIES)
+      fail($sformatf("bench: %s, at most %0d results waited, so the store of %0d never filled", what, store_peak, RESULT_ENTRIES));
+    if (result_waits == waits)
+      fail($sformatf("bench: %s, trv_result_ready never held a result back", what));
+  endtask
+
   task automatic test_one_quadrant();
+    longint waits;
     limit_cycles = 30000;
     lat_min = 20;
     lat_max = 40;
@@ -1802,17 +1817,26 @@ module rqb_tb;
     dup_next_pct = 4;
     lanes_ready(READY_ALWAYS, READY_ALWAYS);
     start();
+    store_peak = 0;
+    waits = result_waits;
     traffic(100, 32, 32, KIND_RANDOM, DEST_FIXED);
     wait_cycles(1500);
+    store_filled("every result to quadrant 0", waits);
 
     // results held back, then returned on both lanes back to back
+    store_peak = 0;
+    waits = result_waits;
     burst_until = cycle_count + 400;
     wait_cycles(1200);
+    store_filled("results to quadrant 0 held back for 400 cycles", waits);
     lat_min = 1;
     lat_max = 6;
     for (int n = 0; n < 4; n++)
       gen_dest_value[n] = 2;
+    store_peak = 0;
+    waits = result_waits;
     wait_cycles(1000);
+    store_filled("every result to quadrant 2", waits);
 
     // lane 1 kept free for copies of lane 0's results
     result_lane_mode = 1;
