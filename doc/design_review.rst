@@ -371,9 +371,11 @@ run of that test showed, and where nothing has run yet it says so.
        and the other quadrant's link ran dry, so queries fell to 512 per
        1,000 cycles.
      - serious
-     - The four quadrants share a result store of 48 entries, each
-       quadrant keeps the store indices of its own results in order, and
-       ready counts against the store alone (the interface, Results).
+     - The four quadrants share a result store of 48 entries in two
+       halves, one for each lane's results. Each quadrant keeps the store
+       indices of its own results in order, two read ports serve up to two
+       quadrants a cycle, and each lane's ready counts against its own half
+       (the interface, Results).
      - bench ``own_quadrant``
      - see the README
    * - F12

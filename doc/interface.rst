@@ -295,23 +295,26 @@ slot is not outstanding is dropped and counted in ``STRAY_COUNT``. When both
 lanes carry results for the same outstanding slot in one cycle, lane 0's is
 delivered and lane 1's is dropped as stray.
 
-A delivered result waits in the result store, 48 entries shared by the four
-quadrants, and leaves on ``q<n>_result_*`` of the quadrant named by bits
-23:22 of the slot's return address, one result a cycle per quadrant, in the
-order in which the results were taken. Results taken in one cycle on both
-lanes for the same quadrant leave lane 0's first. A quadrant that holds
-results in the store sends one in every cycle. The slot is freed in the bank
-after its return address has been read, and its ring space returns to the
-crossbar as a credit once the ring's head passes it.
+A delivered result waits in the result store and leaves on
+``q<n>_result_*`` of the quadrant named by bits 23:22 of the slot's return
+address, in the order in which the results were taken. Results taken in one
+cycle on both lanes for the same quadrant leave lane 0's first. The store
+holds 48 results in two halves of 24, one for each lane's results, shared by
+the four quadrants. It has two read ports, which serve up to two quadrants
+that hold results in each cycle, the first two from a turn that moves every
+cycle. A quadrant therefore sends one result in every cycle while at most two
+quadrants hold results, and one in at least every second cycle otherwise.
+The slot is freed in the bank after its return address has been read, and
+its ring space returns to the crossbar as a credit once the ring's head
+passes it.
 
-``trv<l>_result_ready`` is a register output, the same for both lanes. It
-is high in a cycle only if, in the cycle before, the store, less the results
-that it sends in that cycle, had room for all results already taken and not
-yet stored, those taken in that cycle included. No room is kept for the two
-results that a high ready admits, because they reach the store three cycles
-later and a store that holds results sends at least one every cycle. At most
-50 results are therefore taken and not yet on a result link, and any one
-quadrant can hold all of them.
+``trv<l>_result_ready`` is a register output for each lane. It is high in a
+cycle only if, in the cycle before, the lane's half of the store, less the
+results that it sent in that cycle, had room for all of the lane's results
+already taken and not yet stored, those taken in that cycle included, and
+for one more. At most 24 results of each lane, 48 in all, are therefore
+taken and not yet on a result link, and any one quadrant can hold all of
+them.
 
 Register ring
 -------------

@@ -25,8 +25,9 @@ module rqb_reorder #(
   localparam int MACROS      = (SLOTS + 127) / 128;
   localparam int ROW_BITS    = IDX - 4;
   localparam int ROWS        = (SLOTS + 15) / 16;
-  localparam int STORE_ENTRIES = 48;
-  localparam int STORE_BITS    = $clog2(STORE_ENTRIES);
+  localparam int HALF       = 24;
+  localparam int HALF_BITS  = $clog2(HALF);
+  localparam int STORE_BITS = HALF_BITS + 1;
 
   // slot assignments
   // The crossbar drives these from its bank write registers, so they are used here without a register of
@@ -52,7 +53,7 @@ module rqb_reorder #(
   end
 
   // result input registers
-  logic                    ready_q;
+  logic [1:0]              ready_q;
   logic [1:0]              input_load;
   logic [1:0]              input_valid;
   logic [RESULT_WIDTH-1:0] input_data [2];
@@ -60,7 +61,7 @@ module rqb_reorder #(
   logic [ROWS-1:0]         input_row [2];
   logic [15:0]             input_column [2];
 
-  assign trv_result_ready = {2{ready_q}};
+  assign trv_result_ready = ready_q;
   assign input_load = trv_result_valid & trv_result_ready;
 
   always_ff @(posedge core_clk) begin
@@ -343,71 +344,70 @@ module rqb_reorder #(
   end
 
   // result store
-  // The four quadrants share one store of results. A result takes its entry before the table has named its
-  // quadrant, and each quadrant keeps the store indices of its own results in order. The ready rule then
-  // counts against the store alone, and a quadrant whose results come in a burst holds entries that another
-  // quadrant does not need.
-  logic [STORE_ENTRIES-1:0] free_q;
-  logic [STORE_ENTRIES-1:0] first_free;
-  logic [STORE_ENTRIES-1:0] last_free;
-  logic [STORE_ENTRIES-1:0] first_reversed;
-  logic [STORE_ENTRIES-1:0] reversed;
-  logic [STORE_ENTRIES-1:0] taken [2];
-  logic [STORE_ENTRIES-1:0] sent [4];
-  logic [STORE_BITS-1:0]    first_index;
-  logic [STORE_BITS-1:0]    last_index;
-  logic [151:0]             store [STORE_ENTRIES];
-  logic [STORE_BITS:0]      used_q;
-  logic [2:0]               sends;
-  logic [3:0]               sending;
-  logic [STORE_BITS+1:0]    used_next;
-  logic [2:0]               room_needed;
+  // The four quadrants share one store of results, in two halves that each take one lane's results, so an
+  // entry needs no data multiplexer. A result takes its entry before the table has named its quadrant, and
+  // each quadrant keeps the store indices of its own results in order. Two read ports load the link
+  // registers of up to two quadrants a cycle.
+  logic [HALF-1:0]        free_q [2];
+  logic [HALF-1:0]        lowest_free [2];
+  logic [HALF-1:0]        taken [2];
+  logic [STORE_BITS-1:0]  taken_index [2];
+  logic [151:0]           store [2][HALF];
+  logic [HALF_BITS:0]     used_q [2];
+  logic [HALF_BITS+1:0]   used_next [2];
+  logic [1:0]             port_valid;
+  logic [1:0]             port_quadrant [2];
+  logic [STORE_BITS-1:0]  port_index [2];
+  logic [151:0]           port_data [2];
+  logic [HALF-1:0]        read_one_hot [2][2];
+  logic [1:0]             half_sends [2];
+  logic [3:0]             backlog;
+  logic [3:0]             granted;
+  logic [1:0]             turn_q;
+  logic [STORE_BITS-1:0]  head_index [4];
 
-  // lane 0 takes the lowest free entry and lane 1 the highest
-  for (genvar e = 0; e < STORE_ENTRIES; e++) begin : g_reverse
-    assign reversed[e] = free_q[STORE_ENTRIES-1-e];
-    assign last_free[e] = first_reversed[STORE_ENTRIES-1-e];
-  end
+  for (genvar l = 0; l < 2; l++) begin : g_half
+    assign lowest_free[l] = free_q[l] & (~free_q[l] + HALF'(1));
+    assign taken[l] = lowest_free[l] & {HALF{deliver_valid[l]}};
 
-  assign first_free     = free_q & (~free_q + STORE_ENTRIES'(1));
-  assign first_reversed = reversed & (~reversed + STORE_ENTRIES'(1));
-  assign taken[0]       = first_free & {STORE_ENTRIES{deliver_valid[0]}};
-  assign taken[1]       = last_free & {STORE_ENTRIES{deliver_valid[1]}};
-
-  always_comb begin
-    first_index = '0;
-    last_index = '0;
-    for (int e = 0; e < STORE_ENTRIES; e++) begin
-      first_index = first_index | ({STORE_BITS{first_free[e]}} & STORE_BITS'(e));
-      last_index = last_index | ({STORE_BITS{last_free[e]}} & STORE_BITS'(e));
-    end
-  end
-
-  for (genvar e = 0; e < STORE_ENTRIES; e++) begin : g_entry
-    logic         gated_clk;
-    logic [151:0] entry_q;
-
-    rqb_clock_gate u_gate (
-      .clk         (core_clk),
-      .enable      (taken[0][e] || taken[1][e]),
-      .test_enable (scan_mode),
-      .gated_clk   (gated_clk)
-    );
-
-    always_ff @(posedge gated_clk) begin
-      entry_q <= taken[1][e] ? deliver_result[1] : deliver_result[0];
+    always_comb begin
+      taken_index[l] = STORE_BITS'(l) << HALF_BITS;
+      for (int e = 0; e < HALF; e++) begin
+        taken_index[l] = taken_index[l] | ({STORE_BITS{lowest_free[l][e]}} & STORE_BITS'(e));
+      end
     end
 
-    assign store[e] = entry_q;
-  end
+    for (genvar e = 0; e < HALF; e++) begin : g_entry
+      logic         gated_clk;
+      logic [151:0] entry_q;
 
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      free_q <= '1;
-      used_q <= '0;
-    end else begin
-      free_q <= (free_q & ~taken[0] & ~taken[1]) | sent[0] | sent[1] | sent[2] | sent[3];
-      used_q <= (STORE_BITS+1)'(used_next);
+      rqb_clock_gate u_gate (
+        .clk         (core_clk),
+        .enable      (taken[l][e]),
+        .test_enable (scan_mode),
+        .gated_clk   (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        entry_q <= deliver_result[l];
+      end
+
+      assign store[l][e] = entry_q;
+    end
+
+    assign half_sends[l] = 2'(port_valid[0] && port_index[0][HALF_BITS] == 1'(l))
+                         + 2'(port_valid[1] && port_index[1][HALF_BITS] == 1'(l));
+    assign used_next[l] = (HALF_BITS+2)'(used_q[l]) + (HALF_BITS+2)'(deliver_valid[l]) - (HALF_BITS+2)'(half_sends[l]);
+
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        free_q[l] <= '1;
+        used_q[l] <= '0;
+      end else begin
+        free_q[l] <= (free_q[l] & ~taken[l]) | (read_one_hot[0][l] & {HALF{port_valid[0]}})
+                                             | (read_one_hot[1][l] & {HALF{port_valid[1]}});
+        used_q[l] <= (HALF_BITS+1)'(used_next[l]);
+      end
     end
   end
 
@@ -415,22 +415,18 @@ module rqb_reorder #(
   for (genvar q = 0; q < 4; q++) begin : g_queue
     logic                  write0;
     logic                  write1;
-    logic                  send;
     logic [STORE_BITS:0]   count;
     logic [STORE_BITS-1:0] write_pointer;
     logic [STORE_BITS-1:0] read_pointer;
     logic [STORE_BITS-1:0] list [2**STORE_BITS];
-    logic [STORE_BITS-1:0] head_index;
-    logic [151:0]          head;
     logic                  result_valid_q;
     logic [151:0]          result_data_q;
     logic                  output_clk;
 
     assign write0 = deliver_valid[0] && deliver_quadrant[0] == q;
     assign write1 = deliver_valid[1] && deliver_quadrant[1] == q;
-    assign send = count != '0;
-    assign sending[q] = send;
-    assign head_index = list[read_pointer];
+    assign backlog[q] = count != '0;
+    assign head_index[q] = list[read_pointer];
 
     always_ff @(posedge core_clk) begin
       if (!rst_n) begin
@@ -439,62 +435,102 @@ module rqb_reorder #(
         read_pointer <= '0;
         result_valid_q <= 1'b0;
       end else begin
-        count <= count - (STORE_BITS+1)'(send) + (STORE_BITS+1)'(write0) + (STORE_BITS+1)'(write1);
+        count <= count - (STORE_BITS+1)'(granted[q]) + (STORE_BITS+1)'(write0) + (STORE_BITS+1)'(write1);
         write_pointer <= write_pointer + STORE_BITS'(write0) + STORE_BITS'(write1);
-        read_pointer <= read_pointer + STORE_BITS'(send);
-        result_valid_q <= send;
+        read_pointer <= read_pointer + STORE_BITS'(granted[q]);
+        result_valid_q <= granted[q];
       end
     end
 
     // lane 0's result first when both lanes name this quadrant
     always_ff @(posedge core_clk) begin
       if (write0) begin
-        list[write_pointer] <= first_index;
+        list[write_pointer] <= taken_index[0];
       end
       if (write1) begin
-        list[write_pointer + STORE_BITS'(write0)] <= last_index;
-      end
-    end
-
-    always_comb begin
-      head = '0;
-      for (int e = 0; e < STORE_ENTRIES; e++) begin
-        head = head | ({152{head_index == STORE_BITS'(e)}} & store[e]);
-        sent[q][e] = send && head_index == STORE_BITS'(e);
+        list[write_pointer + STORE_BITS'(write0)] <= taken_index[1];
       end
     end
 
     // result link register
     rqb_clock_gate u_output_gate (
       .clk         (core_clk),
-      .enable      (send),
+      .enable      (granted[q]),
       .test_enable (scan_mode),
       .gated_clk   (output_clk)
     );
 
     always_ff @(posedge output_clk) begin
-      result_data_q <= head;
+      result_data_q <= (port_valid[0] && port_quadrant[0] == 2'(q)) ? port_data[0] : port_data[1];
     end
 
     assign q_result_valid[q] = result_valid_q;
     assign q_result_data[q*152 +: 152] = result_data_q;
   end
 
-  // result ready
-  // Results taken and not yet stored count against the store, and this cycle's transfers are counted from
-  // ready alone to keep the ports out of this path. No room is kept for the two results that ready admits
-  // next, because they are stored three edges after the ready register loads and a store that holds results
-  // sends at least one every cycle.
-  assign sends = 3'(sending[0]) + 3'(sending[1]) + 3'(sending[2]) + 3'(sending[3]);
-  assign used_next = (STORE_BITS+2)'(used_q) + (STORE_BITS+2)'(deliver_valid[0]) + (STORE_BITS+2)'(deliver_valid[1])
-                     - (STORE_BITS+2)'(sends);
-  assign room_needed = (ready_q ? 3'd2 : 3'd0) + 3'(input_valid[0]) + 3'(input_valid[1]);
+  // read ports
+  // Up to two quadrants with results are served a cycle, the first two from a turn that moves every cycle,
+  // so two quadrants at full rate are both served in every cycle.
+  always_comb begin
+    port_valid = '0;
+    port_quadrant[0] = '0;
+    port_quadrant[1] = '0;
+    granted = '0;
+    for (int i = 0; i < 4; i++) begin
+      logic [1:0] q;
+      q = turn_q + 2'(i);
+      if (backlog[q] && !port_valid[1]) begin
+        granted[q] = 1'b1;
+        if (!port_valid[0]) begin
+          port_valid[0] = 1'b1;
+          port_quadrant[0] = q;
+        end else begin
+          port_valid[1] = 1'b1;
+          port_quadrant[1] = q;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      ready_q <= 1'b0;
+      turn_q <= '0;
     end else begin
-      ready_q <= used_next + (STORE_BITS+2)'(room_needed) <= (STORE_BITS+2)'(STORE_ENTRIES);
+      turn_q <= turn_q + 2'd1;
+    end
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : g_port
+    assign port_index[p] = head_index[port_quadrant[p]];
+
+    for (genvar l = 0; l < 2; l++) begin : g_half
+      for (genvar e = 0; e < HALF; e++) begin : g_entry
+        assign read_one_hot[p][l][e] = port_index[p] == STORE_BITS'((l << HALF_BITS) + e);
+      end
+    end
+
+    always_comb begin
+      port_data[p] = '0;
+      for (int l = 0; l < 2; l++) begin
+        for (int e = 0; e < HALF; e++) begin
+          port_data[p] = port_data[p] | ({152{read_one_hot[p][l][e]}} & store[l][e]);
+        end
+      end
+    end
+  end
+
+  // result ready
+  // Each lane's ready counts the results of that lane taken and not yet stored against its half, this
+  // cycle's transfer counted from ready alone to keep the ports out of this path, and keeps one entry for
+  // the result that ready admits next.
+  for (genvar l = 0; l < 2; l++) begin : g_ready
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        ready_q[l] <= 1'b0;
+      end else begin
+        ready_q[l] <= used_next[l] + (HALF_BITS+2)'(input_valid[l]) + (HALF_BITS+2)'(ready_q[l]) + (HALF_BITS+2)'(1)
+                      <= (HALF_BITS+2)'(HALF);
+      end
     end
   end
 
