@@ -59,9 +59,11 @@ export PLACE_DENSITY = 0.52
 # against about 65% around: a fourth patch over the cones' square and a fifth along that edge row. In top-27
 # the route stage left 30 of its 49 violations, and the hold stage 60 of its 75, in the lane column beside the
 # last bank's south-east corner (x 355 to 385 um, y 62 to 100 um), where the leaf buffers of lane 0's entry
-# gates lay within 8 um of each other: a sixth patch there.
-export PATCH_BLOCKAGE = 50 50 130 83 50  144 50 224 83 50  237 50 317 83 60  386 127 401.76 143 50  40 0 110 6 60 \
-  355 62 385 100 50
+# gates lay within 8 um of each other: a sixth patch there. The patches follow the outline of the RTL with the
+# shared result store (419.580 x 209.790 um): the bank row's south edge at y 93.12 um, the ready ports at
+# y 141.1 um on the east edge.
+export PATCH_BLOCKAGE = 50 58.64 130 91.64 50  144 58.64 224 91.64 50  237 58.64 317 91.64 60  403.28 133 419.04 149 50 \
+  40 0 110 6 60  355 70.64 385 108.64 50
 # a tie cell beside each tie load (flow/scripts/global_place.tcl), and the test mode port buffered and its net
 # repaired for slew (flow/scripts/place.tcl)
 export TIE_SEPARATION = 0.5
