@@ -12,11 +12,14 @@ package rqb_ref_pkg;
   localparam int LATENCY_LIMIT = 8;
   localparam int PRINT_LIMIT = 40;
 
-  // results taken and not yet on a result link, the store plus the two that a high ready admits, over all quadrants
-  localparam int RESULT_PENDING_LIMIT = RESULT_ENTRIES + 2;
+  // each lane's results taken and not yet on a result link, against its own half of the store
+  localparam int RESULT_HALF = RESULT_ENTRIES / 2;
 
-  // a result taken in cycle c is stored three cycles later at most, so its link is busy from c + 5 until it leaves
-  localparam int RESULT_SEND_CYCLES = 5;
+  // A result taken in cycle c is stored for the read ports' turn in c + 3 and is on its link in c + 4 at the
+  // earliest. The send checks count a cycle of margin each way.
+  localparam int RESULT_LINK_CYCLES = 4;
+  localparam int RESULT_SEND_CYCLES = RESULT_LINK_CYCLES + 1;
+  localparam int RESULT_HOLD_CYCLES = RESULT_LINK_CYCLES - 1;
 
   // later credits compete with the initial ones for the link, so a ray can reach a lane first
   localparam int CREDIT_SETTLE_CYCLES = 24;
@@ -45,6 +48,7 @@ package rqb_ref_pkg;
   typedef struct {
     logic [151:0] data;
     int id;
+    int lane;
   } delivery_t;
 
   typedef struct {
@@ -105,6 +109,9 @@ package rqb_ref_pkg;
   int strays;
   int pending_peak;
   int quadrant_pending_peak;
+  int lane_pending [2];
+  int lane_pending_peak [2];
+  longint link_latency_min;
 
   // slot reuse
   longint tag_taken [int];
@@ -189,6 +196,7 @@ package rqb_ref_pkg;
     for (int l = 0; l < 2; l++) begin
       offered[l] = 0;
       moved[l] = 0;
+      lane_pending[l] = 0;
     end
     tag_owner.delete();
     tag_taken.delete();
@@ -228,6 +236,7 @@ package rqb_ref_pkg;
     even_split_batches = 0;
     pending_peak = 0;
     quadrant_pending_peak = 0;
+    link_latency_min = -1;
     reuse_waiting = 0;
     reuse_gap_min = -1;
     batch_first_lane = 0;
@@ -237,6 +246,8 @@ package rqb_ref_pkg;
     for (int l = 0; l < 2; l++) begin
       starved_in_batch[l] = 0;
       starved_between[l] = 0;
+      lane_pending[l] = 0;
+      lane_pending_peak[l] = 0;
       offered_data[l] = '0;
       batch_lane[l] = 0;
     end
@@ -554,8 +565,10 @@ package rqb_ref_pkg;
         int destination = int'(queries[id].data[280:279]);
         d.data = {data[139:10], queries[id].data[278:257]};
         d.id = id;
+        d.lane = lane;
         expected[destination].push_back(d);
         expected_taken[destination].push_back(cycle);
+        lane_pending[lane]++;
         queries[id].state = TAKEN;
         tag_owner.delete(tag);
         tag_taken[tag] = cycle;
@@ -563,6 +576,8 @@ package rqb_ref_pkg;
           quadrant_pending_peak = expected[destination].size();
         if (pending_total() > pending_peak)
           pending_peak = pending_total();
+        if (lane_pending[lane] > lane_pending_peak[lane])
+          lane_pending_peak[lane] = lane_pending[lane];
         return 1;
       end
     end
@@ -591,8 +606,15 @@ package rqb_ref_pkg;
                      n, query_text(expected[n][found].id), found));
     begin
       int id = expected[n][found].id;
+      longint latency = cycle - expected_taken[n][found];
       queries[id].state = DELIVERED;
       bank_freed[(queries[id].tag >> 8) & 3]++;
+      lane_pending[expected[n][found].lane]--;
+      if (link_latency_min < 0 || latency < link_latency_min)
+        link_latency_min = latency;
+      if (latency < RESULT_LINK_CYCLES)
+        fail($sformatf("bench: quadrant %0d: result of %s on its link %0d cycles after it was taken, sooner than the %0d that the send checks allow for",
+                       n, query_text(id), latency, RESULT_LINK_CYCLES));
     end
     expected[n].delete(found);
     expected_taken[n].delete(found);

@@ -289,7 +289,13 @@ module rqb_tb;
   longint snap_credit_starved [4];
   int window_rays;
   longint result_waits;
+  longint lane_waits [2];
+  longint lane_waits_from [2];
   int store_peak;
+  int lane_store_peak [2];
+  int idle_run [4];
+  int idle_run_max;
+  longint send_misses [2];
 
   // directed queries
   typedef struct {
@@ -362,6 +368,7 @@ module rqb_tb;
         "reserved_slots": test_reserved_slots();
         default: fail($sformatf("unknown test %s", names[k]));
       endcase
+      send_report(names[k]);
     end
     finish_run();
   end
@@ -387,6 +394,7 @@ module rqb_tb;
     reseed(name_seed(name));
     pending_peak = 0;
     quadrant_pending_peak = 0;
+    lane_pending_peak = '{0, 0};
     test_start = cycle_count;
     $display("rqb_tb: test %s from a core reset in cycle %0d", name, cycle_count);
   endtask
@@ -494,7 +502,13 @@ module rqb_tb;
     shadow_starved = 0;
     window_rays = 0;
     result_waits = 0;
+    lane_waits = '{0, 0};
+    lane_waits_from = '{0, 0};
     store_peak = 0;
+    lane_store_peak = '{0, 0};
+    idle_run = '{0, 0, 0, 0};
+    idle_run_max = 0;
+    send_misses = '{0, 0};
     partners_default();
   endtask
 
@@ -553,6 +567,8 @@ module rqb_tb;
     $display("FIGURE cycles %0d", cycle_count);
     $display("rqb_tb: %0d queries taken, %0d rays, %0d results, %0d batches (%0d short), %0d core resets",
              total_taken, total_rays, total_results, batches.size(), short_batches, resets);
+    if (link_latency_min >= 0)
+      $display("rqb_tb: results reached their link %0d cycles after they were taken at the earliest", link_latency_min);
     if (strays_sent + dup_same_sent + dup_next_sent > 0)
       $display("rqb_tb: %0d strays injected, %0d duplicates on the other lane in the same cycle, %0d in the next cycle",
                strays_sent, dup_same_sent, dup_next_sent);
@@ -674,20 +690,58 @@ module rqb_tb;
           fail($sformatf("quadrant %0d got %0d initial credits, expected %0d", n, initial_credits[n], QUEUE_ENTRIES));
     end
 
-    result_store_bound : assert (pending_total() <= RESULT_PENDING_LIMIT)
-      else fail($sformatf("%0d results taken and not yet on a result link (%0d, %0d, %0d and %0d for quadrants 0 to 3), over the store's %0d plus two in flight",
-                          pending_total(), pending(0), pending(1), pending(2), pending(3), RESULT_ENTRIES));
+    for (int l = 0; l < 2; l++) begin
+      result_half_bound : assert (lane_pending[l] <= RESULT_HALF)
+        else fail($sformatf("lane %0d: %0d results taken and not yet on a result link, over its half of the store, %0d (%0d of both lanes, at most %0d)",
+                            l, lane_pending[l], RESULT_HALF, pending_total(), RESULT_ENTRIES));
+      if (lane_pending[l] > lane_store_peak[l])
+        lane_store_peak[l] = lane_pending[l];
+    end
     if (pending_total() > store_peak)
       store_peak = pending_total();
 
-    if (trv_result_ready[0] !== trv_result_ready[1])
-      fail($sformatf("trv_result_ready %b differs between the lanes", trv_result_ready));
+    check_sends();
+  endtask
 
-    // a quadrant with stored results sends every cycle
+  // Holders are the quadrants that took part in the read ports' last turn, counted a cycle early for margin. A
+  // quadrant whose oldest result waited a cycle longer than it needs must be served in that turn with at most two
+  // holders, and in one of the last two turns otherwise. Only the first miss of each rule in a test is reported on
+  // its own, so that a broken rule does not end the run.
+  task automatic check_sends();
+    int holders = 0;
     for (int n = 0; n < 4; n++)
-      if (!result_valid[n] && oldest_taken(n) >= 0 && cycle_count - oldest_taken(n) >= RESULT_SEND_CYCLES)
-        fail($sformatf("quadrant %0d: no result on the link, with %0d results waiting, the oldest taken %0d cycles before",
-                       n, pending(n), cycle_count - oldest_taken(n)));
+      if (result_valid[n] || (oldest_taken(n) >= 0 && cycle_count - oldest_taken(n) >= RESULT_HOLD_CYCLES))
+        holders++;
+
+    for (int n = 0; n < 4; n++) begin
+      bit waiting = oldest_taken(n) >= 0 && cycle_count - oldest_taken(n) >= RESULT_SEND_CYCLES;
+      if (waiting && !result_valid[n]) begin
+        if (holders <= 2) begin
+          if (send_misses[0] == 0)
+            fail($sformatf("quadrant %0d: no result on the link, with %0d results waiting, the oldest taken %0d cycles before, and at most %0d quadrants holding results",
+                           n, pending(n), cycle_count - oldest_taken(n), holders));
+          send_misses[0]++;
+        end else if (idle_run[n] > 0) begin
+          if (send_misses[1] == 0)
+            fail($sformatf("quadrant %0d: no result on the link in two cycles in a row, with %0d results waiting, the oldest taken %0d cycles before, and up to %0d quadrants holding results",
+                           n, pending(n), cycle_count - oldest_taken(n), holders));
+          send_misses[1]++;
+        end
+        idle_run[n]++;
+        if (idle_run[n] > idle_run_max)
+          idle_run_max = idle_run[n];
+      end else begin
+        idle_run[n] = 0;
+      end
+    end
+  endtask
+
+  task automatic send_report(string name);
+    if (send_misses[0] + send_misses[1] > 1)
+      fail($sformatf("test %s: a quadrant with results waiting sent none in %0d cycles with at most two quadrants holding results, and none for a second cycle in a row in %0d cycles, up to %0d cycles in a row",
+                     name, send_misses[0], send_misses[1], idle_run_max));
+    send_misses = '{0, 0};
+    idle_run_max = 0;
   endtask
 
   task automatic check_quiet_outputs(string when);
@@ -983,6 +1037,7 @@ module rqb_tb;
         end
       end else if (offer_valid[l]) begin
         result_waits++;
+        lane_waits[l]++;
       end
     end
   endtask
@@ -1850,6 +1905,8 @@ module rqb_tb;
       fail("bench: no slot was returned on both lanes in one cycle");
     $display("FIGURE result_pending_peak %0d", pending_peak);
     $display("FIGURE result_quadrant_pending_peak %0d", quadrant_pending_peak);
+    $display("FIGURE result_lane0_pending_peak %0d", lane_pending_peak[0]);
+    $display("FIGURE result_lane1_pending_peak %0d", lane_pending_peak[1]);
     check_counters();
   endtask
 
@@ -2437,6 +2494,8 @@ module rqb_tb;
     $display("FIGURE own_quadrant_least_lane_rays_per_kcycle %0d", least_rays);
     $display("FIGURE result_pending_peak %0d", pending_peak);
     $display("FIGURE result_quadrant_pending_peak %0d", quadrant_pending_peak);
+    $display("FIGURE result_lane0_pending_peak %0d", lane_pending_peak[0]);
+    $display("FIGURE result_lane1_pending_peak %0d", lane_pending_peak[1]);
   endtask
 
   // From the core reset, four quadrants send 32-ray warps of one kind, each query in the cycle after its credit, with
