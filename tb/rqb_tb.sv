@@ -1853,18 +1853,27 @@ module rqb_tb;
     ring_walk(3, 1, 20);
   endtask
 
-  // one quadrant's results must fill the store, so that ready holds traversal back
-  task automatic store_filled(string what, longint waits);
-    $display("rqb_tb: %s, at most %0d results taken and not yet on a result link, results offered and not taken in %0d lane cycles",
-             what, store_peak, result_waits - waits);
+  task automatic store_watch();
+    store_peak = 0;
+    lane_store_peak = '{0, 0};
+    lane_waits_from = lane_waits;
+  endtask
+
+  // one quadrant's results must fill both halves of the store, so that each lane's ready holds traversal back
+  task automatic store_filled(string what);
+    $display("rqb_tb: %s, at most %0d results taken and not yet on a result link, %0d and %0d of lanes 0 and 1, results offered and not taken in %0d and %0d lane cycles",
+             what, store_peak, lane_store_peak[0], lane_store_peak[1], lane_waits[0] - lane_waits_from[0], lane_waits[1] - lane_waits_from[1]);
     if (store_peak < RESULT_ENTRIES)
       fail($sformatf("bench: %s, at most %0d results waited, so the store of %0d never filled", what, store_peak, RESULT_ENTRIES));
-    if (result_waits == waits)
-      fail($sformatf("bench: %s, trv_result_ready never held a result back", what));
+    for (int l = 0; l < 2; l++) begin
+      if (lane_store_peak[l] < RESULT_HALF)
+        fail($sformatf("bench: %s, at most %0d results of lane %0d waited, so its half of %0d never filled", what, lane_store_peak[l], l, RESULT_HALF));
+      if (lane_waits[l] == lane_waits_from[l])
+        fail($sformatf("bench: %s, trv%0d_result_ready never held a result back", what, l));
+    end
   endtask
 
   task automatic test_one_quadrant();
-    longint waits;
     limit_cycles = 30000;
     lat_min = 20;
     lat_max = 40;
@@ -1872,26 +1881,23 @@ module rqb_tb;
     dup_next_pct = 4;
     lanes_ready(READY_ALWAYS, READY_ALWAYS);
     start();
-    store_peak = 0;
-    waits = result_waits;
+    store_watch();
     traffic(100, 32, 32, KIND_RANDOM, DEST_FIXED);
     wait_cycles(1500);
-    store_filled("every result to quadrant 0", waits);
+    store_filled("every result to quadrant 0");
 
     // results held back, then returned on both lanes back to back
-    store_peak = 0;
-    waits = result_waits;
+    store_watch();
     burst_until = cycle_count + 400;
     wait_cycles(1200);
-    store_filled("results to quadrant 0 held back for 400 cycles", waits);
+    store_filled("results to quadrant 0 held back for 400 cycles");
     lat_min = 1;
     lat_max = 6;
     for (int n = 0; n < 4; n++)
       gen_dest_value[n] = 2;
-    store_peak = 0;
-    waits = result_waits;
+    store_watch();
     wait_cycles(1000);
-    store_filled("every result to quadrant 2", waits);
+    store_filled("every result to quadrant 2");
 
     // lane 1 kept free for copies of lane 0's results
     result_lane_mode = 1;
