@@ -360,6 +360,9 @@ module rqb_reorder #(
   logic [STORE_BITS-1:0]  port_index [2];
   logic [151:0]           port_data [2];
   logic [HALF-1:0]        read_one_hot [2][2];
+  logic [HALF-1:0]        read_q [2][2];
+  logic [1:0]             read_valid_q;
+  logic [1:0]             read_quadrant_q [2];
   logic [1:0]             half_sends [2];
   logic [3:0]             backlog;
   logic [3:0]             granted;
@@ -395,8 +398,7 @@ module rqb_reorder #(
       assign store[l][e] = entry_q;
     end
 
-    assign half_sends[l] = 2'(port_valid[0] && port_index[0][HALF_BITS] == 1'(l))
-                         + 2'(port_valid[1] && port_index[1][HALF_BITS] == 1'(l));
+    assign half_sends[l] = 2'(read_q[0][l] != '0) + 2'(read_q[1][l] != '0);
     assign used_next[l] = (HALF_BITS+2)'(used_q[l]) + (HALF_BITS+2)'(deliver_valid[l]) - (HALF_BITS+2)'(half_sends[l]);
 
     always_ff @(posedge core_clk) begin
@@ -404,8 +406,7 @@ module rqb_reorder #(
         free_q[l] <= '1;
         used_q[l] <= '0;
       end else begin
-        free_q[l] <= (free_q[l] & ~taken[l]) | (read_one_hot[0][l] & {HALF{port_valid[0]}})
-                                             | (read_one_hot[1][l] & {HALF{port_valid[1]}});
+        free_q[l] <= (free_q[l] & ~taken[l]) | read_q[0][l] | read_q[1][l];
         used_q[l] <= (HALF_BITS+1)'(used_next[l]);
       end
     end
@@ -419,6 +420,7 @@ module rqb_reorder #(
     logic [STORE_BITS-1:0] write_pointer;
     logic [STORE_BITS-1:0] read_pointer;
     logic [STORE_BITS-1:0] list [2**STORE_BITS];
+    logic                  load;
     logic                  result_valid_q;
     logic [151:0]          result_data_q;
     logic                  output_clk;
@@ -427,6 +429,7 @@ module rqb_reorder #(
     assign write1 = deliver_valid[1] && deliver_quadrant[1] == q;
     assign backlog[q] = count != '0;
     assign head_index[q] = list[read_pointer];
+    assign load = (read_valid_q[0] && read_quadrant_q[0] == 2'(q)) || (read_valid_q[1] && read_quadrant_q[1] == 2'(q));
 
     always_ff @(posedge core_clk) begin
       if (!rst_n) begin
@@ -438,7 +441,7 @@ module rqb_reorder #(
         count <= count - (STORE_BITS+1)'(granted[q]) + (STORE_BITS+1)'(write0) + (STORE_BITS+1)'(write1);
         write_pointer <= write_pointer + STORE_BITS'(write0) + STORE_BITS'(write1);
         read_pointer <= read_pointer + STORE_BITS'(granted[q]);
-        result_valid_q <= granted[q];
+        result_valid_q <= load;
       end
     end
 
@@ -455,13 +458,13 @@ module rqb_reorder #(
     // result link register
     rqb_clock_gate u_output_gate (
       .clk         (core_clk),
-      .enable      (granted[q]),
+      .enable      (load),
       .test_enable (scan_mode),
       .gated_clk   (output_clk)
     );
 
     always_ff @(posedge output_clk) begin
-      result_data_q <= (port_valid[0] && port_quadrant[0] == 2'(q)) ? port_data[0] : port_data[1];
+      result_data_q <= (read_valid_q[0] && read_quadrant_q[0] == 2'(q)) ? port_data[0] : port_data[1];
     end
 
     assign q_result_valid[q] = result_valid_q;
@@ -470,7 +473,8 @@ module rqb_reorder #(
 
   // read ports
   // Up to two quadrants with results are served a cycle, the first two from a turn that moves every cycle,
-  // so two quadrants at full rate are both served in every cycle.
+  // so two quadrants at full rate are both served in every cycle. A read is chosen in one cycle and its
+  // entry is selected from registers in the next, when the link register takes it and the entry is freed.
   always_comb begin
     port_valid = '0;
     port_quadrant[0] = '0;
@@ -509,11 +513,24 @@ module rqb_reorder #(
       end
     end
 
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        read_valid_q[p] <= 1'b0;
+        read_q[p][0] <= '0;
+        read_q[p][1] <= '0;
+      end else begin
+        read_valid_q[p] <= port_valid[p];
+        read_q[p][0] <= read_one_hot[p][0] & {HALF{port_valid[p]}};
+        read_q[p][1] <= read_one_hot[p][1] & {HALF{port_valid[p]}};
+      end
+      read_quadrant_q[p] <= port_quadrant[p];
+    end
+
     always_comb begin
       port_data[p] = '0;
       for (int l = 0; l < 2; l++) begin
         for (int e = 0; e < HALF; e++) begin
-          port_data[p] = port_data[p] | ({152{read_one_hot[p][l][e]}} & store[l][e]);
+          port_data[p] = port_data[p] | ({152{read_q[p][l][e]}} & store[l][e]);
         end
       end
     end
