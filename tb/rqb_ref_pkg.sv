@@ -15,9 +15,9 @@ package rqb_ref_pkg;
   // each lane's results taken and not yet on a result link, against its own half of the store
   localparam int RESULT_HALF = RESULT_ENTRIES / 2;
 
-  // A result taken in cycle c is stored for the read ports' turn in c + 3 and is on its link in c + 4 at the
-  // earliest. The send checks count a cycle of margin each way.
-  localparam int RESULT_LINK_CYCLES = 4;
+  // A result taken in cycle c joins the read ports' turn in c + 3, and a read chosen in a cycle is on its link
+  // two cycles later, so c + 5 at the earliest. The send checks count a cycle of margin each way.
+  localparam int RESULT_LINK_CYCLES = 5;
   localparam int RESULT_SEND_CYCLES = RESULT_LINK_CYCLES + 1;
   localparam int RESULT_HOLD_CYCLES = RESULT_LINK_CYCLES - 1;
 

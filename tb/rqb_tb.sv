@@ -295,7 +295,9 @@ module rqb_tb;
   int lane_store_peak [2];
   int idle_run [4];
   int idle_run_max;
-  longint send_misses [2];
+  int hold_run [4];
+  logic [3:0] send_history [4];
+  longint send_misses [3];
 
   // directed queries
   typedef struct {
@@ -508,7 +510,9 @@ module rqb_tb;
     lane_store_peak = '{0, 0};
     idle_run = '{0, 0, 0, 0};
     idle_run_max = 0;
-    send_misses = '{0, 0};
+    hold_run = '{0, 0, 0, 0};
+    send_history = '{default: '0};
+    send_misses = '{0, 0, 0};
     partners_default();
   endtask
 
@@ -703,10 +707,9 @@ module rqb_tb;
     check_sends();
   endtask
 
-  // Holders are the quadrants that took part in the read ports' last turn, counted a cycle early for margin. A
-  // quadrant whose oldest result waited a cycle longer than it needs must be served in that turn with at most two
-  // holders, and in one of the last two turns otherwise. Only the first miss of each rule in a test is reported on
-  // its own, so that a broken rule does not end the run.
+  // Holders are the quadrants that took part in the read ports' turn two cycles before, counted a cycle early for
+  // margin, and a quadrant whose oldest result waited a cycle longer than it needs took part in it. Only the first
+  // miss of each rule in a test is reported on its own, so that a broken rule does not end the run.
   task automatic check_sends();
     int holders = 0;
     for (int n = 0; n < 4; n++)
@@ -715,16 +718,18 @@ module rqb_tb;
 
     for (int n = 0; n < 4; n++) begin
       bit waiting = oldest_taken(n) >= 0 && cycle_count - oldest_taken(n) >= RESULT_SEND_CYCLES;
+
+      // missed sends
       if (waiting && !result_valid[n]) begin
         if (holders <= 2) begin
           if (send_misses[0] == 0)
             fail($sformatf("quadrant %0d: no result on the link, with %0d results waiting, the oldest taken %0d cycles before, and at most %0d quadrants holding results",
                            n, pending(n), cycle_count - oldest_taken(n), holders));
           send_misses[0]++;
-        end else if (idle_run[n] > 0) begin
+        end else if (idle_run[n] >= 2) begin
           if (send_misses[1] == 0)
-            fail($sformatf("quadrant %0d: no result on the link in two cycles in a row, with %0d results waiting, the oldest taken %0d cycles before, and up to %0d quadrants holding results",
-                           n, pending(n), cycle_count - oldest_taken(n), holders));
+            fail($sformatf("quadrant %0d: no result on the link in %0d cycles in a row, with %0d results waiting, the oldest taken %0d cycles before, and up to %0d quadrants holding results",
+                           n, idle_run[n] + 1, pending(n), cycle_count - oldest_taken(n), holders));
           send_misses[1]++;
         end
         idle_run[n]++;
@@ -733,14 +738,24 @@ module rqb_tb;
       end else begin
         idle_run[n] = 0;
       end
+
+      // two sends in every four cycles
+      hold_run[n] = (waiting || result_valid[n]) ? hold_run[n] + 1 : 0;
+      send_history[n] = {send_history[n][2:0], result_valid[n]};
+      if (hold_run[n] >= 4 && $countones(send_history[n]) < 2) begin
+        if (send_misses[2] == 0)
+          fail($sformatf("quadrant %0d: %0d results on the link in four cycles in a row, with results waiting in all of them, %0d now, and up to %0d quadrants holding results",
+                         n, $countones(send_history[n]), pending(n), holders));
+        send_misses[2]++;
+      end
     end
   endtask
 
   task automatic send_report(string name);
-    if (send_misses[0] + send_misses[1] > 1)
-      fail($sformatf("test %s: a quadrant with results waiting sent none in %0d cycles with at most two quadrants holding results, and none for a second cycle in a row in %0d cycles, up to %0d cycles in a row",
-                     name, send_misses[0], send_misses[1], idle_run_max));
-    send_misses = '{0, 0};
+    if (send_misses[0] + send_misses[1] + send_misses[2] > 1)
+      fail($sformatf("test %s: a quadrant with results waiting sent none in %0d cycles with at most two quadrants holding results, none for a third cycle in a row in %0d cycles, up to %0d cycles in a row, and fewer than two in four cycles in %0d cycles",
+                     name, send_misses[0], send_misses[1], idle_run_max, send_misses[2]));
+    send_misses = '{0, 0, 0};
     idle_run_max = 0;
   endtask
 
