@@ -35,12 +35,16 @@ run of that test showed, and where nothing has run yet it says so.
        one cycle old, plus the table read, lets three cycles of results
        arrive together, and one is lost.
      - serious
-     - ``trv<l>_result_ready`` is a register, high only when every result
-       queue has room for all results taken and not queued. A result counts
-       against every queue until its return address is read, so no queue
-       ever holds more than it can take.
-     - bench ``one_quadrant``, with an overflow assertion
-     - pass at e8c5002, at most 10 results pending per quadrant
+     - ``trv<l>_result_ready`` is a register for each lane, high only when
+       the lane's half of the result store has room for all of the lane's
+       results taken and not stored, and for one more. A result takes its
+       entry before its return address is read, so no half ever holds more
+       than it can take.
+     - bench ``one_quadrant``, with overflow assertions per lane and in
+       all, each phase required to fill the store
+     - ``one_quadrant`` passes: each phase fills both halves (24 and 24
+       results waiting) and each lane's ready holds results back. Its run
+       fails on ``own_quadrant``'s lane counts (see the README)
    * - R3
      - ``core_rst_n`` alone in mid-traffic. The quadrant keeps unused
        credits and gets 8 more, and a late result for a reassigned slot

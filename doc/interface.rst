@@ -302,9 +302,10 @@ cycle on both lanes for the same quadrant leave lane 0's first. The store
 holds 48 results in two halves of 24, one for each lane's results, shared by
 the four quadrants. It has two read ports, which serve up to two quadrants
 that hold results in each cycle, the first two from a turn that moves by
-one every cycle, and a chosen result reaches its link in the cycle after the
-choice. A quadrant therefore sends one result in every cycle while at most
-two quadrants hold results. With three or four holding results, it sends at
+one every cycle. A result taken in cycle c can be chosen from cycle c+3 on,
+the link register takes it at the end of the next cycle, and it is on
+``q<n>_result_*`` from cycle c+5 at the earliest. A quadrant therefore sends
+one result in every cycle while at most two quadrants hold results. With three or four holding results, it sends at
 least two in every four cycles and never misses more than two cycles in a
 row.
 The slot is freed in the bank after its return address has been read, and

@@ -94,7 +94,7 @@ The model leaves out the following. Credits, the write port register,
 ready counts and read data take effect in the step that sends them, so the
 top always sees the bank's present state. The bank-side timing of these
 paths is in the pipeline model. Quadrant credits and the ingress queue
-are reduced to one query waiting per quadrant. Result queues and
+are reduced to one query waiting per quadrant. The result store and
 ``trv<l>_result_ready`` are left out. The lane rule for two rays in the
 same cycle (the last ray on one lane with the first ray of the next batch
 on the other) is not modelled, since steps are taken one at a time. In

@@ -553,18 +553,40 @@ design, macros aside.
    * - top-29
      - top
      - RTL of fa10011 (entries 1 and 2 of the crossbar's lists formed per candidate entry 0, data gate enabled by requests), flow of fa10011 on bank-16's views, at twelve threads
-     - running; see ``closure.rst``
-     - see ``closure.rst``
-     - see ``closure.rst``
-     - see ``closure.rst``
-     - see ``closure.rst``
-     - see ``closure.rst``
-     - 67,260 logic cells at synthesis
-     - see ``closure.rst``
+     - route and vt stages; the hold stage was stopped, and the databases went with the machine that held them
+     - -61.9 after the vt stage, both corners loaded (-37.0 with the slow corner alone at global route; -71.3 after the tree)
+     - -8,723 after the vt stage (441 endpoints)
+     - -24.0 ps after the vt stage
+     - not reported
+     - 60 router violations after the route stage's eleven passes
+     - 67,260 logic cells at synthesis; 96,737 after the vt stage
+     - 14,244.5 (cells at floorplan)
+   * - bank-17
+     - bank
+     - the RTL and flow of bank-16 again, from synthesis, on a new machine, at seven threads
+     - GDS and views; ``signoff run --record`` with the RTL and bench of F11 and F12 around it (SIGNOFF PASS, 27 passing)
+     - +33.6 at sign-off
+     - 0
+     - +6.2 ps at sign-off, met at SS, TT and FF
+     - not reported
+     - 0 router violations
+     - 14,232 (final)
+     - 1,989.0 (final)
+   * - top-30
+     - top
+     - RTL of 1ceaa05 (shared result store with a registered read selection, opening depth of 8 pairs, review findings F11 and F12), flow of 48b2c66 on bank-17's views, at twelve threads; a first try on 4781d85 stalled in placement
+     - tree stage; the route stage was running when this record was written
+     - -49.8 after the tree (-53.3 at placement)
+     - -30,594.9 after the tree
+     - -48.0 ps at FF after the tree
+     - not reached
+     - not routed
+     - 84,905 logic cells at synthesis
+     - 17,390.9 (cells at floorplan)
 
 Records: ``lane_paths.rst`` (top-2 to top-6 and the lane logic),
 ``floorplan_54.rst`` (bank-3 to bank-5 and top-6: the bank at its target
 utilisation and the top rearranged around it), ``closure.rst`` (bank-6 to
-bank-16 and top-7 to top-29: clock trees, routing, repair after routing and
+bank-17 and top-7 to top-30: clock trees, routing, repair after routing and
 sign-off), ``throughput.rst`` (the bench's
 throughput figure and its causes).

@@ -4,27 +4,30 @@ rqb_bank,bench_alternating_latency_bank1,6
 rqb_bank,bench_alternating_latency_bank2,7
 rqb_bank,bench_alternating_latency_bank3,7
 rqb_bank,bench_alternating_latency_max,7
-rqb_bank,bench_alternating_rays_per_kcycle,1993
-rqb_bank,bench_cycles,14317
+rqb_bank,bench_alternating_rays_per_kcycle,1996
+rqb_bank,bench_cycles,14352
 rqb_bank,bench_one_bank_latency_bank0,6
 rqb_bank,bench_one_bank_latency_bank1,6
 rqb_bank,bench_one_bank_latency_bank2,7
 rqb_bank,bench_one_bank_latency_bank3,7
 rqb_bank,bench_one_bank_latency_max,7
-rqb_bank,bench_one_bank_shadow_wait_max,95
-rqb_bank,bench_rays_per_kcycle,1984
+rqb_bank,bench_one_bank_shadow_wait_max,173
+rqb_bank,bench_rays_per_kcycle,1994
 rqb_bank,bench_read_latency_bank0,6
 rqb_bank,bench_read_latency_bank1,6
 rqb_bank,bench_read_latency_bank2,7
 rqb_bank,bench_read_latency_bank3,7
 rqb_bank,bench_read_latency_max,7
-rqb_bank,bench_result_pending_peak,10
+rqb_bank,bench_result_lane0_pending_peak,24
+rqb_bank,bench_result_lane1_pending_peak,24
+rqb_bank,bench_result_pending_peak,48
+rqb_bank,bench_result_quadrant_pending_peak,48
 rqb_bank,bench_sync_warps_latency_bank0,6
 rqb_bank,bench_sync_warps_latency_bank1,6
 rqb_bank,bench_sync_warps_latency_bank2,7
 rqb_bank,bench_sync_warps_latency_bank3,7
 rqb_bank,bench_sync_warps_latency_max,7
-rqb_bank,bench_sync_warps_rays_per_kcycle,1978
+rqb_bank,bench_sync_warps_rays_per_kcycle,1976
 rqb_bank,cell_area_um2,1989.05
 rqb_bank,core_area_um2,9956.36
 rqb_bank,die_area_um2,10175.2
@@ -33,7 +36,7 @@ rqb_bank,exceptions,10
 rqb_bank,hold_slack_ns,0.006174
 rqb_bank,max_delays_ns,1
 rqb_bank,period_ns,1
-rqb_bank,power_mw,28.3195
+rqb_bank,power_mw,28.2941
 rqb_bank,setup_slack_ns,0.033611
 rqb_bank,synth_cells,10812
 rqb_bank,timed_endpoints,12148

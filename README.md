@@ -10,14 +10,16 @@ result through a reorder table to the quadrant that asked. The bank partition
 
 ![layout](doc/images/layout.png)
 
-The top as placed in run top-29, on the RTL of this commit: the four banks in one row along the north
+The top as placed in run top-30, on the RTL of this commit: the four banks in one row along the north
 edge, the logic strip and the table row below them, and the lane column on
 the east. The three sparser boxes south of the bank boundaries are the
 patches that global placement held to 50%, 50% and 60% of its density; the
 small square in the lane column holds the lane handshake's cones under a
 fourth patch, a fifth holds the south edge row at the west, and a sixth, at
 the last bank's south-east corner, thins the lane column where run top-27's
-routes left most of their violations. The picture is made by `make images`.
+routes left most of their violations. The outline grew with the result
+store, and the patches moved with the bank row. The picture is made by
+`make images`.
 
 ![top routed](doc/images/top_final.png)
 
@@ -30,7 +32,7 @@ picture is top-17's.
 
 ![bank layout](doc/images/bank_final.png)
 
-The bank as finished in run bank-16, on the repaired RTL, with its signal routing: the four SRAMs
+The bank as finished in run bank-17 (bank-16's RTL and flow, built again), with its signal routing: the four SRAMs
 in two stacks facing the channel between them, and the ports on the south edge.
 
 The specification is in `doc/`: the design plan with its floorplan and
@@ -43,8 +45,8 @@ protocol models (`doc/protocol_model.rst`) and the review table
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sustained throughput | at least 2,000 rays per 1,000 cycles | 1,999 (workload; seeds 2 to 4: 1,987 to 1,993); 1,990 alternating kinds; 1,954 four warps at once; 2,000 on the lanes in every window of `sustained_rate` (before the change of F10: 1,984, seeds 1,993 to 1,999, 1,993, 1,978, and 1,882 to 2,000 in those windows; before the first repairs: 1,999, 1,995, 1,931) | testbench, RTL of this commit |
-| queries taken at warp starts | one a cycle from a quadrant, two rays a cycle in all | at least 999 per quadrant per 1,000 cycles, one or two quadrants, warps of 1 or 32 rays, kinds at random per ray or per warp, queries 1 to 6 cycles after their credits, and after rings left part full (before the steering repair: 908 to 1,000); one quadrant alone 1,000 for warps of 1, 5 and 32 rays of one kind, four quadrants of one-ray warps 2,000 in all (before the first repairs: 327, 710, 940 and 500); two quadrants of 32-ray warps of a random kind per warp, 1,000 each in every 1,000-cycle window of cycles 300 to 5,300, credit delays 1 to 6 | testbench `full_rate`, `sync_warps` and `sustained_rate`, RTL of this commit |
+| sustained throughput | at least 2,000 rays per 1,000 cycles | 1,994 (workload; seeds 2 to 4: 1,994 to 1,997); 1,990 alternating kinds; 1,976 four warps at once; 2,000 for four quadrants of one kind (`one_kind`: 60,000 rays in 30,000 cycles for each kind; 1,998.3 to 1,999.6 at the opening depth of 12); on the lanes, `sustained_rate` and `own_quadrant` carry fewer than 1,998 in some windows, 1,962 to 1,982 with the default seed (listed under Open) (before F11 and F12: 1,999, 1,990, 1,954; before F10: 1,984, 1,993, 1,978; before the first repairs: 1,999, 1,995, 1,931) | testbench, RTL of this commit |
+| queries taken at warp starts | one a cycle from a quadrant, two rays a cycle in all | at least 999 per quadrant per 1,000 cycles, one or two quadrants, warps of 1 or 32 rays, kinds at random per ray or per warp, queries 1 to 6 cycles after their credits, and after rings left part full (before the steering repair: 908 to 1,000); one quadrant alone 1,000 for warps of 1, 5 and 32 rays of one kind, four quadrants of one-ray warps 2,000 in all (before the first repairs: 327, 710, 940 and 500); two quadrants of 32-ray warps of a random kind per warp, 1,000 each in every 1,000-cycle window of cycles 300 to 5,300, credit delays 1 to 6, with results returned to random quadrants (`sustained_rate`) and to the quadrant that asked, also with one kind per quadrant and with one-ray warps (`own_quadrant`; before F11: 512) | testbench `full_rate`, `sync_warps`, `sustained_rate` and `own_quadrant`, RTL of this commit |
 | read latency, every bank | at most 8 cycles | 6, 6, 7, 7 (banks 0 to 3) | testbench workload, repaired RTL |
 | core_clk at SS, bank placed | within about 5% of 1.0 ns | WNS +204.7 ps, TNS 0 | bank-5, cf8385d |
 | core_clk at SS, top placed | within about 5% of 1.0 ns | WNS -4.0 ps, TNS -12.0 ps | top-6, cf8385d |
@@ -53,10 +55,10 @@ protocol models (`doc/protocol_model.rst`) and the review table
 | top outline | 2:1 | 402.30 x 201.15 um (top-6: 401.76 x 200.88 um); bank 87.64 x 116.10 um | top-22 to top-26, bank-5 |
 | channel between partitions | at most 12 um | 5.4 um | top-6 |
 | SLVT share | at most 25% | bank 13.2%, top 7.6% | bank-5, top-6 |
-| cells at synthesis | bank about 20,000 as placed, top about 17,000 (limits 40,000 and 34,000) | bank 10,807, top 73,095 (67,260 without buffers and ties; top-27, before the change of F10: 71,657 and 65,821; top-4, before the repairs: 70,210 and 64,403) | top-29 synthesis, RTL of this commit |
-| mutants (26 of 30, 14 of 20 control) | | top 29/30 and 17/20 (three more control mutants proved equivalent); bank 30/30 and 20/20 | `signoff run --only mutants`, CI on e933be7 |
-| coverage | 90% of lines and branches | bank 99.3% and 98.7%, top 99.8% and 98.4% | `signoff run --only coverage`, repaired RTL; CI |
-| bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passing (bank-15: SIGNOFF FAIL on hold, -2.7 ps at SS on two scan inputs; bank-14: FAIL on IR drop and clock slew) | `signoff run --record`, bank-16, fc94577 |
+| cells at synthesis | bank about 20,000 as placed, top about 17,000 (limits 40,000 and 34,000) | bank 10,807, top 92,289 (84,905 without buffers and ties; top-29, before the result store of F11: 73,095 and 67,260; top-4, before the repairs: 70,210 and 64,403) | `signoff run --only size` on top-30's synthesis, RTL of this commit |
+| mutants (26 of 30, 14 of 20 control) | | bank 30/30 and 20/20 on this commit's RTL; top not judged, since the check needs every bench run to pass and two fail on their lane counts (on e933be7: top 29/30 and 17/20, three more control mutants proved equivalent) | `signoff run --only mutants`, RTL of this commit; CI |
+| coverage | 90% of lines and branches | bank 99.3% and 98.7% on this commit's RTL; top not judged, for the same reason (on e933be7: 99.8% and 98.4%) | `signoff run --only coverage`; CI |
+| bank sign-off | SIGNOFF PASS | bank-16: SIGNOFF PASS, 27 checks passing, on the RTL before F11 (bank-15: SIGNOFF FAIL on hold, -2.7 ps at SS on two scan inputs; bank-14: FAIL on IR drop and clock slew); bank-17, the same RTL and flow built again on a new machine: SIGNOFF PASS, 27 checks passing, with this commit's RTL and bench around it | `signoff run --record`, bank-16, fc94577; bank-17, RTL of this commit |
 | core_clk, bank routed and extracted | setup and hold slack not negative | setup +33.6 ps, hold +6.2 ps, met at SS, TT and FF (bank-15: hold -2.7 ps at SS; bank-14: +7.9 and +7.7 ps) | `signoff run`, bank-16 |
 | bank DRC and LVS | clean | no router violation, DRC clean on the windows checked, LVS passes (bank-12: 7 router violations and an LVS short; bank-11: 1 router violation) | `signoff run`, bank-16 |
 | bank static IR drop | at most 1% (the bank's share of 3%) | VDD 0.935% (6.54 mV), VSS 0.833%, at 28.3 mW (bank-14: 1.156% and 0.981%) | `signoff run`, bank-16 |
@@ -100,18 +102,31 @@ and a warp that starts alone takes the best bank. The steering and the
 batch former were then changed again (F10): a pair ranks by its figure for
 the first ray's kind, counting only open warps of that kind, a follow
 quadrant's warp takes the other pair on a tie, and a batch opens with a kind
-that each bank pair holds 8 readable pairs of (a full batch from each pair), so that two quadrants at one
-query a cycle keep both lanes full. The interface's bound on
+that each bank pair holds enough readable pairs of, so that two quadrants at
+one query a cycle keep both lanes full. The interface's bound on
 `csr_in_ready` after two close core resets is now derived from the node's
-handshake (F9).
+handshake (F9). Results then moved from four result queues of 8 behind one
+common ready into a result store of 48 entries shared by the quadrants, in
+two halves of 24 (one for each lane's results) with two read ports and a
+ready for each lane (F11): with each result returned to the quadrant that
+asked, a batch drawn mostly from one quadrant had filled that quadrant's
+queue and held both lanes, so the other quadrant's link ran dry. A kind now
+opens a batch once each bank pair holds 8 readable pairs of it, a full
+batch's share, in place of 12 (F12).
 
 Layout of the repaired RTL:
 
 - The bank, run bank-16 (flow of fc94577): SIGNOFF PASS with 27 checks
-  passing. Setup +33.6 ps and hold +6.2 ps, met at SS, TT and FF; static
-  drop 0.935% on VDD and 0.833% on VSS against 1%; clock slew 40.9 ps at TT;
-  port skew 25.7, 22.7 and 27.6 ps at SS, TT and FF; no router violation,
-  DRC clean on the windows checked, and LVS passes.
+  passing, on the RTL before F11 (its bench runs the whole top). Setup
+  +33.6 ps and hold +6.2 ps, met at SS, TT and FF; static drop 0.935% on VDD
+  and 0.833% on VSS against 1%; clock slew 40.9 ps at TT; port skew 25.7,
+  22.7 and 27.6 ps at SS, TT and FF; no router violation, DRC clean on the
+  windows checked, and LVS passes. The machine that held it was replaced,
+  and run bank-17 built the same RTL and flow again from synthesis:
+  SIGNOFF PASS with 27 checks passing (`signoff run --record`), with this
+  commit's RTL and bench around it. Setup +33.6 ps and hold +6.2 ps, static
+  drop 0.930% on VDD and 0.819% on VSS, clock slew 40.9 ps at TT, port skew
+  25.7, 22.7 and 27.6 ps at SS, TT and FF, and no router violation.
 - How the bank got there: its grid keeps only every fourth M2 to M5 stack
   on every other strap pair over the macro channel, where every earlier
   route of the repaired RTL left its last violations, and keeps every stack
@@ -124,23 +139,26 @@ Layout of the repaired RTL:
   A last vt stage follows, which may take a flip-flop that launches a hold
   miss one step slower (three in bank-16, on scan inputs fed straight from
   a flip-flop).
-- The top of this commit's RTL is being laid out as run top-29, from
-  synthesis, with the flow of this commit and bank-16's views at twelve
-  threads; when this commit was made it was in its tree stage, whose
-  timing repair read -54.3 ps (a quadrant's valid input into its entry
-  clock gates, and a bank's write data register through the grant;
-  placement had read -6.4 ps on the batch former's `go_q` and -3.7 ps on
-  the crossbar's lists, with the chains' scan inputs aside). Run top-28, on the
-  RTL before the crossbar's lists were restructured, read -51.3 ps in its
-  tree stage on the crossbar's list registers and a bank's data clock gate,
-  and was stopped for that change.
-- The RTL before the change of F10 was laid out as run top-27 through its
-  route, vt and hold stages. Its route stage left 49 router violations, 30
-  of them in one spot of the lane column, which now has a density patch of
-  its own. Its hold stage's new route took the path from a quadrant's head
-  through the grant into a bank's write data register to -59.0 ps (-0.5 ps
-  on the route stage's route), through long wires in the grant's buffer
-  tree.
+- The top of this commit's RTL is being laid out as run top-30, from
+  synthesis, with bank-17's views at twelve threads: 84,905 logic cells,
+  and an outline of 419.580 x 209.790 um, which the result store grew from
+  402.300 x 201.150 um. Placement read -53.3 ps on
+  `q0_result_valid` and -38.0 ps on `q0_credit_valid`, outputs whose
+  budgets count from the clock's latency, which the tree stage sets, and
+  -11.4 ps at the worst register (a ring's pair count in the batch
+  former); no path of the result store was among the misses. When this
+  commit was made the run was in its route stage, after a tree stage that
+  read -49.8 ps on quadrant 0's query data inputs into its entries
+  (`runs/closure.rst`).
+  Its first try, before the read port's selection was registered, stalled
+  in placement at -362 ps on the result store's read path.
+- Run top-29, on the RTL before F11, reached its vt stage at -61.9 ps with
+  both corners loaded (-37.0 ps at global route with the slow corner alone,
+  on a quadrant's valid input into its entry clock gates and on the
+  crossbar's lists) and 60 router violations; its hold stage was stopped
+  and its databases went with the replaced machine. Run top-27, on the RTL
+  before F10, reached -23.9 ps after its vt stage and left 49 router
+  violations.
 - The routed hold stage, the last vt stage, finishing and sign-off have not
   run on the repaired RTL, and the top's rows in the table above and in
   `signoff/pending` that name run top-20 are those of the RTL of 23a9dd7
@@ -152,12 +170,31 @@ Layout of the repaired RTL:
   run on the repaired RTL, since both need the top's sign-off run.
 
 Open, each listed in `signoff/pending` with its figure:
-- The workload gives 1,999 rays per 1,000 cycles on this commit's RTL
-  (seeds 2 to 4: 1,987 to 1,993; 1,984 before the change of F10, 1,999
-  before the repairs), short of the goal of 2,000.
-- The top has 67,260 logic cells at synthesis of this commit's RTL (65,821
-  before the change of F10, 64,403 before the repairs). The specification's planned size allows 51,000. Its required
-  registers alone come to about 25,000 flops.
+- Two bench runs fail on the lanes' count alone: `own_quadrant` (in the run
+  with `one_quadrant` and `one_kind`) and `sustained_rate` (in the run with
+  `full_rate`) take 1,000 queries per quadrant in every window, but some
+  windows carry fewer than 1,998 rays on the lanes. With the default seed,
+  `own_quadrant` carries 1,970 (32-ray warps, credit delay 6, cycles 1,300
+  to 2,300), 1,962 and 1,968 (one-ray warps, credit delays 3 and 6, cycles
+  300 to 1,300), and `sustained_rate` 1,982, 1,982, 1,970 and 1,970 (credit
+  delays 1, 2, 4 and 5). With seeds 1 to 4, `own_quadrant` misses three or
+  four windows each (1,956 to 1,996), and `sustained_rate` misses with
+  seeds 1 and 2 and passes with 3 and 4. A cycle trace of the batch
+  former in one such window (`sustained_rate`, credit delay 2, cycles 300
+  to 1,300, on a scratch build with the first form of the store and this
+  batch former) shows a warp whose kind no other warp shared leaving its 32
+  rays in one bank; its batch read one pair only, when the overdue rule
+  opened it after seven batches of the other kind, and the other lane idled
+  for 16 cycles. The one-ray misses fall in the first window after a core
+  reset, where the lanes wait for depth while the rings fill; that cause is
+  inferred from where they fall and was not traced.
+- The workload gives 1,994 rays per 1,000 cycles on this commit's RTL
+  (seeds 2 to 4: 1,994 to 1,997; 1,999 before F11 and F12, 1,999 before
+  the repairs), short of the goal of 2,000.
+- The top has 84,905 logic cells at synthesis of this commit's RTL (67,260
+  before the result store, 64,403 before the repairs). The specification's
+  planned size allows 51,000. Its required registers alone come to about
+  29,500 flops.
 - The top's routing, slew, clock slew and flat timing rows give the figures
   of top-20, on the RTL before the repairs: 3 pins over the slew limit at
   SS behind long wires from cells already at SLVT, one M3 spacing fault,
@@ -165,13 +202,6 @@ Open, each listed in `signoff/pending` with its figure:
   leaf's wire, and flat timing's misses.
 
 Also open, and not in `signoff/pending`:
-- `sustained_rate` passes with the testbench's default seed, alone and
-  after `full_rate` in one run. With its seed set to 1 to 8, seeds 1, 4, 5
-  and 6 give 2,000 rays on the lanes in all 30 windows, seeds 2, 3 and 7
-  each miss one first window (cycles 300 to 1,300) with 1,973 to 1,984
-  rays, and seed 8 misses three first windows with 1,984 each. The lanes
-  still wait for depth there while the rings fill from the core reset.
-  Every later window of every seed carries 2,000.
 - Three or four quadrants that start warps in the same cycle share the two
   turns, and a warp that starts while every bank with room of its kind has
   another warp streaming into it or a pad waiting joins one of them.
