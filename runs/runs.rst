@@ -575,10 +575,10 @@ design, macros aside.
    * - top-30
      - top
      - RTL of 1ceaa05 (shared result store with a registered read selection, opening depth of 8 pairs, review findings F11 and F12), flow of 48b2c66 on bank-17's views, at twelve threads; a first try on 4781d85 stalled in placement
-     - tree stage; the route stage was running when this record was written
-     - -49.8 after the tree (-53.3 at placement)
-     - -30,594.9 after the tree
-     - -48.0 ps at FF after the tree
+     - global route; detailed routing was in its first pass when this record was written
+     - -66.6 at global route, both corners loaded (-158.2 before its repair, -49.8 after the tree, -53.3 at placement)
+     - -9,050.8 at global route
+     - -76.4 ps at global route
      - not reached
      - not routed
      - 84,905 logic cells at synthesis

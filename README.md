@@ -147,8 +147,11 @@ Layout of the repaired RTL:
   budgets count from the clock's latency, which the tree stage sets, and
   -11.4 ps at the worst register (a ring's pair count in the batch
   former); no path of the result store was among the misses. When this
-  commit was made the run was in its route stage, after a tree stage that
-  read -49.8 ps on quadrant 0's query data inputs into its entries
+  commit was made the run was in its first detailed routing pass. The tree
+  stage read -49.8 ps on quadrant 0's query data inputs into its entries,
+  and global route -66.6 ps after its repair (top-29: -51.4 ps), on the
+  result and credit valid outputs behind the one `transfer_enable`
+  register and on the quadrant lists' counts behind the table read
   (`runs/closure.rst`).
   Its first try, before the read port's selection was registered, stalled
   in placement at -362 ps on the result store's read path.
